@@ -1,0 +1,508 @@
+=========================
+Hyrax-CHEST specification
+=========================
+
+Hyrax-CHEST is the four-area MBSFN channel estimator and combiner of a broadcast
+measurement receiver. It takes the tones of a 20 MHz extended-cyclic-prefix
+carrier with two receive antennas from the FFT to its west, estimates the
+channel of up to four MBSFN areas from their reference signals, and sends the
+maximum-ratio combined data tones of each area to the measurement back end to
+its east. Control and status are on an APB3 port with its own clock.
+
+The design is built on IHP SG13G2 at 104 MHz with the restricted cell list. It
+has two levels. The top level ``chest`` holds the intake, a symbol buffer of
+four 1024x64 SRAMs, the replay crossbar, the APB bridge with the global
+registers, and the reset and test logic. The hardened partition ``area_est`` is
+placed four times (``u_area0`` to ``u_area3``). Each copy holds the pilot unit,
+a channel grid of two 1024x64 SRAMs, the equalizer and the area registers.
+
+The ports and registers are listed in the interface description (Hyrax-CHEST
+interface, all sections). This document gives the behaviour, the arithmetic,
+the pipeline, the clocking and resets, and the floorplan.
+
+Normal operation
+================
+
+Subframes and symbols
+---------------------
+
+A subframe has twelve extended-CP symbols, numbered 0 to 11. In an MBSFN
+subframe the pilot symbols are 2, 6 and 10. Pilots sit on the even tones
+(``k = 2m``) of symbols 2 and 10 and on the odd tones (``k = 2m + 1``) of
+symbol 6, 600 pilots a symbol (3GPP TS 36.211, section 6.10.2). Data symbols
+are 3 to 5, 7 to 9 and 11. Symbols 0 and 1, and every symbol of a subframe
+that ``fft_mbsfn`` marks as not MBSFN, are counted and dropped.
+
+Each symbol arrives as one burst of 1,200 tones on consecutive ``fft_valid``
+cycles. ``fft_sop`` marks tone 0, and ``fft_symbol``, ``fft_subframe`` and
+``fft_mbsfn`` are sampled with it. A burst ends at the first cycle in which
+``fft_valid`` is low or ``fft_sop`` starts another burst. Bursts start at least
+5,000 core cycles apart, and the nominal symbol period is 8,667 cycles.
+
+Data flow
+---------
+
+The intake registers the west link and drives one intake bus. Tones of a data
+symbol go to the symbol buffer. Tones of a pilot symbol go through the
+crossbar to all four partitions in the same cycle, where each pilot unit
+descrambles the pilots of its own area, estimates and smooths the channel, and
+writes the estimates into the grid bank named by the top.
+
+Once the estimates of a closing pilot are written, the replay controller reads
+the buffered data symbols back to back, one tone per clock for each area. At
+replay cycle ``t`` area ``a`` reads tone ``t - a``, so the four areas read four
+different banks in every cycle. The equalizer of each area reads its two grid
+banks ahead of the data, interpolates the estimate in frequency and then in
+time, forms the conjugate products for both antennas, and sends the
+maximum-ratio sum with its gain word east.
+
+========= =============== ============== ============================ ===========
+replay    data symbols    slots          pilots (earlier, later)       weights
+========= =============== ============== ============================ ===========
+A         3, 4, 5         0, 1, 2        2 (even), 6 (odd)             3/4, 1/2, 1/4
+B         7, 8, 9         0, 1, 2        6 (odd), 10 (even)            3/4, 1/2, 1/4
+C         11              0              10 (even) only                0
+========= =============== ============== ============================ ===========
+
+The weight is the one given to the earlier pilot. Replay A starts after pilot 6
+has ended good, replay B after pilot 10, and replay C after symbol 11. A
+replay of three symbols ends about 4,850 cycles after its pilot burst starts,
+so it always ends before the next burst.
+
+Symbol buffer
+-------------
+
+Tone ``k`` of buffer slot ``s`` is held in bank ``k mod 4`` at address
+``300 s + floor(k / 4)``. Slots 0 to 2 hold symbols 3 to 5, 7 to 9, or 11
+(slot 0). During a replay of ``n`` symbols area ``a`` reads its global tone
+``g = t - a`` (0 to ``1200 n - 1``) from bank ``g mod 4`` at address
+``floor(g / 4)``, which follows from the slot layout because 1,200 is a
+multiple of four.
+
+Each slot has a valid bit. It is cleared when a burst starts to write the slot,
+set when that burst ends with exactly 1,200 tones, and cleared when the slot is
+replayed, abandoned or discarded.
+
+Grid banks
+----------
+
+Each partition has two grid banks. Word ``m`` holds the smoothed estimate of
+pilot ``m`` of one pilot symbol for both antennas. The top holds the ownership:
+``late_bank`` is the bank that holds the latest good pilot of the subframe.
+Every forwarded pilot burst is written into the other bank, whose number the
+top sends with the burst (``tone_bank``). Ownership moves to that bank only when
+the burst ends good. A dropped pilot burst therefore leaves the bank of the
+previous good pilot untouched.
+
+Intake rules
+============
+
+At each ``fft_sop`` the intake classifies the burst from ``fft_subframe``,
+``fft_mbsfn`` and ``fft_symbol``. The rules are applied in the order given.
+
+1. Subframe change. If ``fft_subframe`` differs from the subframe of the
+   previous burst, or this is the first burst since reset, a new subframe
+   starts. ``tone_frame`` is sent to the partitions with the subframe number,
+   the pilot state of the old subframe is cleared, and buffered symbols that
+   were not replayed are discarded (flag ``missing``).
+2. ``CTRL.enable`` clear, a non-MBSFN subframe, or symbol 0 or 1. The burst is
+   dropped and counted. Nothing else changes.
+3. Symbol 12 to 15. The burst is dropped with flag ``order``.
+4. Pilot symbol (2, 6, 10). If its number is not greater than that of the last
+   pilot burst seen in this subframe, it is out of order: it is dropped with
+   flag ``order`` and the buffered symbols are discarded. Otherwise it is
+   forwarded to the partitions with ``tone_bank = not late_bank``. A buffered
+   replay that this pilot does not close is discarded (flag ``missing``);
+   pilot 6 closes replay A and pilot 10 closes replay B.
+5. Data symbol. Its opening pilot is 2 for symbols 3 to 5, 6 for 7 to 9 and 10
+   for 11. The symbol is accepted only if that pilot ended good in this
+   subframe and no later pilot has been seen since. Otherwise it is dropped
+   with flag ``order`` and the buffered symbols are discarded. An accepted
+   symbol that belongs to another replay than the buffered one discards the
+   buffered symbols (flag ``missing``) first.
+
+At the end of a burst:
+
+* A burst that is not exactly 1,200 tones sets flag ``length`` and is counted as
+  dropped. The intake writes and forwards only tones 0 to 1,199 of a burst, so a
+  long burst never reaches another slot or pilot.
+* A forwarded pilot ends with ``tone_end``, and ``tone_good`` is set when it had
+  1,200 tones. A good pilot moves ``late_bank``. A dropped pilot that would have
+  closed a replay discards it.
+* A good pilot that closes a replay with at least one valid slot makes that
+  replay due. So does a good symbol 11. A replay with no valid slot is not run.
+
+Replays
+-------
+
+A due replay starts only while the intake is idle. It counts as running from its
+first start marker. Every symbol of the replay keeps its place in time, so a
+replay of three symbols always takes 3,600 cycles; a symbol whose slot is not
+valid is replayed with ``replay_keep`` low, and its tones leave no port.
+
+A burst that starts while a replay is due or running wins. The replay is
+abandoned for all four areas (flag ``abandon``), its remaining outputs are not
+sent, and its slots are discarded. Because the new burst can be a pilot that
+writes a grid bank which the replay was reading, ``replay_abort`` reaches the
+partitions before the first pilot tone, and the bank reads stop before the
+intake's first write.
+
+A replay that runs to its end clears its slot valid bits and is counted.
+
+Flags and counters
+------------------
+
+Every flag is sticky and is cleared by writing one to it. A flag that is set by
+the hardware in the same cycle as software clears it stays set. The counters
+are 16 bits wide and wrap.
+
+========== ==================================================================
+flag       set when
+========== ==================================================================
+length     a burst ends with a length other than 1,200 tones
+order      a pilot is out of order, a data symbol has no opening pilot, or
+           a symbol number is 12 or more
+missing    a replay runs with an invalid slot, or buffered symbols are
+           discarded because their closing pilot did not come
+abandon    a replay is abandoned by a burst
+stray      ``fft_valid`` is high without ``fft_sop`` while no burst is open
+========== ==================================================================
+
+Area configuration
+==================
+
+Each area has an area ID (0 to 255), an enable and a subframe mask (one bit
+for each of subframes 0 to 9). Software writes them into shadow registers,
+which sets the pending bit. At the next ``tone_frame`` the shadow values become
+active and the pending bit clears. A configuration therefore changes only at
+the first burst of a subframe, and a pilot burst whose ``tone_sop`` is in the
+same cycle as ``tone_frame`` already uses the new values. If a write and a
+load meet in one cycle, the load takes the old shadow value and the pending
+bit stays set.
+
+An area that is not enabled ignores pilots, writes no grid word, takes no
+snapshot and sends nothing. An enabled area whose mask bit for the current
+subframe is clear processes its pilots and receives its replays, but sends
+nothing.
+
+Pilot unit
+==========
+
+Gold sequence
+-------------
+
+The scrambling sequence is that of 3GPP TS 36.211 (section 7.2), with
+``N_C = 1600``, ``x1(0) = 1`` and ``x1(1..30) = 0``. ``x2`` starts from
+
+``c_init = 2^9 (7 (n_s + 1) + l + 1) (2 N_ID + 1) + N_ID``
+
+where ``N_ID`` is the active area ID, ``n_s = 2 subframe`` for symbol 2 and
+``2 subframe + 1`` for symbols 6 and 10, and ``l`` is 2, 0 and 4 for symbols
+2, 6 and 10. With 100 resource blocks, pilot ``m`` uses ``c(2m + 60)`` and
+``c(2m + 61)`` (the offset ``m' = m + 30`` of section 6.10.2.2). The generator
+therefore starts from ``x1`` and ``x2`` advanced by 1,660 steps: ``x1`` is a
+constant state, and ``x2`` is ``c_init`` multiplied by a constant 31 by 31
+matrix over GF(2). It then advances two steps for each pilot.
+
+Estimate
+--------
+
+All values below are two's complement, ``>>`` is an arithmetic shift (floor),
+and ``sat_n`` saturates to ``n`` signed bits. For pilot ``m`` of antenna ``i``
+with tone ``y = yI + j yQ`` (16-bit components) and ``sI = 1 - 2 c(2m + 60)``,
+``sQ = 1 - 2 c(2m + 61)``:
+
+================ =================================================== ==========
+value            definition                                          bits
+================ =================================================== ==========
+``ls``           ``y conj(s)``: ``yI sI + yQ sQ``, ``yQ sI - yI sQ``  17
+``sm``           ``ls[m-1] + 2 ls[m] + ls[m+1]``                     19
+``d``            ``2 ls[m] - ls[m-1] - ls[m+1]``                      19
+estimate         ``sat_E((sm + 2^(18-E)) >> (19 - E))``               ``E``
+================ =================================================== ==========
+
+``E`` is ``EST_BITS``. At the edges ``ls[-1] = ls[0]`` and ``ls[600] = ls[599]``.
+Grid word ``m`` holds, from bit 0 up, antenna 0 I and Q, then antenna 1 I and Q,
+each ``E`` bits; the bits above ``4 E`` are written as zero.
+
+Power and noise
+---------------
+
+For each pilot the power term is the sum over both antennas and both components
+of ``(ls >> 6)^2``, and the noise term the same sum of ``(d >> 8)^2``. Each term
+is below ``2^22``, so a symbol's sums fit 32 bits. The sums of a pilot symbol
+are kept apart and added to the subframe totals (34 bits) only when the top
+reports a good burst (``tone_end`` with ``tone_good``); the good-pilot count
+then rises by one.
+
+A snapshot copies the totals, saturated to 32 bits, with the subframe number
+and the good-pilot count into the snapshot registers, counts itself and clears
+the totals. It is taken at ``tone_end`` of pilot 10 (good or not) and at
+``tone_frame`` when the totals hold a pilot burst of the old subframe that no
+snapshot has taken, so a subframe that misses pilot 10 is still reported, with
+its lower count.
+
+Equalizer
+=========
+
+Each replayed symbol has an earlier and a later pilot symbol. ``replay_bank``
+names the bank of the later pilot, and the other bank holds the earlier one.
+The pilot pattern of each follows from the replay table above.
+
+Frequency interpolation
+-----------------------
+
+For tone ``k`` the equalizer reads word ``hi(k)`` of each bank it needs:
+``min(ceil(k / 2), 599)`` in a bank of the even pattern and ``floor(k / 2)`` in
+a bank of the odd pattern. With ``R(k)`` the word read for tone ``k`` and
+``R(-1) = R(0)``, the interpolated value is ``F(k) = R(k) + R(k - 1)`` (``E + 1``
+bits), which is twice the mean of the two pilots beside the tone, or twice the
+pilot itself on a pilot tone. A tone outside the outermost pilots (tone 1,199 in
+the even pattern, tone 0 in the odd one) takes the edge pilot's estimate, and no
+address outside 0 to 599 is ever read.
+
+Time interpolation and combining
+--------------------------------
+
+With the earlier weight ``w`` (3, 2, 1 or 0 quarters) the estimate for antenna
+``i`` is ``h = sat_E((w F_early + (4 - w) F_late + 4) >> 3)``. The combined
+tone is
+
+================ ======================================================= ======
+value            definition                                              bits
+================ ======================================================= ======
+``z``            ``sum_i conj(h_i) y_i``: ``hI yI + hQ yQ``,             ``E+18``
+                 ``hI yQ - hQ yI``, summed over both antennas
+``g``            ``sum_i hI^2 + hQ^2``                                    ``2E+1``
+I, Q             ``sat_16((z + 2^(S-1)) >> S)``, ``S = E - 3``            16
+gain             ``g`` rounded the same way with ``G = 2E - 19``,         16
+                 saturated to 0 to 65,535
+================ ======================================================= ======
+
+``comb<a>_data`` carries I in bits 15 to 0, Q in 31 to 16 and the gain in 47 to
+32. The scaling keeps the output level the same for every ``EST_BITS``.
+
+Pipeline and latency
+====================
+
+The latency from a symbol-buffer read (the edge on which a bank samples the read
+address) to the combined tone at the east port is 8 cycles, equal for the four
+areas. The specification's limit is 10.
+
+==== =================================================== =========
+edge register                                             level
+==== =================================================== =========
+0    bank samples the read address                        chest
+1    bank data register at the bank pins                  chest
+2    crossbar register at the partition's west edge       chest
+3    tone input register; estimate register                area_est
+4    products of data and estimate                         area_est
+5    per-antenna sums                                      area_est
+6    antenna sum and gain word                             area_est
+7    scaling, rounding and saturation to 16 bits           area_est
+8    output register at the east edge                      area_est
+==== =================================================== =========
+
+The estimate for a tone must be in its register at edge 3. Its grid address is
+sampled at edge 0, the grid data is registered at edge 1, ``F`` at edge 2 and
+``h`` at edge 3. ``replay_start`` reaches the partition's pins 8 cycles ahead
+of the symbol's ``tone_sop``, which leaves the grid address and the weights
+time to settle. Every SRAM output is registered next to its pins, and logic
+starts in the following cycle.
+
+The first ``replay_start`` of a replay comes at least 16 cycles after
+``tone_end`` of the pilot that made it due. The pilot unit writes its last grid
+word within 12 cycles of the last pilot tone at its pins, so grid writes and
+equalizer reads never meet on a bank's single port.
+
+When ``replay_abort`` is sampled, every valid bit of the equalizer pipeline and
+the output register is cleared at the next edge. At the top, ``comb<a>_valid``
+is low in every cycle from cycle ``c + 4`` on, where ``c`` is the cycle in which
+``fft_sop`` of the abandoning burst is high.
+
+Clocking
+========
+
+``clk`` (9.6 ns) enters the west edge at mid-height and clocks everything but
+the APB side of the bridge. ``pclk`` (20 ns) enters the north edge and is
+asynchronous to ``clk``. In scan shift both run at 40 ns.
+
+Every SRAM is clocked about 0.8 ns (slow corner) ahead of the registers around
+it. The banks' input hold time is up to 1.05 ns at the slow corner, which would
+otherwise cost hundreds of hold buffers, and the read path gains the same
+0.8 ns. The bank's clock-to-output of 7.3 ns at the slow corner leaves room for
+nothing but the register at its pins.
+
+Clock gates (``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``) stop a unit
+outside its window. The crossbar registers and the partition's tone input
+registers run during pilot bursts and replays. The equalizer runs from its
+first ``replay_start`` until its last tone has left the output register, and
+the pilot unit from ``tone_sop`` of a pilot until its last grid write and the
+snapshot. Valid bits and the east output registers are on the ungated clock.
+``scan_en`` opens every gate.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``presetn`` the APB side of the bridge.
+Each asserts asynchronously and is released through a two-stage synchronizer in
+its own domain. The partition synchronizes the top's core reset again. In
+``test_mode`` the synchronizers are bypassed so that the tester controls the
+resets.
+
+The core reset alone clears the intake, the buffer and grid state, the replay
+controller, the pipelines and the area registers, while the APB side keeps
+running. The SRAM contents are not cleared, and the slot valid bits make them
+unused. ``fft_ready`` is low while the core domain or any partition is in reset.
+
+The APB side sees a core reset through a flag that ``rst_n`` sets
+asynchronously and that clears two ``pclk`` edges after ``rst_n`` rises. The
+flag clears the request at once. While the flag is set, an access ends with
+``apb_pslverr``, and an access in flight ends the same way. The APB reset
+alone clears the APB side. After either reset the APB side raises no new
+request until it has seen the acknowledge low, with ``apb_pready`` low
+meanwhile. Address, direction, write data and read data are held in registers
+without reset, loaded only while the handshake is idle and kept until it is
+idle again, so a reset of one side never changes what the other side samples.
+
+Minimum reset lengths
+---------------------
+
+========== ============================ =========================================
+reset      minimum low time              reason
+========== ============================ =========================================
+``rst_n``  2 ``clk`` periods (19.2 ns)   every core flop clears on assertion and
+                                         the APB flag is set asynchronously, so
+                                         the length only has to be a clean pulse
+``presetn`` 8 ``pclk`` periods (160 ns),  the core side finishes any handshake it
+            with ``clk`` running          has started within 10 ``clk`` cycles
+                                         (96 ns) after the request falls, and the
+                                         acknowledge synchronizer needs two more
+                                         ``pclk`` edges to show it low
+========== ============================ =========================================
+
+A write takes effect exactly when the core side samples its request, so an
+access that a reset cuts short may or may not have taken effect, and software
+reads the register back.
+
+Test
+====
+
+Every flip-flop is a scan flip-flop. Each partition has four chains; the top
+has three chains on ``clk`` and one on ``pclk``, twenty in all, and no chain
+changes clock. Chains are stitched by location after the first global
+placement, and no chain ends on a synchronizer's first stage. The scan ports
+stand in the RTL of both levels, with the scan outputs tied low until the
+chains are stitched. ``scan_en`` is distributed by a buffer tree.
+
+Floorplan
+=========
+
+The outline is rectangular, 1:1.6 wide to high, with tones entering west,
+combined outputs leaving east and APB on the north edge. Sizes below come from
+the SRAM (784.48 by 336.46 um) and the architecture's region widths; the
+outline is fixed at RTL freeze from the trial synthesis areas.
+
+Top level
+---------
+
+============================ =================================================
+region                        size
+============================ =================================================
+west bank column              336.46 um wide (banks rotated R90, pins east),
+                              bank ``b`` beside partition row ``b``
+west cell strip               about 110 um
+routing corridor              about 130 um, no cells
+partition column              1,440 um wide, four rows of 790 um with 30 um
+                              plain channels
+east strip                    at least 15 um, one buffer a port
+die                           about 2,070 by 3,310 um (1:1.6)
+============================ =================================================
+
+The width is 336 + 110 + 130 + 1,440 + 15 = 2,031 um plus margins, and the
+height 4 x 790 + 3 x 30 = 3,250 um plus margins. The corridor carries the
+crossbar buses (4 x 64 bits), the intake bus and the register bus on Metal2 and
+Metal4, and TopMetal1 over the banks takes the rest. A cut between two rows
+carries about 420 long nets, more than the strip's own tracks beside its cells
+can hold.
+
+Partition
+---------
+
+The partition is about 1,440 by 790 um. Its grid banks form its west side, bank
+0 in R0 at the top and bank 1 mirrored at the bottom, with their pin edges
+facing a channel of 790 - 2 x 336.46 = 117 um (about 110 um once the halos are
+taken). The grid registers sit in that channel, and the tone input and register
+bus pins are on the west edge at its height. The pilot unit and equalizer fill
+the region east of the banks, and the output registers line the east edge. If
+the trial synthesis gives more than about 430,000 um2 of partition cells, the
+two banks go side by side along the north edge instead, and the partition is
+then at least 1,590 um wide.
+
+Utilization is standard-cell area over the area that standard cells may use,
+the core less SRAMs, partitions, their halos, the plain channels and the
+corridor: 54% in the partition and 52% at the top.
+
+Pins
+----
+
+========== ============ ===========================================================
+level      edge         pins
+========== ============ ===========================================================
+chest      west         100: clock, reset, the FFT link (75), scan enable, test
+                        mode and 20 scan inputs
+chest      east         236: four combined ports of 54 and 20 scan outputs
+chest      north        83: the APB port with its clock and reset
+area_est   west         166: clock, reset, test (8), tone (79), replay (8), register
+                        bus (39 in, 32 out)
+area_est   east         58: the combined port (54) and 4 scan outputs
+========== ============ ===========================================================
+
+The register read data ``reg_rdata`` is the one output on the partition's west
+edge, since the register bus runs down the top's west strip.
+
+Layers and grids
+----------------
+
+Partition signals use Metal1 to Metal5. Its grid has Metal1 rails, Metal5
+straps (which also cross the banks' Metal4 supply pins) and TopMetal1 straps,
+and its supply pins are on TopMetal1. Top signals use up to TopMetal1. The top's
+grid uses TopMetal1 and TopMetal2, joins the partitions' pins from TopMetal2,
+and reaches the rotated banks' Metal4 supply pins through stacked vias from
+TopMetal1. The 3% static IR-drop limit is split 1.5% to the partition and 1.5%
+to the top.
+
+Timing budgets
+==============
+
+============================== ====================================================
+item                           budget
+============================== ====================================================
+``clk``                        9.6 ns, setup uncertainty 0.3 ns, hold 0.05 ns, 5% OCV
+``pclk``                       20 ns, same uncertainties
+shift                          40 ns on both clocks
+``fft_*``                      input delay 3.8 ns; output delay 3.8 ns on ``fft_ready``
+``comb*``                      output delay 4.8 ns
+``apb_*``                      input and output delay 9 ns against ``pclk``
+crossings                      ``set_max_delay`` 9.6 ns with the hold check removed
+============================== ====================================================
+
+Partition ports
+---------------
+
+The top's side of a register-to-register path into or out of a partition takes
+at most 40% of the period, 3.84 ns. The partition's inputs and ``reg_rdata``
+are therefore constrained at 3.84 ns. A ``comb_`` output drives the top's
+``comb*`` port through one buffer and about 1,400 um of wire, about 0.25 ns,
+so its partition budget is 4.8 + 0.3 = 5.1 ns, which leaves the partition
+9.6 - 5.1 - 0.3 = 4.2 ns from its clock pin to the output pin. The 40% rule
+would have allowed 5.46 ns there, more than the top can take.
+
+Size
+====
+
+The requirements estimate about 17,000 placed cells in each partition and 9,000
+of the top's own. ``EST_BITS`` (10 to 14, planned 12) moves the partition size
+most, through the eight 16 by ``EST_BITS`` multipliers and four squarers of the
+equalizer, and is set from the first synthesis. The chosen value and the counts
+are recorded with the runs.
