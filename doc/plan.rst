@@ -91,7 +91,7 @@ pilot ``m`` of one pilot symbol for both antennas. The top holds the ownership:
 ``late_bank`` is the bank that holds the latest good pilot of the subframe.
 Every forwarded pilot burst is written into the other bank, whose number the
 top sends with the burst (``tone_bank``). Ownership moves to that bank only when
-the burst ends good. A dropped pilot burst therefore leaves the bank of the
+the burst ends good, and ``late_bank`` keeps its value across subframes. A dropped pilot burst therefore leaves the bank of the
 previous good pilot untouched.
 
 Intake rules
@@ -102,7 +102,7 @@ At each ``fft_sop`` the intake classifies the burst from ``fft_subframe``,
 
 1. Subframe change. If ``fft_subframe`` differs from the subframe of the
    previous burst, or this is the first burst since reset, a new subframe
-   starts. ``tone_frame`` is sent to the partitions with the subframe number,
+   starts, even if the burst is then dropped. ``tone_frame`` is sent to the partitions with the subframe number,
    the pilot state of the old subframe is cleared, and buffered symbols that
    were not replayed are discarded (flag ``missing``).
 2. ``CTRL.enable`` clear, a non-MBSFN subframe, or symbol 0 or 1. The burst is
@@ -124,7 +124,8 @@ At each ``fft_sop`` the intake classifies the burst from ``fft_subframe``,
 At the end of a burst:
 
 * A burst that is not exactly 1,200 tones sets flag ``length`` and is counted as
-  dropped. The intake writes and forwards only tones 0 to 1,199 of a burst, so a
+  dropped, whichever rule applied at its start (a burst is counted as dropped
+  once). The intake writes and forwards only tones 0 to 1,199 of a burst, so a
   long burst never reaches another slot or pilot.
 * A forwarded pilot ends with ``tone_end``, and ``tone_good`` is set when it had
   1,200 tones. A good pilot moves ``late_bank``. A dropped pilot that would have
@@ -162,8 +163,11 @@ flag       set when
 length     a burst ends with a length other than 1,200 tones
 order      a pilot is out of order, a data symbol has no opening pilot, or
            a symbol number is 12 or more
-missing    a replay runs with an invalid slot, or buffered symbols are
-           discarded because their closing pilot did not come
+missing    a replay becomes due with an invalid slot, or a valid slot is
+           discarded by a subframe change, by a pilot that does not close
+           its replay, by a dropped closing pilot, or by a data symbol of
+           another replay (discards by an out-of-order pilot, a data symbol
+           without its opening pilot, or an abandon leave it clear)
 abandon    a replay is abandoned by a burst
 stray      ``fft_valid`` is high without ``fft_sop`` while no burst is open
 ========== ==================================================================
@@ -215,9 +219,9 @@ with tone ``y = yI + j yQ`` (16-bit components) and ``sI = 1 - 2 c(2m + 60)``,
 ================ =================================================== ==========
 value            definition                                          bits
 ================ =================================================== ==========
-``ls``           ``y conj(s)``: ``yI sI + yQ sQ``, ``yQ sI - yI sQ``  17
-``sm``           ``ls[m-1] + 2 ls[m] + ls[m+1]``                     19
-``d``            ``2 ls[m] - ls[m-1] - ls[m+1]``                      19
+``ls``           ``y conj(s)``: ``yI sI + yQ sQ``, ``yQ sI - yI sQ``  18
+``sm``           ``ls[m-1] + 2 ls[m] + ls[m+1]``                     20
+``d``            ``2 ls[m] - ls[m-1] - ls[m+1]``                      20
 estimate         ``sat_E((sm + 2^(18-E)) >> (19 - E))``               ``E``
 ================ =================================================== ==========
 
@@ -230,7 +234,7 @@ Power and noise
 
 For each pilot the power term is the sum over both antennas and both components
 of ``(ls >> 6)^2``, and the noise term the same sum of ``(d >> 8)^2``. Each term
-is below ``2^22``, so a symbol's sums fit 32 bits. The sums of a pilot symbol
+is at most ``2^22``, so a symbol's sums fit 32 bits. The sums of a pilot symbol
 are kept apart and added to the subframe totals (34 bits) only when the top
 reports a good burst (``tone_end`` with ``tone_good``); the good-pilot count
 then rises by one.
@@ -240,7 +244,8 @@ and the good-pilot count into the snapshot registers, counts itself and clears
 the totals. It is taken at ``tone_end`` of pilot 10 (good or not) and at
 ``tone_frame`` when the totals hold a pilot burst of the old subframe that no
 snapshot has taken, so a subframe that misses pilot 10 is still reported, with
-its lower count.
+its lower count. A snapshot at ``tone_frame`` is taken before the shadow
+registers are loaded and records the old subframe.
 
 Equalizer
 =========
@@ -353,7 +358,9 @@ resets.
 The core reset alone clears the intake, the buffer and grid state, the replay
 controller, the pipelines and the area registers, while the APB side keeps
 running. The SRAM contents are not cleared, and the slot valid bits make them
-unused. ``fft_ready`` is low while the core domain or any partition is in reset.
+unused. ``late_bank`` returns to 0. ``fft_ready`` is low while the core domain or any partition is in reset.
+Tones of a burst that go on after a core reset ends have no ``fft_sop`` and
+are taken as stray.
 
 The APB side sees a core reset through a flag that ``rst_n`` sets
 asynchronously and that clears two ``pclk`` edges after ``rst_n`` rises. The

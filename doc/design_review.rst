@@ -1,0 +1,159 @@
+=============
+Design review
+=============
+
+The plan was reviewed for faults that can be shown with a concrete case. Each
+row gives the failing case as it stood in the plan, its severity, what was
+changed, and the test or run that covers it. R1 to R10 come from the first
+review of the architecture. R11 to R13 come from a second reading of the plan
+and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the crossbar gated outside replays, pilot bursts never reached a
+       partition, so no grid word was written. The equalizer's gate closed at the
+       last bank read and froze up to eight tones with ``comb_valid`` high, and
+       the pilot unit's gate closed at the last pilot tone and lost pilots 598
+       and 599 and the snapshot.
+     - high
+     - Each gate's window covers the unit's lead and drain. Crossbar and tone
+       input registers run during pilot bursts and replays. Valid bits and the
+       east output registers are on the free clock and are cleared on abandon.
+     - Bench runs ``workload`` and ``abandon`` with the gates in; the abandon
+       run checks that no tone leaks after the abandoning ``fft_sop``.
+   * - R2
+     - The pin-side rule put the partition's register read data on its east
+       edge, 1,500 um and a channel away from the bridge at the north end of the
+       west strip.
+     - medium
+     - ``reg_rdata`` is a west-edge output, the one exception to the rule.
+     - The floorplan check, which holds every partition pin to its side with
+       that exception.
+   * - R3
+     - Tone 1,199 of the even pattern interpolated pilots 599 and 600, and
+       tone 0 of the odd pattern pilots 1,023 and 0. Neither 600 nor 1,023 is
+       ever written, so every data symbol carried unknown values at its edges.
+     - medium
+     - Grid addresses stay within 0 to 599 and a tone outside the outermost
+       pilots takes the edge pilot, in the specification and the model.
+     - Bench run ``edges`` (tones 0, 1, 1,198 and 1,199 in both patterns) and
+       the four-state reset simulation.
+   * - R4
+     - A cut between partition rows 1 and 2 carried about 490 long nets against
+       about 330 tracks left in a 120 um strip beside its cells, with no detour
+       over the banks or partitions.
+     - high
+     - A cell-free routing corridor of about 130 um beside the strip, one intake
+       bus for write data and pilots, and a narrow register bus with read data
+       ORed at each row. The outline grew to about 2,070 by 3,310 um.
+     - The top's trial placement and global route, with the corridor's overflow
+       recorded in the run records.
+   * - R5
+     - The banks need 0.85 to 1.05 ns of input hold at the slow corner against
+       about 0.32 ns of launch delay. Without delay cells that is about 2,600
+       buffers at the top, over the hold-buffer limit.
+     - high
+     - Every SRAM is clocked about 0.8 ns ahead of its registers, which costs
+       nothing on the input setup (over 5 ns spare) and gains the read path the
+       same time.
+     - The hold-buffer area script at each level, and the SRAM clock arrivals
+       in the clock-tree run record.
+   * - R6
+     - The top's side of a ``comb_`` path is the 4.8 ns output delay plus about
+       0.25 ns, 53% of the period, so a partition budget from the 40% rule
+       would pass clock-to-pin paths 1.2 ns longer than the top can take.
+     - low
+     - ``comb_`` budgets come from the port budget plus the top's buffer and
+       wire (5.1 ns). The 40% rule stays for register-to-register crossings.
+     - Flat timing across the hierarchy at the ``comb*`` ports.
+   * - R7
+     - A 19.2 ns core reset fits between two ``pclk`` edges, so the APB side
+       missed it and the core ran the pending access again on reset registers.
+       If the APB side did see it and raised a new request before the
+       acknowledge fell, every later access completed one handshake early with
+       the previous read data.
+     - high
+     - ``rst_n`` sets a flag on the APB side asynchronously, which clears the
+       request at once. No new request is raised before the acknowledge is
+       seen low. A write takes effect exactly when the core samples it. Each
+       reset's minimum length is derived in the specification.
+     - The bridge's Murphi model with either reset at any time, and bench runs
+       with each reset at its minimum length in each cycle of a transfer, with
+       read-back.
+   * - R8
+     - Pilot 6 at cycle 0 and an early symbol 7 at cycle 1,000: the replay
+       started at about 1,215 while the intake wrote tone 213 into the banks,
+       and slot 0, already holding tones 0 to 212 of symbol 7, was replayed as
+       symbol 3 with no flag.
+     - medium
+     - A replay starts only while the intake is idle and counts as running from
+       its first marker. A burst in progress when a replay is due, or arriving
+       during one, abandons it and discards its symbols.
+     - The ownership Murphi model with bursts at any time, and bench run
+       ``order`` with this spacing.
+   * - R9
+     - A new area ID written after pilot 2 changed the seed of pilot 6, so
+       7,200 tones blended two areas' channels with no flag. A mask bit cleared
+       at tone 600 sent a ``sop`` and 600 tones.
+     - medium
+     - Area ID, enable and mask are shadowed and loaded at the first burst of
+       the next subframe, with a pending bit.
+     - Bench run ``config``, which writes each of them mid-subframe and checks
+       that the change lands on the next subframe exactly.
+   * - R10
+     - A 700-tone pilot 6 wrote pilots 0 to 349 into the other bank before it
+       was dropped, after which the top and the partitions disagreed on which
+       bank held pilot 10, and symbol 11 was combined with a half-written
+       bank. A long data burst in slot 2 reached address 1,024 at tone 1,696
+       and wrapped into slot 0.
+     - medium
+     - The top sends the grid bank with each pilot burst and moves ownership
+       only on a good burst. Writes stop at tone 1,199.
+     - Bench run ``length`` with short and long pilot and data bursts, followed
+       by good subframes whose outputs must match the model.
+   * - R11
+     - A write raised the request and the core's first synchronizer stage took
+       it, then ``presetn`` cleared the address and data before the core
+       sampled them, so the core wrote zero or a mix of bits to another
+       register. In the mirror case ``rst_n`` cleared the read data after the
+       APB side had taken the acknowledge, and the read ended without an error
+       and with wrong data.
+     - high
+     - Address, direction, write data and read data are held in registers
+       without reset, loaded only while the handshake is idle and kept until
+       it is idle again.
+     - The bridge's Murphi model, and the bench's reset runs, which check that
+       a write lands whole on its own register or not at all and that a read
+       returns its own register's value.
+   * - R12
+     - Pilot 2 and symbol 3 good, symbol 4 dropped at 700 tones, symbol 5 and
+       pilot 6 good. Slot 1 held 700 tones of symbol 4 and 500 of an older
+       symbol, and all 1,200 left as symbol 4. Skipping the slot instead would
+       have made symbol 5 the second symbol after the marker and given it the
+       weight of symbol 4.
+     - medium
+     - Each slot has a valid bit, set only by a good burst. The replay keeps
+       its three-symbol timing, and a symbol whose slot is not valid is sent
+       with ``replay_keep`` low and leaves no port.
+     - The ownership Murphi model, and bench runs ``order`` and ``length``
+       with a missing and a short data symbol.
+   * - R13
+     - Pilot 6 stopped after 700 tones. Its 350 pilots were already in the
+       partition's power and noise sums when the top found the wrong length,
+       and nothing told the partition, so the snapshot covered 1,550 pilots
+       and read about 29% high while the combined tones stayed right.
+     - medium
+     - Each pilot symbol is summed apart and added to the subframe totals only
+       on ``tone_end`` with ``tone_good``. The snapshot records the subframe
+       and the number of good pilot symbols, and is also taken when pilot 10
+       is missing.
+     - Bench run ``length``, which reads the snapshot registers after a short
+       pilot burst.

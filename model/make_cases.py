@@ -1,0 +1,431 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases of Hyrax-CHEST into tests/cases/."""
+
+import argparse
+import os
+import pathlib
+import random
+import sys
+import zlib
+
+from chest_model import APB_SPAN, REPLAY_MARGIN, TONES, Burst, Chest, ModelError
+from stimulus import Transmitter, burst_tones
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+START_SPACING = 5000
+FIRST_IDLE = 2000
+SETTLE = 2 * REPLAY_MARGIN
+EVENT_SPACING = 50
+RESET_SPACING = 200
+GAP_GUARD = 100
+DRAIN = 6000
+STRAY_MARGIN = 64
+
+WRITE, READ, CORE_RESET, APB_RESET, BOTH_RESETS = 1, 2, 3, 4, 5
+
+ID, CTRL, STATUS, BURSTS, REPLAY_COUNT, GRID = 0x000, 0x004, 0x008, 0x00C, 0x010, 0x014
+AREA_ID, AREA_CTRL, SF_MASK, STATE, POWER, NOISE, SNAPSHOT, SYMBOLS = range(0, 0x20, 4)
+
+
+def area_register(area, offset):
+    return 0x100 * (area + 1) + offset
+
+
+def spec(symbol, **options):
+    return dict(symbol=symbol, **options)
+
+
+class Case:
+    def __init__(self, name, est_bits, area_ids, amplitude=4096.0, noise=40.0, edge_gain=None):
+        self.name = name
+        self.area_ids = list(area_ids)
+        self.rng = random.Random(zlib.crc32(name.encode()))
+        self.model = Chest(est_bits)
+        self.amplitude = amplitude
+        self.noise = noise
+        self.edge_gain = edge_gain
+        self.levels = (1.0, 0.8, 0.9, 0.7)
+        self.modulations = ("qpsk", "16qam", "qpsk", "16qam")
+        self.air = [self._transmitter(area, area_id) for area, area_id in enumerate(area_ids)]
+        self.bursts = []
+        self.tones = []
+        self.events = []
+        self.queue = []
+        self.last_end = None
+        self.last_length = 0
+        self.cycles = 0
+
+    def _transmitter(self, area, area_id):
+        return Transmitter(self.rng, area_id, self.levels[area], self.modulations[area],
+                           edge_gain=self.edge_gain)
+
+    def on_air(self, area, area_id):
+        self.air[area] = self._transmitter(area, area_id)
+
+    # register traffic
+
+    def write(self, address, data, offset=None):
+        self.queue.append((WRITE, address, data, offset))
+
+    def read(self, address, offset=None):
+        self.queue.append((READ, address, 0, offset))
+
+    def reset(self, kind, offset=None):
+        self.queue.append((kind, 0, 0, offset))
+
+    def configure(self, enables=(1, 1, 1, 1), masks=(0x3FF,) * 4):
+        for area in range(4):
+            self.write(area_register(area, AREA_ID), self.area_ids[area])
+            self.write(area_register(area, AREA_CTRL), enables[area])
+            self.write(area_register(area, SF_MASK), masks[area])
+        self.write(CTRL, 1)
+
+    def read_status(self, clear=True):
+        self.read(STATUS)
+        if clear:
+            self.write(STATUS, 0x1F)
+            self.read(STATUS)
+
+    def read_counters(self):
+        for address in (BURSTS, REPLAY_COUNT, GRID):
+            self.read(address)
+
+    def read_snapshots(self):
+        for area in range(4):
+            for offset in (POWER, NOISE, SNAPSHOT, SYMBOLS):
+                self.read(area_register(area, offset))
+
+    def read_state(self):
+        for area in range(4):
+            self.read(area_register(area, STATE))
+
+    def read_all(self):
+        for address in (ID, CTRL, STATUS, BURSTS, REPLAY_COUNT, GRID, 0x018, 0x0FC, 0x500, 0xFFC):
+            self.read(address)
+        for area in range(4):
+            for offset in range(0, 0x24, 4):
+                self.read(area_register(area, offset))
+
+    # event placement
+
+    def _encode_event(self, kind, burst, tone, offset, address=0, mask=0, data=0):
+        if burst > 0xFFF or tone > 0xFFF or offset > 0xFFFF:
+            raise ModelError(f"event of burst {burst} does not fit its fields")
+        return (kind << 124 | burst << 112 | tone << 100 | offset << 84 | address << 64
+                | mask << 32 | data)
+
+    def _flush(self, sop):
+        index = len(self.bursts)
+        if self.last_end is None:
+            base = 0
+            time = SETTLE
+        elif sop is None:
+            base = self.last_end
+            time = base + DRAIN
+        else:
+            base = self.last_end
+            time = base + SETTLE
+        model = self.model
+
+        for kind, address, data, offset in self.queue:
+            if offset is not None:
+                time = max(time, base + offset)
+            if kind == READ:
+                while model.replay is not None:
+                    later = model.replay.clash(time, APB_SPAN)
+                    if later is None:
+                        break
+                    time = later
+            if sop is not None and time + APB_SPAN > sop - GAP_GUARD:
+                raise ModelError(f"{self.name}: events before burst {index} do not fit their gap")
+
+            mask = 0
+            if kind == WRITE:
+                model.apb_write(time, address, data)
+            elif kind == READ:
+                data, mask = model.apb_read(time, address)
+            elif kind in (CORE_RESET, BOTH_RESETS):
+                model.core_reset(time)
+            self.events.append(self._encode_event(kind, index, 0xFFF, time - base, address, mask, data))
+            self.cycles = max(self.cycles, time + APB_SPAN)
+            time += RESET_SPACING if kind >= CORE_RESET else EVENT_SPACING
+        self.queue = []
+
+    # bursts
+
+    def burst(self, symbol, subframe, length=TONES, idle=None, mbsfn=True, reset=None):
+        if idle is None:
+            idle = FIRST_IDLE if self.last_end is None else START_SPACING - self.last_length
+        sop = idle if self.last_end is None else self.last_end + idle + 1
+        self._flush(sop)
+        index = len(self.bursts)
+        if idle > 0xFFFF or length > 0xFFFF:
+            raise ModelError(f"burst {index} does not fit its fields")
+
+        tones = burst_tones(self.air, subframe, symbol, mbsfn, length, index, self.amplitude,
+                            self.noise, self.rng)
+        self.bursts.append(idle | length << 16 | symbol << 32 | subframe << 36 | int(mbsfn) << 40)
+        self.tones.extend(tones)
+        self.model.sop(sop, Burst(symbol, subframe, mbsfn, tones))
+        end = sop + length - 1
+
+        if reset is not None:
+            kind, tone = reset
+            if not 16 <= tone <= length - STRAY_MARGIN:
+                raise ModelError(f"reset at tone {tone} of burst {index} leaves the stray flag open")
+            self.events.append(self._encode_event(kind, index, tone, 0))
+            if kind in (CORE_RESET, BOTH_RESETS):
+                self.model.core_reset(sop + tone, remaining=length - tone)
+            else:
+                self.model.end(end, length)
+        else:
+            self.model.end(end, length)
+        self.last_end = end
+        self.last_length = length
+        self.cycles = max(self.cycles, end)
+
+    def subframe(self, subframe, symbols=range(12), mbsfn=True, after=None):
+        for item in symbols:
+            options = dict(item) if isinstance(item, dict) else dict(symbol=item)
+            symbol = options.pop("symbol")
+            self.burst(symbol, subframe, mbsfn=mbsfn, **options)
+            if after and symbol in after:
+                after.pop(symbol)()
+
+    # output
+
+    def finish(self):
+        self._flush(None)
+        self.model.finish()
+        self.cycles = max(self.cycles, self.last_end + DRAIN)
+        outputs = self.model.outputs
+        for area, words in enumerate(outputs):
+            previous = None
+            for word, sop, cut, replay, symbol in words:
+                if cut and previous is not None and previous is not replay:
+                    raise ModelError(f"{self.name}: area {area} has two cut replays back to back")
+                previous = replay if cut else None
+            if words and words[-1][2]:
+                raise ModelError(f"{self.name}: area {area} ends on a cut replay")
+        return [[word | symbol << 48 | int(sop) << 52 | int(cut) << 53
+                 for word, sop, cut, replay, symbol in words] for words in outputs]
+
+    def save(self, folder, command):
+        areas = self.finish()
+        folder.mkdir(parents=True, exist_ok=True)
+        counts = [len(self.bursts), len(self.tones)] + [len(words) for words in areas]
+        counts += [len(self.events), 0]
+        files = {
+            "counts.hex": (counts, 8),
+            "bursts.hex": (self.bursts, 16),
+            "tones.hex": (self.tones, 16),
+            "events.hex": (self.events, 32),
+        }
+        for area, words in enumerate(areas):
+            files[f"area{area}.hex"] = (words, 16)
+        for name, (values, digits) in files.items():
+            text = "".join(f"{value:0{digits}x}\n" for value in values)
+            (folder / name).write_text(text)
+        (folder / "README").write_text(
+            f"Generated by model/make_cases.py ({command}), do not edit.\n")
+        size = sum((folder / name).stat().st_size for name in files)
+        return counts, size
+
+
+# cases
+
+def case_workload(est_bits):
+    case = Case("workload", est_bits, (1, 77, 158, 255))
+    case.write(ID, 0)
+    case.write(area_register(0, STATE), 0xFFFFFFFF)
+    case.write(0x500, 0xFFFFFFFF)
+    case.configure()
+    for subframe in (1, 2, 3):
+        case.subframe(subframe)
+        case.read_snapshots()
+        case.read_counters()
+    case.read_all()
+    return case
+
+
+def case_order(est_bits):
+    case = Case("order", est_bits, (12, 34, 56, 78))
+    case.configure()
+
+    # pilot 6 cut short by the sop of data symbol 7
+    case.subframe(1, [0, 1, 2, 3, 4, 5, spec(6, length=1000), spec(7, idle=0), 8, 9, 13, 10, 11])
+    case.read_status()
+
+    # symbol 4 missing, its slot still holds the previous subframe's symbol
+    case.subframe(2, [0, 1, 2, 3, 5, 6, 7, 8, 1, 9, 10, 11])
+    case.read_status()
+    case.read_counters()
+
+    case.subframe(4, [0, 1, 2, 3], mbsfn=False)
+
+    # data before its pilot, a data symbol inside replay A, pilot 6 again
+    case.subframe(6, [0, 1, 3, 2, 3, 4, 5, 6, spec(7, idle=1799), 8, 9, 6, 10, 11])
+    case.read_status()
+    case.read_counters()
+
+    case.subframe(7)
+    case.read_all()
+    return case
+
+
+def case_length(est_bits):
+    case = Case("length", est_bits, (200, 3, 99, 140))
+    case.configure()
+
+    case.subframe(1, [0, 1, 2, 3, 4, 5, spec(6, length=700), 7, 8, 9, 10, 11])
+    case.read_status()
+    case.read_snapshots()
+
+    case.subframe(2, [0, 1, 2, spec(3, length=900), 4, spec(5, length=1700), 6, 7, 8, 9,
+                      spec(10, length=1700), 11])
+    case.read_status()
+    case.read_snapshots()
+    case.read_counters()
+
+    case.subframe(3)
+    case.subframe(6)
+    case.read_all()
+    return case
+
+
+def case_config(est_bits):
+    case = Case("config", est_bits, (5, 60, 130, 250))
+    case.configure()
+
+    def first_change():
+        case.write(area_register(1, AREA_ID), 61)
+        case.write(area_register(2, AREA_CTRL), 0)
+        case.write(area_register(3, SF_MASK), 0x3FF & ~(1 << 7))
+        case.read_state()
+
+    def second_change():
+        case.write(area_register(0, AREA_ID), 9)
+        case.write(area_register(2, AREA_CTRL), 1)
+        case.write(area_register(3, SF_MASK), 0x3FF)
+        case.read_state()
+
+    case.subframe(6, after={2: first_change})
+    case.read_state()
+    case.read_snapshots()
+
+    case.on_air(1, 61)
+    case.subframe(7, after={0: case.read_state, 2: second_change})
+    case.read_snapshots()
+
+    case.on_air(0, 9)
+    case.subframe(8, after={0: case.read_state})
+    case.read_all()
+    return case
+
+
+def case_edges(est_bits):
+    case = Case("edges", est_bits, (0, 128, 200, 255), amplitude=2200.0, edge_gain=3.5)
+    case.configure()
+    case.subframe(1)
+    case.read_snapshots()
+    case.subframe(6)
+    case.read_all()
+    return case
+
+
+def case_abandon(est_bits):
+    case = Case("abandon", est_bits, (21, 42, 84, 168))
+    case.configure()
+
+    # pilot 10 inside replay A, writing the bank that A reads
+    case.subframe(1, [0, 1, 2, 3, 4, 5, 6, spec(10, idle=1799), 11])
+    case.read_status()
+    case.read_counters()
+
+    # symbol 11 inside the last symbol of replay B
+    case.subframe(2, [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, spec(11, idle=2999)])
+    case.read_status()
+
+    # replay C cut by the next subframe
+    case.subframe(3)
+    case.subframe(6, [spec(0, idle=599)] + list(range(1, 12)))
+    case.read_status()
+    case.read_all()
+    return case
+
+
+def reset_case(name, kind, est_bits):
+    case = Case(name, est_bits, (7, 70, 170, 240))
+    case.configure()
+    case.subframe(1)
+
+    def during_replay():
+        case.reset(kind, offset=1800)
+        case.read(CTRL)
+        case.read(BURSTS)
+        case.read_state()
+        case.configure()
+
+    case.subframe(2, after={6: during_replay})
+    case.read_status()
+    case.read_counters()
+
+    case.subframe(3, [0, 1, 2, 3, 4, 5, spec(6, reset=(kind, 600))])
+    case.read(CTRL)
+    case.read_status()
+    case.read_state()
+    case.configure()
+    case.subframe(3, [7, 8, 9, 10, 11])
+    case.read_status()
+    case.read_counters()
+
+    case.subframe(6)
+    case.read_all()
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "order": case_order,
+    "length": case_length,
+    "config": case_config,
+    "edges": case_edges,
+    "abandon": case_abandon,
+    "reset_core": lambda est_bits: reset_case("reset_core", CORE_RESET, est_bits),
+    "reset_apb": lambda est_bits: reset_case("reset_apb", APB_RESET, est_bits),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", help="case names, all cases by default")
+    parser.add_argument("--est-bits", type=int, default=int(os.environ.get("EST_BITS", "12")))
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    args = parser.parse_args()
+
+    names = args.cases or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}")
+
+    total = 0
+    print(f"{'case':<12}{'bursts':>8}{'cycles':>9}{'tones':>9}"
+          f"{'area0':>8}{'area1':>8}{'area2':>8}{'area3':>8}{'events':>8}{'bytes':>10}")
+    for name in names:
+        command = f"python3 model/make_cases.py --est-bits {args.est_bits} {name}"
+        try:
+            case = CASES[name](args.est_bits)
+            counts, size = case.save(args.out / name, command)
+        except ModelError as error:
+            print(f"error: {name}: {error}", file=sys.stderr)
+            return 1
+        total += size
+        print(f"{name:<12}{counts[0]:>8}{case.cycles:>9}{counts[1]:>9}"
+              + "".join(f"{count:>8}" for count in counts[2:6]) + f"{counts[6]:>8}{size:>10}")
+    print(f"total {total} bytes")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
