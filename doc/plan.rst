@@ -460,7 +460,7 @@ chest      west         100: clock, reset, the FFT link (75), scan enable, test
                         mode and 20 scan inputs
 chest      east         236: four combined ports of 54 and 20 scan outputs
 chest      north        83: the APB port with its clock and reset
-area_est   west         166: clock, reset, test (8), tone (79), replay (8), register
+area_est   west         166: clock, reset and test (8), tone (79), replay (8), register
                         bus (39 in, 32 out)
 area_est   east         58: the combined port (54) and 4 scan outputs
 ========== ============ ===========================================================
