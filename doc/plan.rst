@@ -316,7 +316,12 @@ time to settle. Every SRAM output is registered next to its pins, and logic
 starts in the following cycle.
 
 The first ``replay_start`` of a replay comes at least 16 cycles after
-``tone_end`` of the pilot that made it due. The pilot unit writes its last grid
+``tone_end`` of the pilot that made it due (for replay C, 16 cycles after the
+cycle in which ``tone_end`` would be). A burst that follows another with no
+idle cycle gives the old pilot's ``tone_end`` in the same cycle as the new
+pilot's ``tone_sop``, and the partition handles the end first. A replay that is
+abandoned while still due counts as abandoned, and ``replay_abort`` is sent
+although no marker was. The pilot unit writes its last grid
 word within 12 cycles of the last pilot tone at its pins, so grid writes and
 equalizer reads never meet on a bank's single port.
 
@@ -456,7 +461,7 @@ Pins
 ========== ============ ===========================================================
 level      edge         pins
 ========== ============ ===========================================================
-chest      west         100: clock, reset, the FFT link (75), scan enable, test
+chest      west         100: clock, reset, the FFT link (76), scan enable, test
                         mode and 20 scan inputs
 chest      east         236: four combined ports of 54 and 20 scan outputs
 chest      north        83: the APB port with its clock and reset
