@@ -400,7 +400,7 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="case names, all cases by default")
-    parser.add_argument("--est-bits", type=int, default=int(os.environ.get("EST_BITS", "12")))
+    parser.add_argument("--est-bits", type=int, default=int(os.environ.get("EST_BITS", "10")))
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
     args = parser.parse_args()
 
