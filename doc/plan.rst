@@ -121,7 +121,8 @@ At each ``fft_sop`` the intake classifies the burst from ``fft_subframe``,
    symbol that belongs to another replay than the buffered one discards the
    buffered symbols (flag ``missing``) first.
 
-At the end of a burst:
+A burst that starts in the cycle after another ends is handled as two
+events, the end of the old burst first. At the end of a burst:
 
 * A burst that is not exactly 1,200 tones sets flag ``length`` and is counted as
   dropped, whichever rule applied at its start (a burst is counted as dropped
@@ -380,18 +381,29 @@ idle again, so a reset of one side never changes what the other side samples.
 Minimum reset lengths
 ---------------------
 
-========== ============================ =========================================
-reset      minimum low time              reason
-========== ============================ =========================================
-``rst_n``  2 ``clk`` periods (19.2 ns)   every core flop clears on assertion and
+=========== ============================ ========================================
+reset       minimum low time             reason
+=========== ============================ ========================================
+``rst_n``   2 ``clk`` periods (19.2 ns)  every core flop clears on assertion and
                                          the APB flag is set asynchronously, so
                                          the length only has to be a clean pulse
-``presetn`` 8 ``pclk`` periods (160 ns),  the core side finishes any handshake it
-            with ``clk`` running          has started within 10 ``clk`` cycles
-                                         (96 ns) after the request falls, and the
-                                         acknowledge synchronizer needs two more
-                                         ``pclk`` edges to show it low
-========== ============================ =========================================
+``presetn`` 8 ``pclk`` periods (160 ns), the core side finishes any handshake
+            with ``clk`` running         it has started within 10 ``clk`` cycles
+                                         (96 ns) after the request falls, and
+                                         the acknowledge synchronizer needs two
+                                         more ``pclk`` edges to show it low
+=========== ============================ ========================================
+
+The ``presetn`` minimum is what keeps the handshake in step after an APB reset.
+The APB side waits for the acknowledge to be seen low, but its synchronizer is
+cleared by the same reset, so only the length of the reset guarantees that a
+request which the core side had already taken is answered and withdrawn before
+the APB side starts again. The core side therefore has to answer within 9
+``clk`` cycles of sampling a request. The core side can also take a request that
+was withdrawn by ``presetn`` before it saw it; that access may then take
+effect. The bridge's Murphi model shows that 5 ``pclk`` periods suffice when
+the core side answers in its 10-cycle bound and that 4 do not, so the
+minimum of 8 has three periods of margin.
 
 A write takes effect exactly when the core side samples its request, so an
 access that a reset cuts short may or may not have taken effect, and software
