@@ -1,0 +1,169 @@
+==============
+Project checks
+==============
+
+Sign-off measures most of the targets of ``chest`` and ``area_est``. Four
+short checks of the project's own cover the rest: a four-state reset
+simulation, the hold-buffer share of cell area, a scan shift through every
+chain, and the outline of each placed level. Each one exits with 1 on a miss
+and also when it cannot run, so a missing file, tool or report section, a line
+it cannot read, a crash or a time-out is never a pass. The scripts are in
+``scripts/checks/``, the testbench of the reset check is ``tb/reset_x_tb.sv``,
+and the make targets are in ``tools/checks.mk``. Results and logs go to
+``build/checks/``.
+
+============== ================================ ======================== ==========================
+check          inputs                           limit                    levels
+============== ================================ ======================== ==========================
+reset_x        RTL, or the synthesized or final no control output X or Z ``chest``
+               netlists of both levels          after reset
+hold_buffers   final netlist, restricted slow   hold buffers under 8 %   both
+               Liberty                          of cell area
+scan_shift     netlist with stitched chains,    every chain delivers the both
+               chain list                       pattern after exactly
+                                                its length in shifts
+outline        placed DEF, cell and macro LEF,  ratio, utilization,      ratio, channels and
+               the level's flow settings        channels, corridor       corridor at ``chest``
+============== ================================ ======================== ==========================
+
+Reset simulation
+================
+
+The testbench instantiates ``chest``, drives every input to a known value and
+runs ``clk`` at 9.6 ns and ``pclk`` at 20 ns out of phase. Both resets are
+asserted together and each is released after its minimum length from the
+specification (Hyrax-CHEST specification, section Resets): ``rst_n`` after 2
+``clk`` periods and ``presetn`` after 8 ``pclk`` periods. From each release on,
+the outputs of that domain are sampled between clock edges:
+
+* ``fft_ready``, ``comb<a>_valid`` and ``comb<a>_sop`` must be 0 or 1, and with
+  no burst sent every ``comb<a>_valid`` must stay low.
+* ``comb<a>_sop``, ``comb<a>_symbol`` and ``comb<a>_data`` must be zero while
+  ``comb<a>_valid`` is low (Hyrax-CHEST interface, section East edge).
+* ``apb_pready`` and ``apb_pslverr`` must be 0 or 1, ``apb_pslverr`` and
+  ``apb_prdata`` must be zero while ``apb_pready`` is low, and ``apb_prdata``
+  must be known with ``apb_pready`` (Hyrax-CHEST interface, section North edge).
+
+One read of ``ID`` follows once both sides run. The run fails when
+``fft_ready`` never rises or the read gets no ``apb_pready`` within 64 ``pclk``
+cycles, because a design held in reset would otherwise pass unseen. The
+simulator runs in four states from an unknown start. On the RTL it takes the
+files of the design description with the PDK's SRAM model and its clock-gate
+cell model. On netlists it takes the same models with specify blocks off, the
+top's netlist first and the partition's after it.
+
+The check was seen to fail on ``tests/cases/reset_x/response_no_reset.patch``,
+which takes the reset off the bridge's response register in a copy of the RTL:
+``apb_pready`` is X from the release of ``presetn`` on, and the read never ends.
+
+Not checked: ``scan_out``, outputs during reset, and state that stays unknown
+inside the design without reaching a port. At the RTL an ``if`` on an unknown
+condition takes its ``else`` branch, so a register without reset can be hidden
+there that a netlist run shows, and a register that the running clock clears
+while reset is held does not show at all.
+
+Hold buffers
+============
+
+The check reads the level's netlist and the restricted slow-corner Liberty,
+and sums the Liberty area of every standard cell of the top module. Fill and
+decap cells are left out, and so are the SRAMs and, at ``chest``, the four
+partitions, which are named as macros. A cell that has no area in the Liberty
+and is not named as a macro fails the check, as does a netlist without any
+cell area. Hold buffers are found by name, because the router's hold repair
+(``repair_timing -hold``) names each buffer it inserts ``hold`` and a number
+(``hold1``, ``hold2`` and so on), as a small repair in the build folder showed.
+The report gives the count and area of all cells and of the hold buffers, by
+cell. The limit is under 8 % of the cell area at each level, from the
+requirements' targets.
+
+``tests/cases/hold_buffers/hold_heavy.v`` has two hold buffers between two
+flops (11.1 %) and must fail.
+
+Not checked: buffers that other repairs insert to fix hold under another name,
+buffers of a partition counted at the top, and whether hold is met.
+
+Scan shift
+==========
+
+The layout flow writes a chain list beside each level's results
+(``scan_chains.txt``). Each chain starts with the line
+``chain <index> <scan_in> <scan_out> <length>``, for example
+``chain 16 scan_in[16] scan_out[16] 505``, followed by its flop instances in
+order from the scan input, one name a line. Blank lines and lines starting
+with ``#`` are ignored. The top's list holds its own four chains only, since
+the partitions' chains are checked in ``area_est``.
+
+The script first holds the list to the netlist. Every listed name must be a
+scan flop of the top module, no flop may be in two chains, each chain must
+list exactly its length, and no scan flop of the module may be outside the
+list. It then writes a testbench that runs every clock at 40 ns with
+``scan_en``, ``test_mode`` and the resets held high and every other input
+low, and shifts a pseudo-random pattern of the longest length plus 64 bits
+into every chain at once. A chain passes when its scan output delivers the
+pattern, known and in order, after exactly its length in shifts. A failing
+chain is reported with the number of shifts after which the pattern did
+arrive, or as inverted or never arriving. The netlist runs in the simulator
+with the PDK's cell and SRAM models and specify blocks off.
+
+``tests/cases/scan_shift/chains.v`` is a small stitched netlist with two chains,
+one of them behind a clock gate and the reset bypass of test mode, and must
+pass with ``chains.txt``. ``broken.v`` takes the scan data of the last flop of
+chain 1 from the scan input, and must fail with that chain one shift short.
+
+Not checked: capture, the functional path of a flop, timing of the shift, and
+chains of a partition seen through the top.
+
+Outline
+=======
+
+The script reads the placed DEF with the LEF of the cells and macros. The core
+is the box around the rows. Utilization is standard-cell area over the area
+that standard cells may use (Hyrax-CHEST specification, section Floorplan):
+the core less the SRAMs and partitions with their halos, the plain channels
+between partitions and the routing corridor. Fill and decap cells are not
+counted. Halos and the corridor are taken from the level's flow settings
+(``MACRO_HALO`` and ``CORRIDOR``), and a channel is the area between two
+partitions of the column over the width they share.
+
+============ ========= ========================================================
+item         level     limit
+============ ========= ========================================================
+ratio        chest     die height over width 1.6, within 1 %
+utilization  area_est  54 % within 3 points
+utilization  chest     52 % within 3 points
+channels     chest     every channel between partitions at most 30 um
+corridor     chest     no cell overlaps the corridor, and every cell is placed
+============ ========= ========================================================
+
+The ratio, the starting utilizations and the channel width are the
+requirements' targets. The partition's outline follows from the top's and has
+no ratio of its own.
+
+``tests/cases/outline/good.def`` is a small top-level layout with three
+partitions (``case_partition.lef``) that must pass. ``bad.def`` is the same
+layout with a wider die, a 33 um channel, a cell in the corridor and fewer
+cells, and must fail all four items.
+
+Not checked: pin sides, keep-outs inside the halos, macro orientation, chains
+and routing layers, which the floorplan check covers, and the width of the
+corridor.
+
+Targets
+=======
+
+====================== =======================================================
+target                 runs
+====================== =======================================================
+``check-reset_x``      the reset simulation on the RTL, or on the netlists in
+                       ``RESET_X_NETLIST`` (top first)
+``check-hold_buffers`` hold buffers of both levels' final netlists
+                       (``HOLD_NETLIST_AREA_EST``, ``HOLD_NETLIST_CHEST``)
+``check-scan_shift``   the scan shift of both levels (``SCAN_NETLIST_*`` and
+                       ``SCAN_CHAINS_*``)
+``check-outline``      the outline of both placed levels (``OUTLINE_DEF_*``)
+``checks``             the four above
+``check-cases``        every check on its cases in ``tests/cases``, where the
+                       good cases must pass and the bad ones must fail with
+                       their expected message
+====================== =======================================================
