@@ -1,0 +1,142 @@
+CHECKS_DIR := build/checks
+CHECKS_THREADS := 3
+CHECKS_TIMEOUT := 900
+CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+CHECKS_MACROS := $(CHECKS_SRAM) area_est
+CHECKS_LIBERTY := build/kit/sg13g2_stdcell_slow_1p08V_125C.lib
+CHECKS_LEFS := $(CHECKS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHECKS_KIT)/sg13g2_sram/lef/$(CHECKS_SRAM).lef
+CHECKS_PARTITION_LEF := build/area_est/abstract/area_est.lef
+checks_results = build/$(1)/results/ihp-sg13g2/$(1)/base
+checks_setting = $(or $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk),$(2)_missing)
+
+# the SRAM's functional model, and the cell models as a library
+CHECKS_SIM_KIT := +define+FUNCTIONAL \
+  $(CHECKS_KIT)/sg13g2_sram/verilog/$(CHECKS_SRAM).v \
+  $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  -v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  -v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECKS_POPPY := timeout $(CHECKS_TIMEOUT) poppy sim --seed 1 --timescale 1ns/1ps --threads 1 \
+  --build-threads $(CHECKS_THREADS)
+
+# A run passes on exit 0 when its last line, the simulator's own "- " lines
+# aside, is the pass line. A time-out ends with exit 124 and fails.
+# $(1) log, $(2) pass line, $(3) command
+checks_run = mkdir -p $(dir $(1)); start=$$(date +%s); { $(3); } > $(1) 2>&1; status=$$?; \
+  last=$$(grep -v '^- ' $(1) | tail -n 1); \
+  if [ $$status -ne 0 ] || [ "$$last" != "$(2)" ]; then \
+    grep -E -i '^(error|fatal|%error)|: error|not found|cannot' $(1) | head -n 12; \
+    echo "FAILED with exit $$status after $$(( $$(date +%s) - start )) s, log $(1)"; exit 1; fi; \
+  echo "$(2) in $$(( $$(date +%s) - start )) s, log $(1)"
+
+# A bad input passes only when the check fails with the expected message.
+# $(1) log, $(2) expected message, $(3) command
+checks_must_fail = mkdir -p $(dir $(1)); { $(3); } > $(1) 2>&1; status=$$?; \
+  if [ $$status -eq 0 ]; then echo "the check passed a bad input, log $(1)"; exit 1; fi; \
+  if ! grep -q -e '$(2)' $(1); then \
+    tail -n 12 $(1); echo "the check failed without '$(2)', log $(1)"; exit 1; fi; \
+  echo "fails as it must (exit $$status): $$(grep -m 1 -e '$(2)' $(1))"
+
+.PHONY: checks check-reset_x check-hold_buffers check-scan_shift check-outline check-cases
+
+checks: check-reset_x check-hold_buffers check-scan_shift check-outline
+
+# reset X: the RTL, or the netlists given in RESET_X_NETLIST (top first)
+RESET_X_NETLIST ?=
+RESET_X_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  designs/chest.json)
+RESET_X_DIR = $(CHECKS_DIR)/reset_x/$(if $(RESET_X_NETLIST),netlist,rtl)
+RESET_X_SOURCES = $(if $(RESET_X_NETLIST),-nospecify $(RESET_X_NETLIST),$(RESET_X_RTL))
+
+check-reset_x:
+	@mkdir -p $(RESET_X_DIR)
+	@printf '%s\n' $(CHECKS_SIM_KIT) $(RESET_X_SOURCES) tb/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	@$(call checks_run,$(RESET_X_DIR)/run.log,RESET_X PASS,\
+	  $(CHECKS_POPPY) -f $(RESET_X_DIR)/files.f --top reset_x_tb --cache $(RESET_X_DIR)/cache)
+
+# hold buffers of each level's final netlist
+HOLD_NETLIST_AREA_EST ?= $(call checks_results,area_est)/6_final.v
+HOLD_NETLIST_CHEST ?= $(call checks_results,chest)/6_final.v
+checks_hold = timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/hold_buffers.tcl -netlist $(1) -top $(2) \
+  -liberty $(CHECKS_LIBERTY) -macros "$(CHECKS_MACROS)"
+
+check-hold_buffers: $(CHECKS_LIBERTY)
+	@mkdir -p $(CHECKS_DIR)/hold_buffers
+	@failed=0; \
+	$(call checks_hold,$(HOLD_NETLIST_AREA_EST),area_est) > $(CHECKS_DIR)/hold_buffers/area_est.log 2>&1 || failed=1; \
+	cat $(CHECKS_DIR)/hold_buffers/area_est.log; \
+	$(call checks_hold,$(HOLD_NETLIST_CHEST),chest) > $(CHECKS_DIR)/hold_buffers/chest.log 2>&1 || failed=1; \
+	cat $(CHECKS_DIR)/hold_buffers/chest.log; \
+	exit $$failed
+
+# scan shift through every chain that the layout lists; the top needs the partition's netlist
+SCAN_NETLIST_AREA_EST ?= $(call checks_results,area_est)/6_final.v
+SCAN_CHAINS_AREA_EST ?= $(call checks_results,area_est)/scan_chains.txt
+SCAN_NETLIST_CHEST ?= $(call checks_results,chest)/6_final.v
+SCAN_CHAINS_CHEST ?= $(call checks_results,chest)/scan_chains.txt
+
+# $(1) folder, $(2) netlist, $(3) top, $(4) chain list, $(5) clocks, $(6) inputs held high, $(7) more netlists
+checks_scan = mkdir -p $(1) && \
+  timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/scan_shift.tcl -netlist $(2) -top $(3) -chains $(4) \
+    -clocks "$(5)" -high "$(6)" -bench $(1)/scan_shift_tb.sv > $(1)/chains.log 2>&1; \
+  status=$$?; cat $(1)/chains.log; [ $$status -eq 0 ] && \
+  printf '%s\n' $(CHECKS_SIM_KIT) -nospecify $(2) $(7) $(1)/scan_shift_tb.sv > $(1)/files.f && \
+  $(CHECKS_POPPY) -f $(1)/files.f --top scan_shift_tb --cache $(1)/cache +seed=1
+
+check-scan_shift:
+	@failed=0; \
+	( $(call checks_run,$(CHECKS_DIR)/scan_shift/area_est.log,SCAN_SHIFT PASS,\
+	  $(call checks_scan,$(CHECKS_DIR)/scan_shift/area_est,$(SCAN_NETLIST_AREA_EST),area_est,$(SCAN_CHAINS_AREA_EST),\
+	  clk,rst_n scan_en test_mode)) ) || failed=1; \
+	( $(call checks_run,$(CHECKS_DIR)/scan_shift/chest.log,SCAN_SHIFT PASS,\
+	  $(call checks_scan,$(CHECKS_DIR)/scan_shift/chest,$(SCAN_NETLIST_CHEST),chest,$(SCAN_CHAINS_CHEST),\
+	  clk pclk,rst_n presetn scan_en test_mode,$(SCAN_NETLIST_AREA_EST))) ) || failed=1; \
+	exit $$failed
+
+# outline of each placed level
+OUTLINE_DEF_AREA_EST ?= build/area_est/3_place.def
+OUTLINE_DEF_CHEST ?= build/chest/3_place.def
+
+check-outline:
+	@mkdir -p $(CHECKS_DIR)/outline
+	@failed=0; \
+	timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/outline.tcl -def $(OUTLINE_DEF_AREA_EST) -lefs "$(CHECKS_LEFS)" \
+	  -utilization 54 -halo "$(call checks_setting,area_est,MACRO_HALO)" \
+	  > $(CHECKS_DIR)/outline/area_est.log 2>&1 || failed=1; \
+	cat $(CHECKS_DIR)/outline/area_est.log; \
+	timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/outline.tcl -def $(OUTLINE_DEF_CHEST) \
+	  -lefs "$(CHECKS_LEFS) $(CHECKS_PARTITION_LEF)" -utilization 52 -halo "$(call checks_setting,chest,MACRO_HALO)" \
+	  -ratio 1.6 -partition area_est -channel 30 -corridor "$(call checks_setting,chest,CORRIDOR)" \
+	  > $(CHECKS_DIR)/outline/chest.log 2>&1 || failed=1; \
+	cat $(CHECKS_DIR)/outline/chest.log; \
+	exit $$failed
+
+# every check on its cases in tests/cases: the good ones pass, the bad ones fail
+CHECKS_CASES := $(CHECKS_DIR)/cases
+checks_outline_case = tclsh scripts/checks/outline.tcl -def tests/cases/outline/$(1).def \
+  -lefs "$(CHECKS_LEFS) tests/cases/outline/case_partition.lef" -utilization 52 -halo "1 0.5" \
+  -ratio 1.6 -partition case_partition -channel 30 -corridor "24 30"
+
+check-cases: $(CHECKS_LIBERTY)
+	@rm -rf $(CHECKS_CASES) && mkdir -p $(CHECKS_CASES)/reset_x $(CHECKS_CASES)/scan_shift
+	@echo "reset_x, tests/cases/reset_x/response_no_reset.patch on a copy of the RTL"
+	@cp -r rtl $(CHECKS_CASES)/reset_x/ && patch -s -p1 -d $(CHECKS_CASES)/reset_x < tests/cases/reset_x/response_no_reset.patch
+	@printf '%s\n' $(CHECKS_SIM_KIT) $(addprefix $(CHECKS_CASES)/reset_x/,$(RESET_X_RTL)) tb/reset_x_tb.sv \
+	  > $(CHECKS_CASES)/reset_x/files.f
+	@$(call checks_must_fail,$(CHECKS_CASES)/reset_x/run.log,apb_pready is x,\
+	  $(CHECKS_POPPY) -f $(CHECKS_CASES)/reset_x/files.f --top reset_x_tb --cache $(CHECKS_CASES)/reset_x/cache)
+	@echo "hold_buffers, tests/cases/hold_buffers/hold_heavy.v"
+	@$(call checks_must_fail,$(CHECKS_CASES)/hold_buffers.log,hold_case FAILED,\
+	  $(call checks_hold,tests/cases/hold_buffers/hold_heavy.v,hold_case))
+	@echo "scan_shift, tests/cases/scan_shift/chains.v"
+	@$(call checks_run,$(CHECKS_CASES)/scan_shift/good.log,SCAN_SHIFT PASS,\
+	  $(call checks_scan,$(CHECKS_CASES)/scan_shift/good,tests/cases/scan_shift/chains.v,shift_case,\
+	  tests/cases/scan_shift/chains.txt,clk,rst_n scan_en test_mode))
+	@echo "scan_shift, tests/cases/scan_shift/broken.v"
+	@$(call checks_must_fail,$(CHECKS_CASES)/scan_shift/bad.log,chain 1 delivers the pattern after 1 shifts,\
+	  $(call checks_scan,$(CHECKS_CASES)/scan_shift/bad,tests/cases/scan_shift/broken.v,shift_case,\
+	  tests/cases/scan_shift/chains.txt,clk,rst_n scan_en test_mode))
+	@echo "outline, tests/cases/outline/good.def"
+	@$(call checks_run,$(CHECKS_CASES)/outline_good.log,outline: good.def passed,$(call checks_outline_case,good))
+	@echo "outline, tests/cases/outline/bad.def"
+	@$(call checks_must_fail,$(CHECKS_CASES)/outline_bad.log,bad.def FAILED (4),$(call checks_outline_case,bad))

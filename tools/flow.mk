@@ -1,0 +1,187 @@
+# place and route with laypnr in the stock flow (OpenROAD-flow-scripts)
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR := $(shell command -v laypnr)
+OPENROAD := $(shell command -v openroad)
+PNR_THREADS := 8
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+PNR_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PNR_SRAM_CELL := RM_IHPSG13_1P_1024x64_c2_bm_bist
+PNR_KIT_LEF := build/kit/sg13g2_stdcell.lef
+PNR_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(PNR_KIT_LEF) $(PNR_SRAM)/lef/$(PNR_SRAM_CELL).lef
+PNR_SLOW_LIBS := build/kit/sg13g2_stdcell_slow_1p08V_125C.lib $(PNR_SRAM)/lib/$(PNR_SRAM_CELL)_slow_1p08V_125C.lib
+PNR_FAST_LIBS := build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib $(PNR_SRAM)/lib/$(PNR_SRAM_CELL)_fast_1p32V_m55C.lib
+ABSTRACT_DIR := build/area_est/abstract
+ABSTRACT_VIEWS := $(ABSTRACT_DIR)/area_est.lef $(ABSTRACT_DIR)/area_est_slow.lib $(ABSTRACT_DIR)/area_est_fast.lib
+
+# $(1) level
+flow_results = build/$(1)/results/ihp-sg13g2/$(1)/base
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
+  -o $(CURDIR)/$(call flow_results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call flow_results,$(1))/1_2_yosys.sdc
+
+# The stock flow does not track the hooks. A changed hook removes the
+# database of its stage, and the flow redoes that stage and the ones after.
+# $(1) level, $(2) stage:file pairs
+flow_restart = for pair in $(2); do \
+  stage=$${pair%%:*}; file=$${pair\#*:}; database=$(call flow_results,$(1))/$$stage.odb; \
+  if [ -f $$database ] && [ $$file -nt $$database ]; then \
+    echo "$$file changed, $(1) restarts at $$stage"; rm -f $$database; fi; done
+
+FLOW_SHARED := 1_synth:flow/common.mk 2_1_floorplan:flow/tracks.tcl 2_1_floorplan:flow/layers.tcl \
+  2_1_floorplan:scripts/scan/swap.tcl 2_2_floorplan_macro:flow/macro_channels.tcl \
+  3_1_place_gp_skip_io:scripts/scan/stitch.tcl
+FLOW_AREA_EST := $(FLOW_SHARED) 1_synth:flow/area_est/config.mk \
+  2_2_floorplan_macro:flow/area_est/macros.tcl 2_4_floorplan_pdn:flow/area_est/pdn.tcl \
+  3_2_place_iop:flow/area_est/pins.tcl
+FLOW_CHEST := $(FLOW_SHARED) 1_synth:flow/chest/config.mk \
+  2_2_floorplan_macro:flow/chest/macros.tcl 2_4_floorplan_pdn:flow/chest/pdn.tcl \
+  3_2_place_iop:flow/chest/pins.tcl 3_3_place_gp:flow/chest/east_strip.tcl
+
+# a new netlist, new constraints or new views restart the level from synthesis
+# $(1) level, $(2) netlist, $(3) constraints, $(4) views
+define flow_inputs
+$(call flow_results,$(1))/1_2_yosys.v: $(2) $(3) $(4)
+	mkdir -p $$(@D)
+	rm -f $$(@D)/1_synth.odb $$(@D)/1_synth.sdc
+	cp $(2) $$@
+	cp $(3) $$(@D)/1_2_yosys.sdc
+endef
+$(eval $(call flow_inputs,area_est,build/area_est/synth/synth.v,constraints/area_est.sdc,$(PNR_KIT_LEF)))
+$(eval $(call flow_inputs,chest,build/chest/synth/synth.v,constraints/chest.sdc,$(PNR_KIT_LEF) $(ABSTRACT_VIEWS)))
+
+# a stage's database as DEF, beside the level's results
+# $(1) level, $(2) stage
+flow_def = DB=$(call flow_results,$(1))/$(2).odb DEF=build/$(1)/$(2).def \
+  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/write_def.tcl > build/$(1)/logs/write_def_$(2).log
+
+# $(1) level, $(2) stage, $(3) extra LEF files
+flow_picture = mkdir -p build/$(1)/pictures && QT_QPA_PLATFORM=offscreen LEFS="$(PNR_LEFS) $(3)" \
+  DEF=build/$(1)/$(2).def PICTURE=build/$(1)/pictures/$(2).png RESOLUTION=$(if $(filter chest,$(1)),2.5,1.0) \
+  $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit flow/picture.tcl > build/$(1)/logs/picture_$(2).log 2>&1
+
+# $(1) level, $(2) DEF, $(3) extra LEF files, $(4) settings
+flow_check = CHECK_DEF=$(2) CHECK_LEFS="$(PNR_LEFS) $(3)" CHECK_CONFIG=$(4) \
+  $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/floorplan_check.tcl 2>&1 \
+  | grep -v '^\[INFO ODB\|^read\|^$$'
+
+# $(1) level, $(2) libraries, $(3) stage
+flow_timing = REPORT_LIBS="$(2)" REPORT_DB=$(call flow_results,$(1))/$(3).odb \
+  REPORT_SDC=$(call flow_results,$(1))/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/report_timing.tcl > build/$(1)/reports/timing_$(3).rpt
+
+.PHONY: check-flow-bad floorplan-area_est gp-area_est place-area_est abstract-area_est check-area_est ci-checks-area_est \
+  floorplan-chest place-chest route-chest check-chest ci-flow check-floorplan-bad
+
+# partition
+floorplan-area_est: $(call flow_results,area_est)/1_2_yosys.v
+	@$(call flow_restart,area_est,$(FLOW_AREA_EST))
+	$(call flow_make,area_est) floorplan
+	$(call flow_def,area_est,2_floorplan)
+	$(call flow_picture,area_est,2_floorplan)
+
+gp-area_est: $(call flow_results,area_est)/1_2_yosys.v
+	@$(call flow_restart,area_est,$(FLOW_AREA_EST))
+	$(call flow_make,area_est) 3_3_place_gp
+	$(call flow_def,area_est,3_3_place_gp)
+
+place-area_est: $(call flow_results,area_est)/1_2_yosys.v
+	@$(call flow_restart,area_est,$(FLOW_AREA_EST))
+	$(call flow_make,area_est) place
+	$(call flow_def,area_est,2_floorplan)
+	$(call flow_def,area_est,3_3_place_gp)
+	$(call flow_def,area_est,3_place)
+	$(call flow_timing,area_est,$(PNR_SLOW_LIBS),3_place)
+	@grep -A3 '^slow corner' build/area_est/reports/timing_3_place.rpt
+	$(call flow_picture,area_est,2_floorplan)
+	$(call flow_picture,area_est,3_place)
+	$(call flow_check,area_est,build/area_est/3_place.def,,flow/area_est/config.mk)
+
+$(call flow_results,area_est)/3_place.odb: $(call flow_results,area_est)/1_2_yosys.v
+	$(MAKE) --no-print-directory place-area_est
+
+check-area_est:
+	$(call flow_check,area_est,build/area_est/3_place.def,,flow/area_est/config.mk)
+
+# timing views of the placed partition, one corner a session
+$(ABSTRACT_VIEWS) &: $(call flow_results,area_est)/3_place.odb flow/abstract.tcl
+	mkdir -p $(ABSTRACT_DIR)
+	ABSTRACT_LIBS="$(PNR_SLOW_LIBS)" ABSTRACT_CORNER=slow ABSTRACT_DB=$< ABSTRACT_SDC=$(call flow_results,area_est)/3_place.sdc \
+	  ABSTRACT_OUT=$(ABSTRACT_DIR) ABSTRACT_NAME=area_est PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/abstract.tcl > $(ABSTRACT_DIR)/slow.log
+	ABSTRACT_LIBS="$(PNR_FAST_LIBS)" ABSTRACT_CORNER=fast ABSTRACT_DB=$< ABSTRACT_SDC=$(call flow_results,area_est)/3_place.sdc \
+	  ABSTRACT_OUT=$(ABSTRACT_DIR) ABSTRACT_NAME=area_est PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/abstract.tcl > $(ABSTRACT_DIR)/fast.log
+
+abstract-area_est: $(ABSTRACT_VIEWS)
+
+# top
+floorplan-chest: $(call flow_results,chest)/1_2_yosys.v
+	@$(call flow_restart,chest,$(FLOW_CHEST))
+	$(call flow_make,chest) floorplan
+	$(call flow_def,chest,2_floorplan)
+	$(call flow_picture,chest,2_floorplan,$(ABSTRACT_DIR)/area_est.lef)
+
+place-chest: $(call flow_results,chest)/1_2_yosys.v
+	@$(call flow_restart,chest,$(FLOW_CHEST))
+	$(call flow_make,chest) place
+	$(call flow_def,chest,2_floorplan)
+	$(call flow_def,chest,3_3_place_gp)
+	$(call flow_def,chest,3_place)
+	$(call flow_timing,chest,$(PNR_SLOW_LIBS) $(ABSTRACT_DIR)/area_est_slow.lib,3_place)
+	@grep -A3 '^slow corner' build/chest/reports/timing_3_place.rpt
+	$(call flow_picture,chest,2_floorplan,$(ABSTRACT_DIR)/area_est.lef)
+	$(call flow_picture,chest,3_place,$(ABSTRACT_DIR)/area_est.lef)
+	$(call flow_check,chest,build/chest/3_place.def,$(ABSTRACT_DIR)/area_est.lef,flow/chest/config.mk)
+
+$(call flow_results,chest)/3_place.odb: $(call flow_results,chest)/1_2_yosys.v
+	$(MAKE) --no-print-directory place-chest
+
+check-chest:
+	$(call flow_check,chest,build/chest/3_place.def,$(ABSTRACT_DIR)/area_est.lef,flow/chest/config.mk)
+
+# one global route of the placed top, for the corridor's congestion
+route-chest: $(call flow_results,chest)/3_place.odb
+	mkdir -p build/chest/route build/chest/pictures
+	rm -f build/chest/route/congestion.rpt
+	ROUTE_LIBS="$(PNR_SLOW_LIBS) $(ABSTRACT_DIR)/area_est_slow.lib" ROUTE_DB=$< \
+	  ROUTE_SDC=$(call flow_results,chest)/3_place.sdc ROUTE_OUT=build/chest/route PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FASTROUTE_TCL=flow/layers.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	  ROUTING_ADJUSTMENTS="$$(sed -n 's/^export ROUTING_ADJUSTMENTS = //p' flow/chest/config.mk)" \
+	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/global_route.tcl > build/chest/route/route.log
+	@sed -n '/Final congestion report/,/^Total/p' build/chest/route/route.log | tee build/chest/route/overflow.rpt
+	$(PYTHON_EXE) flow/congestion_picture.py build/chest/route/route.guide build/chest/route/congestion.rpt \
+	  build/chest/3_place.def build/chest/pictures/congestion.png $(PNR_LEFS) $(ABSTRACT_DIR)/area_est.lef
+
+# continuous integration: the partition through placement, which after global
+# placement takes seconds and gives a legal layout to check
+ci-checks-area_est:
+	CHECK_LIBS="$(PNR_SLOW_LIBS)" CHECK_DB=$(call flow_results,area_est)/3_place.odb CHECK_SDC=constraints/area_est.sdc \
+	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/ci_checks.tcl 2>&1 | grep -v '^read\|generated-by\|ORD-0030'
+
+ci-flow: synth-area_est
+	$(MAKE) --no-print-directory place-area_est
+	$(MAKE) --no-print-directory ci-checks-area_est
+	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory check-flow-bad
+
+# the floorplan check must fail on settings that break the targets
+check-floorplan-bad:
+	@if $(call flow_check,area_est,build/area_est/3_place.def,,tests/cases/floorplan/area_est_bad.mk) \
+	  > build/area_est/logs/floorplan_check_bad.log; then \
+	  cat build/area_est/logs/floorplan_check_bad.log; echo "floorplan check passed bad settings"; exit 1; fi
+	@grep -q '^layers *FAIL' build/area_est/logs/floorplan_check_bad.log && \
+	  grep -q '^keep_out *FAIL' build/area_est/logs/floorplan_check_bad.log && \
+	  echo "floorplan check fails on tests/cases/floorplan/area_est_bad.mk, as it must"
+
+# the flow's checks must fail on constraints that match nothing
+check-flow-bad:
+	@if CHECK_LIBS="$(PNR_SLOW_LIBS)" CHECK_DB=$(call flow_results,area_est)/3_place.odb \
+	  CHECK_SDC=tests/cases/floorplan/area_est_unmatched.sdc \
+	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/ci_checks.tcl > build/area_est/logs/ci_checks_bad.log 2>&1; then \
+	  cat build/area_est/logs/ci_checks_bad.log; echo "flow checks passed bad constraints"; exit 1; fi
+	@grep -q '^constraints *FAIL' build/area_est/logs/ci_checks_bad.log && \
+	  grep -q '^endpoints *FAIL' build/area_est/logs/ci_checks_bad.log && \
+	  echo "flow checks fail on tests/cases/floorplan/area_est_unmatched.sdc, as they must"
