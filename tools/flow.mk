@@ -12,8 +12,9 @@ PNR_KIT_LEF := build/kit/sg13g2_stdcell.lef
 PNR_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(PNR_KIT_LEF) $(PNR_SRAM)/lef/$(PNR_SRAM_CELL).lef
 PNR_SLOW_LIBS := build/kit/sg13g2_stdcell_slow_1p08V_125C.lib $(PNR_SRAM)/lib/$(PNR_SRAM_CELL)_slow_1p08V_125C.lib
 PNR_FAST_LIBS := build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib $(PNR_SRAM)/lib/$(PNR_SRAM_CELL)_fast_1p32V_m55C.lib
+PNR_TYP_LIBS := build/kit/sg13g2_stdcell_typ_1p20V_25C.lib $(PNR_SRAM)/lib/$(PNR_SRAM_CELL)_typ_1p20V_25C.lib
 ABSTRACT_DIR := build/area_est/abstract
-ABSTRACT_VIEWS := $(ABSTRACT_DIR)/area_est.lef $(ABSTRACT_DIR)/area_est_slow.lib $(ABSTRACT_DIR)/area_est_fast.lib
+ABSTRACT_VIEWS := $(ABSTRACT_DIR)/area_est.lef $(ABSTRACT_DIR)/area_est_slow.lib $(ABSTRACT_DIR)/area_est_typ.lib $(ABSTRACT_DIR)/area_est_fast.lib
 
 # $(1) level
 flow_results = build/$(1)/results/ihp-sg13g2/$(1)/base
@@ -54,7 +55,7 @@ $(eval $(call flow_inputs,chest,build/chest/synth/synth.v,constraints/chest.sdc,
 
 # a stage's database as DEF, beside the level's results
 # $(1) level, $(2) stage
-flow_def = DB=$(call flow_results,$(1))/$(2).odb DEF=build/$(1)/$(2).def \
+flow_def = DB=$(call flow_results,$(1))/$(2).odb DEF=build/$(1)/$(2).def VERILOG=build/$(1)/$(2).v \
   $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/write_def.tcl > build/$(1)/logs/write_def_$(2).log
 
 # $(1) level, $(2) stage, $(3) extra LEF files
@@ -114,6 +115,9 @@ $(ABSTRACT_VIEWS) &: $(call flow_results,area_est)/3_place.odb flow/abstract.tcl
 	ABSTRACT_LIBS="$(PNR_FAST_LIBS)" ABSTRACT_CORNER=fast ABSTRACT_DB=$< ABSTRACT_SDC=$(call flow_results,area_est)/3_place.sdc \
 	  ABSTRACT_OUT=$(ABSTRACT_DIR) ABSTRACT_NAME=area_est PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/abstract.tcl > $(ABSTRACT_DIR)/fast.log
+	ABSTRACT_LIBS="$(PNR_TYP_LIBS)" ABSTRACT_CORNER=typ ABSTRACT_DB=$< ABSTRACT_SDC=$(call flow_results,area_est)/3_place.sdc \
+	  ABSTRACT_OUT=$(ABSTRACT_DIR) ABSTRACT_NAME=area_est PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/abstract.tcl > $(ABSTRACT_DIR)/typ.log
 
 abstract-area_est: $(ABSTRACT_VIEWS)
 
