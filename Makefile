@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= python3
 
-.PHONY: all kit model test
+.PHONY: all kit model test early-area_est early-chest
 all: place-area_est place-chest route-chest
 
 # restricted cell views
@@ -16,6 +16,8 @@ kit: $(KIT_VIEWS)
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/sim.mk
+include tools/checks.mk
 
 # synthesis reads the restricted views
 $(SYNTH_STAMPS)/$(SYNTH_AREA_EST_NAME).stamp $(SYNTH_STAMPS)/chest.stamp: $(KIT_VIEWS)
@@ -23,5 +25,23 @@ $(SYNTH_STAMPS)/$(SYNTH_AREA_EST_NAME).stamp $(SYNTH_STAMPS)/chest.stamp: $(KIT_
 model:
 	model/murphi/run.sh
 
-test:
-	@echo "no tests yet"
+# sign-off of the RTL and bench, with mutants, at both levels
+SIGNOFF_CORES ?= 8
+function-%: kit
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.function
+
+# constraints against the limits before routing
+early-area_est:
+	signoff run signoff/area_est.toml --early build/area_est/3_place.def --out build/signoff/area_est.early
+early-chest: synth-chest abstract-area_est
+	signoff run signoff/chest.toml --early build/chest/synth/synth.v --out build/signoff/chest.early
+
+# the test that continuous integration runs
+test: kit
+	$(MAKE) --no-print-directory function-area_est
+	$(MAKE) --no-print-directory function-chest
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory eqcheck-area_est EQCHECK_AREA_EST_NETLIST=build/area_est/3_place.v
+	$(MAKE) --no-print-directory early-area_est
+	$(MAKE) --no-print-directory early-chest
+	$(MAKE) --no-print-directory check-cases

@@ -66,7 +66,11 @@
       "+test=edges",
       "+test=abandon",
       "+test=reset_core",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=reset_traffic",
+      "+test=reset_first",
+      "+test=reset_min",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -82,7 +82,8 @@ The bridge samples address, direction and write data in the setup phase and
 holds ``apb_pready`` low in the access phase until the core side has answered.
 An access takes a few ``pclk`` cycles, depending on the phase of the clocks.
 ``apb_pslverr`` is returned only while the core domain is in reset, as the
-plan's section on resets describes. Every address of the 4 KB space can be
+plan's section on resets describes, and ``apb_prdata`` is zero with it and
+with every write. Every address of the 4 KB space can be
 accessed; addresses that hold no register read as zero and ignore writes.
 
 Registers
@@ -91,7 +92,7 @@ Registers
 Registers are 32 bits wide. Bits not listed read as zero and ignore writes.
 RW registers read back what was written, W1C bits are cleared by writing one,
 and RO registers ignore writes. All registers are in the core domain and are
-reset by ``rst_n``.
+reset by ``rst_n``, to zero unless a reset value is given.
 
 Global registers
 ----------------
@@ -239,10 +240,14 @@ APB access while the core domain is in reset    ends with ``apb_pslverr``; a wri
                                                 core side had sampled the request; the next
                                                 access waits until that handshake is idle
 first access after either reset ends            completes normally once the acknowledge is seen
-                                                low; its address and data are its own
-burst starts while a replay is due or running   the burst is taken; the replay is abandoned,
-                                                its remaining tones are not sent, and its slots
-                                                are discarded
+                                                low; its address and data are its own; after
+                                                ``rst_n`` an access whose setup phase comes
+                                                within 4 ``pclk`` cycles of the release can
+                                                still end with ``apb_pslverr``, without effect
+a burst starts while a replay is due or runs    the burst wins, whether it is then dropped or
+                                                not; the replay is abandoned, its remaining
+                                                tones are not sent, and its slots are
+                                                discarded
 intake write and replay read on one bank        never in the same cycle: the last read is
                                                 sampled no later than the edge after the one
                                                 that samples the new ``fft_sop``, and the

@@ -6,6 +6,9 @@ synth = "build/area_est/synth/synth.v"
 def = "build/area_est/final/area_est.def"
 gds = "build/area_est/final/area_est.gds"
 
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
@@ -16,6 +19,38 @@ sdc = ["constraints/area_est.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/area_est_shift.sdc"]
+
+# partition budgets from the specification, section Timing budgets
+[[timing.port]]
+name = "comb_*"
+modes = ["func"]
+output_ns = [0.0, 5.1]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_rdata*"
+modes = ["func"]
+output_ns = [0.0, 3.84]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.84]
+output_ns = [0.0, 3.84]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# scan shift at 25 MHz, 40% of the period at each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,57 @@
+include = "signoff/chest.limits.toml"
+design = "designs/chest.json"
+
+[files]
+synth = "build/chest/synth/synth.v"
+def = "build/chest/final/chest.def"
+gds = "build/chest/final/chest.gds"
+
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "area_est"
+lef = "build/area_est/abstract/area_est.lef"
+gds = "build/area_est/final/area_est.gds"
+lib = { slow = "build/area_est/abstract/area_est_slow.lib", typical = "build/area_est/abstract/area_est_typ.lib", fast = "build/area_est/abstract/area_est_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chest.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chest_shift.sdc"]
+
+# drivers and loads of every port, and the scan ports' budgets (40% of the
+# chain clock's period); the specification's port budgets are in the limits
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.84]
+output_ns = [0.0, 3.84]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in and stitched by location after the first global placement"
