@@ -51,7 +51,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=order",
+      "+test=length",
+      "+test=config",
+      "+test=edges",
+      "+test=abandon",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_traffic",
+      "+test=reset_first",
+      "+test=reset_min",
+      "+test=reset_sweep"
     ],
     "instance": "dut.u_area0"
   },

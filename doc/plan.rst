@@ -316,9 +316,12 @@ of the symbol's ``tone_sop``, which leaves the grid address and the weights
 time to settle. Every SRAM output is registered next to its pins, and logic
 starts in the following cycle.
 
-The first ``replay_start`` of a replay comes at least 16 cycles after
+The first ``replay_start`` of a replay comes exactly 16 cycles after
 ``tone_end`` of the pilot that made it due (for replay C, 16 cycles after the
-cycle in which ``tone_end`` would be). A burst that follows another with no
+cycle in which ``tone_end`` would be). At the ports, the first combined tone of
+area ``a`` is therefore in cycle ``B + 35 + a``, where ``B`` is the cycle in
+which the last tone of the triggering burst is on ``fft_data``, and the back
+end sees the same timing for every replay. A burst that follows another with no
 idle cycle gives the old pilot's ``tone_end`` in the same cycle as the new
 pilot's ``tone_sop``, and the partition handles the end first. A replay that is
 abandoned while still due counts as abandoned, and ``replay_abort`` is sent
