@@ -16,9 +16,17 @@ foreach line [split [read $input] "\n"] {
 }
 close $input
 close $output
-read_sdc $::env(ABSTRACT_OUT)/constraints.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# a routed block is timed on the flow's extraction, with its tree built
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+  read_spef $::env(ABSTRACT_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(ABSTRACT_OUT)/constraints.sdc
+} else {
+  read_sdc $::env(ABSTRACT_OUT)/constraints.sdc
+  estimate_parasitics -placement
+}
 
 # the view carries no source latency
 set_clock_latency -source 0 [all_clocks]

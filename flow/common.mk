@@ -31,6 +31,9 @@ export DONT_USE_CELLS += \
 # decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
+# wire estimates
+export LAYER_PARASITICS_FILE = $(ROOT)/flow/parasitics.tcl
+
 # tracks on the cell grid and routing layers
 export MAKE_TRACKS = $(ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(ROOT)/flow/layers.tcl
@@ -49,3 +52,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # repair; hold into the SRAMs needs the margin
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+
+# clock tree; the library's fanout limit of 8 holds on the tree too, so the
+# leaf clusters keep to it, and CTS_ARGS repeats the settings it replaces.
+# The tree builder buffers long clock wires itself: a buffer distance of
+# 160 um made the partition's tree 18 levels and 2.2 ns deep, against 7 and
+# 1.2 ns without one. Without a skew limit it spends skew on timing, which
+# the port registers cannot take.
+export PROJECT_ROOT = $(ROOT)
+export CTS_CLUSTER_SIZE = 8
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.15
+export PRE_CTS_TCL = $(ROOT)/scripts/cts/detach_macro_clocks.tcl
+export POST_CTS_TCL = $(ROOT)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# SRAMs are clocked ahead of their registers by a branch of their own
+export CTS_EARLY_PINS = $(SRAM_CELL)/A_CLK
+export CTS_MACRO_LEAD = 0.8
+export CTS_BRANCH_BUFFER = sg13g2_buf_8
+export CTS_BRANCH_REACH = 300
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(ROOT)/flow/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(ROOT)/flow/post_detail_route.tcl

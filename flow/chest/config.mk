@@ -3,20 +3,23 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export DESIGN_NAME = chest
 export SYNTH_NETLIST_FILES ?= $(BUILD)/chest/synth/synth.v
 export SDC_FILE ?= $(ROOT)/constraints/chest.sdc
+export FLOW_SDC = $(SDC_FILE)
+export SCAN_CHAINS_FILE = $(BUILD)/chest/scan_chains.txt
 
-# hardened partition, placed for now
+# hardened partition, from its routed database; its GDS is merged into the top's
 ABSTRACT := $(BUILD)/area_est/abstract
 export ADDITIONAL_LEFS += $(ABSTRACT)/area_est.lef
+export ADDITIONAL_GDS += $(BUILD)/area_est/final/area_est.gds
 export SLOW_LIB_FILES += $(ABSTRACT)/area_est_slow.lib
 export FAST_LIB_FILES += $(ABSTRACT)/area_est_fast.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 export PARTITION_CELL = area_est
 
-# floorplan, west to east: bank column (336 um), cell strip (163 um), corridor
-# (130 um), partitions (1,399 um) and east strip (17 um); 1:1.6
-export DIE_AREA = 0 0 2070 3312
-export CORE_AREA = 4.8 3.78 2064.96 3307.5
-export CORRIDOR = 518.96 648.96
+# floorplan, west to east: bank column (336 um), cell strip (110 um), corridor
+# (130 um), partitions (1,545 um) and east strip (17 um); 1:1.6
+export DIE_AREA = 0 0 2163.28 3461.25
+export CORE_AREA = 4.8 3.78 2158.48 3454.92
+export CORRIDOR = 466.08 596.08
 export PARTITION_CHANNEL = 30
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/chest/macros.tcl
 export MACRO_HALO = 15 4
@@ -35,6 +38,13 @@ export SCAN_PORT_OFFSET = 16
 export PLACE_DENSITY = 0.55
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/chest/east_strip.tcl
+
+# The partitions' clock pins are balanced by the tree builder against the
+# insertion delay in their timing views; the banks take early branches.
+export CTS_EARLY_PINS = $(SRAM_CELL)/A_CLK
+
+# partition pins get antenna diodes before the route
+export PRE_ROUTE_LEVEL_TCL = $(ROOT)/flow/chest/antenna_guard.tcl
 
 # routing; cells fill only the strips, so the corridor keeps most of its tracks
 export MAX_ROUTING_LAYER = TopMetal1
