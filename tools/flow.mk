@@ -23,23 +23,30 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
   -o $(CURDIR)/$(call flow_results,$(1))/1_2_yosys.v -o $(CURDIR)/$(call flow_results,$(1))/1_2_yosys.sdc
 
-# The stock flow does not track the hooks. A changed hook removes the
-# database of its stage, and the flow redoes that stage and the ones after.
+# The stock flow does not track the hooks. A hook whose content changed
+# removes the database of its stage, and the flow redoes that stage and the
+# ones after. The checksums are kept in build/LEVEL/stamps/.
 # $(1) level, $(2) stage:file pairs
-flow_restart = for pair in $(2); do \
+flow_restart = mkdir -p build/$(1)/stamps; for pair in $(2); do \
   stage=$${pair%%:*}; file=$${pair\#*:}; database=$(call flow_results,$(1))/$$stage.odb; \
-  if [ -f $$database ] && [ $$file -nt $$database ]; then \
-    echo "$$file changed, $(1) restarts at $$stage"; rm -f $$database; fi; done
+  stamp=build/$(1)/stamps/$$stage.$$(echo $$file | tr / _).sha256; sum=$$(sha256sum $$file | cut -d' ' -f1); \
+  if [ -f $$database ] && [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then \
+    echo "$$file changed, $(1) restarts at $$stage"; rm -f $$database; fi; \
+  echo $$sum > $$stamp; done
 
-FLOW_SHARED := 1_synth:flow/common.mk 2_1_floorplan:flow/tracks.tcl 2_1_floorplan:flow/layers.tcl \
+FLOW_SHARED := 1_synth:flow/common.mk 1_synth:flow/parasitics.tcl 2_1_floorplan:flow/tracks.tcl 2_1_floorplan:flow/layers.tcl \
   2_1_floorplan:scripts/scan/swap.tcl 2_2_floorplan_macro:flow/macro_channels.tcl \
-  3_1_place_gp_skip_io:scripts/scan/stitch.tcl
+  3_1_place_gp_skip_io:scripts/scan/stitch.tcl 4_1_cts:scripts/cts/detach_macro_clocks.tcl \
+  4_1_cts:scripts/cts/early_branch.tcl 4_1_cts:scripts/cts/tune_branches.tcl 4_1_cts:scripts/cts/arrivals.tcl 4_1_cts:flow/post_cts.tcl \
+  5_1_grt:flow/pre_global_route.tcl 5_1_grt:flow/layers.tcl 5_2_route:flow/pre_detail_route.tcl \
+  5_2_route:flow/post_detail_route.tcl 5_2_route:scripts/cts/routed_leads.tcl
 FLOW_AREA_EST := $(FLOW_SHARED) 1_synth:flow/area_est/config.mk \
   2_2_floorplan_macro:flow/area_est/macros.tcl 2_4_floorplan_pdn:flow/area_est/pdn.tcl \
   3_2_place_iop:flow/area_est/pins.tcl
 FLOW_CHEST := $(FLOW_SHARED) 1_synth:flow/chest/config.mk \
   2_2_floorplan_macro:flow/chest/macros.tcl 2_4_floorplan_pdn:flow/chest/pdn.tcl \
-  3_2_place_iop:flow/chest/pins.tcl 3_3_place_gp:flow/chest/east_strip.tcl
+  3_2_place_iop:flow/chest/pins.tcl 3_3_place_gp:flow/chest/east_strip.tcl \
+  5_1_grt:flow/chest/antenna_guard.tcl
 
 # a new netlist, new constraints or new views restart the level from synthesis
 # $(1) level, $(2) netlist, $(3) constraints, $(4) views
@@ -73,7 +80,54 @@ flow_timing = REPORT_LIBS="$(2)" REPORT_DB=$(call flow_results,$(1))/$(3).odb \
   REPORT_SDC=$(call flow_results,$(1))/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
   $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/report_timing.tcl > build/$(1)/reports/timing_$(3).rpt
 
-.PHONY: check-flow-bad floorplan-area_est gp-area_est place-area_est abstract-area_est check-area_est ci-checks-area_est \
+# routed timing, one corner a session, with the clock arrivals of the SRAMs
+# that take early branches; $(1) level, $(2) corner, $(3) libraries
+flow_final_timing = REPORT_CORNER=$(2) REPORT_LIBS="$(3)" REPORT_DB=$(call flow_results,$(1))/6_final.odb \
+  REPORT_SPEF=$(call flow_results,$(1))/6_final.spef REPORT_SDC=constraints/$(1).sdc PROJECT_ROOT=$(CURDIR) \
+  CTS_EARLY_PINS=$(PNR_SRAM_CELL)/A_CLK \
+  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/report_final.tcl > build/$(1)/reports/timing_6_final_$(2).rpt
+
+# clock tree to GDS: the stages' DEF and netlists, the final views under
+# build/LEVEL/final/, the routed timing and the pictures
+# $(1) level, $(2) stage:file pairs, $(3) extra LEF files, $(4) slow, $(5) fast libraries
+define flow_finish
+cts-$(1): $(call flow_results,$(1))/1_2_yosys.v
+	@$$(call flow_restart,$(1),$(2))
+	$$(call flow_make,$(1)) cts
+	$$(call flow_def,$(1),4_cts)
+
+grt-$(1): $(call flow_results,$(1))/1_2_yosys.v
+	@$$(call flow_restart,$(1),$(2))
+	$$(call flow_make,$(1)) grt
+	$$(call flow_def,$(1),5_1_grt)
+
+final-$(1): $(call flow_results,$(1))/1_2_yosys.v
+	@$$(call flow_restart,$(1),$(2))
+	$$(call flow_make,$(1)) finish
+	$$(call flow_def,$(1),2_floorplan)
+	$$(call flow_def,$(1),3_place)
+	$$(call flow_def,$(1),4_cts)
+	$$(call flow_def,$(1),5_1_grt)
+	$$(call flow_def,$(1),5_route)
+	mkdir -p build/$(1)/final
+	cp $(call flow_results,$(1))/6_final.def build/$(1)/final/$(1).def
+	cp $(call flow_results,$(1))/6_final.gds build/$(1)/final/$(1).gds
+	cp $(call flow_results,$(1))/6_final.v build/$(1)/final/$(1).v
+	$$(call flow_final_timing,$(1),slow,$(4))
+	$$(call flow_final_timing,$(1),fast,$(5))
+	@for corner in slow fast; do sed -n '/corner$$$$/,/^worst slack min/p' build/$(1)/reports/timing_6_final_$$$$corner.rpt; done
+	@sed -n '/^registers/,$$$$p' build/$(1)/reports/timing_6_final_slow.rpt
+	cp build/$(1)/final/$(1).def build/$(1)/6_final.def
+	$$(call flow_picture,$(1),6_final,$(3))
+
+$(call flow_results,$(1))/6_final.odb: $(call flow_results,$(1))/1_2_yosys.v
+	$(MAKE) --no-print-directory final-$(1)
+endef
+$(eval $(call flow_finish,area_est,$(FLOW_AREA_EST),,$(PNR_SLOW_LIBS),$(PNR_FAST_LIBS)))
+$(eval $(call flow_finish,chest,$(FLOW_CHEST),$(ABSTRACT_DIR)/area_est.lef,\
+  $(PNR_SLOW_LIBS) $(ABSTRACT_DIR)/area_est_slow.lib,$(PNR_FAST_LIBS) $(ABSTRACT_DIR)/area_est_fast.lib))
+
+.PHONY: check-flow-bad cts-area_est grt-area_est final-area_est cts-chest grt-chest final-chest floorplan-area_est gp-area_est place-area_est abstract-area_est check-area_est ci-checks-area_est \
   floorplan-chest place-chest route-chest check-chest ci-flow check-floorplan-bad
 
 # partition
@@ -106,18 +160,18 @@ $(call flow_results,area_est)/3_place.odb: $(call flow_results,area_est)/1_2_yos
 check-area_est:
 	$(call flow_check,area_est,build/area_est/3_place.def,,flow/area_est/config.mk)
 
-# timing views of the placed partition, one corner a session
-$(ABSTRACT_VIEWS) &: $(call flow_results,area_est)/3_place.odb flow/abstract.tcl
+# timing views and abstract of the routed partition, one corner a session
+# $(1) corner, $(2) libraries
+flow_abstract = ABSTRACT_LIBS="$(2)" ABSTRACT_CORNER=$(1) ABSTRACT_DB=$(call flow_results,area_est)/6_final.odb \
+  ABSTRACT_SPEF=$(call flow_results,area_est)/6_final.spef ABSTRACT_SDC=constraints/area_est.sdc \
+  ABSTRACT_OUT=$(ABSTRACT_DIR) ABSTRACT_NAME=area_est PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/abstract.tcl > $(ABSTRACT_DIR)/$(1).log
+
+$(ABSTRACT_VIEWS) &: $(call flow_results,area_est)/6_final.odb flow/abstract.tcl constraints/area_est.sdc
 	mkdir -p $(ABSTRACT_DIR)
-	ABSTRACT_LIBS="$(PNR_SLOW_LIBS)" ABSTRACT_CORNER=slow ABSTRACT_DB=$< ABSTRACT_SDC=$(call flow_results,area_est)/3_place.sdc \
-	  ABSTRACT_OUT=$(ABSTRACT_DIR) ABSTRACT_NAME=area_est PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/abstract.tcl > $(ABSTRACT_DIR)/slow.log
-	ABSTRACT_LIBS="$(PNR_FAST_LIBS)" ABSTRACT_CORNER=fast ABSTRACT_DB=$< ABSTRACT_SDC=$(call flow_results,area_est)/3_place.sdc \
-	  ABSTRACT_OUT=$(ABSTRACT_DIR) ABSTRACT_NAME=area_est PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/abstract.tcl > $(ABSTRACT_DIR)/fast.log
-	ABSTRACT_LIBS="$(PNR_TYP_LIBS)" ABSTRACT_CORNER=typ ABSTRACT_DB=$< ABSTRACT_SDC=$(call flow_results,area_est)/3_place.sdc \
-	  ABSTRACT_OUT=$(ABSTRACT_DIR) ABSTRACT_NAME=area_est PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/abstract.tcl > $(ABSTRACT_DIR)/typ.log
+	$(call flow_abstract,slow,$(PNR_SLOW_LIBS))
+	$(call flow_abstract,fast,$(PNR_FAST_LIBS))
+	$(call flow_abstract,typ,$(PNR_TYP_LIBS))
 
 abstract-area_est: $(ABSTRACT_VIEWS)
 
