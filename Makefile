@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= python3
 
-.PHONY: all kit model test early-area_est early-chest
+.PHONY: all kit model test early-area_est early-chest cell-list
 all: place-area_est place-chest route-chest
 
 # restricted cell views
@@ -45,3 +45,15 @@ test: kit
 	$(MAKE) --no-print-directory early-area_est
 	$(MAKE) --no-print-directory early-chest
 	$(MAKE) --no-print-directory check-cases
+
+# cell-list reports of every netlist the flow writes, at both levels
+CELL_LIST_NETLISTS = $(wildcard build/area_est/synth/synth.v build/area_est/[0-9]_*.v build/area_est/final/area_est.v \
+  build/chest/synth/synth.v build/chest/[0-9]_*.v build/chest/final/chest.v)
+cell-list: kit
+	@test -n "$(CELL_LIST_NETLISTS)" || { echo "cell-list: no netlist to check"; exit 1; }
+	@status=0; for netlist in $(CELL_LIST_NETLISTS); do \
+	  tclsh scripts/cells/cell_list.tcl -report $${netlist%.v}.cell_list.rpt $$netlist || status=1; \
+	done; \
+	for level in area_est chest; do \
+	  test ! -f build/$$level/final/$$level.v || cp build/$$level/final/$$level.cell_list.rpt build/$$level/final/cell_list.rpt; \
+	done; exit $$status

@@ -50,6 +50,28 @@ output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# clock-domain crossings, all in the APB bridge
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through two-stage synchronizers; rst_n also sets the core-reset flag of the APB side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.acknowledge_n"]
+reason = "the level request and acknowledge of the bridge's handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_address", "u_bridge.hold_write", "u_bridge.hold_wdata", "u_bridge.hold_rdata"]
+reason = "held without change from before the request (or acknowledge) rises until the handshake is idle, and used only once the synchronized request (or acknowledge) is seen"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
