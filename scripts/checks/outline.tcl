@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# usage: tclsh scripts/checks/outline.tcl -def FILE -lefs {FILE ...} -utilization PERCENT
+# usage: tclsh scripts/checks/outline.tcl -def FILE -lefs {FILE ...} -utilization PERCENT [-synthesized CELL_COUNT]
 #          [-halo {X Y}] [-ratio HEIGHT_OVER_WIDTH] [-partition CELL -channel UM] [-corridor {X1 X2}]
 # Exits 1 on any miss, and on anything it cannot read.
 
@@ -18,7 +18,7 @@ proc read_lines {path} {
   return $lines
 }
 
-set options {-def "" -lefs "" -utilization "" -halo {0 0} -ratio "" -partition "" -channel "" -corridor ""}
+set options {-def "" -lefs "" -utilization "" -synthesized "" -halo {0 0} -ratio "" -partition "" -channel "" -corridor ""}
 if {[llength $argv] % 2} {
   fail "arguments come in pairs: [join [dict keys $options] { }]"
 }
@@ -249,7 +249,7 @@ if {[dict get $options -corridor] ne ""} {
       continue
     }
     lassign $box x1 y1 x2 y2
-    if {$x1 < $corridor_x2 && $x2 > $corridor_x1 && $y1 < $core_y2 && $y2 > $core_y1} {
+    if {$x1 < $corridor_x2 - 1e-6 && $x2 > $corridor_x1 + 1e-6 && $y1 < $core_y2 && $y2 > $core_y1} {
       lappend inside $name
     }
   }
@@ -299,10 +299,27 @@ if {$free <= 0} {
   fail "no core area is left for standard cells"
 }
 
-set utilization [expr {100.0 * $cell_area / $free}]
+# The starting utilization counts the synthesized cells, before scan, ties and
+# repair; the DEF's own cells are reported beside it.
+set placed_utilization [expr {100.0 * $cell_area / $free}]
+set start_area $cell_area
+set synthesized [dict get $options -synthesized]
+if {$synthesized ne ""} {
+  set start_area ""
+  foreach line [read_lines $synthesized] {
+    if {[regexp {^standard cells\s+\d+\s+([0-9.]+)\s*$} $line -> area]} {
+      set start_area $area
+    }
+  }
+  if {$start_area eq ""} {
+    fail "no standard-cell area in $synthesized"
+  }
+}
+set utilization [expr {100.0 * $start_area / $free}]
 set target [dict get $options -utilization]
 result utilization [expr {abs($utilization - $target) <= 3.0}] \
-  [format "%.1f %% (%.0f um2 of cells in %.0f um2), target %s +- 3 %%" $utilization $cell_area $free $target]
+  [format "%.1f %% (%.0f um2 of cells in %.0f um2), target %s +- 3 %%; %.1f %% with the DEF's cells" \
+    $utilization $start_area $free $target $placed_utilization]
 
 if {$failures} {
   puts "outline: [file tail [dict get $options -def]] FAILED ($failures)"
