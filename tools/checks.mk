@@ -101,11 +101,11 @@ check-outline:
 	@mkdir -p $(CHECKS_DIR)/outline
 	@failed=0; \
 	timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/outline.tcl -def $(OUTLINE_DEF_AREA_EST) -lefs "$(CHECKS_LEFS)" \
-	  -utilization 54 -halo "$(call checks_setting,area_est,MACRO_HALO)" \
+	  -utilization 54 -synthesized build/area_est/synth/cell_count.txt -halo "$(call checks_setting,area_est,MACRO_HALO)" \
 	  > $(CHECKS_DIR)/outline/area_est.log 2>&1 || failed=1; \
 	cat $(CHECKS_DIR)/outline/area_est.log; \
 	timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/outline.tcl -def $(OUTLINE_DEF_CHEST) \
-	  -lefs "$(CHECKS_LEFS) $(CHECKS_PARTITION_LEF)" -utilization 52 -halo "$(call checks_setting,chest,MACRO_HALO)" \
+	  -lefs "$(CHECKS_LEFS) $(CHECKS_PARTITION_LEF)" -utilization 52 -synthesized build/chest/synth/cell_count.txt -halo "$(call checks_setting,chest,MACRO_HALO)" \
 	  -ratio 1.6 -partition area_est -channel 30 -corridor "$(call checks_setting,chest,CORRIDOR)" \
 	  > $(CHECKS_DIR)/outline/chest.log 2>&1 || failed=1; \
 	cat $(CHECKS_DIR)/outline/chest.log; \
