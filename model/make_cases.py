@@ -355,6 +355,49 @@ def case_abandon(est_bits):
     return case
 
 
+def case_back_to_back(est_bits):
+    case = Case("back_to_back", est_bits, (33, 66, 99, 132))
+    case.configure()
+
+    # pilot 6 in the cycle after the last tone of a good pilot 2
+    case.subframe(1, [0, 1, 2, spec(6, idle=0), 7, 8, 9, 10, 11])
+    case.read_status()
+    case.read_snapshots()
+    case.read_counters()
+
+    # a long pilot 2 ended by the sop of pilot 6
+    case.subframe(2, [0, 1, spec(2, length=1300), spec(6, idle=0), 7, 8, 9, 10, 11])
+    case.read_status()
+    case.read_snapshots()
+    case.read_counters()
+
+    # pilot 10 right after pilot 6, and symbol 11 right after pilot 10
+    case.subframe(3, [0, 1, 2, 6, spec(10, idle=0), spec(11, idle=0)])
+    case.read_status()
+    case.read_snapshots()
+    case.read_counters()
+
+    # pilot 6 ended by a short pilot 2 of the next subframe, whose frame
+    # snapshot records subframe 4
+    case.subframe(4, [0, 1, 2, 6])
+    case.subframe(5, [spec(2, idle=0, length=10), 6, 7, 8, 9, 10, 11],
+                  after={2: case.read_snapshots})
+    case.read_status()
+    case.read_snapshots()
+    case.read_counters()
+
+    # a long pilot 6 ended by a pilot 10 of three tones, whose end still
+    # takes the snapshot
+    case.subframe(6, [0, 1, 2, spec(6, length=1300), spec(10, idle=0, length=3), 11])
+    case.read_status()
+    case.read_snapshots()
+    case.read_counters()
+
+    case.subframe(7)
+    case.read_all()
+    return case
+
+
 def reset_case(name, kind, est_bits):
     case = Case(name, est_bits, (7, 70, 170, 240))
     case.configure()
@@ -392,6 +435,7 @@ CASES = {
     "config": case_config,
     "edges": case_edges,
     "abandon": case_abandon,
+    "back_to_back": case_back_to_back,
     "reset_core": lambda est_bits: reset_case("reset_core", CORE_RESET, est_bits),
     "reset_apb": lambda est_bits: reset_case("reset_apb", APB_RESET, est_bits),
 }
