@@ -262,6 +262,9 @@ shadow register write during a subframe         the value becomes active at the 
 shadow register write in the cycle of a load    the load takes the old shadow value; pending
                                                 stays set for the next subframe
 flag set and W1C clear in one cycle             the flag stays set
+``tone_frame`` with an ended pilot burst still  the ended burst is committed first, then the
+draining                                        frame's snapshot is taken, up to 15 cycles
+                                                after ``tone_frame``
 snapshot and a read of the snapshot registers   the order is free; software reads SNAPSHOT
                                                 before and after POWER and NOISE, and reads
                                                 again if its count changed

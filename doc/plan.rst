@@ -323,7 +323,12 @@ area ``a`` is therefore in cycle ``B + 35 + a``, where ``B`` is the cycle in
 which the last tone of the triggering burst is on ``fft_data``, and the back
 end sees the same timing for every replay. A burst that follows another with no
 idle cycle gives the old pilot's ``tone_end`` in the same cycle as the new
-pilot's ``tone_sop``, and the partition handles the end first. A replay that is
+pilot's ``tone_sop``, and the partition handles the end first. The pilot unit
+holds one ended burst while the next one fills its pipeline. A burst of fewer
+than 10 tones that directly follows a good one, or three bursts within three
+cycles, can therefore lose the end of the earlier burst; only its pilot-10
+snapshot is then missed, and the next ``tone_frame`` takes it instead. Both need
+bursts far closer than the 5,000 cycles that the FFT keeps. A replay that is
 abandoned while still due counts as abandoned, and ``replay_abort`` is sent
 although no marker was. The pilot unit writes its last grid
 word within 12 cycles of the last pilot tone at its pins, so grid writes and
