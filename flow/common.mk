@@ -69,6 +69,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SRAMs are clocked ahead of their registers by a branch of their own
 export CTS_EARLY_PINS = $(SRAM_CELL)/A_CLK
 export CTS_MACRO_LEAD = 0.8
+export CTS_EARLY_ROOT = clk
 export CTS_BRANCH_BUFFER = sg13g2_buf_8
 export CTS_BRANCH_REACH = 300
 

@@ -71,6 +71,12 @@ set branch 0
 foreach group $groups {
   lassign $group root_name x y members
   set root [$block findNet $root_name]
+  # the tree builder can replace the net that fed the macros before the tree;
+  # the branch then starts at the clock port that drove it
+  if {$root eq "NULL"} {
+    set root [[$block findBTerm $::env(CTS_EARLY_ROOT)] getNet]
+    utl::info FLW 955 "$root_name is gone after the tree, the branch starts at [$root getName]"
+  }
   set sum_x 0
   set sum_y 0
   foreach entry $members {

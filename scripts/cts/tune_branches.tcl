@@ -49,7 +49,8 @@ proc change_branch {driver step} {
   set name [$driver getName]
   regexp {^(clk_early\d+)_} $name -> prefix
   set input [[$driver findITerm A] getNet]
-  set before [[$input getFirstOutput] getInst]
+  # a branch of one stage is driven straight from the clock port
+  set before_output [$input getFirstOutput]
   if {$step > 0} {
     set count 0
     while {[$block findInst ${prefix}_delay$count] ne "NULL"} {
@@ -67,6 +68,10 @@ proc change_branch {driver step} {
     [$inst findITerm X] connect $middle
     return [list $input]
   }
+  if {$before_output eq "NULL"} {
+    return {}
+  }
+  set before [$before_output getInst]
   if {![string match ${prefix}_delay* [$before getName]]} {
     return {}
   }
