@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= python3
 
-.PHONY: all kit model test early-area_est early-chest cell-list
+.PHONY: all kit model test early-area_est early-chest cell-list signoff
 all: place-area_est place-chest route-chest
 
 # restricted cell views
@@ -28,7 +28,7 @@ model:
 # sign-off of the RTL and bench, with mutants, at both levels
 SIGNOFF_CORES ?= 8
 function-%: kit
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.function
 
 # constraints against the limits before routing
 early-area_est:
@@ -40,11 +40,13 @@ early-chest: synth-chest abstract-area_est
 test: kit
 	$(MAKE) --no-print-directory function-area_est
 	$(MAKE) --no-print-directory function-chest
+	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory eqcheck-area_est EQCHECK_AREA_EST_NETLIST=build/area_est/3_place.v
 	$(MAKE) --no-print-directory early-area_est
 	$(MAKE) --no-print-directory early-chest
 	$(MAKE) --no-print-directory check-cases
+	$(MAKE) --no-print-directory cell-list
 
 # cell-list reports of every netlist the flow writes, at both levels
 CELL_LIST_NETLISTS = $(wildcard build/area_est/synth/synth.v build/area_est/[0-9]_*.v build/area_est/final/area_est.v \
@@ -57,3 +59,14 @@ cell-list: kit
 	for level in area_est chest; do \
 	  test ! -f build/$$level/final/$$level.v || cp build/$$level/final/$$level.cell_list.rpt build/$$level/final/cell_list.rpt; \
 	done; exit $$status
+
+# every level from the RTL to GDS, then the whole sign-off and the project's
+# own checks; a failure is reported at the end and the next level still runs
+signoff: kit
+	@status=0; \
+	$(MAKE) --no-print-directory final-area_est || status=1; \
+	signoff run signoff/area_est.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory abstract-area_est final-chest || status=1; \
+	signoff run signoff/chest.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory cell-list checks check-flat_timing || status=1; \
+	exit $$status
