@@ -40,7 +40,7 @@ bench:
 
 bench-verilator:
 	@mkdir -p $(BENCH_DIR)/verilator
-	@verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal \
+	@verilator --binary --timing --assert -j $(BENCH_THREADS) --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal \
 	  --top-module chest_tb --Mdir $(BENCH_DIR)/verilator/obj $(BENCH_KIT) \
 	  $(addprefix -v ,$(BENCH_KIT_LIBRARY)) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || { grep '%Error' $(BENCH_DIR)/verilator/build.log | head -n 20; exit 1; }
