@@ -445,14 +445,15 @@ west bank column              336.46 um wide (banks rotated R90, pins east),
                               bank ``b`` beside partition row ``b``
 west cell strip               about 110 um
 routing corridor              about 130 um, no cells
-partition column              1,440 um wide, four rows of 790 um with 30 um
+partition column              1,545 um wide, four rows of 790 um with 30 um
                               plain channels
 east strip                    at least 15 um, one buffer a port
-die                           about 2,070 by 3,310 um (1:1.6)
+die                           2,163.28 by 3,461.25 um (1:1.6)
 ============================ =================================================
 
-The width is 336 + 110 + 130 + 1,440 + 15 = 2,031 um plus margins, and the
-height 4 x 790 + 3 x 30 = 3,250 um plus margins. The corridor carries the
+The width is 336 + 15 (halo) + 110 + 130 + 1,545 + 17 = 2,153 um plus margins,
+and the height follows from 1:1.6; the partition column takes 4 x 790 + 3 x 30
+= 3,250 um of it. The corridor carries the
 crossbar buses (4 x 64 bits), the intake bus and the register bus on Metal2 and
 Metal4, and TopMetal1 over the banks takes the rest. A cut between two rows
 carries about 420 long nets, more than the strip's own tracks beside its cells
@@ -461,7 +462,9 @@ can hold.
 Partition
 ---------
 
-The partition is about 1,440 by 790 um. Its grid banks form its west side, bank
+The partition is 1,545.12 by 790 um. Its width puts the synthesized cells
+(357,820 um2 at ``EST_BITS`` 10) at 54% of the rows beside and between the
+banks. Its grid banks form its west side, bank
 0 in R0 at the top and bank 1 mirrored at the bottom, with their pin edges
 facing a channel of 790 - 2 x 336.46 = 117 um (about 110 um once the halos are
 taken). The grid registers sit in that channel, and the tone input and register
@@ -538,3 +541,10 @@ of the top's own. ``EST_BITS`` (10 to 14, planned 12) moves the partition size
 most, through the eight 16 by ``EST_BITS`` multipliers and four squarers of the
 equalizer, and is set from the first synthesis. The chosen value and the counts
 are recorded with the runs.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 7f746ea, and the outline above was fixed from its
+synthesis. A later change to the RTL names, in its commit message, the report,
+review finding or failing test that calls for it.
