@@ -34,6 +34,9 @@ export PDN_TCL = $(ROOT)/flow/chest/pdn.tcl
 export SCAN_CHAINS = clk clk clk pclk
 export SCAN_PORT_OFFSET = 16
 
+# wire estimates and extraction with the kit's via resistances
+export LAYER_PARASITICS_FILE = $(ROOT)/flow/chest/parasitics.tcl
+
 # placement
 export PLACE_DENSITY = 0.55
 export DONT_BUFFER_PORTS = 1
@@ -45,6 +48,12 @@ export CTS_EARLY_PINS = $(SRAM_CELL)/A_CLK
 
 # partition pins get antenna diodes before the route
 export PRE_ROUTE_LEVEL_TCL = $(ROOT)/flow/chest/antenna_guard.tcl
+
+# Repairs keep a fifth of each slew and capacitance limit in hand, after
+# placement, at global route and once more on the extracted routes.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export POST_DETAIL_ROUTE_TCL = $(ROOT)/flow/chest/post_detail_route.tcl
 
 # routing; cells fill only the strips, so the corridor keeps most of its tracks
 export MAX_ROUTING_LAYER = TopMetal1
