@@ -43,10 +43,11 @@ FLOW_SHARED := 1_synth:flow/common.mk 1_synth:flow/parasitics.tcl 2_1_floorplan:
 FLOW_AREA_EST := $(FLOW_SHARED) 1_synth:flow/area_est/config.mk \
   2_2_floorplan_macro:flow/area_est/macros.tcl 2_4_floorplan_pdn:flow/area_est/pdn.tcl \
   3_2_place_iop:flow/area_est/pins.tcl
-FLOW_CHEST := $(FLOW_SHARED) 1_synth:flow/chest/config.mk \
+FLOW_CHEST := $(FLOW_SHARED) 1_synth:flow/chest/config.mk 1_synth:flow/chest/parasitics.tcl \
   2_2_floorplan_macro:flow/chest/macros.tcl 2_4_floorplan_pdn:flow/chest/pdn.tcl \
   3_2_place_iop:flow/chest/pins.tcl 3_3_place_gp:flow/chest/east_strip.tcl \
-  5_1_grt:flow/chest/antenna_guard.tcl
+  5_1_grt:flow/chest/antenna_guard.tcl 5_2_route:flow/chest/post_detail_route.tcl \
+  5_2_route:flow/chest/extract_routed.tcl
 
 # a new netlist, new constraints or new views restart the level from synthesis
 # $(1) level, $(2) netlist, $(3) constraints, $(4) views
