@@ -2,10 +2,11 @@
 Project checks
 ==============
 
-Sign-off measures most of the targets of ``chest`` and ``area_est``. Four
+Sign-off measures most of the targets of ``chest`` and ``area_est``. Five
 short checks of the project's own cover the rest: a four-state reset
 simulation, the hold-buffer share of cell area, a scan shift through every
-chain, and the outline of each placed level. Each one exits with 1 on a miss
+chain, the outline of each placed level, and flat timing across the
+hierarchy. Each one exits with 1 on a miss
 and also when it cannot run, so a missing file, tool or report section, a line
 it cannot read, a crash or a time-out is never a pass. The scripts are in
 ``scripts/checks/``, the testbench of the reset check is ``tb/reset_x_tb.sv``,
@@ -24,6 +25,9 @@ scan_shift     netlist with stitched chains,    every chain delivers the both
                                                 its length in shifts
 outline        placed DEF, cell and macro LEF,  ratio, utilization,      ratio, channels and
                the level's flow settings        channels, corridor       corridor at ``chest``
+flat_timing    final netlists and SPEF of both  no negative setup or     ``chest`` with its four
+               levels, Liberty, functional      hold slack               partitions
+               constraints
 ============== ================================ ======================== ==========================
 
 Reset simulation
@@ -149,21 +153,102 @@ Not checked: pin sides, keep-outs inside the halos, macro orientation, chains
 and routing layers, which the floorplan check covers, and the width of the
 corridor.
 
+Flat timing
+===========
+
+Sign-off times each level alone, and the top against the partition's Liberty
+view, so it never sees a path across a partition boundary with the
+partition's own cells and wires. The flat timing check links ``chest`` with
+the netlist of ``area_est`` under each of its four instances and reads the
+top's SPEF and each copy's SPEF under its instance name (``u_area0`` to
+``u_area3``). The inputs are the final netlist (``layout/final.v``) and the
+extracted parasitics (``parasitics/<corner>.spef``) that sign-off writes for
+each level under ``build/signoff/area_est`` and ``build/signoff/chest``, the
+restricted cell views and the SRAM's Liberty, and ``constraints/chest.sdc``
+with ``clock_tree_built`` set, so that the clocks are propagated. Each corner
+is timed in a session of its own.
+
+=================== ===================================== ============
+corner              Liberty                               checks
+=================== ===================================== ============
+``slow_1p08V_125C`` cells and SRAM at ``slow_1p08V_125C`` setup, hold
+``fast_1p32V_m40C`` cells at ``fast_1p32V_m40C``, SRAM at hold
+                    ``fast_1p32V_m55C``
+=================== ===================================== ============
+
+The worst slack and the number of failing endpoints are reported for four
+groups of paths:
+
+==================== =========================================================
+group                paths
+==================== =========================================================
+all paths            every constrained endpoint of the flat design
+top to partition     from a register of the top to a register input in a
+                     partition, the reset and clock-gate inputs included
+partition to top     from a register in a partition to a register input of
+                     the top
+comb ports           every path to a ``comb*`` port, from the partition's
+                     output register through the top's buffer, against the
+                     4.8 ns output delay (Hyrax-CHEST specification, section
+                     Partition ports)
+==================== =========================================================
+
+The check fails on negative slack in any group and on a group without a path.
+It also fails when an input is missing, when a SPEF names another design or
+a pin or net that the netlists lack, when a driver with loads has no
+parasitics or only part of them, when linking finds a cell in no Liberty or
+a missing module, and when the constraints print a warning or leave a clock
+ideal. An off-list cell is therefore a link error, since the restricted views
+do not hold it. Drivers that have neither loads nor parasitics, such as the
+unused data outputs of the grid banks and unused input ports, are counted and
+left out.
+
+The summary in ``build/checks/flat/<corner>.log`` gives the table, the worst
+path of each group in one line, and the register from whose clock arrival
+the port delays count. The full reports of those paths are in
+``<corner>.rpt``. Note that the constraints take that register nearest the
+mean clock arrival of all registers, and in the flat design these include
+the partitions' registers, while the top's sign-off counts only its own. The
+port budgets here can therefore differ slightly from those of the top's
+sign-off.
+
+``FLAT_AREA_EST`` and ``FLAT_CHEST`` name another sign-off folder, such as
+one written with ``--out``. For work before sign-off has run,
+``FLAT_NETLIST_AREA_EST``, ``FLAT_NETLIST_CHEST``, ``FLAT_SPEF_AREA_EST`` and
+``FLAT_SPEF_CHEST`` take other files, where ``CORNER`` in a SPEF name stands
+for the corner. The layout flow's final netlists leave out the antenna cells
+that its SPEF holds, so that pairing fails on the mismatch.
+
+``tests/cases/flat_timing/late_comb.sdc`` reads the functional constraints
+and raises the output delay of the ``comb*`` ports to 9.0 ns. On the same
+layouts the check must fail at the slow corner with negative setup slack at
+the ``comb*`` ports.
+
+Not checked: the shift mode, the typical corner, setup at the fast corner,
+slew, capacitance and fanout limits, and coupling, which counts as
+capacitance to ground.
+
 Targets
 =======
 
-====================== =======================================================
-target                 runs
-====================== =======================================================
-``check-reset_x``      the reset simulation on the RTL, or on the netlists in
-                       ``RESET_X_NETLIST`` (top first)
-``check-hold_buffers`` hold buffers of both levels' final netlists
-                       (``HOLD_NETLIST_AREA_EST``, ``HOLD_NETLIST_CHEST``)
-``check-scan_shift``   the scan shift of both levels (``SCAN_NETLIST_*`` and
-                       ``SCAN_CHAINS_*``)
-``check-outline``      the outline of both placed levels (``OUTLINE_DEF_*``)
-``checks``             the four above
-``check-cases``        every check on its cases in ``tests/cases``, where the
-                       good cases must pass and the bad ones must fail with
-                       their expected message
-====================== =======================================================
+========================== ===================================================
+target                     runs
+========================== ===================================================
+``check-reset_x``          the reset simulation on the RTL, or on the netlists
+                           in ``RESET_X_NETLIST`` (top first)
+``check-hold_buffers``     hold buffers of both levels' final netlists
+                           (``HOLD_NETLIST_AREA_EST``, ``HOLD_NETLIST_CHEST``)
+``check-scan_shift``       the scan shift of both levels (``SCAN_NETLIST_*``
+                           and ``SCAN_CHAINS_*``)
+``check-outline``          the outline of both placed levels
+                           (``OUTLINE_DEF_*``)
+``checks``                 the four above
+``check-cases``            every check on its cases in ``tests/cases``, where
+                           the good cases must pass and the bad ones must fail
+                           with their expected message
+``check-flat_timing``      flat timing at both corners, from the sign-off
+                           folders (``FLAT_AREA_EST``, ``FLAT_CHEST``) or the
+                           files given
+``check-flat_timing-bad``  the flat timing check on ``late_comb.sdc``, which
+                           must fail
+========================== ===================================================
