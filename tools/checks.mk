@@ -37,7 +37,8 @@ checks_must_fail = mkdir -p $(dir $(1)); { $(3); } > $(1) 2>&1; status=$$?; \
     tail -n 12 $(1); echo "the check failed without '$(2)', log $(1)"; exit 1; fi; \
   echo "fails as it must (exit $$status): $$(grep -m 1 -e '$(2)' $(1))"
 
-.PHONY: checks check-reset_x check-hold_buffers check-scan_shift check-outline check-cases
+.PHONY: checks check-reset_x check-hold_buffers check-scan_shift check-outline check-cases \
+  check-flat_timing check-flat_timing-bad
 
 checks: check-reset_x check-hold_buffers check-scan_shift check-outline
 
@@ -110,6 +111,51 @@ check-outline:
 	  > $(CHECKS_DIR)/outline/chest.log 2>&1 || failed=1; \
 	cat $(CHECKS_DIR)/outline/chest.log; \
 	exit $$failed
+
+# flat timing of the top with its partitions, one corner a session: setup at
+# slow, hold at both; the sign-off folders by default, or the files given
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_THREADS := 4
+FLAT_AREA_EST ?= build/signoff/area_est
+FLAT_CHEST ?= build/signoff/chest
+FLAT_NETLIST_AREA_EST ?= $(FLAT_AREA_EST)/layout/final.v
+FLAT_NETLIST_CHEST ?= $(FLAT_CHEST)/layout/final.v
+# CORNER stands for the corner's name
+FLAT_SPEF_AREA_EST ?= $(FLAT_AREA_EST)/parasitics/CORNER.spef
+FLAT_SPEF_CHEST ?= $(FLAT_CHEST)/parasitics/CORNER.spef
+FLAT_SDC ?= constraints/chest.sdc
+FLAT_LIBERTY_slow_1p08V_125C := build/kit/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(CHECKS_KIT)/sg13g2_sram/lib/$(CHECKS_SRAM)_slow_1p08V_125C.lib
+FLAT_LIBERTY_fast_1p32V_m40C := build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(CHECKS_KIT)/sg13g2_sram/lib/$(CHECKS_SRAM)_fast_1p32V_m55C.lib
+
+# $(1) corner, $(2) checks, $(3) SDC, $(4) report of the worst paths
+checks_flat = FLAT_CORNER=$(1) FLAT_CHECKS="$(2)" FLAT_LIBERTY="$(FLAT_LIBERTY_$(1))" FLAT_SDC=$(3) \
+  FLAT_PARTITION_NETLIST=$(FLAT_NETLIST_AREA_EST) FLAT_TOP_NETLIST=$(FLAT_NETLIST_CHEST) \
+  FLAT_PARTITION_SPEF=$(subst CORNER,$(1),$(FLAT_SPEF_AREA_EST)) FLAT_TOP_SPEF=$(subst CORNER,$(1),$(FLAT_SPEF_CHEST)) \
+  FLAT_REPORT=$(4) timeout $(CHECKS_TIMEOUT) laypnr -no_init -no_splash -threads $(FLAT_THREADS) \
+  -exit scripts/checks/flat_timing.tcl
+
+# Prints the summary, or the end of the log where there is none, and passes
+# on exit 0 with the pass line last. $(1) corner, $(2) checks
+checks_flat_corner = mkdir -p $(FLAT_DIR); \
+  $(call checks_flat,$(1),$(2),$(FLAT_SDC),$(FLAT_DIR)/$(1).rpt) > $(FLAT_DIR)/$(1).log 2>&1; status=$$?; \
+  if grep -q '^flat timing of' $(FLAT_DIR)/$(1).log; then sed -n '/^flat timing of/,$$p' $(FLAT_DIR)/$(1).log; \
+  else tail -n 12 $(FLAT_DIR)/$(1).log; fi; \
+  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(FLAT_DIR)/$(1).log)" = "flat_timing: $(1) passed" ] || \
+  { echo "FAILED with exit $$status, log $(FLAT_DIR)/$(1).log"; false; }
+
+check-flat_timing: build/kit/sg13g2_stdcell_slow_1p08V_125C.lib build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib
+	@failed=0; \
+	( $(call checks_flat_corner,slow_1p08V_125C,setup hold) ) || failed=1; \
+	echo; \
+	( $(call checks_flat_corner,fast_1p32V_m40C,hold) ) || failed=1; \
+	exit $$failed
+
+# the same design against tests/cases/flat_timing/late_comb.sdc, at the slow corner
+check-flat_timing-bad: build/kit/sg13g2_stdcell_slow_1p08V_125C.lib
+	@$(call checks_must_fail,$(FLAT_DIR)/bad.log,negative setup slack in comb ports,\
+	  $(call checks_flat,slow_1p08V_125C,setup,tests/cases/flat_timing/late_comb.sdc,$(FLAT_DIR)/bad.rpt))
 
 # every check on its cases in tests/cases: the good ones pass, the bad ones fail
 CHECKS_CASES := $(CHECKS_DIR)/cases
