@@ -2,14 +2,28 @@
 Runs
 ====
 
-One row for each run that decided something. Times are in ns at the slow
-corner with 5% derates and 0.3 ns setup uncertainty, areas in um2. A record
-of each run is in the file named in the last column.
+One row for each run that decided something. Slack is in ns at the slow
+corner for setup and at the fast corner for hold, with 5% derates and 0.3 ns
+setup uncertainty; overflow is global-route overflow in gcell edges; DRC is
+the router's and the kit deck's markers; area is standard-cell area in um2.
+The record of each run is in the file named in the last column.
 
-============= ========= ============= ======== ======== ======= ========= ===== ========= =================
-run           level     stage         WNS      TNS      hold    overflow  DRC   area      record
-============= ========= ============= ======== ======== ======= ========= ===== ========= =================
-synth-e10     area_est  synthesis     +0.11    0        n/a     n/a       n/a   293,995   est_bits.rst
-synth-e12     area_est  synthesis     +0.11    0        n/a     n/a       n/a   320,523   est_bits.rst
-synth-top     chest     synthesis     +1.05    0        n/a     n/a       n/a   117,646   est_bits.rst
-============= ========= ============= ======== ======== ======= ========= ===== ========= =================
+============= ========= =========== ======= ===== ======= ========= ===== ========= ================
+run           level     stage       WNS     TNS   hold    overflow  DRC   area      record
+============= ========= =========== ======= ===== ======= ========= ===== ========= ================
+synth-e10     area_est  synthesis   -0.73   -13.4 n/a     n/a       n/a   293,995   est_bits.rst
+synth-e12     area_est  synthesis   -0.91   -24.4 n/a     n/a       n/a   320,523   est_bits.rst
+synth-top     chest     synthesis   +1.07   0     n/a     n/a       n/a   117,646   est_bits.rst
+synth-split   area_est  synthesis   +1.07   0     n/a     n/a       n/a   357,820   outline.rst
+place-1       area_est  placement   +0.42   0     n/a     n/a       n/a   n/a       placement.rst
+place-1       chest     glob. route +0.21   0     n/a     1         n/a   n/a       placement.rst
+signoff-1     chest     final       +1.43   0     +0.094  0         0     178,399   closure.rst
+signoff-2     area_est  final       +1.914  0     +0.120  0         0     423,677   closure.rst
+signoff-3     chest     final       +1.423  0     +0.077  0         0     178,813   closure.rst
+============= ========= =========== ======= ===== ======= ========= ===== ========= ================
+
+Synthesis slack is the tool's own figure with ideal clocks and no repair;
+placement slack has ideal clocks. ``signoff-1`` was run on a layout whose
+netlist was older than the RTL at that time, and failed on electrical slew
+(recorded in ``closure.rst``). Sign-off figures are in ``signoff.csv``, and
+short excerpts of the reports in ``signoff_*.txt``.
