@@ -7,13 +7,13 @@ list (``make synth-area_est EST_BITS=N``) at three values of ``EST_BITS``, with
 the RTL of commit 7294114. The specification asks for the value within 10 to
 14 that comes nearest 17,000 placed cells per partition.
 
-======== ============= =============== ======= =================
-EST_BITS cells         without buffers flops   cell area (um2)
-======== ============= =============== ======= =================
-10       18,157       17,611          2,157   293,995
-12       20,053       19,525          2,277   320,523
-14       22,149       21,605          2,397   349,152
-======== ============= =============== ======= =================
+======== ======== =============== ======== =================
+EST_BITS cells    without buffers flops    cell area (um2)
+======== ======== =============== ======== =================
+10       18,157   17,611          2,157    293,995
+12       20,053   19,525          2,277    320,523
+14       22,149   21,605          2,397    349,152
+======== ======== =============== ======== =================
 
 Scan flip-flops, the clock tree, tie cells and timing repair are expected to
 add about 15 to 20% to the cell count on this kit, so the placed partition is
