@@ -50,7 +50,7 @@ Sign-off of the partition
 =========================
 
 ``signoff run signoff/area_est.toml`` gave SIGNOFF PASS on the tree of commit
-db15b1f (excerpt in ``signoff_area_est.txt``, figures in ``signoff.csv``):
+29020b8 (excerpt in ``signoff_area_est.txt``, figures in ``signoff.csv``):
 
 ================================ =================
 figure                           value
