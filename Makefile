@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= python3
 
-.PHONY: all kit model test early-area_est early-chest cell-list signoff
+.PHONY: all kit model test early-area_est early-chest cell-list signoff handoff
 all: place-area_est place-chest route-chest
 
 # restricted cell views
@@ -72,3 +72,20 @@ signoff: kit
 	$(MAKE) --no-print-directory check-reset_x \
 	  RESET_X_NETLIST="build/chest/final/chest.v build/area_est/final/area_est.v" || status=1; \
 	exit $$status
+
+# hand-off views for chip integration, from the final layouts and the last
+# sign-off runs (their parasitics); fails when any view is missing
+HANDOFF := build/handoff
+handoff: cell-list
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/chest $(HANDOFF)/area_est
+	cp build/chest/final/chest.gds build/chest/final/chest.def build/chest/final/chest.v \
+	  build/chest/final/cell_list.rpt constraints/chest.sdc constraints/chest_shift.sdc $(HANDOFF)/chest/
+	cp build/signoff/chest/parasitics/*.spef $(HANDOFF)/chest/
+	cp build/area_est/final/area_est.gds build/area_est/final/area_est.v build/area_est/final/cell_list.rpt \
+	  build/area_est/abstract/area_est.lef build/area_est/abstract/area_est_slow.lib \
+	  build/area_est/abstract/area_est_typ.lib build/area_est/abstract/area_est_fast.lib \
+	  constraints/area_est.sdc constraints/area_est_shift.sdc $(HANDOFF)/area_est/
+	cp build/signoff/area_est/parasitics/*.spef $(HANDOFF)/area_est/
+	tclsh scripts/handoff/east_pin_order.tcl build/chest/final/chest.def $(HANDOFF)/chest/east_pin_order.txt
+	cp $(HANDOFF)/chest/east_pin_order.txt doc/east_pin_order.txt

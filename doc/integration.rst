@@ -9,7 +9,9 @@ chip integration receives and what it has to keep.
 Hand-off views
 ==============
 
-Every view is rebuilt from the repository by ``make`` and none is committed.
+Every view is rebuilt from the repository by ``make signoff`` and collected
+into ``build/handoff/`` by ``make handoff``; only the east pin order is
+committed.
 
 ========================== ====================================================
 view                       file
@@ -27,6 +29,7 @@ partition abstract         ``build/area_est/abstract/area_est.lef`` and
                            written in a session of its own
 cell-list report           ``build/chest/final/cell_list.rpt`` and
                            ``build/area_est/final/cell_list.rpt``
+east pin order             ``doc/east_pin_order.txt``
 ========================== ====================================================
 
 Ports and pin order
@@ -37,9 +40,10 @@ link, ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` are on the
 west edge at mid-height, the APB port with ``pclk`` and ``presetn`` on the north
 edge above the west strip, and the combined ports on the east edge. On the
 east edge each area's port lies beside its own partition row, area 0 at the
-south, with ``comb<a>_valid``, ``comb<a>_sop``, ``comb<a>_symbol`` and
-``comb<a>_data`` from south to north in bit order. The exact coordinates are in
-the DEF.
+south, in the order that pin placement chose for the shortest wires from the
+partition's output registers. The east pin order, with each pin's layer and
+position, is in ``doc/east_pin_order.txt``, written by ``make handoff`` from the
+final DEF.
 
 Each east output is driven by one buffer in the east strip from the
 partition's output register, and the combined tones of all four areas leave 8
