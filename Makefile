@@ -71,6 +71,7 @@ signoff: kit
 	$(MAKE) -k --no-print-directory cell-list checks check-flat_timing check-area_est check-chest || status=1; \
 	$(MAKE) --no-print-directory check-reset_x \
 	  RESET_X_NETLIST="build/chest/final/chest.v build/area_est/final/area_est.v" || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # hand-off views for chip integration, from the final layouts and the last

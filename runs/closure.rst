@@ -100,3 +100,15 @@ check-flat_timing``, the partitions' parasitics read by instance) gave +1.387 ns
 of setup slack at the slow corner and +0.053 ns of hold slack at the fast
 corner, 24 to 36 ps worse than the top's own sign-off; the ``comb*`` ports
 kept +2.697 ns of setup slack.
+
+From a clean checkout
+=====================
+
+``make signoff`` in a fresh clone of commit 7d8eb7c, with an empty build
+folder, rebuilt both levels from the RTL and gave SIGNOFF PASS for
+``area_est`` (29 checks passed) and ``chest`` (31 passed), the ``record``
+check included, so the figures came within 2% of ``signoff.csv``. Of the own
+checks only the top's starting utilization failed, as listed; flat timing, the
+floorplan checks, scan shift, hold buffers, the cell lists and the four-state
+reset simulation on the final netlists passed. The whole run took about 27
+minutes on 6 to 8 threads.
