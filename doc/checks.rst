@@ -125,8 +125,11 @@ The script reads the placed DEF with the LEF of the cells and macros. The core
 is the box around the rows. Utilization is standard-cell area over the area
 that standard cells may use (Hyrax-CHEST specification, section Floorplan):
 the core less the SRAMs and partitions with their halos, the plain channels
-between partitions and the routing corridor. Fill and decap cells are not
-counted. Halos and the corridor are taken from the level's flow settings
+between partitions and the routing corridor. The starting utilization counts
+the synthesized standard-cell area (``-synthesized``, the level's
+``cell_count.txt``), before scan, tie cells, the clock tree and repair; the
+utilization of the DEF's own cells is printed beside it. Fill and decap cells
+are not counted. Halos and the corridor are taken from the level's flow settings
 (``MACRO_HALO`` and ``CORRIDOR``), and a channel is the area between two
 partitions of the column over the width they share.
 
