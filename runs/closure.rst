@@ -112,3 +112,13 @@ checks only the top's starting utilization failed, as listed; flat timing, the
 floorplan checks, scan shift, hold buffers, the cell lists and the four-state
 reset simulation on the final netlists passed. The whole run took about 27
 minutes on 6 to 8 threads.
+
+Antennas at the partitions' pins
+================================
+
+The partition's abstract carries no antenna values, so the top protects each
+partition input and each gate that a partition drives with an antenna diode
+(938 at the top). The kit's antenna deck, changed so that a diode no longer
+excuses a net and a driver joined only by a higher metal is not counted, was
+run by KLayout on the top's merged GDS of the ``signoff-3`` layout: it ran in
+about 7 minutes and reported no marker in any of its Ant rules.
