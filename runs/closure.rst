@@ -118,7 +118,7 @@ Antennas at the partitions' pins
 
 The partition's abstract carries no antenna values, so the top protects each
 partition input and each gate that a partition drives with an antenna diode
-(938 at the top). The kit's antenna deck, changed so that a diode no longer
-excuses a net and a driver joined only by a higher metal is not counted, was
-run by KLayout on the top's merged GDS of the ``signoff-3`` layout: it ran in
-about 7 minutes and reported no marker in any of its Ant rules.
+(938 at the top). The stricter copy of the kit's antenna deck that the
+sign-off notes give for a partition's pins on IHP was run by KLayout on the
+top's merged GDS of the ``signoff-3`` layout: it ran in about 7 minutes and
+reported no marker in any of its Ant rules.
