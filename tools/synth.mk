@@ -29,12 +29,12 @@ SYNTH_AREA_EST_DIR := $(if $(EST_BITS),$(SYNTH_WORK)/$(SYNTH_AREA_EST_NAME),buil
 SYNTH_AREA_EST_PARAMETERS := $(if $(EST_BITS),EST_BITS=$(EST_BITS))
 SYNTH_CHEST_DIR := build/chest/synth
 
-# netlist that eqcheck-area_est proves against the RTL
-EQCHECK_AREA_EST_NETLIST ?= $(SYNTH_AREA_EST_DIR)/synth.v
+# netlist that equivalence-area_est proves against the RTL
+EQUIVALENCE_AREA_EST_NETLIST ?= $(SYNTH_AREA_EST_DIR)/synth.v
 EQCHECK_AREA_EST_WORK := $(SYNTH_WORK)/eqcheck/$(SYNTH_AREA_EST_NAME)
 
-# netlist that eqcheck-chest proves against the RTL, with area_est as a box
-EQCHECK_CHEST_NETLIST ?= $(SYNTH_CHEST_DIR)/synth.v
+# netlist that equivalence-chest proves against the RTL, with area_est as a box
+EQUIVALENCE_CHEST_NETLIST ?= $(SYNTH_CHEST_DIR)/synth.v
 EQCHECK_CHEST_WORK := $(SYNTH_WORK)/eqcheck/chest
 
 # libraries as a job file's list, by resolved paths
@@ -42,13 +42,13 @@ synth_comma := ,
 synth_space := $(subst ,, )
 EQCHECK_LIBERTY = $(subst $(synth_space),$(synth_comma) ,$(foreach library,$(SYNTH_LIBERTY),'$(realpath $(library))'))
 
-.PHONY: synth-area_est synth-chest eqcheck-area_est eqcheck-chest FORCE
+.PHONY: synth-area_est synth-chest equivalence-area_est equivalence-chest FORCE
 FORCE:
 
 synth-area_est: $(SYNTH_AREA_EST_DIR)/synth.v
 synth-chest: $(SYNTH_CHEST_DIR)/synth.v
-eqcheck-area_est: $(EQCHECK_AREA_EST_WORK)/passed
-eqcheck-chest: $(EQCHECK_CHEST_WORK)/passed
+equivalence-area_est: $(EQCHECK_AREA_EST_WORK)/passed
+equivalence-chest: $(EQCHECK_CHEST_WORK)/passed
 
 # content stamps
 # The settings file holds what is not in a file (tool versions and make
@@ -69,18 +69,18 @@ $(SYNTH_STAMPS)/chest.stamp: FORCE
 	  tools/synth.tcl tools/synth.mk scripts/cell_count.tcl constraints/chest.sdc \
 	  $(SYNTH_CHEST_SOURCES) $(SYNTH_LIBERTY) $(SYNTH_LEF)
 
-$(SYNTH_STAMPS)/eqcheck_$(SYNTH_AREA_EST_NAME).stamp: FORCE $(SYNTH_AREA_EST_DIR)/synth.v $(EQCHECK_AREA_EST_NETLIST)
+$(SYNTH_STAMPS)/eqcheck_$(SYNTH_AREA_EST_NAME).stamp: FORCE $(SYNTH_AREA_EST_DIR)/synth.v $(EQUIVALENCE_AREA_EST_NETLIST)
 	@$(call synth_settings,"parameters $(SYNTH_AREA_EST_PARAMETERS)" "threads $(SYNTH_THREADS)",eqcheck_$(SYNTH_AREA_EST_NAME),gatesyn eqcheck)
 	@scripts/content_stamp.sh $@ $(SYNTH_STAMPS)/eqcheck_$(SYNTH_AREA_EST_NAME).settings \
 	  tools/synth.mk $(wildcard tools/eqcheck/area_est_*.yaml) tools/eqcheck/remove_ports.tcl \
-	  $(EQCHECK_AREA_EST_NETLIST) $(SYNTH_AREA_EST_DIR)/stages/ladder.txt \
+	  $(EQUIVALENCE_AREA_EST_NETLIST) $(SYNTH_AREA_EST_DIR)/stages/ladder.txt \
 	  $(SYNTH_AREA_EST_SOURCES) $(SYNTH_LIBERTY)
 
-$(SYNTH_STAMPS)/eqcheck_chest.stamp: FORCE $(SYNTH_CHEST_DIR)/synth.v $(EQCHECK_CHEST_NETLIST)
+$(SYNTH_STAMPS)/eqcheck_chest.stamp: FORCE $(SYNTH_CHEST_DIR)/synth.v $(EQUIVALENCE_CHEST_NETLIST)
 	@$(call synth_settings,"threads $(SYNTH_THREADS)",eqcheck_chest,gatesyn eqcheck)
 	@scripts/content_stamp.sh $@ $(SYNTH_STAMPS)/eqcheck_chest.settings \
 	  tools/synth.mk $(wildcard tools/eqcheck/chest_*.yaml) tools/eqcheck/remove_ports.tcl \
-	  $(EQCHECK_CHEST_NETLIST) $(SYNTH_CHEST_DIR)/stages/ladder.txt \
+	  $(EQUIVALENCE_CHEST_NETLIST) $(SYNTH_CHEST_DIR)/stages/ladder.txt \
 	  $(SYNTH_CHEST_SOURCES) $(SYNTH_LIBERTY)
 
 # Two make calls on the same build folder take turns on a lock of the folder.
@@ -132,7 +132,7 @@ eqcheck_run = $(if $(wildcard tools/eqcheck/$(1)_*.yaml),,echo "no eqcheck job f
   done && touch $$work/passed
 
 $(EQCHECK_AREA_EST_WORK)/passed: $(SYNTH_STAMPS)/eqcheck_$(SYNTH_AREA_EST_NAME).stamp
-	@$(call eqcheck_run,area_est,$(EQCHECK_AREA_EST_WORK),$(EQCHECK_AREA_EST_NETLIST),$(SYNTH_AREA_EST_PARAMETERS),$(SYNTH_AREA_EST_SOURCES),$(SYNTH_AREA_EST_DIR)/stages)
+	@$(call eqcheck_run,area_est,$(EQCHECK_AREA_EST_WORK),$(EQUIVALENCE_AREA_EST_NETLIST),$(SYNTH_AREA_EST_PARAMETERS),$(SYNTH_AREA_EST_SOURCES),$(SYNTH_AREA_EST_DIR)/stages)
 
 $(EQCHECK_CHEST_WORK)/passed: $(SYNTH_STAMPS)/eqcheck_chest.stamp
-	@$(call eqcheck_run,chest,$(EQCHECK_CHEST_WORK),$(EQCHECK_CHEST_NETLIST),,$(SYNTH_CHEST_SOURCES),$(SYNTH_CHEST_DIR)/stages,area_est)
+	@$(call eqcheck_run,chest,$(EQCHECK_CHEST_WORK),$(EQUIVALENCE_CHEST_NETLIST),,$(SYNTH_CHEST_SOURCES),$(SYNTH_CHEST_DIR)/stages,area_est)
