@@ -6,7 +6,7 @@ The plan was reviewed for faults that can be shown with a concrete case. Each
 row gives the failing case as it stood in the plan, its severity, what was
 changed, and the test or run that covers it. R1 to R10 come from the first
 review of the architecture. R11 to R13 come from a second reading of the plan
-and the requirements.
+and the requirements, and R14 to R18 from the revision of the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,54 @@ and the requirements.
        is missing.
      - Bench run ``length``, which reads the snapshot registers after a short
        pilot burst.
+   * - R14
+     - The first outline was bound by its width. 336 + 15 + 110 + 130 + 1,545
+       + 17 um set a width of 2,163 um, 1:1.6 then a height of 3,461 um, and
+       the partition column needed only 3,250 um of it, so the top's
+       117,751 um2 of cells had about 787,000 um2 (15.0%).
+     - high
+     - The column sets the height in whole rows and 1:1.6 the width. The strip
+       is sized for 52% and the corridor for its nets, and the partition
+       changes shape at the same cell area to fill the height.
+     - The outline check at 52% and 54% within 1 point, and sign-off of both
+       levels on the new outline.
+   * - R15
+     - A 52 um strip counted the 17 um east strip as open to cells. It lies
+       inside the partitions' halo and holds only port buffers, and the gaps
+       between banks are blocked, so the check gave 59% where the cells had
+       70% of the area they can use, and the final cells would not fit.
+     - medium
+     - A strip of 68.70 um, 52% of the area that cells can use. The outline
+       check leaves out every placement blockage, the gaps between banks
+       among them.
+     - The outline check (``tests/cases/outline/blocked.def`` fails it), and
+       the placed density of the strip in the run record.
+   * - R16
+     - A 60 um corridor cannot carry the long nets. Several hundred nets cross
+       each boundary between partition rows, and the partition's abstract
+       blocks every layer to TopMetal1, so only the tracks west of the
+       partitions remain.
+     - high
+     - The corridor is sized from the crossing nets counted on a placement
+       and the vertical tracks at 80% use at most. It has no rows, so the
+       grid's via stacks block none of its tracks.
+     - The top's global route with the use of each layer at every boundary
+       (``make usage-chest``) and no more than a few gcell edges of overflow.
+   * - R17
+     - The first die-area ceiling ruled out the plan's own corridor.
+       6,750,000 um2 held a 90 um corridor only if the column fitted the
+       core with 6 um to spare, but the core margins take 7.56 um and rows
+       are whole.
+     - medium
+     - With a 69 um strip and a 111 um corridor the die is 2,064.82 by
+       3,303.72 um (6,821,587 um2), under the ceiling of 6,850,000 um2.
+     - The ``die_area_um2`` goal at sign-off of both levels.
+   * - R18
+     - At 2,036 by 3,257.6 um the core holds 859 rows (3,247.5 um) against a
+       3,250 um column, and the macro script placed ``u_area0`` and bank 0
+       below the first row.
+     - medium
+     - The die height is rounded up to the rows that the column and margins
+       need, and both levels' macro scripts stop with an error when a
+       partition or bank lies outside the core rows.
+     - The floorplan stage of each level, which stops on such a placement.

@@ -342,9 +342,9 @@ is low in every cycle from cycle ``c + 4`` on, where ``c`` is the cycle in which
 Clocking
 ========
 
-``clk`` (9.6 ns) enters the west edge at mid-height and clocks everything but
-the APB side of the bridge. ``pclk`` (20 ns) enters the north edge and is
-asynchronous to ``clk``. In scan shift both run at 40 ns.
+``clk`` (9.6 ns) enters the west edge beside partition row 1 and clocks
+everything but the APB side of the bridge. ``pclk`` (20 ns) enters the north
+edge and is asynchronous to ``clk``. In scan shift both run at 40 ns.
 
 Every SRAM is clocked about 0.8 ns (slow corner) ahead of the registers around
 it. The banks' input hold time is up to 1.05 ns at the slow corner, which would
@@ -431,9 +431,15 @@ Floorplan
 =========
 
 The outline is rectangular, 1:1.6 wide to high, with tones entering west,
-combined outputs leaving east and APB on the north edge. Sizes below come from
-the SRAM (784.48 by 336.46 um) and the architecture's region widths; the
-outline is fixed at RTL freeze from the trial synthesis areas.
+combined outputs leaving east and APB on the north edge. It is fixed at RTL
+freeze from the synthesized cell areas (357,820 um2 in the partition at
+``EST_BITS`` 10 and 117,751 um2 of the top's own cells), the SRAM (784.48 by
+336.46 um) and the starting utilizations. Utilization is the synthesized
+standard-cell area over the area that standard cells may use, which is the core
+less SRAMs, partitions, their halos, placement blockages (the gaps between
+banks among them), the plain channels and the corridor: 54% in the partition
+and 52% at the top, each within 1 point. ``scripts/floorplan/outline.py``
+derives every size below.
 
 Top level
 ---------
@@ -441,42 +447,57 @@ Top level
 ============================ =================================================
 region                        size
 ============================ =================================================
-west bank column              336.46 um wide (banks rotated R90, pins east),
-                              bank ``b`` beside partition row ``b``
-west cell strip               about 110 um
-routing corridor              about 130 um, no cells
-partition column              1,545 um wide, four rows of 790 um with 30 um
-                              plain channels
-east strip                    at least 15 um, one buffer a port
-die                           2,163.28 by 3,461.25 um (1:1.6)
+west bank column              336.46 um wide and a 15 um halo (banks rotated
+                              R90, pins east), bank ``b`` beside partition row
+                              ``b``, the gaps between banks blocked
+west cell strip               68.70 um (x 356.26 to 424.96 um)
+routing corridor              111.20 um (x 424.96 to 536.16 um), no cells and
+                              no rows
+partition column              1,508.16 um wide, four rows of 801.36 um with
+                              30 um plain channels
+east strip                    15.36 um, one buffer for each east port
+die                           2,064.82 by 3,303.72 um (1:1.6), 6.82 mm2
 ============================ =================================================
 
-The width is 336 + 15 (halo) + 110 + 130 + 1,545 + 17 = 2,153 um plus margins,
-and the height follows from 1:1.6; the partition column takes 4 x 790 + 3 x 30
-= 3,250 um of it. The corridor carries the
-crossbar buses (4 x 64 bits), the intake bus and the register bus on Metal2 and
-Metal4, and TopMetal1 over the banks takes the rest. A cut between two rows
-carries about 420 long nets, more than the strip's own tracks beside its cells
-can hold.
+The partition's row count is the one free choice. It sets the column (4 x
+801.36 + 3 x 30 = 3,295.44 um), the core height in whole rows (872 rows,
+3,296.16 um) and with the core margins the die height. The
+width then follows from 1:1.6. The west strip is the only area open to the
+top's cells, since the east strip lies inside the partitions' halo and the
+bank column is blocked, so its width is 117,751 / 0.52 / 3,296.16 = 68.70 um.
+What the width leaves between the strip and the partitions is the corridor.
+
+The corridor must carry the nets that cross a boundary between partition
+rows. These are the crossbar's bank data (each bank feeds all four areas, so
+256 nets cross every boundary), the intake bus to the four banks, the register
+bus and its returned data, and their control. Placed on the revised outline,
+592 nets crossed the middle boundary, 422 and 466 the others. Partitions block
+every layer to TopMetal1, so these nets have the vertical tracks west of the
+partitions: Metal2 and Metal4 in the corridor and the banks' halo, half of
+Metal2 and Metal4 over the strip, whose cells take the rest, and TopMetal1
+from the core edge to the partitions. Where there are rows, the via stacks
+under the grid's TopMetal1 straps (a VDD and a VSS strap every 50 um) take 8
+of the 52 lower tracks in each 25 um. The corridor has no rows and loses none.
+The smallest row count whose tracks carry the nets at 80% at most is taken.
+
+The partition's width is set by 54.8% rather than 54%, which is within the
+1-point tolerance and gives the corridor 12 um more. With 210 rows this gives
+757 tracks (637 on Metal2 and Metal4, 119 on TopMetal1), so the nets take
+78%. 209 rows would leave a 95 um corridor at 87%, and 211 rows a die of
+6.88 mm2. The run record (Outline, section Attempts) shows how the global
+route judged each step.
 
 Partition
 ---------
 
-The partition is 1,545.12 by 790 um. Its width puts the synthesized cells
-(357,820 um2 at ``EST_BITS`` 10) at 54% of the rows beside and between the
-banks. Its grid banks form its west side, bank
-0 in R0 at the top and bank 1 mirrored at the bottom, with their pin edges
-facing a channel of 790 - 2 x 336.46 = 117 um (about 110 um once the halos are
-taken). The grid registers sit in that channel, and the tone input and register
-bus pins are on the west edge at its height. The pilot unit and equalizer fill
-the region east of the banks, and the output registers line the east edge. If
-the trial synthesis gives more than about 430,000 um2 of partition cells, the
-two banks go side by side along the north edge instead, and the partition is
-then at least 1,590 um wide.
-
-Utilization is standard-cell area over the area that standard cells may use,
-the core less SRAMs, partitions, their halos, the plain channels and the
-corridor: 54% in the partition and 52% at the top.
+The partition is 1,508.16 by 801.36 um, 210 rows. Its grid banks form its
+west side, bank 0 in R0 at the top and bank 1 mirrored at the bottom, with
+their pin edges facing a channel of 801.36 - 2 x 336.46 = 128 um (120 um once
+the halos are taken). The grid registers sit in that channel, and the tone
+input and register bus pins are on the west edge at its height. The pilot unit
+and equalizer fill the region east of the banks, and the output registers line
+the east edge. The width puts the synthesized cells at 54.8% of the rows
+beside and between the banks (652,866 um2).
 
 Pins
 ----
@@ -495,6 +516,10 @@ area_est   east         58: the combined port (54) and 4 scan outputs
 
 The register read data ``reg_rdata`` is the one output on the partition's west
 edge, since the register bus runs down the top's west strip.
+
+The top's west pins lie within 360 um of the middle of partition row 1. The
+intake and replay logic gathers beside them, and its own nets then stay clear
+of the middle boundary between rows, which every long bus crosses.
 
 Layers and grids
 ----------------

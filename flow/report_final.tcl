@@ -21,6 +21,8 @@ report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "worst slew and capacitance"
+report_check_types -max_slew -max_capacitance
 
 if {$::env(REPORT_CORNER) eq "slow"} {
   source $::env(PROJECT_ROOT)/scripts/cts/arrivals.tcl

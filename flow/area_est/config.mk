@@ -6,10 +6,12 @@ export SDC_FILE ?= $(ROOT)/constraints/area_est.sdc
 export FLOW_SDC = $(SDC_FILE)
 export SCAN_CHAINS_FILE = $(BUILD)/area_est/scan_chains.txt
 
-# floorplan: 207 rows hold the two banks and a 110 um channel; the width puts
-# the synthesized 355,900 um2 of cells at 54% of the rows beside the banks
-export DIE_AREA = 0 0 1545.12 790
-export CORE_AREA = 1.92 3.78 1543.2 786.24
+# floorplan from scripts/floorplan/outline.py: 210 rows hold the two banks
+# and the 128 um channel between them, and the width puts the synthesized
+# cells at 54.8% of the rows beside and between the banks, which leaves the
+# top's corridor 12 um more than 54% would
+export DIE_AREA = 0 0 1508.16 801.36
+export CORE_AREA = 1.92 3.78 1506.24 797.58
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/area_est/macros.tcl
 export MACRO_HALO = 10 4
 export POST_MACRO_PLACE_TCL = $(ROOT)/flow/macro_channels.tcl

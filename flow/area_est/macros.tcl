@@ -36,3 +36,11 @@ foreach name [list $top $bottom] {
   }
   odb::dbBlockage_create $block $x1 $y1 $x2 $y2 [$block findInst $name]
 }
+
+# both banks must lie inside the core rows
+foreach name [list $top $bottom] {
+  set box [[$block findInst $name] getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    utl::error FLW 902 "$name lies outside the core rows"
+  }
+}

@@ -15,11 +15,12 @@ export FAST_LIB_FILES += $(ABSTRACT)/area_est_fast.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 export PARTITION_CELL = area_est
 
-# floorplan, west to east: bank column (336 um), cell strip (110 um), corridor
-# (130 um), partitions (1,545 um) and east strip (17 um); 1:1.6
-export DIE_AREA = 0 0 2163.28 3461.25
-export CORE_AREA = 4.8 3.78 2158.48 3454.92
-export CORRIDOR = 466.08 596.08
+# floorplan from scripts/floorplan/outline.py, west to east: bank column
+# (336 um), cell strip (69 um), corridor (111 um), partitions (1,508 um) and
+# east strip (15 um); the column sets the height, 1:1.6 the width
+export DIE_AREA = 0 0 2064.82 3303.72
+export CORE_AREA = 4.8 3.78 2059.68 3299.94
+export CORRIDOR = 424.96 536.16
 export PARTITION_CHANNEL = 30
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/chest/macros.tcl
 export MACRO_HALO = 15 4
@@ -33,9 +34,6 @@ export PDN_TCL = $(ROOT)/flow/chest/pdn.tcl
 # partitions' chains pass through on scan_in and scan_out 0 to 15
 export SCAN_CHAINS = clk clk clk pclk
 export SCAN_PORT_OFFSET = 16
-
-# wire estimates and extraction with the kit's via resistances
-export LAYER_PARASITICS_FILE = $(ROOT)/flow/chest/parasitics.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
@@ -55,6 +53,8 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export POST_DETAIL_ROUTE_TCL = $(ROOT)/flow/chest/post_detail_route.tcl
 
-# routing; cells fill only the strips, so the corridor keeps most of its tracks
+# routing; Metal2 in the strip is held back by 30% for the cells' pins, in the
+# corridor and the banks' halo by 15%
 export MAX_ROUTING_LAYER = TopMetal1
-export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
+export ROUTING_ADJUSTMENTS = Metal2 0.15 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
+export STRIP_ADJUSTMENTS = Metal2 0.18

@@ -49,3 +49,38 @@ foreach name $partitions {
   set partition_east [expr {max($partition_east, [[[$block findInst $name] getBBox] xMax])}]
 }
 odb::dbBlockage_create $block [expr {round($corridor_west * $dbu)}] [$core yMin] $partition_east [$core yMax]
+
+# every partition and bank must lie inside the core rows
+foreach name [concat $partitions $banks] {
+  set box [[$block findInst $name] getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    utl::error FLW 932 "$name lies outside the core rows"
+  }
+}
+
+# The corridor holds no cells, so it gets no rows. Without rows it has no Metal1
+# rails, and the grid drops no via stacks from its TopMetal1 straps there,
+# which would block the Metal2 and Metal4 tracks under each strap.
+set corridor_west_dbu [expr {round($corridor_west * $dbu)}]
+set corridor_east_dbu [expr {round($corridor_east * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $corridor_west_dbu || [$box xMin] >= $corridor_east_dbu} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  lassign [$row getOrigin] x y
+  set orient [$row getOrient]
+  set west_sites [expr {($corridor_west_dbu - $x) / $site_width}]
+  set east_x [expr {$x + $site_width * int(ceil(($corridor_east_dbu - $x) / double($site_width)))}]
+  set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
+  odb::dbRow_destroy $row
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_width
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+  }
+}

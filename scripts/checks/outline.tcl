@@ -68,6 +68,7 @@ set dbu ""
 set die ""
 set rows {}
 set components {}
+set blockages {}
 set statement ""
 set section ""
 foreach line [read_lines [dict get $options -def]] {
@@ -81,6 +82,35 @@ foreach line [read_lines [dict get $options -def]] {
   }
   if {[regexp {^END\s+COMPONENTS} $line]} {
     set section ""
+    continue
+  }
+  if {[regexp {^BLOCKAGES\s+\d+} $line]} {
+    set section blockages
+    continue
+  }
+  if {[regexp {^END\s+BLOCKAGES} $line]} {
+    set section ""
+    continue
+  }
+  if {$section eq "blockages"} {
+    append statement " $line"
+    if {[string index $line end] ne ";"} {
+      continue
+    }
+    if {[regexp {^\s*-\s+PLACEMENT\M(.*);$} $statement -> rest]} {
+      if {![regexp {\+\s*(SOFT|PARTIAL)\M} $rest]} {
+        set rects [regexp -all -inline {RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $rest]
+        if {[llength $rects] == 0} {
+          fail "cannot read blockage '[string trim $statement]'"
+        }
+        foreach {all x1 y1 x2 y2} $rects {
+          lappend blockages [list $x1 $y1 $x2 $y2]
+        }
+      }
+    } elseif {![regexp {^\s*-\s+LAYER\M} $statement]} {
+      fail "cannot read blockage '[string trim $statement]'"
+    }
+    set statement ""
     continue
   }
   if {$section eq "components"} {
@@ -199,8 +229,12 @@ if {[dict get $options -ratio] ne ""} {
   result ratio [expr {$error <= 1.0}] [format "die %.2f by %.2f um, 1:%.4f, target 1:%s within 1 %%" $die_width $die_height $ratio $target]
 }
 
-# regions that cells may not use: macros with halos, channels, corridor
+# regions that cells may not use: macros with halos, placement blockages
+# (the gaps between banks among them), channels, corridor
 set regions {}
+foreach blockage $blockages {
+  lappend regions [lmap value $blockage {expr {$value / double($dbu)}}]
+}
 foreach block $blocks {
   lassign [lindex $block 2] x1 y1 x2 y2
   lappend regions [list [expr {$x1 - $halo_x}] [expr {$y1 - $halo_y}] [expr {$x2 + $halo_x}] [expr {$y2 + $halo_y}]]
@@ -317,8 +351,8 @@ if {$synthesized ne ""} {
 }
 set utilization [expr {100.0 * $start_area / $free}]
 set target [dict get $options -utilization]
-result utilization [expr {abs($utilization - $target) <= 3.0}] \
-  [format "%.1f %% (%.0f um2 of cells in %.0f um2), target %s +- 3 %%; %.1f %% with the DEF's cells" \
+result utilization [expr {abs($utilization - $target) <= 1.0}] \
+  [format "%.1f %% (%.0f um2 of cells in %.0f um2), target %s +- 1 %%; %.1f %% with the DEF's cells" \
     $utilization $start_area $free $target $placed_utilization]
 
 if {$failures} {

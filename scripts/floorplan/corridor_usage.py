@@ -1,0 +1,88 @@
+"""Vertical track use west of the partitions, at each cut between partition rows.
+
+usage: corridor_usage.py GUIDE DEF PARTITION_CELL BANK_EAST CORRIDOR_WEST CORRIDOR_EAST
+
+Each net's global-route guide on a vertical layer that spans a cut takes one
+track there. The use is given per region (bank column with its halo, strip,
+corridor) and layer, against the layer's tracks in the region.
+"""
+
+import re
+import sys
+
+PITCH = {"Metal2": 0.48, "Metal4": 0.48, "TopMetal1": 3.28}
+
+
+def read_partitions(path, cell):
+    with open(path) as source:
+        text = source.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = []
+    pattern = r"- (\S+) " + re.escape(cell) + r"\s[^;]*?(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)"
+    for name, x, y in re.findall(pattern, text):
+        rows.append(int(y) / units)
+    if len(rows) != 4:
+        sys.exit(f"corridor_usage: expected four {cell} instances in {path}, found {len(rows)}")
+    return units, sorted(rows)
+
+
+def read_guides(path):
+    guides = []
+    net = None
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if words == ["("]:
+                continue
+            if words == [")"]:
+                net = None
+                continue
+            if len(words) == 1:
+                net = words[0]
+                continue
+            if len(words) == 5 and net is not None:
+                x1, y1, x2, y2 = (int(value) for value in words[:4])
+                guides.append((net, words[4], x1, y1, x2, y2))
+                continue
+            sys.exit(f"corridor_usage: cannot read guide line '{line.strip()}'")
+    if not guides:
+        sys.exit(f"corridor_usage: no guides in {path}")
+    return guides
+
+
+def main():
+    if len(sys.argv) != 7:
+        sys.exit(__doc__)
+    guide_path, def_path, cell = sys.argv[1:4]
+    bank_east, corridor_west, corridor_east = (float(value) for value in sys.argv[4:7])
+    units, bottoms = read_partitions(def_path, cell)
+    guides = read_guides(guide_path)
+
+    regions = [("bank column", 0.0, bank_east), ("strip", bank_east, corridor_west),
+               ("corridor", corridor_west, corridor_east)]
+    worst = 0.0
+    print(f"{'cut (um)':>9} {'region':<12} {'layer':<10} {'nets':>5} {'tracks':>6} {'use':>5}")
+    # cuts at the middle of each 30 um channel, below each partition but the first
+    for upper in bottoms[1:]:
+        cut = upper - 15.0
+        cut_dbu = round(cut * units)
+        for name, west, east in regions:
+            for layer, pitch in PITCH.items():
+                nets = set()
+                for net, guide_layer, x1, y1, x2, y2 in guides:
+                    if guide_layer != layer or not (y1 < cut_dbu < y2):
+                        continue
+                    middle = (x1 + x2) / 2 / units
+                    if west <= middle < east:
+                        nets.add(net)
+                tracks = int((east - west) / pitch)
+                use = len(nets) / tracks if tracks else 0.0
+                worst = max(worst, use) if name == "corridor" else worst
+                print(f"{cut:9.1f} {name:<12} {layer:<10} {len(nets):5d} {tracks:6d} {100 * use:4.0f}%")
+    print(f"worst corridor use {100 * worst:.0f}%")
+
+
+if __name__ == "__main__":
+    main()
