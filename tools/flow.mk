@@ -43,7 +43,7 @@ FLOW_SHARED := 1_synth:flow/common.mk 1_synth:flow/parasitics.tcl 2_1_floorplan:
 FLOW_AREA_EST := $(FLOW_SHARED) 1_synth:flow/area_est/config.mk \
   2_2_floorplan_macro:flow/area_est/macros.tcl 2_4_floorplan_pdn:flow/area_est/pdn.tcl \
   3_2_place_iop:flow/area_est/pins.tcl
-FLOW_CHEST := $(FLOW_SHARED) 1_synth:flow/chest/config.mk 1_synth:flow/chest/parasitics.tcl \
+FLOW_CHEST := $(FLOW_SHARED) 1_synth:flow/chest/config.mk \
   2_2_floorplan_macro:flow/chest/macros.tcl 2_4_floorplan_pdn:flow/chest/pdn.tcl \
   3_2_place_iop:flow/chest/pins.tcl 3_3_place_gp:flow/chest/east_strip.tcl \
   5_1_grt:flow/chest/antenna_guard.tcl 5_2_route:flow/chest/post_detail_route.tcl \
@@ -224,6 +224,7 @@ ci-flow: synth-area_est
 	$(MAKE) --no-print-directory place-area_est
 	$(MAKE) --no-print-directory ci-checks-area_est
 	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory check-macros-bad
 	$(MAKE) --no-print-directory check-flow-bad
 
 # the floorplan check must fail on settings that break the targets
@@ -244,3 +245,31 @@ check-flow-bad:
 	@grep -q '^constraints *FAIL' build/area_est/logs/ci_checks_bad.log && \
 	  grep -q '^endpoints *FAIL' build/area_est/logs/ci_checks_bad.log && \
 	  echo "flow checks fail on tests/cases/floorplan/area_est_unmatched.sdc, as they must"
+
+# corridor and strip use at each cut, and the congestion picture, from the
+# flow's global route of the top
+.PHONY: usage-chest
+usage-chest:
+	@bank_east=$$(awk -v halo="$$(sed -n 's/^export MACRO_HALO = \([0-9.]*\).*/\1/p' flow/chest/config.mk)" \
+	  'BEGIN { print 4.8 + 336.46 + halo }'); \
+	$(PYTHON_EXE) scripts/floorplan/corridor_usage.py $(call flow_results,chest)/route.guide build/chest/5_1_grt.def area_est \
+	  $$bank_east $$(sed -n 's/^export CORRIDOR = //p' flow/chest/config.mk) | tee build/chest/reports/corridor_usage.rpt
+	@sed -n '/Final congestion report/,/^Total/p' build/chest/logs/ihp-sg13g2/chest/base/5_1_grt.log | tee build/chest/reports/overflow.rpt
+	mkdir -p build/chest/pictures
+	$(PYTHON_EXE) flow/congestion_picture.py $(call flow_results,chest)/route.guide \
+	  build/chest/reports/ihp-sg13g2/chest/base/congestion.rpt build/chest/5_1_grt.def \
+	  build/chest/pictures/congestion_5_1_grt.png $(PNR_LEFS) $(ABSTRACT_DIR)/area_est.lef
+
+# the top's macro script must stop when a partition or bank lies outside the
+# core rows: here the core is 13 um shorter than the partition column
+MACROS_BAD := build/macros_bad
+MACROS_BAD_RESULTS := $(MACROS_BAD)/results/ihp-sg13g2/chest/base
+.PHONY: check-macros-bad
+check-macros-bad: $(call flow_results,chest)/1_2_yosys.v
+	@rm -rf $(MACROS_BAD) && mkdir -p $(MACROS_BAD_RESULTS)
+	@cp $(call flow_results,chest)/1_2_yosys.v $(call flow_results,chest)/1_2_yosys.sdc $(MACROS_BAD_RESULTS)/
+	@$(call checks_must_fail,$(MACROS_BAD)/floorplan.log,outside the core rows\|outside of the core,\
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/chest/config.mk \
+	  WORK_HOME=$(CURDIR)/$(MACROS_BAD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
+	  DIE_AREA="0 0 2064.82 3290" CORE_AREA="4.8 3.78 2059.68 3286.22" \
+	  -o $(CURDIR)/$(MACROS_BAD_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(MACROS_BAD_RESULTS)/1_2_yosys.sdc floorplan)
