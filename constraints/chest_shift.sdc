@@ -62,12 +62,15 @@ set_output_delay {*}$apb_clock -max 16.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # resets
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$apb_clock 0.0 [get_ports presetn]
-# The tester holds both resets steady while it shifts. With the synchronizers
-# bypassed each reaches every flip-flop of its domain and keeps the functional
-# bound of one core period.
-set_max_delay 9.6 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# With the synchronizers bypassed, each reset reaches every flip-flop of its
+# domain as an input of the 40 ns shift clock, with the same budget as the
+# other shift inputs, and its release is checked for recovery against that
+# clock. The functional crossing bound does not apply, because no synchronizer
+# is in the path.
+set_input_delay {*}$core_clock -max 16.0 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
+set_input_delay {*}$apb_clock -max 16.0 [get_ports presetn]
+set_input_delay {*}$apb_clock -min 0.0 [get_ports presetn]
 # their removal is not checked, since the resets never change during a shift
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -77,7 +77,11 @@ There are no clock groups and no full false paths. Every crossing and every
 asynchronous input keeps a bound of 9.6 ns, one functional core period, set
 with ``set_max_delay -ignore_clock_latency``, and only its hold check is
 removed. The resets carry an input delay of 0 ns against their own clock, so
-that every input is clocked.
+that every input is clocked. In the top's shift mode the reset synchronizers
+are bypassed and no path of a reset crosses a synchronizer, so ``rst_n`` and
+``presetn`` are timed there as inputs of the 40 ns shift clocks with the 16 ns
+budget of the other shift inputs, and their release is checked for recovery
+against those clocks.
 
 .. list-table::
    :header-rows: 1
@@ -95,10 +99,15 @@ that every input is clocked.
        open and the reset synchronizers are bypassed
    * - ``rst_n`` and ``presetn`` (top), ``rst_n`` (partition): bound, no hold
        check
-     - both
+     - both (top: functional mode)
      - asynchronous inputs. In functional mode they reach only the reset
        synchronizers and the core reset flag on the APB side, which resolve
-       their release. In shift mode the tester holds them steady.
+       their release. In the partition's shift mode the tester holds them
+       steady.
+   * - ``rst_n`` and ``presetn``: no hold check
+     - chest, shift mode
+     - the tester holds the resets steady while it shifts, so their removal
+       is not checked; recovery is checked against the shift clocks
    * - ``pclk`` to ``*u_bridge*u_request_sync*stage1*/D``: bound, no hold check
      - chest
      - the request is a level held until the acknowledge returns, and the
