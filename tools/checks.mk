@@ -157,6 +157,50 @@ check-flat_timing-bad: build/kit/sg13g2_stdcell_slow_1p08V_125C.lib
 	@$(call checks_must_fail,$(FLAT_DIR)/bad.log,negative setup slack in comb ports,\
 	  $(call checks_flat,slow_1p08V_125C,setup,tests/cases/flat_timing/late_comb.sdc,$(FLAT_DIR)/bad.rpt))
 
+# clock latency and skew at the port registers, flat like the timing above,
+# one corner a session; the same layouts unless other files are given
+PORT_CLOCKS_DIR := $(CHECKS_DIR)/port_clocks
+PORT_CLOCKS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+PORT_CLOCKS_NETLIST_AREA_EST ?= $(FLAT_NETLIST_AREA_EST)
+PORT_CLOCKS_NETLIST_CHEST ?= $(FLAT_NETLIST_CHEST)
+PORT_CLOCKS_SPEF_AREA_EST ?= $(FLAT_SPEF_AREA_EST)
+PORT_CLOCKS_SPEF_CHEST ?= $(FLAT_SPEF_CHEST)
+PORT_CLOCKS_LIBERTY_slow_1p08V_125C := $(FLAT_LIBERTY_slow_1p08V_125C)
+PORT_CLOCKS_LIBERTY_typ_1p20V_25C := build/kit/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(CHECKS_KIT)/sg13g2_sram/lib/$(CHECKS_SRAM)_typ_1p20V_25C.lib
+PORT_CLOCKS_LIBERTY_fast_1p32V_m40C := $(FLAT_LIBERTY_fast_1p32V_m40C)
+
+# $(1) corner, $(2) top netlist, $(3) table
+checks_port_clocks = PORT_CLOCKS_CORNER=$(1) PORT_CLOCKS_CLOCKS="clk pclk" PORT_CLOCKS_LIBERTY="$(PORT_CLOCKS_LIBERTY_$(1))" \
+  PORT_CLOCKS_PARTITION_NETLIST=$(PORT_CLOCKS_NETLIST_AREA_EST) PORT_CLOCKS_TOP_NETLIST=$(2) \
+  PORT_CLOCKS_PARTITION_SPEF=$(subst CORNER,$(1),$(PORT_CLOCKS_SPEF_AREA_EST)) \
+  PORT_CLOCKS_TOP_SPEF=$(subst CORNER,$(1),$(PORT_CLOCKS_SPEF_CHEST)) PORT_CLOCKS_SDC=constraints/chest.sdc \
+  PORT_CLOCKS_TABLE=$(3) timeout $(CHECKS_TIMEOUT) laypnr -no_init -no_splash -threads $(FLAT_THREADS) \
+  -exit scripts/handoff/port_clocks.tcl
+
+# Prints the table, or the end of the log where there is none, and passes on
+# exit 0 with the pass line last. $(1) corner
+checks_port_clocks_corner = log=$(PORT_CLOCKS_DIR)/$(1).log; \
+  $(call checks_port_clocks,$(1),$(PORT_CLOCKS_NETLIST_CHEST),$(PORT_CLOCKS_DIR)/$(1).txt) > $$log 2>&1; status=$$?; \
+  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "port_clocks: $(1) passed" ]; then \
+    sed -n '/^clock arrival of/,$$p' $$log; \
+  else tail -n 12 $$log; echo "FAILED with exit $$status, log $$log"; false; fi
+
+.PHONY: check-port_clocks check-port_clocks-bad
+check-port_clocks: $(foreach corner,$(PORT_CLOCKS_CORNERS),$(firstword $(PORT_CLOCKS_LIBERTY_$(corner))))
+	@mkdir -p $(PORT_CLOCKS_DIR)
+	@failed=0; \
+	$(foreach corner,$(PORT_CLOCKS_CORNERS),( $(call checks_port_clocks_corner,$(corner)) ) || failed=1; echo;) \
+	exit $$failed
+
+# the same at the slow corner on a copy of the top's netlist without pclk
+# (tests/cases/port_clocks/no_pclk.sed), which must fail
+check-port_clocks-bad: $(firstword $(PORT_CLOCKS_LIBERTY_slow_1p08V_125C))
+	@mkdir -p $(PORT_CLOCKS_DIR)/bad
+	@sed -f tests/cases/port_clocks/no_pclk.sed $(PORT_CLOCKS_NETLIST_CHEST) > $(PORT_CLOCKS_DIR)/bad/chest.v
+	@$(call checks_must_fail,$(PORT_CLOCKS_DIR)/bad.log,chest has no clock port pclk,\
+	  $(call checks_port_clocks,slow_1p08V_125C,$(PORT_CLOCKS_DIR)/bad/chest.v,$(PORT_CLOCKS_DIR)/bad/table.txt))
+
 # every check on its cases in tests/cases: the good ones pass, the bad ones fail
 CHECKS_CASES := $(CHECKS_DIR)/cases
 checks_outline_case = tclsh scripts/checks/outline.tcl -def tests/cases/outline/$(1).def \
@@ -186,3 +230,5 @@ check-cases: $(CHECKS_LIBERTY)
 	@$(call checks_run,$(CHECKS_CASES)/outline_good.log,outline: good.def passed,$(call checks_outline_case,good))
 	@echo "outline, tests/cases/outline/bad.def"
 	@$(call checks_must_fail,$(CHECKS_CASES)/outline_bad.log,bad.def FAILED (4),$(call checks_outline_case,bad))
+	@echo "outline, tests/cases/outline/blocked.def"
+	@$(call checks_must_fail,$(CHECKS_CASES)/outline_blocked.log,utilization  FAIL 56.5,$(call checks_outline_case,blocked))

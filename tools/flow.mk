@@ -89,7 +89,8 @@ flow_final_timing = REPORT_CORNER=$(2) REPORT_LIBS="$(3)" REPORT_DB=$(call flow_
   $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/report_final.tcl > build/$(1)/reports/timing_6_final_$(2).rpt
 
 # clock tree to GDS: the stages' DEF and netlists, the final views under
-# build/LEVEL/final/, the routed timing and the pictures
+# build/LEVEL/final/ (the netlist with the antenna diodes, which the
+# extraction holds), the routed timing and the pictures
 # $(1) level, $(2) stage:file pairs, $(3) extra LEF files, $(4) slow, $(5) fast libraries
 define flow_finish
 cts-$(1): $(call flow_results,$(1))/1_2_yosys.v
@@ -110,10 +111,11 @@ final-$(1): $(call flow_results,$(1))/1_2_yosys.v
 	$$(call flow_def,$(1),4_cts)
 	$$(call flow_def,$(1),5_1_grt)
 	$$(call flow_def,$(1),5_route)
+	$$(call flow_def,$(1),6_final)
 	mkdir -p build/$(1)/final
 	cp $(call flow_results,$(1))/6_final.def build/$(1)/final/$(1).def
 	cp $(call flow_results,$(1))/6_final.gds build/$(1)/final/$(1).gds
-	cp $(call flow_results,$(1))/6_final.v build/$(1)/final/$(1).v
+	cp build/$(1)/6_final.v build/$(1)/final/$(1).v
 	$$(call flow_final_timing,$(1),slow,$(4))
 	$$(call flow_final_timing,$(1),fast,$(5))
 	@for corner in slow fast; do sed -n '/corner$$$$/,/^worst slack min/p' build/$(1)/reports/timing_6_final_$$$$corner.rpt; done
