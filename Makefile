@@ -18,6 +18,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 # synthesis reads the restricted views
 $(SYNTH_STAMPS)/$(SYNTH_AREA_EST_NAME).stamp $(SYNTH_STAMPS)/chest.stamp: $(KIT_VIEWS)
@@ -72,21 +73,58 @@ signoff: kit
 	$(MAKE) --no-print-directory check-reset_x \
 	  RESET_X_NETLIST="build/chest/final/chest.v build/area_est/final/area_est.v" || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) -k --no-print-directory check-handoff check-handoff-bad || status=1; \
 	exit $$status
 
-# hand-off views for chip integration, from the final layouts and the last
-# sign-off runs (their parasitics); fails when any view is missing
-HANDOFF := build/handoff
-handoff: cell-list
+# Hand-off views for chip integration, from the final layouts, the partition's
+# abstract and the last sign-off runs (their parasitics), with the cell-list
+# report of every netlist that the flow writes and a manifest of sources and
+# checksums. Fails when any view is missing. Each source can be given, so
+# that the views can be made from a copy of the layouts.
+HANDOFF_TOP_GDS ?= build/chest/final/chest.gds
+HANDOFF_PARTITION_GDS ?= build/area_est/final/area_est.gds
+HANDOFF_PARTITION_NETLIST ?= build/area_est/final/area_est.v
+HANDOFF_TOP_PARASITICS ?= build/signoff/chest/parasitics
+HANDOFF_PARTITION_PARASITICS ?= build/signoff/area_est/parasitics
+HANDOFF_PIN_ORDER ?= doc/east_pin_order.txt
+# The stages whose netlists final-LEVEL writes (tools/flow.mk), hold repair
+# at 4_cts and 5_1_grt and the repair on the extracted routes in 5_route
+# included; 3_3_place_gp is written only by the placement targets.
+HANDOFF_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route
+HANDOFF_NETLISTS_area_est ?= build/area_est/synth/synth.v $(HANDOFF_STAGES:%=build/area_est/%.v) $(HANDOFF_PARTITION_NETLIST)
+HANDOFF_NETLISTS_chest ?= build/chest/synth/synth.v $(HANDOFF_STAGES:%=build/chest/%.v) $(HANDOFF_TOP_NETLIST)
+HANDOFF_CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# $(1) path under $(HANDOFF), $(2) source
+handoff_copy = cp $(2) $(HANDOFF)/$(1) && echo "$(1) $(2)" >> $(HANDOFF)/logs/sources.txt
+
+# $(1) level, $(2) netlist; the final netlist's report keeps the name cell_list.rpt
+handoff_cell_list = report=$(HANDOFF)/$(1)/$(if $(filter $(2),$(HANDOFF_TOP_NETLIST) $(HANDOFF_PARTITION_NETLIST)),cell_list.rpt,cell_list_$(notdir $(basename $(2))).rpt); \
+  tclsh scripts/cells/cell_list.tcl -report $$report $(2) && echo "$${report\#$(HANDOFF)/} $(2)" >> $(HANDOFF)/logs/sources.txt
+
+handoff: kit
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/chest $(HANDOFF)/area_est
-	cp build/chest/final/chest.gds build/chest/final/chest.def build/chest/final/chest.v \
-	  build/chest/final/cell_list.rpt constraints/chest.sdc constraints/chest_shift.sdc $(HANDOFF)/chest/
-	cp build/signoff/chest/parasitics/*.spef $(HANDOFF)/chest/
-	cp build/area_est/final/area_est.gds build/area_est/final/area_est.v build/area_est/final/cell_list.rpt \
-	  build/area_est/abstract/area_est.lef build/area_est/abstract/area_est_slow.lib \
-	  build/area_est/abstract/area_est_typ.lib build/area_est/abstract/area_est_fast.lib \
-	  constraints/area_est.sdc constraints/area_est_shift.sdc $(HANDOFF)/area_est/
-	cp build/signoff/area_est/parasitics/*.spef $(HANDOFF)/area_est/
-	tclsh scripts/handoff/east_pin_order.tcl build/chest/final/chest.def $(HANDOFF)/chest/east_pin_order.txt
-	cp $(HANDOFF)/chest/east_pin_order.txt doc/east_pin_order.txt
+	mkdir -p $(HANDOFF)/chest $(HANDOFF)/area_est $(HANDOFF)/logs
+	$(call handoff_copy,chest/chest.gds,$(HANDOFF_TOP_GDS))
+	$(call handoff_copy,chest/chest.def,$(HANDOFF_TOP_DEF))
+	$(call handoff_copy,chest/chest.v,$(HANDOFF_TOP_NETLIST))
+	$(call handoff_copy,area_est/area_est.gds,$(HANDOFF_PARTITION_GDS))
+	$(call handoff_copy,area_est/area_est.v,$(HANDOFF_PARTITION_NETLIST))
+	$(foreach sdc,chest chest_shift,$(call handoff_copy,chest/$(sdc).sdc,constraints/$(sdc).sdc) &&) true
+	$(foreach sdc,area_est area_est_shift,$(call handoff_copy,area_est/$(sdc).sdc,constraints/$(sdc).sdc) &&) true
+	$(foreach view,area_est.lef area_est_slow.lib area_est_typ.lib area_est_fast.lib,\
+	  $(call handoff_copy,area_est/$(view),$(HANDOFF_ABSTRACT)/$(view)) &&) true
+	$(foreach corner,$(HANDOFF_CORNER_NAMES),\
+	  $(call handoff_copy,chest/$(corner).spef,$(HANDOFF_TOP_PARASITICS)/$(corner).spef) &&) true
+	$(foreach corner,$(HANDOFF_CORNER_NAMES),\
+	  $(call handoff_copy,area_est/$(corner).spef,$(HANDOFF_PARTITION_PARASITICS)/$(corner).spef) &&) true
+	@status=0; \
+	$(foreach netlist,$(HANDOFF_NETLISTS_area_est),{ $(call handoff_cell_list,area_est,$(netlist)); } || status=1; ) \
+	$(foreach netlist,$(HANDOFF_NETLISTS_chest),{ $(call handoff_cell_list,chest,$(netlist)); } || status=1; ) \
+	exit $$status
+	tclsh scripts/handoff/east_pin_order.tcl $(HANDOFF_TOP_DEF) $(HANDOFF)/chest/east_pin_order.txt
+	echo "chest/east_pin_order.txt $(HANDOFF_TOP_DEF)" >> $(HANDOFF)/logs/sources.txt
+	cp $(HANDOFF)/chest/east_pin_order.txt $(HANDOFF_PIN_ORDER)
+	$(MAKE) --no-print-directory handoff-top-views
+	tclsh scripts/handoff/manifest.tcl $(HANDOFF) $(HANDOFF)/logs/sources.txt \
+	  "$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo ' dirty')"

@@ -124,8 +124,10 @@ Outline
 The script reads the placed DEF with the LEF of the cells and macros. The core
 is the box around the rows. Utilization is standard-cell area over the area
 that standard cells may use (Hyrax-CHEST specification, section Floorplan):
-the core less the SRAMs and partitions with their halos, the plain channels
-between partitions and the routing corridor. The starting utilization counts
+the core less the SRAMs and partitions with their halos, the DEF's hard
+placement blockages (the gaps between the top's banks among them), the plain
+channels between partitions and the routing corridor. Soft and partial
+blockages count as open. The starting utilization counts
 the synthesized standard-cell area (``-synthesized``, the level's
 ``cell_count.txt``), before scan, tie cells, the clock tree and repair; the
 utilization of the DEF's own cells is printed beside it. Fill and decap cells
@@ -137,8 +139,8 @@ partitions of the column over the width they share.
 item         level     limit
 ============ ========= ========================================================
 ratio        chest     die height over width 1.6, within 1 %
-utilization  area_est  54 % within 3 points
-utilization  chest     52 % within 3 points
+utilization  area_est  54 % within 1 point
+utilization  chest     52 % within 1 point
 channels     chest     every channel between partitions at most 30 um
 corridor     chest     no cell overlaps the corridor, and every cell is placed
 ============ ========= ========================================================
@@ -150,11 +152,19 @@ no ratio of its own.
 ``tests/cases/outline/good.def`` is a small top-level layout with three
 partitions (``case_partition.lef``) that must pass. ``bad.def`` is the same
 layout with a wider die, a 33 um channel, a cell in the corridor and fewer
-cells, and must fail all four items.
+cells, and must fail all four items. ``blocked.def`` adds a hard placement
+blockage of 300 um2 and a soft one of the same size to ``good.def``, and must
+fail on utilization (56.5 %), which it passes only if the hard blockage is
+not counted.
 
 Not checked: pin sides, keep-outs inside the halos, macro orientation, chains
 and routing layers, which the floorplan check covers, and the width of the
-corridor.
+corridor, which the top's global route judges (``make usage-chest``).
+
+The macro scripts of both levels stop the floorplan with an error when a
+partition or bank lies outside the core rows. ``make check-macros-bad`` runs
+the top's floorplan with a core 13 um shorter than the partition column,
+which must stop there. The macro placer itself refuses the placement first.
 
 Flat timing
 ===========

@@ -2,73 +2,339 @@
 Integration notes
 =================
 
-Hyrax-CHEST is delivered as the routed top level ``chest`` with the hardened
-partition ``area_est`` merged into its GDS four times. This page lists what
-chip integration receives and what it has to keep.
+Hyrax-CHEST is delivered as the routed top level ``chest``, with the hardened
+partition ``area_est`` merged into its GDS four times (``u_area0`` to
+``u_area3``). Chip integration places ``chest`` as one hard block. Its
+behaviour at the ports is given in the Hyrax-CHEST interface description and
+its port budgets in the Hyrax-CHEST constraints, section Port budgets.
 
-Hand-off views
+Views
+=====
+
+``make signoff`` rebuilds every view from the repository, and ``make handoff``
+collects them into ``build/handoff/chest/`` and ``build/handoff/area_est/``.
+Only the east pin order is committed. The views of ``chest`` describe the
+whole block, and those of ``area_est`` are needed only to time or verify
+across the partition boundary.
+
+=========================== ============================================ ============================================
+view                        files                                        made by
+=========================== ============================================ ============================================
+layout                      ``chest.gds``                                the layout flow's GDS of ``chest`` with the
+                                                                         partition's GDS merged in
+placed design               ``chest.def``                                the same layout, with the partitions as
+                                                                         blocks
+netlists                    ``chest.v``, ``area_est.v``                  the final netlist of each level with its
+                                                                         antenna diodes, as sign-off reads it
+block LEF                   ``chest.lef``                                the routed database of ``chest``, with the
+                                                                         signal pins on their edges and layers,
+                                                                         the supply pins on TopMetal2 and
+                                                                         obstructions on Metal1 to TopMetal1
+block timing                ``chest_slow.lib``, ``chest_typ.lib``,       the routed database and its extraction,
+                            ``chest_fast.lib``                           one corner a session, with the partitions
+                                                                         by their own timing views
+parasitics                  ``slow_1p08V_125C.spef``,                    sign-off's extraction of each level, slow
+                            ``typ_1p20V_25C.spef``,                      with maximum RC, typical with nominal RC
+                            ``fast_1p32V_m40C.spef``                     and fast with minimum RC
+constraints                 ``chest.sdc`` (``func``),                    committed in ``constraints/``
+                            ``chest_shift.sdc`` (``shift``), and the
+                            same for ``area_est``
+partition abstract          ``area_est.lef``, ``area_est_slow.lib``,     the routed database of ``area_est``, one
+                            ``area_est_typ.lib``, ``area_est_fast.lib``  corner a session
+east pin order              ``east_pin_order.txt``                       the final DEF of ``chest``, also committed
+                                                                         as ``doc/east_pin_order.txt``
+cell-list reports           ``cell_list.rpt`` of each level, and         the cell-list script on the final netlist
+                            ``cell_list_STAGE.rpt`` for each stage       and on every netlist that the flow writes,
+                                                                         hold repair included
+manifest                    ``MANIFEST.csv``                             ``make handoff``, which lists every file
+                                                                         with its source, SHA-256 checksum and
+                                                                         the commit it was built from
+=========================== ============================================ ============================================
+
+The Liberty views of both levels are written from the level's functional
+constraints without the ``set_driving_cell`` lines, because those name the
+slow library, which the other corners lack. Each corner is written in a
+session of its own, since with several corners loaded the fast view would
+take the slow clock-to-output. Both are timed with propagated clocks and no
+source latency, so the clock insertion delay given under Clocks is inside
+their arcs.
+
+Each partition copy is read with the partition's SPEF under its instance name
+(``read_spef -path u_area0``). The SPEF files include the antenna diodes, so
+they pair with sign-off's netlists, which hold them, and not with the layout
+flow's final netlists, which leave them out.
+
+The constraints source ``/opt/signoff/sdc.tcl`` of the sign-off tool and count
+every port delay from the register nearest the mean clock arrival
+(``at_mean_arrival``). A timer without that file has to set the same delays
+against the mean arrival of the top's own registers, given under Clocks.
+
+Reading the views back
+======================
+
+``make check-handoff`` reads the views back in the router's timer, one
+corner a session. The pin part compares the LEF's pins with the final DEF and
+the netlist's ports: every port must be in all three, on the same edge (from
+its position against the outline) and layer, with the supply pins on
+TopMetal2 and full-block obstructions on Metal1 to TopMetal1 only. The timing
+part loads the Liberty view as a block and the final layout with its
+sign-off parasitics, and compares, for each port, the view's setup and hold
+against its clock and its clock-to-output delay with full timing of the
+layout at the same corner.
+
+Full timing is set up as the view was written: propagated clocks without
+source latency or uncertainty, ideal port drivers, and every port delay 0
+against the clock under test. The ``set_max_delay`` bound of ``rst_n`` and
+``presetn`` is left out, because a Liberty view cannot carry it, and the view
+times these inputs as recovery checks instead. Setup and hold are read from
+the first index of each table, where clock and data slew are 0. That is a
+point of the characterization, so no interpolation enters, and the largest
+difference measured was 1.6 ps. The clock-to-output tables are indexed by the
+total load, which includes the pin's own capacitance (3.9 fF on
+``comb0_data[0]``), so the sign-off load of 10 fF is read at about 14 fF,
+between the first two table points of about 4 and 39 fF. The error of linear
+interpolation there is bounded by the product of the distances to the two
+points and the table's second divided difference, 0.1 to 0.4 ps per arc. The
+view's clock-to-output values are nominal, so the check applies the 5% cell
+derate of the constraints to them, as an integrating timer does. At the table
+points the view was up to 3.3 ps later on maximum paths and earlier on
+minimum paths than full timing, which is pessimistic on both sides. On the
+revised outline the longest arcs, the scan outputs' 4 to 5.3 ns at the slow
+corner, differed by up to 5.7 ps, about 0.11% of the arc. The cause of this
+part was not found. The tolerance is therefore 4 ps, plus 0.2% of the arc,
+plus each arc's interpolation bound. A wrong derate (about 125 ps on a 2.5 ns
+arc) or a wrong arc lies far outside it.
+
+``make check-handoff-bad`` derives two wrong views from the real ones
+(``tests/cases/handoff/make_bad_views.tcl``): one east pin moved to the north
+edge, and one setup arc 0.25 ns late. The read-back must fail on each with
+its own message.
+
+The comparison leaves out the port drivers (sign-off drives every port with
+``sg13g2_buf_4``; a chip's own driver moves each constraint along the table's
+slew axis and adds its delay at the clock port), the latency, pulse-width and
+period arcs of the clock pins, the transition tables, and table points away
+from zero slew and the sign-off load.
+
+Ports and pins
 ==============
 
-Every view is rebuilt from the repository by ``make signoff`` and collected
-into ``build/handoff/`` by ``make handoff``; only the east pin order is
-committed.
+================ ===== =============================================== ============== =====================================
+edge             pins  ports                                           layers         position
+================ ===== =============================================== ============== =====================================
+west             100   ``clk``, ``rst_n``, the FFT link (76),          Metal5         within 360 um of the middle
+                                                                                      of partition row 1
+                       ``scan_en``, ``test_mode``, ``scan_in``
+north            83    ``pclk``, ``presetn``, the APB port             Metal2, Metal4 between the bank column and the
+                                                                                      corridor's east side
+east             236   ``comb0_*`` to ``comb3_*`` (54 each),           Metal5         each area and its four scan outputs
+                       ``scan_out``                                                   beside its own partition row, area 0
+                                                                                      at the south
+================ ===== =============================================== ============== =====================================
 
-========================== ====================================================
-view                       file
-========================== ====================================================
-GDS                        ``build/chest/final/chest.gds`` (partitions merged)
-DEF                        ``build/chest/final/chest.def``
-netlist                    ``build/chest/final/chest.v``, with
-                           ``build/area_est/final/area_est.v``
-parasitics                 ``build/signoff/chest/parasitics/*.spef`` from the
-                           sign-off run, one file per corner
-constraints                ``constraints/chest.sdc`` (``func``) and
-                           ``constraints/chest_shift.sdc`` (``shift``)
-partition abstract         ``build/area_est/abstract/area_est.lef`` and
-                           ``area_est_{slow,typ,fast}.lib``, each corner
-                           written in a session of its own
-cell-list report           ``build/chest/final/cell_list.rpt`` and
-                           ``build/area_est/final/cell_list.rpt``
-east pin order             ``doc/east_pin_order.txt``
-========================== ====================================================
+Every east output is driven by one buffer in the east strip from the
+partition's output register, and the combined tones of the four areas leave 8
+cycles after their symbol-buffer read, area ``a`` trailing area 0 by ``a``
+cycles. ``scan_out[16]`` to ``scan_out[19]`` may lie anywhere on the east
+edge.
 
-Ports and pin order
-===================
+East pin order
+--------------
 
-The ports are described in the Hyrax-CHEST interface description. The FFT
-link, ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` are on the
-west edge at mid-height, the APB port with ``pclk`` and ``presetn`` on the north
-edge above the west strip, and the combined ports on the east edge. On the
-east edge each area's port lies beside its own partition row, area 0 at the
-south, in the order that pin placement chose for the shortest wires from the
-partition's output registers. The east pin order, with each pin's layer and
-position, is in ``doc/east_pin_order.txt``, written by ``make handoff`` from the
-final DEF.
+``east_pin_order.txt`` lists the 236 east pins from south to north, one a
+line, with the order, pin name, layer and the pin's centre in um. Pin
+placement chose the order for the shortest wires from the partitions' output
+registers, so the bits of a bus are not in sequence. ``make handoff`` writes
+the file from the final DEF and fails when the DEF has no die area or no east
+pin. A layout change can move every pin, so the file has to be taken from the
+same run as the GDS.
 
-Each east output is driven by one buffer in the east strip from the
-partition's output register, and the combined tones of all four areas leave 8
-cycles after their symbol-buffer read. Area ``a`` trails area 0 by ``a``
-cycles.
+Clocks
+======
 
-Clocks and resets
-=================
+``clk`` enters the west edge beside partition row 1 and ``pclk`` the north
+edge. The
+two are asynchronous. They meet only in the APB bridge, where the request and
+the acknowledge are synchronized and the constraints bound each crossing with
+``set_max_delay`` and no hold check. Each clock has its own tree from its
+port. The partitions' clock pins are balanced by the top's tree against the
+insertion delay in their timing views.
 
-``clk`` and ``pclk`` are asynchronous. The only crossings are in the APB
-bridge, where they are synchronized, and the constraints bound them with
-``set_max_delay`` and no hold check. Both resets assert asynchronously; their
-minimum lengths are in the specification (section Resets). ``test_mode``
-bypasses the reset synchronizers and must be held at 0 in functional use, and
-``scan_en`` at 0 outside scan shift.
+Every SRAM is clocked about 0.8 ns ahead of the registers around it at the
+slow corner, on early branches of its own, because the banks' input hold time
+would otherwise need hundreds of hold buffers. These branches must not be
+rebalanced at chip level.
 
-Every SRAM is clocked about 0.8 ns ahead of the registers around it at the slow
-corner. The clock tree delivers this by separate early branches, so the SRAM
-clock pins must not be rebalanced at chip level.
+Insertion delay and skew
+------------------------
+
+``make check-port_clocks`` times the top with the netlist of ``area_est``
+linked under each of its four instances and each level's sign-off SPEF, in
+the functional mode with propagated clocks, one corner a session
+(``scripts/handoff/port_clocks.tcl``). The latency of a register is taken
+from the clock port to its clock pin, midway between the early and the late
+arrival as the port budgets take it. SRAMs and clock gates are left out. The
+port registers are those that the timer finds on a path from an input port
+to a setup check or on a path to an output port, so the first and last flop
+of each scan chain count too. The table of each corner, with the port
+registers also split by interface, is written to
+``build/checks/port_clocks/<corner>.txt``. The script fails on an input that
+it cannot read, link or annotate in full, on a warning from the constraints
+and on a clock without a port register. ``make check-port_clocks-bad`` runs
+it on a copy of the top's netlist without ``pclk``
+(``tests/cases/port_clocks/no_pclk.sed``), where it must fail.
+
+The figures below were measured with ``make check-port_clocks`` on the
+layouts of commit f769788, from netlists written out of their routed
+databases with the antenna diodes and the parasitics of their sign-off
+extraction. Latency is in ns, and skew is the maximum less the minimum.
+
+=================== ====== ================ ====== ====== ====== ====== ======
+corner              clock  registers        count  min    mean   max    skew
+=================== ====== ================ ====== ====== ====== ====== ======
+``slow_1p08V_125C`` clk    port registers   328    2.003  2.103  2.161  0.157
+``slow_1p08V_125C`` clk    top's own        1512   2.001  2.047  2.129  0.128
+``slow_1p08V_125C`` clk    all              13808  2.001  2.106  2.163  0.163
+``slow_1p08V_125C`` pclk   port registers   78     0.391  0.395  0.400  0.008
+``slow_1p08V_125C`` pclk   all (top's own)  86     0.391  0.395  0.400  0.008
+``typ_1p20V_25C``   clk    port registers   328    1.258  1.333  1.394  0.136
+``typ_1p20V_25C``   clk    top's own        1512   1.255  1.290  1.346  0.091
+``typ_1p20V_25C``   clk    all              13808  1.255  1.349  1.401  0.147
+``typ_1p20V_25C``   pclk   port registers   78     0.242  0.245  0.247  0.005
+``typ_1p20V_25C``   pclk   all (top's own)  86     0.242  0.245  0.247  0.005
+``fast_1p32V_m40C`` clk    port registers   328    0.834  0.895  0.957  0.122
+``fast_1p32V_m40C`` clk    top's own        1512   0.832  0.861  0.897  0.066
+``fast_1p32V_m40C`` clk    all              13808  0.832  0.911  0.962  0.130
+``fast_1p32V_m40C`` pclk   port registers   78     0.159  0.161  0.162  0.003
+``fast_1p32V_m40C`` pclk   all (top's own)  86     0.159  0.161  0.162  0.003
+=================== ====== ================ ====== ====== ====== ====== ======
+
+At the slow corner the 76 registers of the FFT link lie at 2.003 to 2.077 ns
+and the 216 output registers of the ``comb*`` ports, which are inside the
+partitions, at 2.083 to 2.161 ns.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``presetn`` the APB side of the bridge.
+Both assert asynchronously and are released through two-stage synchronizers
+in their own domains. Either can be asserted and released alone, and the two
+need no order between them.
+
+=========== ================================= ==============================================
+reset       minimum low time                  release
+=========== ================================= ==============================================
+``rst_n``   2 ``clk`` periods (19.2 ns)       The top's core domain runs after 2 ``clk``
+                                              edges and the partitions after 2 more, and
+                                              ``fft_ready`` rises at the fifth edge. The core
+                                              reset flag of the APB side clears after 2
+                                              ``pclk`` edges.
+``presetn`` 8 ``pclk`` periods (160 ns),      The APB side runs after 2 ``pclk`` edges.
+            with ``clk`` running
+=========== ================================= ==============================================
+
+The FFT must not send a tone while ``fft_ready`` is low. An APB access while
+the core domain is in reset ends with ``apb_pslverr``. ``test_mode`` bypasses
+the synchronizers, so it must be held at 0 in functional use, and ``scan_en``
+must be held at 0 outside scan shift.
+
+Scan
+====
+
+Every flip-flop is a scan flip-flop on one of 20 chains, and no chain changes
+clock. In shift both clocks run at 40 ns (25 MHz), ``scan_en`` and
+``test_mode`` are held at 1, and every clock gate is open. ``scan_in`` enters
+the west edge and ``scan_out`` leaves the east edge, with the same index for
+each chain. The lengths below are those of the layouts of commit f769788.
+Chains 0 to 15 are the four chains of each partition copy, chain ``4a + k``
+being chain ``k`` of ``u_area<a>``, and every copy has the same lengths.
+
+============== ================== ====== =====
+index          flops of           length clock
+============== ================== ====== =====
+``4a``         ``u_area<a>``      769    clk
+``4a + 1``     ``u_area<a>``      768    clk
+``4a + 2``     ``u_area<a>``      768    clk
+``4a + 3``     ``u_area<a>``      769    clk
+16             ``chest``          506    clk
+17             ``chest``          503    clk
+18             ``chest``          503    clk
+19             ``chest``          86     pclk
+============== ================== ====== =====
+
+The order of the flops in each chain, from its scan input, is in the chain
+list that the layout flow writes beside each level's results
+(``scan_chains.txt``), whose format is given in Project checks, section Scan
+shift. No chain ends on a synchronizer's first stage.
 
 Power
 =====
 
-The top's grid uses TopMetal1 and TopMetal2, and its supply pins are on
-TopMetal2. The partition's grid reaches TopMetal1, where the top joins it. The
-static IR-drop limit of 3% per rail is shared 1.5% to the partition and 1.5%
-to the top, so chip level has to feed the top's TopMetal2 straps with no more
-drop than the top's sign-off assumed at its pins.
+The static IR-drop limit of 3% per rail is split 1.5% to the partition and
+1.5% to the top, because their drops add. The top's grid has Metal1 rails
+under the cells, vertical TopMetal1 straps 3.2 um wide and horizontal TopMetal2
+straps 5.0 um wide, with a VDD and a VSS strap every 50 um on each layer. The TopMetal2 straps
+are the supply pins ``VDD`` and ``VSS`` and run across the whole block. The
+partitions' TopMetal1 supply pins join the TopMetal2 straps above them, and
+the banks' Metal4 supply pins are reached by stacked vias from the TopMetal1
+straps that cross them.
+
+Sign-off feeds the top's drop at every TopMetal2 strap, because the chip's
+bumps are not known to the block. Chip level must therefore connect its supply to
+every TopMetal2 strap, and any drop between the chip's supply and these straps
+comes on top of the block's 3%.
+
+Cell list
+=========
+
+Each level's report lists every instance of its final netlist by cell, with
+its count, and whether the cell is on the restricted list. The list is the
+set of cells in the restricted Liberty views that the build writes from the
+kit, plus the SRAM and, at the top, ``area_est`` as macros. The report ends
+with the number of off-list instances and ``result: PASS`` when there are
+none. Together the two reports show that no instance of either netlist is
+outside the list, since the top's report counts each partition once as a
+macro and the partition's report covers its contents. They do not read the
+GDS, which sign-off's LVS holds to the netlists.
+
+Known weaknesses
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - weakness
+     - limit
+   * - The pilot unit holds one ended burst at a time. A burst of fewer than
+       10 tones right after a good one, or three bursts within three cycles,
+       can lose the earlier burst's pilot-10 snapshot.
+     - Bursts must start at least 5,000 ``clk`` cycles apart, as the FFT
+       keeps them.
+   * - Sign-off feeds each level's IR drop at its own top supply layer.
+     - Chip level must confirm that its grid keeps the top within 1.5%.
+   * - The equivalence job that leaves ``test_mode`` free does not look for
+       glitches on clocks and resets.
+     - ``test_mode`` held at 0 in functional use, where the other job covers
+       them.
+   * - Four mutants survive the testbench (Testbench, section Surviving
+       mutants).
+     - They change clock power, move one partition's reset release by two
+       cycles before any tone or access reaches it, or alter registers that
+       are reloaded before use.
+   * - The testbench holds ``scan_en`` and ``test_mode`` low, so scan shift
+       and the reset bypass are checked only by the scan shift simulation of
+       each level.
+     - Shift at 40 ns with both held at 1.
+   * - Power, noise and snapshot values are checked only through the register
+       reads of the testbench's cases.
+     - The traffic of those cases.
+   * - Flat timing counts the port budgets from the registers of both levels,
+       the top's sign-off from its own.
+     - The two means differ by about 0.1 ns at the slow corner.
+   * - The sign-off limits of 34,000 cells (``area_est``) and 18,000
+       (``chest``) are twice the requirements' estimates.
+     - The estimates are 17,000 and 9,000.
+   * - The partition's synthesis slack moves by up to 0.4 ns with small
+       unrelated register changes.
+     - An RTL change is checked at synthesis before layout.
