@@ -64,15 +64,13 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 # resets
 # With the synchronizers bypassed, each reset reaches every flip-flop of its
 # domain as an input of the 40 ns shift clock, with the same budget as the
-# other shift inputs, and its release is checked for recovery against that
-# clock. The functional crossing bound does not apply, because no synchronizer
-# is in the path.
+# other shift inputs, and its release is checked for recovery and removal
+# against that clock. The functional crossing bound does not apply, because
+# no synchronizer is in the path.
 set_input_delay {*}$core_clock -max 16.0 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
 set_input_delay {*}$apb_clock -max 16.0 [get_ports presetn]
 set_input_delay {*}$apb_clock -min 0.0 [get_ports presetn]
-# their removal is not checked, since the resets never change during a shift
-set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clock domain crossings
 set request_sync [get_pins *u_bridge*u_request_sync*stage1*/D]

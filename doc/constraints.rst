@@ -81,7 +81,7 @@ that every input is clocked. In the top's shift mode the reset synchronizers
 are bypassed and no path of a reset crosses a synchronizer, so ``rst_n`` and
 ``presetn`` are timed there as inputs of the 40 ns shift clocks with the 16 ns
 budget of the other shift inputs, and their release is checked for recovery
-against those clocks.
+and removal against those clocks.
 
 .. list-table::
    :header-rows: 1
@@ -99,15 +99,11 @@ against those clocks.
        open and the reset synchronizers are bypassed
    * - ``rst_n`` and ``presetn`` (top), ``rst_n`` (partition): bound, no hold
        check
-     - both (top: functional mode)
+     - both (top: functional mode only)
      - asynchronous inputs. In functional mode they reach only the reset
        synchronizers and the core reset flag on the APB side, which resolve
        their release. In the partition's shift mode the tester holds them
        steady.
-   * - ``rst_n`` and ``presetn``: no hold check
-     - chest, shift mode
-     - the tester holds the resets steady while it shifts, so their removal
-       is not checked; recovery is checked against the shift clocks
    * - ``pclk`` to ``*u_bridge*u_request_sync*stage1*/D``: bound, no hold check
      - chest
      - the request is a level held until the acknowledge returns, and the
