@@ -62,13 +62,14 @@ cell-list: kit
 	done; exit $$status
 
 # every level from the RTL to GDS, then the whole sign-off and the project's
-# own checks; a failure is reported at the end and the next level still runs
+# own checks; a failure is reported at the end and the next level still runs.
+# SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 signoff: kit
 	@status=0; \
 	$(MAKE) --no-print-directory final-area_est || status=1; \
-	signoff run signoff/area_est.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory abstract-area_est final-chest || status=1; \
-	signoff run signoff/chest.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/area_est.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory abstract-area_est final-chest usage-chest || status=1; \
+	signoff run signoff/chest.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory cell-list checks check-flat_timing check-area_est check-chest || status=1; \
 	$(MAKE) --no-print-directory check-reset_x \
 	  RESET_X_NETLIST="build/chest/final/chest.v build/area_est/final/area_est.v" || status=1; \
