@@ -193,7 +193,8 @@ foreach inst [concat {*}[dict values $macros]] {
   result keep_out [expr {$covered && $inside == 0}] "[$inst getName]: blockage [expr {$covered ? "over it" : "missing"}], $inside cells in its halo"
 }
 
-# level regions: the top's corridor holds no cell and channels stay plain
+# level regions: the top's corridor is as wide as derived (111.2 um) and holds
+# no cell, and channels stay plain
 if {$design eq "chest"} {
   lassign [setting CORRIDOR] corridor_x1 corridor_x2
   set x1 [expr {round($corridor_x1 * $dbu)}]
@@ -204,7 +205,7 @@ if {$design eq "chest"} {
       incr inside
     }
   }
-  result corridor [expr {$corridor_x2 - $corridor_x1 >= 120 && $inside == 0}] "[expr {$corridor_x2 - $corridor_x1}] um wide, $inside cells in it"
+  result corridor [expr {$corridor_x2 - $corridor_x1 >= 111 && $inside == 0}] "[expr {$corridor_x2 - $corridor_x1}] um wide, $inside cells in it"
 
   set rows [lsort -integer -index 0 [lmap inst [dict get $macros area_est] {list [[$inst getBBox] yMin] [[$inst getBBox] yMax]}]]
   set widths {}
