@@ -51,3 +51,64 @@ bench-verilator:
 	done; \
 	awk '{ total += $$3 } END { printf "verilator  all runs       %7.2f s\n", total }' $(BENCH_DIR)/verilator/summary.txt; \
 	exit $$failed
+
+# the bench with the watchers of tb/watch.sv bound into the design, which
+# sign-off cannot run; the verilated model ran the twelve runs faster than the
+# four-state simulator
+WATCH_DIR ?= build/watch
+WATCH_THREADS ?= 4
+WATCH_TIMEOUT ?= 600
+WATCH_TB = $(BENCH_TB) tb/watch.sv
+WATCH_BAD_RUN ?= workload
+
+# $(1) folder, $(2) rtl
+watch_build = mkdir -p $(1) && poppy verilate --binary --timing --assert -j $(WATCH_THREADS) --timescale 1ns/1ps \
+  -DFUNCTIONAL -Wno-fatal --top-module chest_tb --Mdir $(1)/obj $(BENCH_KIT) $(addprefix -v ,$(BENCH_KIT_LIBRARY)) \
+  $(2) $(WATCH_TB) > $(1)/build.log 2>&1 && test -x $(1)/obj/Vchest_tb
+
+# A run passes on exit 0 with BENCH PASS, no BENCH FAIL and no watcher error,
+# and with the watchers' pass line last, the simulator's "- " lines aside. A
+# time-out ends with exit 124 and fails.
+# $(1) folder, $(2) run, $(3) log
+watch_run = start=$$(date +%s.%N); \
+  timeout $(WATCH_TIMEOUT) $(1)/obj/Vchest_tb +test=$(2) $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(3) 2>&1; status=$$?; \
+  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.2f", end - start }'); \
+  last=$$(grep -v '^- ' $(3) | tail -n 1); verdict=PASS; \
+  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $(3) || grep -q -e 'BENCH FAIL' -e 'WATCH ERROR' $(3) \
+    || [ "$${last%%:*}" != "WATCH PASS" ]; then verdict=FAIL; fi; \
+  printf '%-10s %-14s %7s s  %s\n' watch $(2) $$seconds $$verdict; \
+  [ $$verdict = PASS ] || { grep -E '^(ERROR|BENCH FAIL|WATCH)' $(3) | head -n 5; echo "log $(3)"; false; }
+
+.PHONY: bench-watch bench-watch-bad
+
+bench-watch:
+	@rm -rf $(WATCH_DIR)/rtl
+	@$(call watch_build,$(WATCH_DIR)/rtl,$(BENCH_RTL)) || \
+	  { grep '%Error' $(WATCH_DIR)/rtl/build.log | head -n 20; echo "build failed, log $(WATCH_DIR)/rtl/build.log"; exit 1; }
+	@start=$$(date +%s); failed=0; for run in $(BENCH_RUNS); do \
+	  ( $(call watch_run,$(WATCH_DIR)/rtl,$$run,$(WATCH_DIR)/rtl/$$run.log) ) || failed=1; \
+	done; \
+	echo "watch      all runs in $$(( $$(date +%s) - start )) s, logs in $(WATCH_DIR)/rtl"; \
+	exit $$failed
+
+# A bad input passes only when its run fails with the watcher's own message.
+# $(1) patch in tests/cases/watch, $(2) expected message
+watch_bad = folder=$(WATCH_DIR)/bad/$(1); rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ && \
+  patch -s -p1 -d $$folder < tests/cases/watch/$(1).patch && \
+  $(call watch_build,$$folder,$(addprefix $$folder/,$(BENCH_RTL))) || \
+  { echo "$(1): no model to run, log $$folder/build.log"; exit 1; }; \
+  if ( $(call watch_run,$$folder,$(WATCH_BAD_RUN),$$folder/run.log) ) > /dev/null; then \
+    echo "$(1): the watchers passed a bad input, log $$folder/run.log"; exit 1; fi; \
+  if ! grep -q -e '$(2)' $$folder/run.log; then \
+    tail -n 12 $$folder/run.log; echo "$(1): failed without '$(2)', log $$folder/run.log"; exit 1; fi; \
+  echo "$(1): fails as it must: $$(grep -m 1 -e '$(2)' $$folder/run.log)"
+
+bench-watch-bad:
+	@start=$$(date +%s); failed=0; \
+	( $(call watch_bad,pilot_gate_open,WATCH ERROR: pilot unit gate of area 0 clocked outside its window in cycles .*latest burst: symbol) ) || failed=1; \
+	( $(call watch_bad,area0_reset_bypass,WATCH ERROR: .*u_area0.u_reset_sync: output 1 after 0 clock edges) ) || failed=1; \
+	( $(call watch_bad,tone_gate_open,WATCH ERROR: tone input gate of area 0 clocked outside its window in cycles .*latest burst: symbol) ) || failed=1; \
+	( $(call watch_bad,equalizer_gate_open,WATCH ERROR: equalizer gate of area 0 clocked outside its window in cycles .*latest burst: symbol) ) || failed=1; \
+	( $(call watch_bad,crossbar_gate_open,WATCH ERROR: crossbar gate of bank 0 clocked outside its window in cycles .*latest burst: symbol) ) || failed=1; \
+	echo "watch      bad inputs in $$(( $$(date +%s) - start )) s, logs in $(WATCH_DIR)/bad"; \
+	exit $$failed
