@@ -42,6 +42,8 @@ test: kit
 	$(MAKE) --no-print-directory function-area_est
 	$(MAKE) --no-print-directory function-chest
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory bench-watch
+	$(MAKE) --no-print-directory bench-watch-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence-area_est EQUIVALENCE_AREA_EST_NETLIST=build/area_est/3_place.v
 	$(MAKE) --no-print-directory early-area_est

@@ -2,16 +2,18 @@
 Project checks
 ==============
 
-Sign-off measures most of the targets of ``chest`` and ``area_est``. Five
+Sign-off measures most of the targets of ``chest`` and ``area_est``. Six
 short checks of the project's own cover the rest: a four-state reset
 simulation, the hold-buffer share of cell area, a scan shift through every
-chain, the outline of each placed level, and flat timing across the
-hierarchy. Each one exits with 1 on a miss
-and also when it cannot run, so a missing file, tool or report section, a line
-it cannot read, a crash or a time-out is never a pass. The scripts are in
-``scripts/checks/``, the testbench of the reset check is ``tb/reset_x_tb.sv``,
-and the make targets are in ``tools/checks.mk``. Results and logs go to
-``build/checks/``.
+chain, the outline of each placed level, flat timing across the hierarchy,
+and the clock-gate and reset watchers of the testbench. Each one exits with 1
+on a miss and also when it cannot run, so a missing file, tool or report
+section, a line it cannot read, a crash or a time-out is never a pass. The
+scripts are in ``scripts/checks/``, the testbench of the reset check is
+``tb/reset_x_tb.sv``, and the make targets are in ``tools/checks.mk``. Results
+and logs go to ``build/checks/``. The watchers stand in ``tb/watch.sv``
+instead, with their targets in ``tools/sim.mk`` and their logs in
+``build/watch/``.
 
 ============== ================================ ======================== ==========================
 check          inputs                           limit                    levels
@@ -28,6 +30,11 @@ outline        placed DEF, cell and macro LEF,  ratio, utilization,      ratio, 
 flat_timing    final netlists and SPEF of both  no negative setup or     ``chest`` with its four
                levels, Liberty, functional      hold slack               partitions
                constraints
+watchers       RTL, the testbench and its       every gated clock edge   ``chest`` with its four
+               twelve runs                      in its window, every     partitions
+                                                reset synchronizer
+                                                released at the second
+                                                clock edge
 ============== ================================ ======================== ==========================
 
 Reset simulation
@@ -241,6 +248,46 @@ Not checked: the shift mode, the typical corner, setup at the fast corner,
 slew, capacitance and fanout limits, and coupling, which counts as
 capacitance to ground.
 
+Watchers
+========
+
+The testbench ``chest_tb`` runs its twelve runs once more with the two
+watchers of ``tb/watch.sv`` bound into the design, in the simulator's
+verilated model. Sign-off's bench may not reach into the design and its
+mutants run on a flattened one, so the watchers cannot be part of it. The gate
+watcher checks every edge of the twenty gated clocks (the tone input, pilot
+unit and equalizer gates of each partition and the crossbar's eight gates)
+against a window that it computes from the bursts on the west link and the
+specification's figures (Hyrax-CHEST specification, sections Clocking and
+Pipeline and latency). The reset watcher checks that, with ``test_mode`` low,
+the output of each of the nine reset synchronizers, five at the top and one in
+each partition, is low while its input is low and rises exactly at the second
+clock edge after its input rises. The windows, their sources and the two
+figures that the specification does not give (``SNAPSHOT_DRAIN`` and
+``CROSSBAR_MARGIN``) are listed in the testbench description (``tb/README.rst``,
+section Watchers).
+
+A run passes when the bench prints ``BENCH PASS``, no watcher error is printed
+and the watchers' ``WATCH PASS`` summary ends the log. A run fails when the
+model cannot be built, when it times out after 600 s, when the summary is
+missing, and when fewer than nine synchronizers are found or one of them never
+leaves reset.
+
+``tests/cases/watch/`` holds five patches, each applied to a copy of the RTL
+for one ``workload`` run that must fail with the watcher's own message. Four
+hold a gate open (``pilot_gate_open``, ``tone_gate_open``,
+``equalizer_gate_open``, ``crossbar_gate_open``) and one inverts the test-mode
+bypass of ``u_area0``'s synchronizer (``area0_reset_bypass``).
+``pilot_gate_open`` and ``area0_reset_bypass`` make the changes of mutants 8
+and 10, which survive sign-off (``tb/README.rst``, section Surviving mutants).
+The bench passes on all five.
+
+Not checked: a gate that stays closed when it should run, a gate opened for a
+dropped pilot or an abandoned replay (the windows assume that every pilot is
+forwarded and every replay runs to its end), the synchronizers in test mode,
+``scan_en`` high, and unknown values, since the verilated model has two
+states.
+
 Targets
 =======
 
@@ -264,4 +311,7 @@ target                     runs
                            files given
 ``check-flat_timing-bad``  the flat timing check on ``late_comb.sdc``, which
                            must fail
+``bench-watch``            the twelve testbench runs with the watchers
+``bench-watch-bad``        the watchers on each patch in ``tests/cases/watch``,
+                           which must fail with their expected message
 ========================== ===================================================
