@@ -35,7 +35,11 @@ check() {
   expected=${3:-}
   log=$build/$name.log
 
-  if ! rumur --quiet --threads $threads --output "$build/$name.c" "$source"; then
+  # A variant runs on one thread, so that the search meets its violations in
+  # a fixed order; with two threads another property can fail first.
+  count=$threads
+  [ -n "$expected" ] && count=1
+  if ! rumur --quiet --threads $count --output "$build/$name.c" "$source"; then
     report FAIL "$name" "rumur could not translate $source"
     return
   fi
