@@ -13,7 +13,9 @@ scripts are in ``scripts/checks/``, the testbench of the reset check is
 ``tb/reset_x_tb.sv``, and the make targets are in ``tools/checks.mk``. Results
 and logs go to ``build/checks/``. The watchers stand in ``tb/watch.sv``
 instead, with their targets in ``tools/sim.mk`` and their logs in
-``build/watch/``.
+``build/watch/``. The read-back of the hand-off views (``make
+check-handoff``) and the clock arrivals at the port registers (``make
+check-port_clocks``) are described in the integration notes.
 
 ============== ================================ ======================== ==========================
 check          inputs                           limit                    levels

@@ -60,9 +60,8 @@ source latency, so the clock insertion delay given under Clocks is inside
 their arcs.
 
 Each partition copy is read with the partition's SPEF under its instance name
-(``read_spef -path u_area0``). The SPEF files include the antenna diodes, so
-they pair with sign-off's netlists, which hold them, and not with the layout
-flow's final netlists, which leave them out.
+(``read_spef -path u_area0``). The SPEF files include the antenna diodes, and
+so do the hand-off netlists, which are written from the routed databases.
 
 The constraints source ``/opt/signoff/sdc.tcl`` of the sign-off tool and count
 every port delay from the register nearest the mean clock arrival
@@ -184,34 +183,34 @@ and on a clock without a port register. ``make check-port_clocks-bad`` runs
 it on a copy of the top's netlist without ``pclk``
 (``tests/cases/port_clocks/no_pclk.sed``), where it must fail.
 
-The figures below were measured with ``make check-port_clocks`` on the
-layouts of commit f769788, from netlists written out of their routed
-databases with the antenna diodes and the parasitics of their sign-off
-extraction. Latency is in ns, and skew is the maximum less the minimum.
+The figures below were measured by ``make check-port_clocks`` in the release
+run of commit a142a96 (``runs/release.rst``), on the final netlists with
+their antenna diodes and the parasitics of their sign-off extraction. Latency
+is in ns, and skew is the maximum less the minimum.
 
 =================== ====== ================ ====== ====== ====== ====== ======
 corner              clock  registers        count  min    mean   max    skew
 =================== ====== ================ ====== ====== ====== ====== ======
-``slow_1p08V_125C`` clk    port registers   328    2.003  2.103  2.161  0.157
-``slow_1p08V_125C`` clk    top's own        1512   2.001  2.047  2.129  0.128
-``slow_1p08V_125C`` clk    all              13808  2.001  2.106  2.163  0.163
-``slow_1p08V_125C`` pclk   port registers   78     0.391  0.395  0.400  0.008
-``slow_1p08V_125C`` pclk   all (top's own)  86     0.391  0.395  0.400  0.008
-``typ_1p20V_25C``   clk    port registers   328    1.258  1.333  1.394  0.136
-``typ_1p20V_25C``   clk    top's own        1512   1.255  1.290  1.346  0.091
-``typ_1p20V_25C``   clk    all              13808  1.255  1.349  1.401  0.147
-``typ_1p20V_25C``   pclk   port registers   78     0.242  0.245  0.247  0.005
-``typ_1p20V_25C``   pclk   all (top's own)  86     0.242  0.245  0.247  0.005
-``fast_1p32V_m40C`` clk    port registers   328    0.834  0.895  0.957  0.122
-``fast_1p32V_m40C`` clk    top's own        1512   0.832  0.861  0.897  0.066
-``fast_1p32V_m40C`` clk    all              13808  0.832  0.911  0.962  0.130
-``fast_1p32V_m40C`` pclk   port registers   78     0.159  0.161  0.162  0.003
-``fast_1p32V_m40C`` pclk   all (top's own)  86     0.159  0.161  0.162  0.003
+``slow_1p08V_125C`` clk    port registers   329    2.059  2.149  2.208  0.149
+``slow_1p08V_125C`` clk    top's own        1512   2.034  2.091  2.235  0.202
+``slow_1p08V_125C`` clk    all              13808  2.034  2.148  2.235  0.202
+``slow_1p08V_125C`` pclk   port registers   78     0.365  0.373  0.386  0.021
+``slow_1p08V_125C`` pclk   all (top's own)  86     0.365  0.374  0.387  0.021
+``typ_1p20V_25C``   clk    port registers   329    1.290  1.374  1.434  0.145
+``typ_1p20V_25C``   clk    top's own        1512   1.278  1.315  1.415  0.138
+``typ_1p20V_25C``   clk    all              13808  1.278  1.384  1.435  0.158
+``typ_1p20V_25C``   pclk   port registers   78     0.231  0.235  0.243  0.012
+``typ_1p20V_25C``   pclk   all (top's own)  86     0.231  0.235  0.243  0.013
+``fast_1p32V_m40C`` clk    port registers   329    0.855  0.929  0.992  0.138
+``fast_1p32V_m40C`` clk    top's own        1512   0.843  0.875  0.950  0.107
+``fast_1p32V_m40C`` clk    all              13808  0.843  0.938  0.993  0.149
+``fast_1p32V_m40C`` pclk   port registers   78     0.154  0.157  0.162  0.008
+``fast_1p32V_m40C`` pclk   all (top's own)  86     0.153  0.157  0.162  0.009
 =================== ====== ================ ====== ====== ====== ====== ======
 
-At the slow corner the 76 registers of the FFT link lie at 2.003 to 2.077 ns
+At the slow corner the 76 registers of the FFT link lie at 2.059 to 2.107 ns
 and the 216 output registers of the ``comb*`` ports, which are inside the
-partitions, at 2.083 to 2.161 ns.
+partitions, at 2.141 to 2.197 ns.
 
 Resets
 ======
@@ -245,7 +244,8 @@ Every flip-flop is a scan flip-flop on one of 20 chains, and no chain changes
 clock. In shift both clocks run at 40 ns (25 MHz), ``scan_en`` and
 ``test_mode`` are held at 1, and every clock gate is open. ``scan_in`` enters
 the west edge and ``scan_out`` leaves the east edge, with the same index for
-each chain. The lengths below are those of the layouts of commit f769788.
+each chain. The lengths below are those of the release run of commit
+a142a96.
 Chains 0 to 15 are the four chains of each partition copy, chain ``4a + k``
 being chain ``k`` of ``u_area<a>``, and every copy has the same lengths.
 
@@ -318,7 +318,8 @@ Known weaknesses
      - ``test_mode`` held at 0 in functional use, where the other job covers
        them.
    * - Four mutants survive the testbench (Testbench, section Surviving
-       mutants).
+       mutants). The watchers of ``make bench-watch`` fail on two of them,
+       but sign-off cannot run the watchers.
      - They change clock power, move one partition's reset release by two
        cycles before any tone or access reaches it, or alter registers that
        are reloaded before use.
@@ -331,10 +332,17 @@ Known weaknesses
      - The traffic of those cases.
    * - Flat timing counts the port budgets from the registers of both levels,
        the top's sign-off from its own.
-     - The two means differ by about 0.1 ns at the slow corner.
+     - The two means differ by about 0.06 ns at the slow corner.
    * - The sign-off limits of 34,000 cells (``area_est``) and 18,000
        (``chest``) are twice the requirements' estimates.
      - The estimates are 17,000 and 9,000.
    * - The partition's synthesis slack moves by up to 0.4 ns with small
        unrelated register changes.
      - An RTL change is checked at synthesis before layout.
+   * - The Liberty view of ``chest`` cannot carry the 9.6 ns bound of
+       ``rst_n`` and ``presetn``, and shows them only as recovery arcs.
+     - Chip-level constraints must keep the bound from the functional
+       constraints.
+   * - The Liberty view's arcs differ from full timing by up to 0.11% on the
+       longest arcs, for a reason not found.
+     - The read-back allows 4 ps plus 0.2% of the arc.

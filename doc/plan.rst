@@ -470,8 +470,9 @@ What the width leaves between the strip and the partitions is the corridor.
 The corridor must carry the nets that cross a boundary between partition
 rows. These are the crossbar's bank data (each bank feeds all four areas, so
 256 nets cross every boundary), the intake bus to the four banks, the register
-bus and its returned data, and their control. Placed on the revised outline,
-592 nets crossed the middle boundary, 422 and 466 the others. Partitions block
+bus and its returned data, and their control. Placed on the revised outline
+(try 4 of the run record Outline), 592 nets crossed the middle boundary, 422
+and 466 the others. Partitions block
 every layer to TopMetal1, so these nets have the vertical tracks west of the
 partitions: Metal2 and Metal4 in the corridor and the banks' halo, half of
 Metal2 and Metal4 over the strip, whose cells take the rest, and TopMetal1

@@ -20,10 +20,19 @@ place-1       chest     glob. route +0.21   0     n/a     1         n/a   n/a   
 signoff-1     chest     final       +1.43   0     +0.094  0         0     178,399   closure.rst
 signoff-2     area_est  final       +1.914  0     +0.120  0         0     423,677   closure.rst
 signoff-3     chest     final       +1.423  0     +0.077  0         0     178,813   closure.rst
+outline-1     chest     glob. route n/a     n/a   n/a     8,554     n/a   n/a       outline.rst
+outline-6     chest     glob. route +1.17   0     n/a     18        n/a   n/a       outline.rst
+record-1      area_est  final       +1.533  0     +0.119  1         0     425,865   release.rst
+record-1      chest     final       +0.974  0     +0.045  18        0     185,869   release.rst
+release-1     area_est  final       +1.533  0     +0.119  1         0     425,865   release.rst
+release-1     chest     final       +0.974  0     +0.045  18        0     185,869   release.rst
 ============= ========= =========== ======= ===== ======= ========= ===== ========= ================
 
 Synthesis slack is the tool's own figure with ideal clocks and no repair;
 placement slack has ideal clocks. ``signoff-1`` was run on a layout whose
 netlist was older than the RTL at that time, and failed on electrical slew
-(recorded in ``closure.rst``). Sign-off figures are in ``signoff.csv``, and
-short excerpts of the reports in ``signoff_*.txt``.
+(recorded in ``closure.rst``). The ``signoff-`` rows are the first outline,
+the ``outline-`` rows the first and last of the six tries of the revised one,
+and ``record-1`` and ``release-1`` two clean builds of the revised outline.
+Sign-off figures are in ``signoff.csv``, and short excerpts of the reports in
+``signoff_*.txt``.

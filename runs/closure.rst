@@ -2,6 +2,9 @@
 Clock trees, routing and sign-off
 ===================================
 
+This record covers the first outline (2,163.28 by 3,461.25 um). The revised
+outline is recorded in ``outline.rst`` and its sign-off in ``release.rst``.
+
 Both levels were taken from placement to GDS (``make final-area_est``,
 ``make abstract-area_est``, ``make final-chest``, 8 threads, about a minute a
 level) and signed off with the whole ``signoff run``.

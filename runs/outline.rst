@@ -15,8 +15,8 @@ Before and after
 ================
 
 Both layouts from synthesis of the RTL of commit 7f746ea. "Before" is the
-sign-off of commit 29020b8 (partition) and ead3c00 (top), "after" the flow and
-sign-off runs of the revised outline (commit given in the README).
+sign-off of commit 29020b8 (partition) and ead3c00 (top), "after" the release
+run of commit a142a96 (``release.rst``), whose layouts equal those of try 6.
 
 ================================= ======================= =======================
 figure                            before                  after
@@ -33,8 +33,8 @@ corridor use, middle boundary     M2 43%, M4 56%,         M2 74%, M4 82%,
 strip use, middle boundary        M2 67%, M4 71%,         M2 77%, M4 83%,
                                   TM1 30%                 TM1 40%
 global-route overflow (edges)     1                       18
-top setup WNS, TNS (slow)         +1.423 ns, 0            see README
-top hold (fast)                   +0.077 ns               see README
+top setup WNS, TNS (slow)         +1.423 ns, 0            +0.974 ns, 0
+top hold (fast)                   +0.077 ns               +0.045 ns
 top hold-buffer area              1.03%                   1.31%
 partition hold-buffer area        0.09%                   0.19%
 ================================= ======================= =======================
@@ -100,7 +100,8 @@ partition's width was set for 54.8% instead of 54%, inside the 1-point
 tolerance, which gave the corridor 12 um. The remaining 18 edges were routed
 without a violation by the detailed router, and the route met timing (setup
 +1.20 ns at the slow corner, hold +0.05 ns at the fast corner on the flow's
-extraction).
+extraction). Its congestion picture is ``pictures/chest_congestion.png``
+(south at the top).
 
 Partition extraction
 ====================
