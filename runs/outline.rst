@@ -32,7 +32,8 @@ corridor use, middle boundary     M2 43%, M4 56%,         M2 74%, M4 82%,
 (global route)                    TM1 26%                 TM1 30%
 strip use, middle boundary        M2 67%, M4 71%,         M2 77%, M4 83%,
                                   TM1 30%                 TM1 40%
-global-route overflow (edges)     1                       18
+global-route overflow (edges)     1 (Metal4, in the       18 (Metal2 13, Metal4
+                                  strip)                  5)
 top setup WNS, TNS (slow)         +1.423 ns, 0            +0.974 ns, 0
 top hold (fast)                   +0.077 ns               +0.045 ns
 top hold-buffer area              1.03%                   1.31%
