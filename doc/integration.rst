@@ -24,8 +24,9 @@ layout                      ``chest.gds``                                the lay
                                                                          partition's GDS merged in
 placed design               ``chest.def``                                the same layout, with the partitions as
                                                                          blocks
-netlists                    ``chest.v``, ``area_est.v``                  the final netlist of each level with its
-                                                                         antenna diodes, as sign-off reads it
+netlists                    ``chest.v``, ``area_est.v``                  the final netlist of each level, written
+                                                                         from its routed database with the antenna
+                                                                         diodes
 block LEF                   ``chest.lef``                                the routed database of ``chest``, with the
                                                                          signal pins on their edges and layers,
                                                                          the supply pins on TopMetal2 and
