@@ -211,6 +211,9 @@ route-chest: $(call flow_results,chest)/3_place.odb
 	  ROUTE_SDC=$(call flow_results,chest)/3_place.sdc ROUTE_OUT=build/chest/route PLATFORM_DIR=$(PLATFORM_DIR) \
 	  FASTROUTE_TCL=flow/layers.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	  ROUTING_ADJUSTMENTS="$$(sed -n 's/^export ROUTING_ADJUSTMENTS = //p' flow/chest/config.mk)" \
+	  STRIP_ADJUSTMENTS="$$(sed -n 's/^export STRIP_ADJUSTMENTS = //p' flow/chest/config.mk)" \
+	  CORRIDOR="$$(sed -n 's/^export CORRIDOR = //p' flow/chest/config.mk)" \
+	  MACRO_HALO="$$(sed -n 's/^export MACRO_HALO = //p' flow/chest/config.mk)" SRAM_CELL=$(PNR_SRAM_CELL) \
 	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/global_route.tcl > build/chest/route/route.log
 	@sed -n '/Final congestion report/,/^Total/p' build/chest/route/route.log | tee build/chest/route/overflow.rpt
 	$(PYTHON_EXE) flow/congestion_picture.py build/chest/route/route.guide build/chest/route/congestion.rpt \
@@ -227,6 +230,7 @@ ci-flow: synth-area_est
 	$(MAKE) --no-print-directory ci-checks-area_est
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory check-macros-bad
+	$(MAKE) --no-print-directory check-usage-bad
 	$(MAKE) --no-print-directory check-flow-bad
 
 # the floorplan check must fail on settings that break the targets
@@ -249,13 +253,16 @@ check-flow-bad:
 	  echo "flow checks fail on tests/cases/floorplan/area_est_unmatched.sdc, as they must"
 
 # corridor and strip use at each cut, and the congestion picture, from the
-# flow's global route of the top
-.PHONY: usage-chest
+# flow's global route of the top; Metal2 and Metal4 in the strip and the
+# corridor must stay at about 80% (USAGE_LIMIT)
+USAGE_LIMIT := 85
+usage_bank_east = $$(awk -v halo="$$(sed -n 's/^export MACRO_HALO = \([0-9.]*\).*/\1/p' flow/chest/config.mk)" \
+  'BEGIN { print 4.8 + 336.46 + halo }')
+.PHONY: usage-chest check-usage-bad check-floorplan-bad-chest
 usage-chest:
-	@bank_east=$$(awk -v halo="$$(sed -n 's/^export MACRO_HALO = \([0-9.]*\).*/\1/p' flow/chest/config.mk)" \
-	  'BEGIN { print 4.8 + 336.46 + halo }'); \
-	$(PYTHON_EXE) scripts/floorplan/corridor_usage.py $(call flow_results,chest)/route.guide build/chest/5_1_grt.def area_est \
-	  $$bank_east $$(sed -n 's/^export CORRIDOR = //p' flow/chest/config.mk) | tee build/chest/reports/corridor_usage.rpt
+	@$(PYTHON_EXE) scripts/floorplan/corridor_usage.py $(call flow_results,chest)/route.guide build/chest/5_1_grt.def area_est \
+	  $(usage_bank_east) $$(sed -n 's/^export CORRIDOR = //p' flow/chest/config.mk) $(USAGE_LIMIT) \
+	  > build/chest/reports/corridor_usage.rpt; status=$$?; cat build/chest/reports/corridor_usage.rpt; exit $$status
 	@sed -n '/Final congestion report/,/^Total/p' build/chest/logs/ihp-sg13g2/chest/base/5_1_grt.log | tee build/chest/reports/overflow.rpt
 	mkdir -p build/chest/pictures
 	$(PYTHON_EXE) flow/congestion_picture.py $(call flow_results,chest)/route.guide \
@@ -275,3 +282,15 @@ check-macros-bad: $(call flow_results,chest)/1_2_yosys.v
 	  WORK_HOME=$(CURDIR)/$(MACROS_BAD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
 	  DIE_AREA="0 0 2064.82 3290" CORE_AREA="4.8 3.78 2059.68 3286.22" \
 	  -o $(CURDIR)/$(MACROS_BAD_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(MACROS_BAD_RESULTS)/1_2_yosys.sdc floorplan)
+
+# the use report must fail on a route guide that fills the corridor
+check-usage-bad:
+	@$(PYTHON_EXE) tests/cases/corridor_usage/make_case.py build/usage_bad
+	@$(call checks_must_fail,build/usage_bad/usage.log,worst corridor use on Metal2 and Metal4 100%.*FAIL,\
+	  $(PYTHON_EXE) scripts/floorplan/corridor_usage.py build/usage_bad/crowded.guide build/usage_bad/case.def \
+	  case_partition 10 20 30 $(USAGE_LIMIT))
+
+# the top's floorplan check must fail with its corridor moved over the strip
+check-floorplan-bad-chest:
+	@$(call checks_must_fail,build/chest/logs/floorplan_check_bad.log,corridor_rows  FAIL,\
+	  $(call flow_check,chest,build/chest/3_place.def,$(ABSTRACT_DIR)/area_est.lef,tests/cases/floorplan/chest_bad.mk))
