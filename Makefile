@@ -72,7 +72,8 @@ signoff: kit
 	signoff run signoff/area_est.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory abstract-area_est final-chest usage-chest || status=1; \
 	signoff run signoff/chest.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory cell-list checks check-flat_timing check-port_clocks check-area_est check-chest || status=1; \
+	$(MAKE) -k --no-print-directory cell-list checks check-flat_timing check-port_clocks check-area_est check-chest \
+	  check-floorplan-bad-chest || status=1; \
 	$(MAKE) --no-print-directory check-reset_x \
 	  RESET_X_NETLIST="build/chest/final/chest.v build/area_est/final/area_est.v" || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \

@@ -6,7 +6,9 @@ The plan was reviewed for faults that can be shown with a concrete case. Each
 row gives the failing case as it stood in the plan, its severity, what was
 changed, and the test or run that covers it. R1 to R10 come from the first
 review of the architecture. R11 to R13 come from a second reading of the plan
-and the requirements, and R14 to R18 from the revision of the floorplan.
+and the requirements, R14 to R18 from the revision of the floorplan, and R19 to R25 from a review
+of the revised floorplan's derivation, which was made after its layout and
+not before.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +210,66 @@ and the requirements, and R14 to R18 from the revision of the floorplan.
        need, and both levels' macro scripts stop with an error when a
        partition or bank lies outside the core rows.
      - The floorplan stage of each level, which stops on such a placement.
+   * - R19
+     - The corridor's derivation counts 119 TopMetal1 tracks to reach 78%, but
+       in the final route 612 nets cross the middle boundary and 21 of them use
+       TopMetal1 alone, so Metal2 and Metal4 carry the rest at about 93% of
+       their tracks (82% in the corridor and 83% in the strip by the route
+       guide).
+     - medium
+     - The specification says so plainly. A corridor sized on Metal2 and
+       Metal4 alone would need about 142 um and break the die-area ceiling.
+       The use report fails above 85% of Metal2 or Metal4 in the strip or
+       the corridor.
+     - ``make usage-chest`` in ``make signoff``; the detailed route of the top
+       with 0 violations.
+   * - R20
+     - The use report behind R16's cover always exited 0, so no global route
+       could fail it.
+     - medium
+     - ``scripts/floorplan/corridor_usage.py`` takes a limit and exits 1 above
+       it.
+     - ``make check-usage-bad`` (a generated guide that fills the corridor's
+       Metal4) in ``make test``.
+   * - R21
+     - ``make route-chest`` did not pass the strip's Metal2 adjustment to the
+       trial route, which then held the strip at 15% instead of 30%.
+     - low
+     - The target passes the strip, corridor and halo settings of the top.
+     - The trial route's Metal2 resource, 172,225 tracks over gcell edges as
+       in the flow's global route of the release run.
+   * - R22
+     - The floorplan check passed a top with rows in its corridor, because it
+       counted only the cells there.
+     - low
+     - The check fails on any row that crosses the corridor.
+     - ``make check-floorplan-bad-chest`` (the corridor moved over the strip)
+       in ``make signoff``.
+   * - R23
+     - The specification gave the partition's bank channel as 128 um, but the
+       core margins take 7.56 um of it (120.88 um, 112.88 um inside the
+       halos), and did not say that 54.8% leaves 0.2 points of the tolerance.
+     - low
+     - Both figures are corrected in the specification.
+     - The floorplan check's height of the west pins, which reads the banks'
+       positions.
+   * - R24
+     - The pins were moved beside partition row 1 so that the intake and
+       replay logic would sit there, but in the final placement most of their
+       registers lie in row 0 and the reset synchronizers near the north end,
+       1.7 mm from ``rst_n``, behind a chain of about 45 repair buffers.
+     - low
+     - The specification states what the move did and did not do. Fencing
+       the logic beside the pins and building the reset as a tree are left
+       open.
+     - The functional reset recovery at sign-off (+1.71 ns at the slow
+       corner).
+   * - R25
+     - Neither level is filled with metal or active shapes, and sign-off
+       notes that density was not checked. The corridor, 111.2 by 3,296 um,
+       has no Activ, GatPoly or Metal1, against the kit's density rules.
+     - low
+     - The integration notes and the release record say that fill and density
+       are left to chip integration.
+     - None in the project.
+

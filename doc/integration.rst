@@ -347,3 +347,10 @@ Known weaknesses
    * - The Liberty view's arcs differ from full timing by up to 0.11% on the
        longest arcs, for a reason not found.
      - The read-back allows 4 ps plus 0.2% of the arc.
+   * - Neither level is filled with metal or active shapes, and the block's
+       density was not checked. The corridor (x 424.96 to 536.16 um, the
+       whole core height) has no Activ, GatPoly or Metal1.
+     - Chip integration must fill the block and check density.
+   * - The top's core reset reaches its registers through a chain of about 45
+       repair buffers from synchronizers near the north end.
+     - Functional recovery keeps +1.71 ns at the slow corner.

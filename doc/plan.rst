@@ -482,9 +482,14 @@ of the 52 lower tracks in each 25 um. The corridor has no rows and loses none.
 The smallest row count whose tracks carry the nets at 80% at most is taken.
 
 The partition's width is set by 54.8% rather than 54%, which is within the
-1-point tolerance and gives the corridor 12 um more. With 210 rows this gives
-757 tracks (637 on Metal2 and Metal4, 119 on TopMetal1), so the nets take
-78%. 209 rows would leave a 95 um corridor at 87%, and 211 rows a die of
+1-point tolerance and gives the corridor 12 um more. This uses the tolerance
+up: partition cells of 1,300 um2 more (0.4%) would fail the outline check and
+call for a new outline. With 210 rows this gives 757 tracks (637 on Metal2 and
+Metal4, 119 on TopMetal1), so the nets take 78%. The router gives TopMetal1
+little of this traffic: in the final route 612 nets cross the middle boundary
+and 21 of them use TopMetal1 alone, so Metal2 and Metal4 carry the rest at
+about 93% of their tracks there. The 80% bar holds only with TopMetal1
+counted. The detailed router completes these nets without a violation. 209 rows would leave a 95 um corridor at 87%, and 211 rows a die of
 6.88 mm2. The run record (Outline, section Attempts) shows how the global
 route judged each step.
 
@@ -493,8 +498,8 @@ Partition
 
 The partition is 1,508.16 by 801.36 um, 210 rows. Its grid banks form its
 west side, bank 0 in R0 at the top and bank 1 mirrored at the bottom, with
-their pin edges facing a channel of 801.36 - 2 x 336.46 = 128 um (120 um once
-the halos are taken). The grid registers sit in that channel, and the tone
+their pin edges facing a channel of 793.80 - 2 x 336.46 = 120.88 um inside
+the core margins (112.88 um inside the halos). The grid registers sit in that channel, and the tone
 input and register bus pins are on the west edge at its height. The pilot unit
 and equalizer fill the region east of the banks, and the output registers line
 the east edge. The width puts the synthesized cells at 54.8% of the rows
@@ -518,9 +523,14 @@ area_est   east         58: the combined port (54) and 4 scan outputs
 The register read data ``reg_rdata`` is the one output on the partition's west
 edge, since the register bus runs down the top's west strip.
 
-The top's west pins lie within 360 um of the middle of partition row 1. The
-intake and replay logic gathers beside them, and its own nets then stay clear
-of the middle boundary between rows, which every long bus crosses.
+The top's west pins lie within 360 um of the middle of partition row 1. With
+them at mid-height, the global route of the first try overflowed most where
+the intake logic gathered at the pins, on the middle boundary that every long
+bus crosses, and moving them took the overflow down in two tries (run record
+Outline). The final placement does not hold the logic beside the pins,
+however: most of the intake and replay registers lie in row 0, the reset
+synchronizers near the north end, and the middle boundary still carries the
+most nets (612, against 446 and 543).
 
 Layers and grids
 ----------------

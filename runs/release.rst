@@ -94,4 +94,8 @@ three, the floorplan checks, the cell-list reports of every netlist and the
 read-back of the hand-off views. The Murphi models (``make model``) were not
 run in this release; they do not read the layout and last passed on the RTL
 of the freeze. The watchers (``make bench-watch``) ran in ``make test``, not in
-``make signoff``.
+``make signoff``. Neither level is filled, and density was not checked, as
+sign-off notes for both. A review of the revised floorplan after this run
+(design review, R19 to R25) added the use limit of the route report, the
+floorplan check's item on corridor rows and their bad inputs; these came
+after the release build and were run on its layouts by hand.

@@ -207,6 +207,15 @@ if {$design eq "chest"} {
   }
   result corridor [expr {$corridor_x2 - $corridor_x1 >= 111 && $inside == 0}] "[expr {$corridor_x2 - $corridor_x1}] um wide, $inside cells in it"
 
+  # no rows, so that the grid drops no via stacks into the corridor
+  set crossing 0
+  foreach row [$block getRows] {
+    if {[overlap [$row getBBox] $x1 [$core yMin] $x2 [$core yMax]]} {
+      incr crossing
+    }
+  }
+  result corridor_rows [expr {$crossing == 0}] "$crossing rows cross the corridor"
+
   set rows [lsort -integer -index 0 [lmap inst [dict get $macros area_est] {list [[$inst getBBox] yMin] [[$inst getBBox] yMax]}]]
   set widths {}
   for {set row 1} {$row < [llength $rows]} {incr row} {

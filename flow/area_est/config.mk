@@ -7,7 +7,7 @@ export FLOW_SDC = $(SDC_FILE)
 export SCAN_CHAINS_FILE = $(BUILD)/area_est/scan_chains.txt
 
 # floorplan from scripts/floorplan/outline.py: 210 rows hold the two banks
-# and the 128 um channel between them, and the width puts the synthesized
+# and the 121 um channel between them, and the width puts the synthesized
 # cells at 54.8% of the rows beside and between the banks, which leaves the
 # top's corridor 12 um more than 54% would
 export DIE_AREA = 0 0 1508.16 801.36

@@ -1,10 +1,12 @@
 """Vertical track use west of the partitions, at each cut between partition rows.
 
-usage: corridor_usage.py GUIDE DEF PARTITION_CELL BANK_EAST CORRIDOR_WEST CORRIDOR_EAST
+usage: corridor_usage.py GUIDE DEF PARTITION_CELL BANK_EAST CORRIDOR_WEST CORRIDOR_EAST LIMIT
 
 Each net's global-route guide on a vertical layer that spans a cut takes one
 track there. The use is given per region (bank column with its halo, strip,
-corridor) and layer, against the layer's tracks in the region.
+corridor) and layer, against the layer's tracks in the region. Exits 1 when
+Metal2 or Metal4 in the strip or the corridor is used beyond LIMIT percent at
+any cut.
 """
 
 import re
@@ -53,16 +55,16 @@ def read_guides(path):
 
 
 def main():
-    if len(sys.argv) != 7:
+    if len(sys.argv) != 8:
         sys.exit(__doc__)
     guide_path, def_path, cell = sys.argv[1:4]
-    bank_east, corridor_west, corridor_east = (float(value) for value in sys.argv[4:7])
+    bank_east, corridor_west, corridor_east, limit = (float(value) for value in sys.argv[4:8])
     units, bottoms = read_partitions(def_path, cell)
     guides = read_guides(guide_path)
 
     regions = [("bank column", 0.0, bank_east), ("strip", bank_east, corridor_west),
                ("corridor", corridor_west, corridor_east)]
-    worst = 0.0
+    worst = {}
     print(f"{'cut (um)':>9} {'region':<12} {'layer':<10} {'nets':>5} {'tracks':>6} {'use':>5}")
     # cuts at the middle of each 30 um channel, below each partition but the first
     for upper in bottoms[1:]:
@@ -79,9 +81,15 @@ def main():
                         nets.add(net)
                 tracks = int((east - west) / pitch)
                 use = len(nets) / tracks if tracks else 0.0
-                worst = max(worst, use) if name == "corridor" else worst
+                if name != "bank column" and layer != "TopMetal1":
+                    worst[name] = max(worst.get(name, 0.0), use)
                 print(f"{cut:9.1f} {name:<12} {layer:<10} {len(nets):5d} {tracks:6d} {100 * use:4.0f}%")
-    print(f"worst corridor use {100 * worst:.0f}%")
+    failed = False
+    for name, use in worst.items():
+        passed = 100 * use <= limit
+        failed = failed or not passed
+        print(f"worst {name} use on Metal2 and Metal4 {100 * use:.0f}%, limit {limit:.0f}%: {'ok' if passed else 'FAIL'}")
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":

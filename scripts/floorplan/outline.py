@@ -4,7 +4,7 @@ usage: outline.py PARTITION_CELL_COUNT TOP_CELL_COUNT SRAM_LEF CROSSING_NETS
 
 The partition's row count is the one free choice. It sets the column height,
 the die height in whole rows, the width at 1:1.6, and with the partition's
-area at 54% and the strip at 52% also the corridor. The smallest row count
+area at 54.8% and the strip at 52% also the corridor. The smallest row count
 whose corridor carries the crossing nets at 80% of its tracks at most is
 taken.
 """
