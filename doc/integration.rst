@@ -185,7 +185,7 @@ it on a copy of the top's netlist without ``pclk``
 (``tests/cases/port_clocks/no_pclk.sed``), where it must fail.
 
 The figures below were measured by ``make check-port_clocks`` in the release
-run of commit a142a96 (``runs/release.rst``), on the final netlists with
+run of commit d8e3dc9 (``runs/release.rst``), on the final netlists with
 their antenna diodes and the parasitics of their sign-off extraction. Latency
 is in ns, and skew is the maximum less the minimum.
 
@@ -246,7 +246,7 @@ clock. In shift both clocks run at 40 ns (25 MHz), ``scan_en`` and
 ``test_mode`` are held at 1, and every clock gate is open. ``scan_in`` enters
 the west edge and ``scan_out`` leaves the east edge, with the same index for
 each chain. The lengths below are those of the release run of commit
-a142a96.
+d8e3dc9.
 Chains 0 to 15 are the four chains of each partition copy, chain ``4a + k``
 being chain ``k`` of ``u_area<a>``, and every copy has the same lengths.
 

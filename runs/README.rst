@@ -26,6 +26,8 @@ record-1      area_est  final       +1.533  0     +0.119  1         0     425,86
 record-1      chest     final       +0.974  0     +0.045  18        0     185,869   release.rst
 release-1     area_est  final       +1.533  0     +0.119  1         0     425,865   release.rst
 release-1     chest     final       +0.974  0     +0.045  18        0     185,869   release.rst
+release-2     area_est  final       +1.533  0     +0.119  1         0     425,865   release.rst
+release-2     chest     final       +0.974  0     +0.045  18        0     185,869   release.rst
 ============= ========= =========== ======= ===== ======= ========= ===== ========= ================
 
 Synthesis slack is the tool's own figure with ideal clocks and no repair;
@@ -33,6 +35,7 @@ placement slack has ideal clocks. ``signoff-1`` was run on a layout whose
 netlist was older than the RTL at that time, and failed on electrical slew
 (recorded in ``closure.rst``). The ``signoff-`` rows are the first outline,
 the ``outline-`` rows the first and last of the six tries of the revised one,
-and ``record-1`` and ``release-1`` two clean builds of the revised outline.
+and ``record-1``, ``release-1`` and ``release-2`` three clean builds of the
+revised outline, ``release-2`` the build of release 1.0.
 Sign-off figures are in ``signoff.csv``, and short excerpts of the reports in
 ``signoff_*.txt``.

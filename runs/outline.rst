@@ -16,7 +16,7 @@ Before and after
 
 Both layouts from synthesis of the RTL of commit 7f746ea. "Before" is the
 sign-off of commit 29020b8 (partition) and ead3c00 (top), "after" the release
-run of commit a142a96 (``release.rst``), whose layouts equal those of try 6.
+run of commit d8e3dc9 (``release.rst``), whose layouts equal those of try 6.
 
 ================================= ======================= =======================
 figure                            before                  after

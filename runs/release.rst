@@ -16,17 +16,24 @@ to ``signoff.csv`` (committed as 75b0982). Both levels gave SIGNOFF PASS, in
 failed, because it still held the corridor to the first outline's 120 um
 instead of the derived 111.2 um. That limit was corrected in 2e3ea85.
 
-``release-1``. On a clean checkout of commit a142a96 beside the locked limits,
-with an empty build folder and an empty ``HOME``:
+``release-1``. On a clean checkout of commit a142a96 beside the locked
+limits, with an empty build folder and an empty ``HOME``, ``make signoff``
+(27 minutes), ``signoff run --release`` at both levels and ``make handoff``
+all passed. A review of the revised floorplan then added the checks of R19 to
+R25 (design review), so the release was built once more.
+
+``release-2``. The release build. On a clean checkout of commit d8e3dc9
+beside the locked limits, with an empty build folder and an empty ``HOME``,
+while ``make test`` ran on another clean checkout:
 
 =================================================== ======== ==========
 step                                                result   time
 =================================================== ======== ==========
-``make signoff``: both levels to GDS, sign-off, own exit 0   27 minutes
+``make signoff``: both levels to GDS, sign-off, own exit 0   32 minutes
 checks, hand-off views and their read-back
-``signoff run signoff/area_est.toml --release``     exit 0   7 minutes
-``signoff run signoff/chest.toml --release``        exit 0   13 minutes
-``make handoff``                                    exit 0   32 s
+``signoff run signoff/area_est.toml --release``     exit 0   8 minutes
+``signoff run signoff/chest.toml --release``        exit 0   16 minutes
+``make handoff``                                    exit 0   37 s
 =================================================== ======== ==========
 
 The verdict lines:
@@ -40,12 +47,14 @@ The verdict lines:
 
 The ``lock`` check compared the limits with the locked copies, and ``record``
 held every main figure within 2% of ``signoff.csv``. The DEF of both levels
-was the same as in ``record-1``. The manifest names commit a142a96 with a
-clean tree. Later commits change only documents and the search of the Murphi
-models' variants, which no sign-off check reads.
+was the same as in ``record-1`` and ``release-1``. Every own check passed,
+the corridor's use (83% in the strip, 82% in the corridor, limit 85%) and the
+floorplan check on a corridor moved over the strip among them. The manifest
+names commit d8e3dc9 with a clean tree. Later commits change only documents.
 
 ``make test``, the command of continuous integration, passed on a clean
-checkout of a142a96 with an empty ``HOME`` in 10 minutes.
+checkout of d8e3dc9 with an empty ``HOME`` in 11 minutes (10 minutes on
+a142a96).
 
 Figures
 =======
@@ -95,7 +104,4 @@ read-back of the hand-off views. The Murphi models (``make model``) were not
 run in this release; they do not read the layout and last passed on the RTL
 of the freeze. The watchers (``make bench-watch``) ran in ``make test``, not in
 ``make signoff``. Neither level is filled, and density was not checked, as
-sign-off notes for both. A review of the revised floorplan after this run
-(design review, R19 to R25) added the use limit of the route report, the
-floorplan check's item on corridor rows and their bad inputs; these came
-after the release build and were run on its layouts by hand.
+sign-off notes for both.
