@@ -265,6 +265,12 @@ flag set and W1C clear in one cycle             the flag stays set
 ``tone_frame`` with an ended pilot burst still  the ended burst is committed first, then the
 draining                                        frame's snapshot is taken, up to 15 cycles
                                                 after ``tone_frame``
+pilot bursts that end in quick succession: a    every end is committed, in order; ends and
+short burst right after a good one, bursts      frames behind a good burst wait up to 14
+with no idle cycle between them, several in a   cycles for its commit and snapshot, and the
+row, across a subframe boundary                 empty snapshots of later pilot-10 ends behind
+                                                it are taken together in the next cycle, each
+                                                counted in SNAPSHOT
 snapshot and a read of the snapshot registers   the order is free; software reads SNAPSHOT
                                                 before and after POWER and NOISE, and reads
                                                 again if its count changed

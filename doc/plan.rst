@@ -245,8 +245,9 @@ and the good-pilot count into the snapshot registers, counts itself and clears
 the totals. It is taken at ``tone_end`` of pilot 10 (good or not) and at
 ``tone_frame`` when the totals hold a pilot burst of the old subframe that no
 snapshot has taken, so a subframe that misses pilot 10 is still reported, with
-its lower count. A snapshot at ``tone_frame`` is taken before the shadow
-registers are loaded and records the old subframe.
+its lower count. A snapshot for ``tone_frame`` records the old subframe, also
+when it is taken after the shadow registers are loaded. The cycles are given in
+the section Ended pilot bursts.
 
 Equalizer
 =========
@@ -323,21 +324,45 @@ area ``a`` is therefore in cycle ``B + 35 + a``, where ``B`` is the cycle in
 which the last tone of the triggering burst is on ``fft_data``, and the back
 end sees the same timing for every replay. A burst that follows another with no
 idle cycle gives the old pilot's ``tone_end`` in the same cycle as the new
-pilot's ``tone_sop``, and the partition handles the end first. The pilot unit
-holds one ended burst while the next one fills its pipeline. A burst of fewer
-than 10 tones that directly follows a good one, or three bursts within three
-cycles, can therefore lose the end of the earlier burst; only its pilot-10
-snapshot is then missed, and the next ``tone_frame`` takes it instead. Both need
-bursts far closer than the 5,000 cycles that the FFT keeps. A replay that is
-abandoned while still due counts as abandoned, and ``replay_abort`` is sent
-although no marker was. The pilot unit writes its last grid
-word within 12 cycles of the last pilot tone at its pins, so grid writes and
-equalizer reads never meet on a bank's single port.
+pilot's ``tone_sop``, and the partition handles the end first.
+
+A replay that is abandoned while still due counts as abandoned, and
+``replay_abort`` is sent although no marker was. The pilot unit writes its last
+grid word within 12 cycles of the last pilot tone at its pins, so grid writes
+and equalizer reads never meet on a bank's single port.
 
 When ``replay_abort`` is sampled, every valid bit of the equalizer pipeline and
 the output register is cleared at the next edge. At the top, ``comb<a>_valid``
 is low in every cycle from cycle ``c + 4`` on, where ``c`` is the cycle in which
 ``fft_sop`` of the abandoning burst is high.
+
+Ended pilot bursts
+------------------
+
+Every ended pilot burst is committed, in the order of the ends, at any spacing
+that the link allows: single-tone bursts, bursts with no idle cycle between
+them, any number of them in a row, and across subframe boundaries. With ``e``
+the cycle of ``tone_end`` at the partition's pins:
+
+* A good burst commits its sums to the totals in cycle ``e + 10``, when they are
+  complete. A burst that starts in cycle ``e`` clears the sums one cycle later.
+  A good burst lasts 1,200 cycles, so only one is committed at a time.
+* Any other end adds nothing to the totals. The snapshot of a pilot 10 that
+  did not end good is taken in cycle ``e``, and that of ``tone_frame`` in its own
+  cycle, when the totals hold a good pilot.
+* Ends and frames that come while a good burst is being committed (in cycle
+  ``e`` after its end, up to cycle ``e + 14``) wait for it. The good burst's
+  snapshot is taken in cycle ``e + 14``, when the carries of the commit have
+  reached the top of the totals, if the burst is pilot 10 or if a pilot-10 end
+  or a ``tone_frame`` has come behind it. Any further pilot-10 end behind it
+  belongs to a later subframe and finds the totals empty. Those snapshots are
+  taken together in cycle ``e + 15``, with any end or frame of that cycle:
+  SNAPSHOT counts each of them, and the registers show the last.
+
+A read of the snapshot registers therefore returns the values that follow some
+prefix of the ends and frames, never an older one than the read before, and 15
+cycles after the last end or frame it returns the values that follow all of
+them.
 
 Clocking
 ========
@@ -584,3 +609,42 @@ RTL freeze
 The RTL was frozen at commit 7f746ea, and the outline above was fixed from its
 synthesis. A later change to the RTL names, in its commit message, the report,
 review finding or failing test that calls for it.
+
+Release 1.1 engineering change
+==============================
+
+Release 1.1 changes the pilot unit's handling of ended bursts, as described in
+the section Ended pilot bursts, and nothing else. It is made as a functional
+ECO on the routed layout of release 1.0: the RTL of release 1.0 stays as it
+is, and the change is a patch in ``eco/`` that the build applies to a copy.
+
+In release 1.0 the pilot unit holds one ended burst at a time. It commits a
+good burst once its pipeline drains, or, when the next burst has started, nine
+cycles after that start, and then keeps further commits back until the
+snapshot of a pilot 10 is taken. An end that arrives while another is held is
+lost. A burst of fewer than 10 tones that directly follows a good one, or
+three bursts within three cycles, can therefore lose the end of an earlier
+burst, and with it a pilot-10 snapshot, which only the next ``tone_frame``
+then takes. The link allows both, because a burst
+may end after any tone and bursts may follow each other with no idle cycle. An
+FFT that restarts (its own reset or a resynchronization) can cut a burst after
+a few tones and start the next one at once.
+
+Release 1.1 commits a good burst a fixed 10 cycles after its end, which is
+when its sums are complete, whatever follows it. Because good bursts are
+1,200 cycles apart, one counter serves the commit. Ends and frames that need
+no sums are handled in their own cycle. Behind a good burst, they are summed
+up in a bit that calls for the good burst's snapshot and a count of later
+pilot-10 ends with the subframe of the last, and the snapshot counter steps by
+that count. The change stays inside ``area_est``, adds no port and no memory,
+and replaces 17 registers of the end control with 19, with 10 fewer cells in
+the synthesized partition.
+
+On the layout, the changed logic is brought in from a synthesis of the patched
+RTL: the fan-in cones of the changed registers down to the gates that match
+release 1.0's netlist, with the registers matched by name. What is left dead is
+removed. Only new and resized cells are placed, every other cell keeps its
+place, the new registers hang on the existing clock tree, and the changed nets
+are routed again. The partition's outline, pins and pin order stay those of
+release 1.0. The top's own layout stays as released: it takes the new
+partition's GDS, netlist and abstract, and is timed and merged again.
