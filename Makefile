@@ -19,12 +19,31 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/eco_top.mk
 
 # synthesis reads the restricted views
 $(SYNTH_STAMPS)/$(SYNTH_AREA_EST_NAME).stamp $(SYNTH_STAMPS)/chest.stamp: $(KIT_VIEWS)
 
 model:
 	model/murphi/run.sh
+
+# Release 1.1 is a functional ECO on release 1.0. Its RTL, model and test
+# changes are patches in eco/, applied in name order to a copy of the
+# sources in build/eco/src. The copy is made again when a patch or a copied
+# file changes in content.
+ECO_SOURCE := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests/cases
+.PHONY: eco-source
+eco-source:
+	@mkdir -p build/eco
+	@sum=$$(cat $(ECO_PATCHES) $$(find $(ECO_COPIED) -type f | sort) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_SOURCE)/.stamp ] && [ "$$(cat $(ECO_SOURCE)/.stamp)" = "$$sum" ]; then exit 0; fi; \
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests && \
+	cp -r rtl tb model $(ECO_SOURCE)/ && cp -r tests/cases $(ECO_SOURCE)/tests/ && \
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done && echo $$sum > $(ECO_SOURCE)/.stamp && echo "eco sources in $(ECO_SOURCE): $(ECO_PATCHES)"
 
 # sign-off of the RTL and bench, with mutants, at both levels
 SIGNOFF_CORES ?= 8
