@@ -101,8 +101,9 @@ Global registers
 offset name       bits   access    function
 ====== ========== ====== ========= ==========================================
 0x000  ID         31:0   RO        0x4348_0001
-0x004  CTRL       0      RW        intake enable, reset 0; while clear every
-                                   burst is dropped and counted
+0x004  CTRL       0      RW        intake enable, reset 0; a burst whose
+                                   ``fft_sop`` comes while it is clear is
+                                   dropped and counted
 0x008  STATUS     0      W1C       flag ``length``
                   1      W1C       flag ``order``
                   2      W1C       flag ``missing``
@@ -179,7 +180,8 @@ port                 width dir    function
                                   ``tone_frame``
 ``tone_bank``        1     in     grid bank to write, with a pilot's sop
 ``tone_end``         1     in     one-cycle pulse: the pilot burst has ended
-``tone_good``        1     in     with ``tone_end``: the burst had 1,200 tones
+``tone_good``        1     in     with ``tone_end``: the burst had exactly 1,200
+                                   tones
 ``tone_frame``       1     in     one-cycle pulse: the first burst of a new
                                   subframe has started
 ``replay_start``     1     in     one-cycle marker, 8 cycles before the
@@ -215,8 +217,12 @@ Sequences
 ---------
 
 A pilot burst is ``tone_sop`` with ``tone_pilot`` on tone 0, then one tone per
-cycle up to tone 1,199 at most, then ``tone_end`` in a later cycle. Pilot tones
-reach all four partitions in the same cycle.
+cycle up to tone 1,199 at most, then ``tone_end`` in the cycle after its last
+tone. A burst longer than 1,200 tones ends in the cycle after its last tone on
+the link, and its tones from 1,200 on are not forwarded. The next burst's
+``tone_sop`` can come in the cycle of ``tone_end``. ``tone_frame`` comes with the
+first burst of a subframe, in the cycle of its ``tone_sop`` if that burst is
+forwarded. Pilot tones reach all four partitions in the same cycle.
 
 A replay of ``n`` symbols gives, for each symbol ``j``, ``replay_start`` exactly
 8 cycles before that symbol's ``tone_sop``, and then 1,200 tones with
@@ -263,7 +269,8 @@ shadow register write in the cycle of a load    the load takes the old shadow va
                                                 stays set for the next subframe
 flag set and W1C clear in one cycle             the flag stays set
 ``tone_frame`` with an ended pilot burst still  the ended burst is committed first, then the
-draining                                        frame's snapshot is taken, up to 15 cycles
+draining                                        frame's snapshot is taken if the totals
+                                                still hold a good pilot, up to 14 cycles
                                                 after ``tone_frame``
 pilot bursts that end in quick succession: a    every end is committed, in order; ends and
 short burst right after a good one, bursts      frames behind a good burst wait up to 14
@@ -271,6 +278,10 @@ with no idle cycle between them, several in a   cycles for its commit and snapsh
 row, across a subframe boundary                 empty snapshots of later pilot-10 ends behind
                                                 it are taken together in the next cycle, each
                                                 counted in SNAPSHOT
+grid writes of two pilot bursts to one bank     in tone order: a pilot that follows a short
+(a short pilot followed at once by the next)    one on the same bank writes its words after
+                                                the short one's last word, which is at most
+                                                12 cycles after its last tone
 snapshot and a read of the snapshot registers   the order is free; software reads SNAPSHOT
                                                 before and after POWER and NOISE, and reads
                                                 again if its count changed

@@ -36,8 +36,10 @@ that ``fft_mbsfn`` marks as not MBSFN, are counted and dropped.
 Each symbol arrives as one burst of 1,200 tones on consecutive ``fft_valid``
 cycles. ``fft_sop`` marks tone 0, and ``fft_symbol``, ``fft_subframe`` and
 ``fft_mbsfn`` are sampled with it. A burst ends at the first cycle in which
-``fft_valid`` is low or ``fft_sop`` starts another burst. Bursts start at least
-5,000 core cycles apart, and the nominal symbol period is 8,667 cycles.
+``fft_valid`` is low or ``fft_sop`` starts another burst. Full bursts start at
+least 5,000 core cycles apart, and the nominal symbol period is 8,667 cycles.
+An FFT that restarts (its own reset or a resynchronization) can cut a burst
+after any tone and start the next one in the cycle in which the cut burst ends.
 
 Data flow
 ---------
@@ -121,7 +123,7 @@ At each ``fft_sop`` the intake classifies the burst from ``fft_subframe``,
    symbol that belongs to another replay than the buffered one discards the
    buffered symbols (flag ``missing``) first.
 
-A burst that starts in the cycle after another ends is handled as two
+A burst that starts in the cycle in which another ends is handled as two
 events, the end of the old burst first. At the end of a burst:
 
 * A burst that is not exactly 1,200 tones sets flag ``length`` and is counted as
@@ -129,7 +131,7 @@ events, the end of the old burst first. At the end of a burst:
   once). The intake writes and forwards only tones 0 to 1,199 of a burst, so a
   long burst never reaches another slot or pilot.
 * A forwarded pilot ends with ``tone_end``, and ``tone_good`` is set when it had
-  1,200 tones. A good pilot moves ``late_bank``. A dropped pilot that would have
+  exactly 1,200 tones. A good pilot moves ``late_bank``. A dropped pilot that would have
   closed a replay discards it.
 * A good pilot that closes a replay with at least one valid slot makes that
   replay due. So does a good symbol 11. A replay with no valid slot is not run.
@@ -185,8 +187,10 @@ same cycle as ``tone_frame`` already uses the new values. If a write and a
 load meet in one cycle, the load takes the old shadow value and the pending
 bit stays set.
 
-An area that is not enabled ignores pilots, writes no grid word, takes no
-snapshot and sends nothing. An enabled area whose mask bit for the current
+An area that is not enabled ignores the pilots that start while it is so,
+writes no grid word for them and sends nothing. A pilot that started while the
+area was enabled is committed, and its snapshot taken, whatever the enable is
+when it ends, and the snapshot of ``tone_frame`` depends on the totals alone. An enabled area whose mask bit for the current
 subframe is clear processes its pilots and receives its replays, but sends
 nothing.
 
@@ -345,8 +349,10 @@ them, any number of them in a row, and across subframe boundaries. With ``e``
 the cycle of ``tone_end`` at the partition's pins:
 
 * A good burst commits its sums to the totals in cycle ``e + 10``, when they are
-  complete. A burst that starts in cycle ``e`` clears the sums one cycle later.
-  A good burst lasts 1,200 cycles, so only one is committed at a time.
+  complete. A burst whose ``tone_sop`` is in cycle ``s`` clears the sums at the
+  edge that ends cycle ``s + 10``, after which its own pilots arrive, so a burst
+  that ended in cycle ``s`` or earlier has been committed by then. A good burst
+  lasts 1,200 cycles, so only one is committed at a time.
 * Any other end adds nothing to the totals. The snapshot of a pilot 10 that
   did not end good is taken in cycle ``e``, and that of ``tone_frame`` in its own
   cycle, when the totals hold a good pilot.
@@ -381,8 +387,9 @@ Clock gates (``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``) stop a unit
 outside its window. The crossbar registers and the partition's tone input
 registers run during pilot bursts and replays. The equalizer runs from its
 first ``replay_start`` until its last tone has left the output register, and
-the pilot unit from ``tone_sop`` of a pilot until its last grid write and the
-snapshot. Valid bits and the east output registers are on the ungated clock.
+the pilot unit from ``tone_sop`` of a pilot until its last grid write, its
+commit and every snapshot that is due (at most ``e + 15``), and in the cycle of
+every snapshot, also one that ``tone_frame`` takes between bursts. Valid bits and the east output registers are on the ungated clock.
 ``scan_en`` opens every gate.
 
 Resets
