@@ -19,7 +19,8 @@ handoff_libs_typ := $(PNR_TYP_LIBS)
 handoff_libs_fast := $(PNR_FAST_LIBS)
 handoff_router = $(LAYPNR) -exit -no_init -threads $(HANDOFF_THREADS)
 
-.PHONY: handoff-top-views check-handoff check-handoff-pins check-handoff-timing check-handoff-bad
+.PHONY: handoff-top-views handoff-sdc check-handoff check-handoff-pins check-handoff-timing check-handoff-sdc \
+  check-handoff-bad
 
 # LEF of the top, and its Liberty one corner a session
 # $(1) corner
@@ -37,6 +38,52 @@ handoff-top-views:
 	@tail -n 1 $(HANDOFF)/logs/lef.log
 	echo "chest/chest.lef $(HANDOFF_TOP_DB)" >> $(HANDOFF)/logs/sources.txt
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(corner)) &&) true
+
+# Self-contained constraints of each level, mode and corner, one a session,
+# with the port delays resolved on the final layout as the flow resolves them
+HANDOFF_PARTITION_DB ?= $(call flow_results,area_est)/6_final.odb
+HANDOFF_PARTITION_SPEF ?= $(HANDOFF_PARTITION_PARASITICS)/CORNER.spef
+HANDOFF_CONSTRAINTS_chest_func ?= constraints/chest.sdc
+HANDOFF_CONSTRAINTS_chest_shift ?= constraints/chest_shift.sdc
+HANDOFF_CONSTRAINTS_area_est_func ?= constraints/area_est.sdc
+HANDOFF_CONSTRAINTS_area_est_shift ?= constraints/area_est_shift.sdc
+HANDOFF_SDC_LEVELS := chest area_est
+HANDOFF_SDC_MODES := func shift
+handoff_sdc_combinations = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),\
+  $(foreach corner,$(1),$(level)-$(mode)-$(corner))))
+handoff_db_chest = $(HANDOFF_TOP_DB)
+handoff_db_area_est = $(HANDOFF_PARTITION_DB)
+
+# $(1) corner
+handoff_spef_chest = $(subst CORNER,$(handoff_corner_$(1)),$(HANDOFF_TOP_SPEF))
+handoff_spef_area_est = $(subst CORNER,$(handoff_corner_$(1)),$(HANDOFF_PARTITION_SPEF))
+handoff_sdc_libs_chest = $(handoff_libs_$(1)) $(HANDOFF_ABSTRACT)/area_est_$(1).lib
+handoff_sdc_libs_area_est = $(handoff_libs_$(1))
+
+# level, mode and corner of a stem such as area_est-shift-fast
+handoff_level = $(word 1,$(subst -, ,$(1)))
+handoff_mode = $(word 2,$(subst -, ,$(1)))
+handoff_corner = $(word 3,$(subst -, ,$(1)))
+
+# $(1) level, $(2) mode, $(3) corner
+handoff_sdc_name = $(1)/$(1)_$(2)_$(3).sdc
+handoff_sdc_inputs = $(HANDOFF_CONSTRAINTS_$(1)_$(2)) $(handoff_db_$(1)) $(call handoff_spef_$(1),$(3)) \
+  $(if $(filter chest,$(1)),$(HANDOFF_ABSTRACT)/area_est_$(3).lib)
+handoff_write_sdc = log=$(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log; \
+  WRITE_SDC_TOP=$(1) WRITE_SDC_MODE=$(2) WRITE_SDC_CORNER=$(handoff_corner_$(3)) WRITE_SDC_LIBS="$(call handoff_sdc_libs_$(1),$(3))" \
+  WRITE_SDC_DB=$(handoff_db_$(1)) WRITE_SDC_SPEF=$(call handoff_spef_$(1),$(3)) \
+  WRITE_SDC_CONSTRAINTS=$(HANDOFF_CONSTRAINTS_$(1)_$(2)) WRITE_SDC_OUT=$(HANDOFF)/$(call handoff_sdc_name,$(1),$(2),$(3)) \
+  $(handoff_router) scripts/handoff/write_sdc.tcl > $$log 2>&1 || { tail -n 5 $$log; echo "FAILED, log $$log"; exit 1; }; \
+  tail -n 1 $$log; \
+  echo "$(call handoff_sdc_name,$(1),$(2),$(3)) $(strip $(call handoff_sdc_inputs,$(1),$(2),$(3)))" >> $(HANDOFF)/logs/sources.txt
+
+handoff-sdc:
+	mkdir -p $(HANDOFF)/chest $(HANDOFF)/area_est $(HANDOFF)/logs
+	@for stem in $(call handoff_sdc_combinations,$(HANDOFF_CORNERS)); do \
+	  $(MAKE) --no-print-directory handoff-sdc-$$stem || exit 1; done
+
+handoff-sdc-%:
+	@$(call handoff_write_sdc,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*))
 
 # Read-back of the views in $(HANDOFF), or of those given: the LEF against
 # the DEF and the netlist, and the Liberty against the full timing of the
@@ -88,18 +135,46 @@ check-handoff-corner-%:
 	@$(call handoff_check_run,$(HANDOFF_CHECK)/timing_$*.log,read_back_timing: $* passed,\
 	  $(call handoff_check_timing,$*,$(subst CORNER,$*,$(CHECK_HANDOFF_LIBERTY))))
 
+# Constraints: the project's with the flow's procs give each port's setup and
+# hold slack, and a fresh session that has never loaded those procs must find
+# the same slacks with the hand-off file alone.
+CHECK_HANDOFF_SDC ?= $(HANDOFF)/LEVEL/LEVEL_MODE_CORNER.sdc
+CHECK_HANDOFF_SDC_TOLERANCE ?= 0.0001
+
+# $(1) level, $(2) mode, $(3) corner, $(4) constraints under test
+handoff_check_sdc = mkdir -p $(HANDOFF_CHECK)/sdc && ( export READ_BACK_TOP=$(1) READ_BACK_LABEL=$(1)_$(2)_$(3) \
+  READ_BACK_LIBS="$(call handoff_sdc_libs_$(1),$(3))" READ_BACK_DB=$(handoff_db_$(1)) \
+  READ_BACK_SPEF=$(call handoff_spef_$(1),$(3)) READ_BACK_TABLE=$(HANDOFF_CHECK)/sdc/$(1)_$(2)_$(3).slacks \
+  READ_BACK_TOLERANCE=$(CHECK_HANDOFF_SDC_TOLERANCE); \
+  READ_BACK_ROLE=reference READ_BACK_SDC=$(HANDOFF_CONSTRAINTS_$(1)_$(2)) $(handoff_router) scripts/handoff/read_back_sdc.tcl \
+  && READ_BACK_ROLE=handoff READ_BACK_SDC=$(strip $(4)) $(handoff_router) scripts/handoff/read_back_sdc.tcl )
+handoff_sdc_under_test = $(subst LEVEL,$(1),$(subst MODE,$(2),$(subst CORNER,$(3),$(CHECK_HANDOFF_SDC))))
+
+check-handoff-sdc:
+	@failed=0; for stem in $(call handoff_sdc_combinations,$(CHECK_HANDOFF_CORNERS)); do \
+	  $(MAKE) --no-print-directory check-handoff-sdc-$$stem || failed=1; done; exit $$failed
+
+check-handoff-sdc-%:
+	@$(call handoff_check_run,$(HANDOFF_CHECK)/sdc_$(subst -,_,$*).log,read_back_sdc: $(subst -,_,$*) passed,\
+	  $(call handoff_check_sdc,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*),\
+	  $(call handoff_sdc_under_test,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*))))
+
 check-handoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory check-handoff-pins || failed=1; \
 	$(MAKE) --no-print-directory check-handoff-timing || failed=1; \
+	$(MAKE) --no-print-directory check-handoff-sdc || failed=1; \
 	exit $$failed
 
 # The read-back must fail on views made wrong on purpose from the real ones:
-# one east pin moved to the north edge, and one setup arc made 0.25 ns late.
+# one east pin moved to the north edge, one setup arc made 0.25 ns late, one
+# input delay made 0.25 ns late, and the project's own constraints, which
+# need the flow's procs, given as the hand-off file.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
 HANDOFF_BAD_PIN := comb0_data[0]
 handoff_bad_pin_pattern := $(subst [,\[,$(subst ],\],$(HANDOFF_BAD_PIN)))
 HANDOFF_BAD_ARC := fft_valid
+HANDOFF_BAD_DELAY := fft_valid
 
 check-handoff-bad:
 	@mkdir -p $(HANDOFF_BAD)
@@ -111,3 +186,11 @@ check-handoff-bad:
 	@echo "read-back of the slow Liberty with the setup of $(HANDOFF_BAD_ARC) shifted"
 	@$(call checks_must_fail,$(HANDOFF_BAD)/timing.log,$(HANDOFF_BAD_ARC) setup rise against clk: model .* over the tolerance,\
 	  $(call handoff_check_timing,slow,$(HANDOFF_BAD)/chest_slow.lib))
+	tclsh tests/cases/handoff/shift_port_delay.tcl -sdc $(call handoff_sdc_under_test,chest,func,slow) \
+	  -port '$(HANDOFF_BAD_DELAY)' -shift 0.25 -out $(HANDOFF_BAD)/chest_func_slow.sdc
+	@echo "read-back of the slow functional constraints with the delay of $(HANDOFF_BAD_DELAY) shifted"
+	@$(call checks_must_fail,$(HANDOFF_BAD)/sdc.log,$(HANDOFF_BAD_DELAY) setup: slack .* over the tolerance,\
+	  $(call handoff_check_sdc,chest,func,slow,$(HANDOFF_BAD)/chest_func_slow.sdc))
+	@echo "read-back of $(HANDOFF_CONSTRAINTS_chest_func) as the hand-off file"
+	@$(call checks_must_fail,$(HANDOFF_BAD)/sdc_project.log,line [0-9]* uses .source.,\
+	  $(call handoff_check_sdc,chest,func,slow,$(HANDOFF_CONSTRAINTS_chest_func)))
