@@ -133,8 +133,7 @@ handoff: kit
 	$(call handoff_copy,chest/chest.v,$(HANDOFF_TOP_NETLIST))
 	$(call handoff_copy,area_est/area_est.gds,$(HANDOFF_PARTITION_GDS))
 	$(call handoff_copy,area_est/area_est.v,$(HANDOFF_PARTITION_NETLIST))
-	$(foreach sdc,chest chest_shift,$(call handoff_copy,chest/$(sdc).sdc,constraints/$(sdc).sdc) &&) true
-	$(foreach sdc,area_est area_est_shift,$(call handoff_copy,area_est/$(sdc).sdc,constraints/$(sdc).sdc) &&) true
+	$(MAKE) --no-print-directory handoff-sdc
 	$(foreach view,area_est.lef area_est_slow.lib area_est_typ.lib area_est_fast.lib,\
 	  $(call handoff_copy,area_est/$(view),$(HANDOFF_ABSTRACT)/$(view)) &&) true
 	$(foreach corner,$(HANDOFF_CORNER_NAMES),\

@@ -37,9 +37,10 @@ block timing                ``chest_slow.lib``, ``chest_typ.lib``,       the rou
 parasitics                  ``slow_1p08V_125C.spef``,                    sign-off's extraction of each level, slow
                             ``typ_1p20V_25C.spef``,                      with maximum RC, typical with nominal RC
                             ``fast_1p32V_m40C.spef``                     and fast with minimum RC
-constraints                 ``chest.sdc`` (``func``),                    committed in ``constraints/``
-                            ``chest_shift.sdc`` (``shift``), and the
-                            same for ``area_est``
+constraints                 ``chest_MODE_CORNER.sdc`` for the modes      the committed constraints of each mode,
+                            ``func`` and ``shift`` and the corners       resolved on the routed database and its
+                            ``slow``, ``typ`` and ``fast``, and the      extraction, one level, mode and corner a
+                            same for ``area_est``                        session
 partition abstract          ``area_est.lef``, ``area_est_slow.lib``,     the routed database of ``area_est``, one
                             ``area_est_typ.lib``, ``area_est_fast.lib``  corner a session
 east pin order              ``east_pin_order.txt``                       the final DEF of ``chest``, also committed
@@ -64,10 +65,31 @@ Each partition copy is read with the partition's SPEF under its instance name
 (``read_spef -path u_area0``). The SPEF files include the antenna diodes, and
 so do the hand-off netlists, which are written from the routed databases.
 
-The constraints source ``/opt/signoff/sdc.tcl`` of the sign-off tool and count
-every port delay from the register nearest the mean clock arrival
-(``at_mean_arrival``). A timer without that file has to set the same delays
-against the mean arrival of the top's own registers, given under Clocks.
+The committed constraints source ``/opt/signoff/sdc.tcl`` of the sign-off
+tool and count every port delay from the clock's arrival at one register, the
+one nearest the mean arrival of its clock (``at_mean_arrival``). That register
+and its arrival exist only on the built tree, so the hand-off constraints are
+written without them (``scripts/handoff/write_sdc.tcl``). For each level, mode
+and corner, one session loads the routed database with its sign-off
+parasitics, the top with the partition's Liberty view as for the block timing.
+It reads the committed constraints with the clock tree marked as built and
+writes what the timer then holds: clocks, uncertainty, propagated clocks,
+derates, case analysis, drivers and loads, design rules and exceptions. No
+file sources anything or tests a flow variable.
+
+Every port delay is written as a number against the ideal clock edge. It is
+the committed delay plus the reference register's clock arrival, late for an
+input's setup and early for its hold, and subtracted, early for an output's
+setup and late for its hold. The timer also credits a path to an output with
+the clock path that its launching register shares with the reference
+register, which a plain delay cannot express. Each output's delay therefore
+includes the credit of its worst path (0.093 ns on the partition's ``comb_*``
+ports at the slow corner), and the delays of an interface can differ by port.
+Inputs receive no such credit. The worst slack of every port is reproduced,
+but a less critical path to the same port that shares less of the tree can be
+timed optimistic by the difference in credit. The arrivals differ by corner,
+so each corner has a file of its own, whose header names the reference
+registers.
 
 Reading the views back
 ======================
@@ -105,16 +127,33 @@ part was not found. The tolerance is therefore 4 ps, plus 0.2% of the arc,
 plus each arc's interpolation bound. A wrong derate (about 125 ps on a 2.5 ns
 arc) or a wrong arc lies far outside it.
 
-``make check-handoff-bad`` derives two wrong views from the real ones
-(``tests/cases/handoff/make_bad_views.tcl``): one east pin moved to the north
-edge, and one setup arc 0.25 ns late. The read-back must fail on each with
-its own message.
-
 The comparison leaves out the port drivers (sign-off drives every port with
 ``sg13g2_buf_4``; a chip's own driver moves each constraint along the table's
 slew axis and adds its delay at the clock port), the latency, pulse-width and
 period arcs of the clock pins, the transition tables, and table points away
 from zero slew and the sign-off load.
+
+The constraints part takes two sessions for each level, mode and corner, on
+the routed database and its sign-off parasitics. The first reads the
+committed constraints with ``/opt/signoff/sdc.tcl``, as sign-off does, and
+records the worst setup and hold slack of every input and output port. The
+second is a fresh session that never loads that file. It fails on any line of
+the hand-off file that is not a plain constraint or that names ``source``,
+the file's procs, ``::clock_tree_built``, an environment variable or a
+reference pin. It then reads the file, fails on any warning and when the
+procs are defined afterwards, and compares the slacks port by port. A missing
+file, a port missing on either side or constrained on one side only also
+fails. The delays are written to 1 fs, and the tolerance is 0.1 ps, the
+fourth decimal of a timing report in ns. On the release 1.0 layouts the
+largest difference was 4 fs.
+
+``make check-handoff-bad`` derives three wrong views from the real ones: one
+east pin moved to the north edge and one setup arc 0.25 ns late
+(``tests/cases/handoff/make_bad_views.tcl``), and the maximum input delay of
+``fft_valid`` 0.25 ns late in ``chest_func_slow.sdc``
+(``tests/cases/handoff/shift_port_delay.tcl``). It also gives the committed
+``constraints/chest.sdc`` to the constraints part as the hand-off file. The
+read-back must fail on each with its own message.
 
 Ports and pins
 ==============
@@ -347,6 +386,12 @@ Known weaknesses
    * - The Liberty view's arcs differ from full timing by up to 0.11% on the
        longest arcs, for a reason not found.
      - The read-back allows 4 ps plus 0.2% of the arc.
+   * - The hand-off constraints are resolved in the router's timer with the
+       kit's Liberty views. Sign-off's timer reads the flow platform's
+       Liberty files, of an earlier revision, and times an output against the
+       late arrival at the reference register, without a credit.
+     - On the release 1.0 layouts every output's slack with the hand-off
+       constraints was 2 to 207 ps below sign-off's.
    * - Neither level is filled with metal or active shapes, and the block's
        density was not checked. The corridor (x 424.96 to 536.16 um, the
        whole core height) has no Activ, GatPoly or Metal1.
