@@ -8,7 +8,9 @@ changed, and the test or run that covers it. R1 to R10 come from the first
 review of the architecture. R11 to R13 come from a second reading of the plan
 and the requirements, R14 to R18 from the revision of the floorplan, and R19 to R25 from a review
 of the revised floorplan's derivation, which was made after its layout and
-not before.
+not before. R26 to R35 come from a review of release 1.1's change to the
+pilot unit, made on the requirements and the changed specification before
+the change was written.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +275,90 @@ not before.
        are left to chip integration.
      - None in the project.
 
+   * - R26
+     - Release 1.1's first text said that a burst starting in the cycle of a
+       good burst's end clears the sums one cycle later, while the good burst
+       commits them ten cycles after its end. Read so, a good pilot 2 ended by
+       the ``tone_sop`` of pilot 6 would lose its sums.
+     - high
+     - The specification states that a burst whose ``tone_sop`` is in cycle
+       ``s`` clears the sums at the edge that ends cycle ``s + 10``, the edge at
+       which a good burst that ended in cycle ``s`` commits.
+     - Bench run ``back_to_back`` (good pilot 2 ended by pilot 6's
+       ``tone_sop``) and the release 1.1 runs of short bursts after good ones.
+   * - R27
+     - The pilot unit's clock window was given as the pilot's ``tone_sop`` to
+       its last grid write and snapshot, so a ``tone_frame`` snapshot between
+       bursts (a subframe whose pilot 10 was dropped) and the snapshots at
+       ``e + 15`` fell outside it.
+     - high
+     - The window also covers the commit, every due snapshot and the cycle of
+       every snapshot. The unit's gate is open in every cycle of a snapshot.
+     - The release 1.1 runs, and the watchers of ``make bench-watch``, which
+       allow the unit 15 cycles after a frame.
+   * - R28
+     - The specification gave a 5,000-cycle spacing of all bursts, while the
+       change handles single-tone bursts in consecutive cycles, so a bench
+       written from it could not tell whether to send them.
+     - medium
+     - The spacing is given for full bursts, and an FFT restart may cut a
+       burst after any tone and start the next at once.
+     - The release 1.1 runs of single-tone bursts.
+   * - R29
+     - The partition's sequence allowed ``tone_end`` in any later cycle, while
+       every cycle figure of the change counts from ``tone_end`` one cycle
+       after the last tone, and the cycle of ``tone_frame`` was not given.
+     - medium
+     - The interface gives ``tone_end`` in the cycle after the last tone (after
+       the last tone on the link for a long burst) and ``tone_frame`` in the
+       cycle of the first forwarded ``tone_sop`` of a subframe.
+     - Bench runs ``length`` and ``back_to_back`` (1,000- and 1,300-tone
+       pilots) and the release 1.1 runs.
+   * - R30
+     - The specification said that a disabled area takes no snapshot, and
+       did not say which enable governs a good pilot whose ``tone_frame`` of
+       the next subframe disables the area while it is still being committed.
+     - medium
+     - A pilot that started while the area was enabled is committed and
+       snapshot whatever the enable is when it ends, and a frame's snapshot
+       depends on the totals alone, as the RTL of both releases does.
+     - No bench case disables an area during a commit. Listed among the
+       weaknesses.
+   * - R31
+     - The CTRL register said that every burst is dropped while its enable is
+       clear, and the intake rules classify a burst only at ``fft_sop``, so a
+       burst open when software clears it was described both ways.
+     - medium
+     - CTRL now says that a burst whose ``fft_sop`` comes while the enable is
+       clear is dropped. A burst already open completes.
+     - No bench case clears the enable during a burst. Listed among the
+       weaknesses.
+   * - R32
+     - A short pilot followed at once by the next pilot on the same grid bank
+       (the short one does not move ``late_bank``) writes the bank twice within
+       12 cycles, and no row said which words remain.
+     - low
+     - A row in Where requests meet gives the order: the later pilot's words
+       come after the short one's last word.
+     - The release 1.1 run of a short pilot followed by a good one and its
+       replay.
+   * - R33
+     - The row on ``tone_frame`` with an ended burst still draining suggested
+       a second snapshot after a good pilot 10 and gave 15 cycles, where the
+       frame's snapshot comes at most 14 cycles after it.
+     - low
+     - The row takes the frame's snapshot only if the totals still hold a good
+       pilot, up to 14 cycles after ``tone_frame``.
+     - The release 1.1 run of a good pilot 10 ended by the next subframe.
+   * - R34
+     - ``tone_good`` was set when a burst had 1,200 tones, which a 1,201-tone
+       burst also has.
+     - low
+     - Exactly 1,200 tones, in the specification and the interface.
+     - Bench run ``length`` (1,300-tone pilots).
+   * - R35
+     - The intake rules spoke of a burst that starts in the cycle after
+       another ends, while a burst ends in the cycle of the next ``fft_sop``.
+     - low
+     - A burst that starts in the cycle in which another ends.
+     - Bench run ``back_to_back``.
