@@ -346,11 +346,16 @@ Known weaknesses
 
    * - weakness
      - limit
-   * - The pilot unit holds one ended burst at a time. A burst of fewer than
-       10 tones right after a good one, or three bursts within three cycles,
-       can lose the earlier burst's pilot-10 snapshot.
-     - Bursts must start at least 5,000 ``clk`` cycles apart, as the FFT
-       keeps them.
+   * - Release 1.0 only: the pilot unit holds one ended burst at a time. A
+       burst of fewer than 10 tones right after a good one, or three bursts
+       within three cycles, can lose the earlier burst's pilot-10 snapshot.
+     - Release 1.1 commits every ended burst in order at any spacing. With
+       release 1.0, bursts must start at least 5,000 ``clk`` cycles apart, as
+       the FFT keeps them.
+   * - Neither level has spare cells, so no change can be made in metal
+       alone, on release 1.0 or on release 1.1.
+     - A change of function is a functional ECO that places and routes new
+       cells, as release 1.1 is.
    * - Sign-off feeds each level's IR drop at its own top supply layer.
      - Chip level must confirm that its grid keeps the top within 1.5%.
    * - The equivalence job that leaves ``test_mode`` free does not look for
