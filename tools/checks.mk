@@ -1,4 +1,4 @@
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECKS_THREADS := 3
 CHECKS_TIMEOUT := 900
 CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -6,7 +6,7 @@ CHECKS_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
 CHECKS_MACROS := $(CHECKS_SRAM) area_est
 CHECKS_LIBERTY := build/kit/sg13g2_stdcell_slow_1p08V_125C.lib
 CHECKS_LEFS := $(CHECKS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHECKS_KIT)/sg13g2_sram/lef/$(CHECKS_SRAM).lef
-CHECKS_PARTITION_LEF := build/area_est/abstract/area_est.lef
+CHECKS_PARTITION_LEF ?= build/area_est/abstract/area_est.lef
 checks_results = build/$(1)/results/ihp-sg13g2/$(1)/base
 checks_setting = $(or $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk),$(2)_missing)
 
@@ -97,16 +97,18 @@ check-scan_shift:
 # outline of each placed level
 OUTLINE_DEF_AREA_EST ?= build/area_est/3_place.def
 OUTLINE_DEF_CHEST ?= build/chest/3_place.def
+OUTLINE_SYNTH_AREA_EST ?= build/area_est/synth/cell_count.txt
+OUTLINE_SYNTH_CHEST ?= build/chest/synth/cell_count.txt
 
 check-outline:
 	@mkdir -p $(CHECKS_DIR)/outline
 	@failed=0; \
 	timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/outline.tcl -def $(OUTLINE_DEF_AREA_EST) -lefs "$(CHECKS_LEFS)" \
-	  -utilization 54 -synthesized build/area_est/synth/cell_count.txt -halo "$(call checks_setting,area_est,MACRO_HALO)" \
+	  -utilization 54 -synthesized $(OUTLINE_SYNTH_AREA_EST) -halo "$(call checks_setting,area_est,MACRO_HALO)" \
 	  > $(CHECKS_DIR)/outline/area_est.log 2>&1 || failed=1; \
 	cat $(CHECKS_DIR)/outline/area_est.log; \
 	timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/outline.tcl -def $(OUTLINE_DEF_CHEST) \
-	  -lefs "$(CHECKS_LEFS) $(CHECKS_PARTITION_LEF)" -utilization 52 -synthesized build/chest/synth/cell_count.txt -halo "$(call checks_setting,chest,MACRO_HALO)" \
+	  -lefs "$(CHECKS_LEFS) $(CHECKS_PARTITION_LEF)" -utilization 52 -synthesized $(OUTLINE_SYNTH_CHEST) -halo "$(call checks_setting,chest,MACRO_HALO)" \
 	  -ratio 1.6 -partition area_est -channel 30 -corridor "$(call checks_setting,chest,CORRIDOR)" \
 	  > $(CHECKS_DIR)/outline/chest.log 2>&1 || failed=1; \
 	cat $(CHECKS_DIR)/outline/chest.log; \
