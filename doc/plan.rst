@@ -645,7 +645,8 @@ up in a bit that calls for the good burst's snapshot and a count of later
 pilot-10 ends with the subframe of the last, and the snapshot counter steps by
 that count. The change stays inside ``area_est``, adds no port and no memory,
 and replaces 17 registers of the end control with 19, with 10 fewer cells in
-the synthesized partition.
+the synthesized partition. A change that needs a port, a memory, or logic of
+more than about 2% of the partition's cells is not made as an ECO.
 
 On the layout, the changed logic is brought in from a synthesis of the patched
 RTL: the fan-in cones of the changed registers down to the gates that match
