@@ -16,7 +16,7 @@ eco_top_timing = REPORT_CORNER=$(1) REPORT_LIBS="$(2)" REPORT_DB=$(ECO_TOP_DB) \
   $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/report_final.tcl > $(ECO_TOP)/reports/timing_$(1).rpt
 
 .PHONY: eco-chest
-eco-chest: $(ECO_PARTITION)/final/area_est.gds $(ECO_PARTITION)/abstract/area_est.lef $(ECO_TOP_DB)
+eco-chest: $(ECO_PARTITION)/final/area_est.v $(ECO_PARTITION)/abstract/area_est.lef $(ECO_TOP_DB)
 	rm -rf $(ECO_TOP)/results $(ECO_TOP)/objects $(ECO_TOP)/logs $(ECO_TOP)/final $(ECO_TOP)/reports
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS) $(ECO_TOP)/final $(ECO_TOP)/reports
 	DB=$(ECO_TOP_DB) DEF=$(ECO_TOP)/final/chest.def VERILOG=$(ECO_TOP)/final/chest.v \
