@@ -152,7 +152,7 @@ diff -ruN a/rtl/area_est/area_pilot.sv b/rtl/area_est/area_pilot.sv
 +  assign ten_now = ~behind & ten_taken;
 +  assign frame_now = ~behind & ~good_taken & frame_pulse & ~ten_taken & (good_count != 2'd0);
 +  assign snapshot = snapshot_due | later_now | ten_now | frame_now;
-+  assign snapshot_number = later_count + {3'd0, snapshot_due | ten_now | frame_now};
++  assign snapshot_number = (later_now ? later_count : 4'd0) + {3'd0, snapshot_due | ten_now | frame_now};
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
