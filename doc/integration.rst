@@ -13,7 +13,13 @@ Views
 
 ``make signoff`` rebuilds every view from the repository, and ``make handoff``
 collects them into ``build/handoff/chest/`` and ``build/handoff/area_est/``.
-Only the east pin order is committed. The views of ``chest`` describe the
+Only the east pin order is committed. The views are those of release 1.1:
+the partition's ECO layout (Hyrax-CHEST specification, section Release 1.1
+engineering change) and the top's release 1.0 layout with the ECO partition
+merged in and timed by its new abstract. The top's own cells, wires, pins and
+chains are those of release 1.0, so its DEF, netlist and east pin order are
+unchanged. Release 1.0's views can still be made by giving ``make handoff``
+release 1.0's files in its ``HANDOFF_`` make variables. The views of ``chest`` describe the
 whole block, and those of ``area_est`` are needed only to time or verify
 across the partition boundary.
 
@@ -284,23 +290,25 @@ Every flip-flop is a scan flip-flop on one of 20 chains, and no chain changes
 clock. In shift both clocks run at 40 ns (25 MHz), ``scan_en`` and
 ``test_mode`` are held at 1, and every clock gate is open. ``scan_in`` enters
 the west edge and ``scan_out`` leaves the east edge, with the same index for
-each chain. The lengths below are those of the release run of commit
-d8e3dc9.
-Chains 0 to 15 are the four chains of each partition copy, chain ``4a + k``
-being chain ``k`` of ``u_area<a>``, and every copy has the same lengths.
+each chain. The lengths below are those of the release runs of both
+releases. Chains 0 to 15 are the four chains of each partition copy, chain
+``4a + k`` being chain ``k`` of ``u_area<a>``, and every copy has the same
+lengths. The ECO of release 1.1 takes 14 flops out of the partition's chains
+and puts 16 in, each after the nearest chained flop, so that chain 1 grows by
+two. The top's chains are those of release 1.0.
 
-============== ================== ====== =====
-index          flops of           length clock
-============== ================== ====== =====
-``4a``         ``u_area<a>``      769    clk
-``4a + 1``     ``u_area<a>``      768    clk
-``4a + 2``     ``u_area<a>``      768    clk
-``4a + 3``     ``u_area<a>``      769    clk
-16             ``chest``          506    clk
-17             ``chest``          503    clk
-18             ``chest``          503    clk
-19             ``chest``          86     pclk
-============== ================== ====== =====
+============== ================== ============ ============ =====
+index          flops of           length, 1.0  length, 1.1  clock
+============== ================== ============ ============ =====
+``4a``         ``u_area<a>``      769          769          clk
+``4a + 1``     ``u_area<a>``      768          770          clk
+``4a + 2``     ``u_area<a>``      768          768          clk
+``4a + 3``     ``u_area<a>``      769          769          clk
+16             ``chest``          506          506          clk
+17             ``chest``          503          503          clk
+18             ``chest``          503          503          clk
+19             ``chest``          86           86           pclk
+============== ================== ============ ============ =====
 
 The order of the flops in each chain, from its scan input, is in the chain
 list that the layout flow writes beside each level's results
