@@ -14,6 +14,21 @@ area_est,setup_slack_ns,1.53263
 area_est,synth_cells,21298
 area_est,timed_endpoints,13911
 area_est,wire_length_um,1.04093e+06
+area_est_eco,bench_cycles,187538
+area_est_eco,bench_tones_per_kcycle,4000
+area_est_eco,cell_area_um2,427035
+area_est_eco,core_area_um2,1.19413e+06
+area_est_eco,die_area_um2,1.20858e+06
+area_est_eco,excepted_endpoints,1232
+area_est_eco,exceptions,8
+area_est_eco,hold_slack_ns,0.115667
+area_est_eco,max_delays_ns,9.6
+area_est_eco,period_ns,9.6
+area_est_eco,power_mw,6.22896
+area_est_eco,setup_slack_ns,1.46893
+area_est_eco,synth_cells,21296
+area_est_eco,timed_endpoints,13923
+area_est_eco,wire_length_um,1.05922e+06
 chest,bench_cycles,187538
 chest,bench_tones_per_kcycle,4000
 chest,cell_area_um2,185869
