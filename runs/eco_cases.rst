@@ -14,11 +14,14 @@ case           sequences
 ``ends_short`` a pilot 10 of three tones, a pilot 6 of one tone and a pilot
                10 of nine tones, each right after a good pilot, and a pilot
                10 of six tones in the next subframe right after a good pilot 6
-``ends_three`` three single-tone pilots ending in three cycles in a row, and
-               a good pilot 10 followed by single-tone pilots 2, 6 and 10 of
-               the next subframe
-``ends_frame`` ended bursts at subframe boundaries, with ``tone_frame`` in
-               and around the cycles of the ends
+``ends_three`` three single-tone pilots ending in three cycles in a row,
+               single-tone pilots right behind good ones, and a good pilot 6
+               with the single-tone pilots 10 of its subframe and of the next
+               ending in the two cycles after it
+``ends_frame`` a good pilot followed by single-tone pilots of the next
+               subframe, and single-tone pilots 10 of up to four subframes
+               ending 2, 3, 14 and 15 cycles after a good pilot 6, across
+               the boundaries
 ``ends_read``  reads of the snapshot registers in the cycle of a commit and
                of each snapshot behind it
 ============== ===============================================================
