@@ -28,9 +28,9 @@ release-1     area_est  final       +1.533  0     +0.119  1         0     425,86
 release-1     chest     final       +0.974  0     +0.045  18        0     185,869   release.rst
 release-2     area_est  final       +1.533  0     +0.119  1         0     425,865   release.rst
 release-2     chest     final       +0.974  0     +0.045  18        0     185,869   release.rst
-eco-1         area_est  ECO         +1.47   0     +0.08   0         0     n/a       eco.rst
-eco-2         area_est  ECO, final  +1.469  0     +0.116  0         0     427,035   eco.rst
-eco-2         chest     ECO, final  +0.974  0     +0.045  0         0     185,869   eco.rst
+eco-1         area_est  ECO         +1.47   0     +0.08   n/a       0     n/a       eco.rst
+eco-2         area_est  ECO, final  +1.469  0     +0.116  n/a       0     427,035   eco.rst
+eco-2         chest     ECO, final  +0.974  0     +0.045  n/a       0     185,869   eco.rst
 ============= ========= =========== ======= ===== ======= ========= ===== ========= ================
 
 Synthesis slack is the tool's own figure with ideal clocks and no repair;
@@ -42,7 +42,7 @@ and ``record-1``, ``release-1`` and ``release-2`` three clean builds of the
 revised outline, ``release-2`` the build of release 1.0. The ``eco-`` rows
 are the ECO of release 1.1 on release 1.0's routed layouts: ``eco-1`` failed
 the bench and its figures are the flow's own timing report, ``eco-2`` is
-signed off, with the partition's own layout untouched at the top (no global
-route, so no overflow figure of its own).
+signed off. The ECO routes only the touched nets incrementally and the top
+is not routed again, so neither has an overflow figure of its own.
 Sign-off figures are in ``signoff.csv``, and short excerpts of the reports in
 ``signoff_*.txt``.
