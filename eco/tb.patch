@@ -60,7 +60,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  run: ``+cases=DIR`` reads the cases from another folder and ``+seed=N`` seeds
  the random runs. The kit's SRAM model (in its ``FUNCTIONAL`` view) and clock
  gate cell are compiled as they are.
-@@ -316,3 +339,47 @@
+@@ -316,3 +339,44 @@
  after its pilot burst starts, so traffic that keeps to the specification never
  abandons a replay. The arguments above also cover the abandons that the
  bench's own cases force.
@@ -68,11 +68,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +Release 1.1
 +-----------
 +
-+Sign-off draws no mutants of release 1.1 while ``order +ends`` fails (section
-+Runs), because its coverage and mutant checks need every run to pass with no
-+mutant on. On a copy of the release 1.1 RTL in which ``SNAPSHOT`` adds the later
-+pilot-10 ends only in cycle ``e + 15``, the same checks without ``lock`` catch
-+the draw as follows:
++The same command on the sign-off configurations of release 1.1 catches its
++draw as follows:
 +
 +============ ================ ================ ==========================================
 +level        all              control          survivors
@@ -83,9 +80,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +
 +Survivors 8, 108, 10 and 94 are the four of release 1.0 above (108 is release
 +1.0's 109). Mutant 13 leaves ``sample_symbol`` of a tone input without reset,
-+in logic that release 1.1 does not change. An earlier run of the same draw
-+proved it equivalent, and on a loaded machine the proof ran past its time and
-+left it a survivor.
++in logic that release 1.1 does not change. One of three runs of this draw
++proved it equivalent, and in the other two the proof ran past its time, which
++leaves a mutant a survivor.
 +
 +The pilot sums of the last subframe of ``ends_short`` pass 2^26, because
 +release 1.1 commits a good burst a fixed number of clock edges after its sums

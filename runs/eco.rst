@@ -82,8 +82,10 @@ snapshots was added to SNAPSHOT both with the good burst's snapshot in cycle
 RTL patch now adds that count only in the cycle that takes them. The
 specification was right, and the model gives the same count.
 
-``eco-2``. The ECO again from the fixed patch (commit 3188acc, the bench and
-cases as committed in a1c1bd8). ``signoff run`` gave SIGNOFF PASS for
+``eco-2``. The ECO again from the fixed patch (commit 3188acc), with the bench
+and cases as they stood before a1c1bd8, which later gave ``ends_short`` pilot
+sums above 2^26 to catch one more mutant (``eco_cases.rst``). The layout does
+not depend on the bench. ``signoff run`` gave SIGNOFF PASS for
 ``area_est_eco`` (30 checks passed, with ``--record``) and then for
 ``chest_eco`` (31 passed, its ``levels`` and ``lvs`` checks accepting the
 partition on the same GDS), and ``make checks-eco`` passed:
@@ -142,11 +144,12 @@ release 1.0's database with one cell moved by a site (``make check-eco-bad``).
 The ended-burst cases failed on release 1.0's RTL and passed on the patch
 (``eco_cases.rst``).
 
-The mutants of the 1.1 draw left new survivors in the pilot unit:
-``good_wait[1]`` inverted, the ``idle`` term of ``ended`` inverted, the
+In ``eco-2`` the mutants of the 1.1 draw left new survivors in the pilot
+unit: ``good_wait[1]`` inverted, the ``idle`` term of ``ended`` inverted, the
 window's ``burst_start | open`` held at 1 and ``power_sum_top[2]`` inverted in
 the partition's draw, and ``|carry_valid`` held at 0 in the logic of
-``ended`` in the top's. Both draws pass the limits, but no better case was
-written for these survivors in this release, so whether they show at the
-ports is not known. The Murphi models were not run, since the change does not
+``ended`` in the top's. The cases of a1c1bd8 catch ``power_sum_top[2]``
+(control 16 of 20 at the partition). The other four change nothing at the
+ports by the reasons that the testbench description gives, which were argued
+from the RTL and not proved. The Murphi models were not run, since the change does not
 touch the link or the bridge that they model.
