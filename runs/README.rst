@@ -31,6 +31,8 @@ release-2     chest     final       +0.974  0     +0.045  18        0     185,86
 eco-1         area_est  ECO         +1.47   0     +0.08   n/a       0     n/a       eco.rst
 eco-2         area_est  ECO, final  +1.469  0     +0.116  n/a       0     427,035   eco.rst
 eco-2         chest     ECO, final  +0.974  0     +0.045  n/a       0     185,869   eco.rst
+release-3     area_est  ECO, final  +1.469  0     +0.116  n/a       0     427,035   release_1_1.rst
+release-3     chest     ECO, final  +0.974  0     +0.045  n/a       0     185,869   release_1_1.rst
 ============= ========= =========== ======= ===== ======= ========= ===== ========= ================
 
 Synthesis slack is the tool's own figure with ideal clocks and no repair;
@@ -42,7 +44,7 @@ and ``record-1``, ``release-1`` and ``release-2`` three clean builds of the
 revised outline, ``release-2`` the build of release 1.0. The ``eco-`` rows
 are the ECO of release 1.1 on release 1.0's routed layouts: ``eco-1`` failed
 the bench and its figures are the flow's own timing report, ``eco-2`` is
-signed off. The ECO routes only the touched nets incrementally and the top
+signed off, and ``release-3`` is the clean build of release 1.1. The ECO routes only the touched nets incrementally and the top
 is not routed again, so neither has an overflow figure of its own.
 Sign-off figures are in ``signoff.csv``, and short excerpts of the reports in
 ``signoff_*.txt``.
