@@ -138,7 +138,7 @@ ran on the ECO's layouts (``make checks-eco``): the four-state reset
 simulation of both final netlists, hold buffers, scan shift through every
 chain of both levels, the outline, flat timing at two corners, the port clock
 arrivals at three and the cell-list reports of the synthesized and final
-netlists. eqcheck proved the ECO's final netlist equal to the patched RTL in
+netlists. The equivalence check proved the ECO's final netlist equal to the patched RTL in
 both of its jobs. The held-cell check of the edit failed, as it must, on
 release 1.0's database with one cell moved by a site (``make check-eco-bad``).
 The ended-burst cases failed on release 1.0's RTL and passed on the patch

@@ -38,12 +38,12 @@ both releases: the four-state reset simulation, hold buffers (0.19% and
 1.27% on release 1.1), scan shift through every chain, the outline, flat
 timing at two corners and the port clock arrivals at three, the cell-list
 reports with no off-list instance, and the ECO's held-cell check on its bad
-input. eqcheck proved the ECO's final netlist equal to the patched RTL in
+input. The equivalence check proved the ECO's final netlist equal to the patched RTL in
 both jobs. The hand-off views of release 1.1 were written and read back: the
 LEF's pins, the Liberty of each corner against full timing, and all twelve
 self-contained constraint files, which gave every port the slack of the
 project's constraints. The read-back failed, as it must, on a moved pin, a
-late arc, a late input delay and a file that sources the helper. The
+late arc, a late input delay and a file that sources the sign-off command's SDC helper. The
 manifest names commit b28849f with a clean tree. Later commits change only
 documents and the bench description inside ``eco/tb.patch``.
 
