@@ -60,7 +60,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=order",
+      "+test=order +ends",
       "+test=length",
       "+test=config",
       "+test=edges",

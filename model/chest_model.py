@@ -1,5 +1,6 @@
 """Bit-exact reference model of Hyrax-CHEST, evaluated burst by burst."""
 
+import copy
 import functools
 
 TONES = 1200
@@ -12,6 +13,12 @@ STATUS_FLAGS = 0x1F
 # replay boundaries may move by this much either way
 REPLAY_MARGIN = 64
 APB_SPAN = 40
+
+# cycles from a good burst's end to its commit, its snapshot and the empty
+# snapshots of later pilot-10 ends behind it
+COMMIT_DELAY = 10
+SNAPSHOT_DELAY = 14
+LATER_DELAY = 15
 
 LENGTH, ORDER, MISSING, ABANDON, STRAY = (1 << bit for bit in range(5))
 
@@ -167,6 +174,25 @@ def combine(tones, early, late, weight, est_bits):
     return words
 
 
+class Commit:
+    def __init__(self, end, power, noise, subframe, called):
+        self.end = end
+        self.power = power
+        self.noise = noise
+        self.subframe = subframe
+        self.called = called
+        self.later = 0
+        self.later_subframe = None
+        self.committed = False
+        self.taken = False
+
+    def times(self):
+        return (self.end + COMMIT_DELAY, self.end + SNAPSHOT_DELAY, self.end + LATER_DELAY)
+
+    def behind(self, time):
+        return time <= self.end + SNAPSHOT_DELAY
+
+
 class AreaEstimator:
     def __init__(self, est_bits):
         self.est_bits = est_bits
@@ -196,11 +222,44 @@ class AreaEstimator:
         self.symbols = 0
         self.pilots_added = 0
         self.pilot = None
+        self.committing = None
         self.epoch += 1
 
-    def frame(self, subframe):
-        if self.good:
-            self.snapshot()
+    # the commit and snapshots of a good burst that come before cycle time,
+    # and with events also the empty snapshots of that cycle, which go
+    # before an end or frame in it
+    def settle(self, time, events=True):
+        commit = self.committing
+        if commit is None:
+            return
+        commit_time, snapshot_time, later_time = commit.times()
+        if commit_time < time and not commit.committed:
+            commit.committed = True
+            self.power += commit.power
+            self.noise += commit.noise
+            self.good += 1
+            self.pilots_added = (self.pilots_added + 1) & 0xFFFF
+        if snapshot_time < time and not commit.taken:
+            commit.taken = True
+            if commit.called:
+                self.snapshot(commit.subframe)
+        if later_time < time or (events and later_time == time):
+            for _ in range(commit.later):
+                self.snapshot(commit.later_subframe)
+            self.committing = None
+
+    def behind(self, time):
+        return self.committing is not None and self.committing.behind(time)
+
+    def change_times(self):
+        return self.committing.times() if self.committing is not None else ()
+
+    def frame(self, time, subframe):
+        self.settle(time)
+        if self.behind(time):
+            self.committing.called = True
+        elif self.good:
+            self.snapshot(self.subframe)
         if self.pending:
             self.area_id = self.shadow_id
             self.enable = self.shadow_enable
@@ -209,10 +268,10 @@ class AreaEstimator:
         self.subframe = subframe
         self.epoch += 1
 
-    def snapshot(self):
+    def snapshot(self, subframe):
         self.snap_power = min(self.power, 0xFFFFFFFF)
         self.snap_noise = min(self.noise, 0xFFFFFFFF)
-        self.snap_subframe = self.subframe
+        self.snap_subframe = subframe
         self.snap_good = self.good
         self.snapshots = (self.snapshots + 1) & 0xFFFF
         self.power = 0
@@ -222,25 +281,35 @@ class AreaEstimator:
     def pilot_start(self, symbol, subframe, bank):
         self.pilot = (symbol, subframe, bank) if self.enable else None
 
-    def pilot_end(self, tones, good):
+    def pilot_end(self, time, tones, good):
         if self.pilot is None:
             return
         symbol, subframe, bank = self.pilot
         self.pilot = None
+        self.settle(time)
         if good:
             signs = pilot_signs(self.area_id, subframe, symbol)
             words, power, noise = estimate_pilots(tones, signs, symbol, self.est_bits)
             self.grid[bank] = words
             self.grid_tag[bank] = (self.epoch, symbol)
-            self.power += power
-            self.noise += noise
-            self.good += 1
-            self.pilots_added = (self.pilots_added + 1) & 0xFFFF
+            if self.committing is not None:
+                raise ModelError(f"good pilot {symbol} ends at cycle {time} while another commits")
+            self.committing = Commit(time, power, noise, subframe, symbol == 10)
+            return
+        self.grid[bank] = None
+        self.grid_tag[bank] = None
+        if symbol != 10:
+            return
+
+        # the first pilot-10 end behind a good burst calls for its snapshot,
+        # and each one after it gives an empty snapshot of a later subframe
+        if not self.behind(time):
+            self.snapshot(subframe)
+        elif not self.committing.called:
+            self.committing.called = True
         else:
-            self.grid[bank] = None
-            self.grid_tag[bank] = None
-        if symbol == 10:
-            self.snapshot()
+            self.committing.later += 1
+            self.committing.later_subframe = subframe
 
     def sending(self):
         return self.enable and (self.mask >> self.subframe) & 1
@@ -279,6 +348,20 @@ class AreaEstimator:
         else:
             return
         self.pending = 1
+
+    # a read may sample in any cycle from start to end, so the bits that a
+    # step in between changes are masked
+    def read_window(self, offset, start, end, extra_symbols=0):
+        self.settle(start, events=False)
+        value = self.read(offset, extra_symbols)
+        mask = 0xFFFFFFFF
+        for time in self.change_times():
+            if start < time + 1 <= end:
+                later = copy.copy(self)
+                later.committing = copy.copy(self.committing)
+                later.settle(time + 1, events=False)
+                mask &= ~(value ^ later.read(offset, extra_symbols))
+        return value & mask, mask
 
     def read(self, offset, extra_symbols=0):
         if offset == 0x00:
@@ -448,7 +531,7 @@ class Chest:
             self.pilot_good = set()
             self._discard(True)
             for area in self.areas:
-                area.frame(burst.subframe)
+                area.frame(time, burst.subframe)
 
         if not self.ctrl_enable or not burst.mbsfn or symbol < 2:
             pass
@@ -495,9 +578,10 @@ class Chest:
                 self.bursts_dropped = (self.bursts_dropped + 1) & 0xFFFF
         tones = burst.tones[:TONES]
 
+        # tone_end comes in the first cycle after the last tone
         if state["kind"] == "pilot":
             for area in self.areas:
-                area.pilot_end(tones, good)
+                area.pilot_end(time + 1, tones, good)
             closes = CLOSED_BY.get(symbol)
             if good:
                 self.late_bank = state["bank"]
@@ -566,11 +650,13 @@ class Chest:
         if 0x100 <= address < 0x500:
             index = (address >> 8) - 1
             extra = self._sent_symbols(replay, index, time) if replay is not None else 0
-            return self.areas[index].read(address & 0xFF, extra), mask
+            return self.areas[index].read_window(address & 0xFF, time, time + APB_SPAN, extra)
         return 0, mask
 
     def finish(self):
         if self.open is not None:
             raise ModelError("the run ends inside a burst")
+        for area in self.areas:
+            area.settle(float("inf"))
         if self.replay is not None:
             self._complete()

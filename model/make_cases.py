@@ -91,9 +91,12 @@ class Case:
         for address in (BURSTS, REPLAY_COUNT, GRID):
             self.read(address)
 
-    def read_snapshots(self):
+    # software reads SNAPSHOT before and after POWER and NOISE, so that a
+    # failing case names a lost or extra snapshot first
+    def read_snapshots(self, counted=False):
+        offsets = (SNAPSHOT, POWER, NOISE, SNAPSHOT, SYMBOLS) if counted else (POWER, NOISE, SNAPSHOT, SYMBOLS)
         for area in range(4):
-            for offset in (POWER, NOISE, SNAPSHOT, SYMBOLS):
+            for offset in offsets:
                 self.read(area_register(area, offset))
 
     def read_state(self):
@@ -128,9 +131,10 @@ class Case:
             time = base + SETTLE
         model = self.model
 
-        for kind, address, data, offset in self.queue:
+        # an offset may place the first event inside the settling time
+        for number, (kind, address, data, offset) in enumerate(self.queue):
             if offset is not None:
-                time = max(time, base + offset)
+                time = base + offset if number == 0 else max(time, base + offset)
             if kind == READ:
                 while model.replay is not None:
                     later = model.replay.clash(time, APB_SPAN)
@@ -398,6 +402,145 @@ def case_back_to_back(est_bits):
     return case
 
 
+def case_ends_short(est_bits):
+    case = Case("ends_short", est_bits, (17, 51, 85, 119))
+    case.configure()
+
+    # pilot 10 of three tones right after a good pilot 6
+    case.subframe(1, [2, 6, spec(10, idle=0, length=3)])
+    case.read_snapshots(counted=True)
+    case.read_counters()
+
+    # pilot 6 of one tone right after a good pilot 2, then a good pilot 10
+    case.subframe(2, [2, spec(6, idle=0, length=1)])
+    case.read_snapshots(counted=True)
+    case.subframe(2, [10])
+    case.read_snapshots(counted=True)
+
+    # pilot 10 of nine tones right after a good pilot 2
+    case.subframe(3, [2, spec(10, idle=0, length=9)])
+    case.read_status()
+    case.read_snapshots(counted=True)
+    case.read_counters()
+
+    # pilot 10 of the next subframe, six tones long, right after a good pilot 6
+    case.subframe(4, [2, 6])
+    case.subframe(5, [spec(10, idle=0, length=6)])
+    case.read_snapshots(counted=True)
+    case.read_counters()
+
+    # pilots whose sums pass 2^26 in each burst, so that every commit also
+    # carries into the top part of the sums
+    normal = case.amplitude
+    case.amplitude = 7000.0
+    case.subframe(6, [2, 6, 10])
+    case.amplitude = normal
+    case.subframe(6, [11])
+    case.read_all()
+    return case
+
+
+def case_ends_three(est_bits):
+    case = Case("ends_three", est_bits, (3, 96, 160, 224))
+    case.configure()
+
+    # three single-tone pilots, ending in three cycles in a row
+    case.subframe(1, [spec(2, length=1), spec(6, idle=0, length=1), spec(10, idle=0, length=1)])
+    case.read_snapshots(counted=True)
+
+    # a good pilot 2, then two single-tone pilots
+    case.subframe(2, [2, spec(6, idle=0, length=1), spec(10, idle=0, length=1)])
+    case.read_snapshots(counted=True)
+    case.read_counters()
+
+    # good pilots 2 and 6 with a single-tone pilot 10 right behind, then
+    # single-tone pilots 2 and 6 of the next subframe, one idle cycle apart
+    case.subframe(3, [2, 6, spec(10, idle=0, length=1)])
+    case.subframe(4, [spec(2, idle=1, length=1), spec(6, idle=1, length=1), 10])
+    case.read_status()
+    case.read_snapshots(counted=True)
+    case.read_counters()
+
+    # a good pilot 6, then the single-tone pilots 10 of its subframe and of
+    # the next, ending in the two cycles after it
+    case.subframe(5, [2, 6, spec(10, idle=0, length=1)])
+    case.subframe(6, [spec(10, idle=0, length=1)])
+    case.read_snapshots(counted=True)
+    case.read_counters()
+
+    case.subframe(7, [2, 6, 10, 11])
+    case.read_all()
+    return case
+
+
+def case_ends_frame(est_bits):
+    case = Case("ends_frame", est_bits, (9, 18, 27, 36))
+    case.configure()
+
+    # good pilot 10, then single-tone pilots 2, 6 and 10 of the next subframe
+    case.subframe(1, [2, 6, 10])
+    case.subframe(2, [spec(2, idle=0, length=1), spec(6, idle=0, length=1),
+                      spec(10, idle=0, length=1)])
+    case.read_snapshots(counted=True)
+    case.read_counters()
+
+    # good pilot 6, then pilots 2 and 10 of the next subframe, one tone each
+    case.subframe(3, [2, 6])
+    case.subframe(4, [spec(2, idle=0, length=1), spec(10, idle=0, length=1)])
+    case.read_snapshots(counted=True)
+
+    # with e the first cycle after the good pilot 6, pilot 10 of its
+    # subframe ends in e + 2, and those of the next three subframes, each
+    # the only burst of its subframe, in e + 3, e + 14 and e + 15
+    case.subframe(5, [2, 6, spec(10, idle=0, length=2)])
+    case.subframe(6, [spec(10, idle=0, length=1)])
+    case.subframe(7, [spec(10, idle=10, length=1)])
+    case.subframe(8, [spec(10, idle=0, length=1)])
+    case.read_status()
+    case.read_snapshots(counted=True)
+    case.read_counters()
+
+    # the next subframe's first burst in e + 14 and e + 15 after a good pilot 2
+    case.subframe(9, [2])
+    case.subframe(0, [spec(10, idle=14, length=1)])
+    case.read_snapshots(counted=True)
+    case.subframe(1, [2])
+    case.subframe(2, [spec(10, idle=15, length=1)])
+    case.read_snapshots(counted=True)
+
+    case.subframe(3, [2, 6, 10, 11])
+    case.read_all()
+    return case
+
+
+def case_ends_read(est_bits):
+    case = Case("ends_read", est_bits, (11, 22, 44, 88))
+    case.configure()
+
+    # A good pilot 10 with the single-tone pilot 10 of the next subframe
+    # right behind it commits 15 cycles after its last tone, and both
+    # snapshots follow 4 and 5 cycles later. A read samples the registers 6
+    # to 8 cycles after it starts, with the phase of pclk, which the idle
+    # cycles before each good pilot move. The first read after each pair of
+    # subframes, in another area each time, falls on or beside these steps.
+    first_reads = [(SYMBOLS, 7), (SNAPSHOT, 7), (SYMBOLS, 8), (SNAPSHOT, 11), (SNAPSHOT, 12),
+                   (SNAPSHOT, 13), (POWER, 11), (NOISE, 11), (POWER, 12), (NOISE, 12),
+                   (POWER, 13), (NOISE, 13)]
+    for step, (offset, start) in enumerate(first_reads):
+        area = step % 4
+        case.subframe(2 * step % 10, [spec(10, idle=START_SPACING - 1 + step)])
+        case.subframe((2 * step + 1) % 10, [spec(10, idle=0, length=1)])
+        case.read(area_register(area, offset), offset=start)
+        case.read(area_register(area, SNAPSHOT))
+        case.read_snapshots(counted=True)
+    case.read_status()
+    case.read_counters()
+
+    case.subframe(6, [2, 6, 10, 11])
+    case.read_all()
+    return case
+
+
 def reset_case(name, kind, est_bits):
     case = Case(name, est_bits, (7, 70, 170, 240))
     case.configure()
@@ -436,6 +579,10 @@ CASES = {
     "edges": case_edges,
     "abandon": case_abandon,
     "back_to_back": case_back_to_back,
+    "ends_short": case_ends_short,
+    "ends_three": case_ends_three,
+    "ends_frame": case_ends_frame,
+    "ends_read": case_ends_read,
     "reset_core": lambda est_bits: reset_case("reset_core", CORE_RESET, est_bits),
     "reset_apb": lambda est_bits: reset_case("reset_apb", APB_RESET, est_bits),
 }
