@@ -19,7 +19,6 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/handoff.mk
-include tools/eco_top.mk
 
 # synthesis reads the restricted views
 $(SYNTH_STAMPS)/$(SYNTH_AREA_EST_NAME).stamp $(SYNTH_STAMPS)/chest.stamp: $(KIT_VIEWS)
@@ -27,35 +26,8 @@ $(SYNTH_STAMPS)/$(SYNTH_AREA_EST_NAME).stamp $(SYNTH_STAMPS)/chest.stamp: $(KIT_
 model:
 	model/murphi/run.sh
 
-# Release 1.1 is a functional ECO on release 1.0. Its RTL, model and test
-# changes are patches in eco/, applied in name order to a copy of the
-# sources in build/eco/src. The copy is made again when a patch or a copied
-# file changes in content.
-ECO_SOURCE := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model tests/cases
-.PHONY: eco-source
-eco-source:
-	@mkdir -p build/eco
-	@sum=$$(cat $(ECO_PATCHES) $$(find $(ECO_COPIED) -type f | sort) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(ECO_SOURCE)/.stamp ] && [ "$$(cat $(ECO_SOURCE)/.stamp)" = "$$sum" ]; then exit 0; fi; \
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests && \
-	cp -r rtl tb model $(ECO_SOURCE)/ && cp -r tests/cases $(ECO_SOURCE)/tests/ && \
-	for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done && echo $$sum > $(ECO_SOURCE)/.stamp && echo "eco sources in $(ECO_SOURCE): $(ECO_PATCHES)"
-
-include tools/eco.mk
-
-# the [frozen] except list of the partition's ECO configuration, from the
-# removed and new cells that the ECO reports
-.PHONY: eco-except
-eco-except:
-	tclsh scripts/eco/frozen_except.tcl build/area_est_eco/reports signoff/area_est_eco.toml
-
 # sign-off of the RTL and bench, with mutants, at both levels
 SIGNOFF_CORES ?= 8
-function-area_est_eco function-chest_eco: eco-source
 function-%: kit
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.function
 
@@ -69,8 +41,6 @@ early-chest: synth-chest abstract-area_est
 test: kit
 	$(MAKE) --no-print-directory function-area_est
 	$(MAKE) --no-print-directory function-chest
-	$(MAKE) --no-print-directory function-area_est_eco
-	$(MAKE) --no-print-directory function-chest_eco
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory bench-watch
 	$(MAKE) --no-print-directory bench-watch-bad
@@ -93,9 +63,9 @@ cell-list: kit
 	  test ! -f build/$$level/final/$$level.v || cp build/$$level/final/$$level.cell_list.rpt build/$$level/final/cell_list.rpt; \
 	done; exit $$status
 
-# every level of release 1.0 from the RTL to GDS, then release 1.1's ECO on
-# its databases, each with the whole sign-off and the project's own checks;
-# a failure is reported at the end and the next step still runs.
+# every level from the RTL to GDS, each with the whole sign-off, then the
+# project's own checks on the final layouts and the hand-off views with their
+# read-back; a failure is reported at the end and the next step still runs.
 # SIGNOFF_FLAGS passes --record or --release to every sign-off run.
 signoff: kit
 	@status=0; \
@@ -107,55 +77,26 @@ signoff: kit
 	  check-floorplan-bad-chest || status=1; \
 	$(MAKE) --no-print-directory check-reset_x \
 	  RESET_X_NETLIST="build/chest/final/chest.v build/area_est/final/area_est.v" || status=1; \
-	$(MAKE) --no-print-directory eco-source eco-area_est || status=1; \
-	$(MAKE) --no-print-directory check-eco-bad || status=1; \
-	signoff run signoff/area_est_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-chest || status=1; \
-	signoff run signoff/chest_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory checks-eco || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) -k --no-print-directory check-handoff check-handoff-bad || status=1; \
-	exit $$status
-
-# the own checks on release 1.1's layouts: the ECO partition, and the top's
-# released layout with it
-ECO_CHECKS := build/checks_eco
-ECO_PARTITION_NETLIST ?= build/area_est_eco/final/area_est.v
-ECO_PARTITION_DEF ?= build/area_est_eco/final/area_est.def
-ECO_SCAN_CHAINS ?= build/area_est_eco/final/scan_chains.txt
-.PHONY: checks-eco
-checks-eco: kit
-	@status=0; \
-	$(MAKE) -k --no-print-directory checks check-flat_timing check-port_clocks CHECKS_DIR=$(ECO_CHECKS) \
-	  HOLD_NETLIST_AREA_EST=$(ECO_PARTITION_NETLIST) HOLD_NETLIST_CHEST=build/chest_eco/final/chest.v \
-	  SCAN_NETLIST_AREA_EST=$(ECO_PARTITION_NETLIST) SCAN_CHAINS_AREA_EST=$(ECO_SCAN_CHAINS) \
-	  SCAN_NETLIST_CHEST=build/chest_eco/final/chest.v \
-	  OUTLINE_DEF_AREA_EST=$(ECO_PARTITION_DEF) OUTLINE_SYNTH_AREA_EST=build/area_est_eco/synth/cell_count.txt \
-	  OUTLINE_DEF_CHEST=build/chest_eco/final/chest.def CHECKS_PARTITION_LEF=build/area_est_eco/abstract/area_est.lef \
-	  FLAT_AREA_EST=build/signoff/area_est_eco FLAT_CHEST=build/signoff/chest_eco \
-	  RESET_X_NETLIST="build/chest_eco/final/chest.v $(ECO_PARTITION_NETLIST)" || status=1; \
-	tclsh scripts/cells/cell_list.tcl -report build/chest_eco/final/cell_list.rpt build/chest_eco/final/chest.v || status=1; \
 	exit $$status
 
 # Hand-off views for chip integration, from the final layouts, the partition's
 # abstract and the last sign-off runs (their parasitics), with the cell-list
 # report of every netlist that the flow writes and a manifest of sources and
 # checksums. Fails when any view is missing. Each source can be given, so
-# that the views can be made from a copy of the layouts. The defaults are
-# release 1.1's: the ECO partition, and the top's release 1.0 layout with it.
-HANDOFF_TOP_GDS ?= build/chest_eco/final/chest.gds
-HANDOFF_PARTITION_GDS ?= build/area_est_eco/final/area_est.gds
-HANDOFF_PARTITION_NETLIST ?= build/area_est_eco/final/area_est.v
-HANDOFF_TOP_PARASITICS ?= build/signoff/chest_eco/parasitics
-HANDOFF_PARTITION_PARASITICS ?= build/signoff/area_est_eco/parasitics
+# that the views can be made from a copy of the layouts.
+HANDOFF_TOP_GDS ?= build/chest/final/chest.gds
+HANDOFF_PARTITION_GDS ?= build/area_est/final/area_est.gds
+HANDOFF_PARTITION_NETLIST ?= build/area_est/final/area_est.v
+HANDOFF_TOP_PARASITICS ?= build/signoff/chest/parasitics
+HANDOFF_PARTITION_PARASITICS ?= build/signoff/area_est/parasitics
 HANDOFF_PIN_ORDER ?= doc/east_pin_order.txt
 # The stages whose netlists final-LEVEL writes (tools/flow.mk), hold repair
 # at 4_cts and 5_1_grt and the repair on the extracted routes in 5_route
 # included; 3_3_place_gp is written only by the placement targets.
 HANDOFF_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route
-# The ECO partition's netlists are its synthesis and its final layout; the
-# top's stage netlists are release 1.0's, which the ECO keeps.
-HANDOFF_NETLISTS_area_est ?= build/area_est_eco/synth/synth.v $(HANDOFF_PARTITION_NETLIST)
+HANDOFF_NETLISTS_area_est ?= build/area_est/synth/synth.v $(HANDOFF_STAGES:%=build/area_est/%.v) $(HANDOFF_PARTITION_NETLIST)
 HANDOFF_NETLISTS_chest ?= build/chest/synth/synth.v $(HANDOFF_STAGES:%=build/chest/%.v) $(HANDOFF_TOP_NETLIST)
 HANDOFF_CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
