@@ -2,13 +2,12 @@
 
 HANDOFF ?= build/handoff
 HANDOFF_THREADS := 4
-# release 1.1: the top keeps release 1.0's database and takes the ECO partition
 HANDOFF_TOP_DB ?= $(call flow_results,chest)/6_final.odb
-HANDOFF_TOP_DEF ?= build/chest_eco/final/chest.def
-HANDOFF_TOP_NETLIST ?= build/chest_eco/final/chest.v
-HANDOFF_ABSTRACT ?= build/area_est_eco/abstract
+HANDOFF_TOP_DEF ?= build/chest/final/chest.def
+HANDOFF_TOP_NETLIST ?= build/chest/final/chest.v
+HANDOFF_ABSTRACT ?= $(ABSTRACT_DIR)
 # CORNER stands for the sign-off corner's name
-HANDOFF_TOP_SPEF ?= build/signoff/chest_eco/parasitics/CORNER.spef
+HANDOFF_TOP_SPEF ?= build/signoff/chest/parasitics/CORNER.spef
 HANDOFF_OBS_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 HANDOFF_SUPPLY_LAYER := TopMetal2
 HANDOFF_CORNERS := slow typ fast
@@ -42,7 +41,7 @@ handoff-top-views:
 
 # Self-contained constraints of each level, mode and corner, one a session,
 # with the port delays resolved on the final layout as the flow resolves them
-HANDOFF_PARTITION_DB ?= build/area_est_eco/results/ihp-sg13g2/area_est/eco/6_final.odb
+HANDOFF_PARTITION_DB ?= $(call flow_results,area_est)/6_final.odb
 HANDOFF_PARTITION_SPEF ?= $(HANDOFF_PARTITION_PARASITICS)/CORNER.spef
 HANDOFF_CONSTRAINTS_chest_func ?= constraints/chest.sdc
 HANDOFF_CONSTRAINTS_chest_shift ?= constraints/chest_shift.sdc

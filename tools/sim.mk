@@ -2,7 +2,7 @@
 
 BENCH_DIR ?= build/bench
 BENCH_RUNS ?= workload order length config edges abandon reset_core reset_apb \
-              reset_traffic reset_first reset_min reset_sweep
+              reset_traffic reset_first reset_min reset_sweep ends_short ends_three ends_frame ends_read
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 9.6
 BENCH_THREADS ?= 2
@@ -112,46 +112,3 @@ bench-watch-bad:
 	( $(call watch_bad,crossbar_gate_open,WATCH ERROR: crossbar gate of bank 0 clocked outside its window in cycles .*latest burst: symbol) ) || failed=1; \
 	echo "watch      bad inputs in $$(( $$(date +%s) - start )) s, logs in $(WATCH_DIR)/bad"; \
 	exit $$failed
-
-# Release 1.1 from the copy that make eco-source patches, with its bench, model
-# and cases: every run on the patched RTL, and the ends_ runs on release 1.0's
-# RTL, each of which must fail there. Both simulators run each set.
-ECO_BENCH_DIR ?= build/eco_cases/bench
-ECO_CASE_RUNS ?= ends_short ends_three ends_frame ends_read
-ECO_BENCH_TB = build/eco/src/tb/chest_tb.sv
-ECO_BENCH_CASES = build/eco/src/tests/cases
-
-# $(1) target, $(2) design description, $(3) folder, $(4) runs
-eco_bench = $(MAKE) --no-print-directory $(1) BENCH_DESIGN=$(2) BENCH_TB=$(ECO_BENCH_TB) BENCH_DIR=$(3) \
-  BENCH_RUNS="$(4)" BENCH_ARGS="+cases=$(ECO_BENCH_CASES) $(BENCH_ARGS)"
-
-.PHONY: bench-eco bench-eco-on-1.0
-
-bench-eco:
-	@$(MAKE) --no-print-directory eco-source
-	@failed=0; \
-	$(call eco_bench,bench,designs/chest_eco.json,$(ECO_BENCH_DIR)/release_1.1,$(BENCH_RUNS) $(ECO_CASE_RUNS)) || failed=1; \
-	$(call eco_bench,bench-verilator,designs/chest_eco.json,$(ECO_BENCH_DIR)/release_1.1,$(BENCH_RUNS) $(ECO_CASE_RUNS)) || failed=1; \
-	exit $$failed
-
-# Passes only when every run fails in both simulators and its first error
-# names a missed snapshot or commit. Old summaries are removed first, because a
-# build that fails leaves them in place.
-bench-eco-on-1.0:
-	@$(MAKE) --no-print-directory eco-source
-	@folder=$(ECO_BENCH_DIR)/release_1.0; mkdir -p $$folder; \
-	rm -f $$folder/poppy/summary.txt $$folder/verilator/summary.txt; \
-	for target in bench bench-verilator; do \
-	  $(call eco_bench,$$target,designs/chest.json,$$folder,$(ECO_CASE_RUNS)) > $$folder/$$target.log 2>&1; \
-	done; \
-	status=0; for simulator in poppy verilator; do for run in $(ECO_CASE_RUNS); do \
-	  verdict=$$(awk -v run=$$run '$$2 == run { print $$NF }' $$folder/$$simulator/summary.txt 2>/dev/null); \
-	  first=$$(grep -m 1 '^ERROR' $$folder/$$simulator/$$run.log 2>/dev/null); \
-	  if [ "$$verdict" = FAIL ] && echo "$$first" | grep -q -E '(snapshot|commit)s? missed'; then \
-	    printf '%-10s %-14s fails on release 1.0: %s\n' $$simulator $$run "$$first"; \
-	  else \
-	    printf '%-10s %-14s %s on release 1.0%s, log %s\n' $$simulator $$run "$${verdict:-did not run}" \
-	      "$${first:+, first error: $$first}" $$folder/$$simulator/$$run.log; \
-	    status=1; \
-	  fi; \
-	done; done; exit $$status
