@@ -42,10 +42,10 @@ FLOW_SHARED := 1_synth:flow/common.mk 1_synth:flow/parasitics.tcl 2_1_floorplan:
   5_2_route:flow/post_detail_route.tcl 5_2_route:scripts/cts/routed_leads.tcl
 FLOW_AREA_EST := $(FLOW_SHARED) 1_synth:flow/area_est/config.mk \
   2_2_floorplan_macro:flow/area_est/macros.tcl 2_4_floorplan_pdn:flow/area_est/pdn.tcl \
-  3_2_place_iop:flow/area_est/pins.tcl
+  3_2_place_iop:flow/area_est/pins.tcl 3_2_place_iop:flow/area_est/pin_places.tcl
 FLOW_CHEST := $(FLOW_SHARED) 1_synth:flow/chest/config.mk \
   2_2_floorplan_macro:flow/chest/macros.tcl 2_4_floorplan_pdn:flow/chest/pdn.tcl \
-  3_2_place_iop:flow/chest/pins.tcl 3_3_place_gp:flow/chest/east_strip.tcl \
+  3_2_place_iop:flow/chest/pins.tcl 3_2_place_iop:flow/chest/pin_places.tcl 3_3_place_gp:flow/chest/east_strip.tcl \
   5_1_grt:flow/chest/antenna_guard.tcl 5_2_route:flow/chest/post_detail_route.tcl \
   5_2_route:flow/chest/extract_routed.tcl
 
