@@ -68,3 +68,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by location after the first global placement"
+
+# the restricted cell views that synthesis, the flow and the hand-off read,
+# in place of the flow platform's earlier Liberty revision
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "build/kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
