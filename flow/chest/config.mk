@@ -38,7 +38,19 @@ export SCAN_PORT_OFFSET = 16
 # placement
 export PLACE_DENSITY = 0.55
 export DONT_BUFFER_PORTS = 1
-export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/chest/east_strip.tcl
+export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/chest/pre_global_place.tcl
+
+# regions of the strip, filled to 70% by their own cells; the corridor side
+# band is 25 um wide
+export STRIP_SIDE = 25
+export REGION_DENSITY = 0.7
+
+# core reset tree, built before repair
+export PRE_RESIZE_TCL = $(ROOT)/flow/chest/reset_tree.tcl
+export RESET_TREE_SYNC = u_reset.u_core_sync.stage2*
+export RESET_TREE_TAP = sg13g2_buf_8
+export RESET_TREE_MID = sg13g2_buf_4
+export RESET_TREE_LEAF = sg13g2_buf_2
 
 # The partitions' clock pins are balanced by the tree builder against the
 # insertion delay in their timing views; the banks take early branches.

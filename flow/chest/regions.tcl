@@ -1,0 +1,144 @@
+# Regions of the top's own logic in the west strip. The core reset
+# synchronizers sit beside rst_n and the APB ones beside presetn, the intake
+# beside the tone pins and bank 1, and the replay control across the middle
+# channel on the corridor side, where its select reaches every area's
+# crossbar equally. Each area's crossbar outputs lie on the corridor side
+# beside that area. The placer keeps other cells out of a region, so each is
+# sized from its cells' area at REGION_DENSITY and the rest of the strip keeps
+# room for the bank logic and the register bus.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+lassign $::env(MACRO_HALO) halo_x halo_y
+lassign $::env(CORRIDOR) corridor_west corridor_east
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc master_boxes {block master} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      set box [$inst getBBox]
+      lappend boxes [list [$inst getName] [microns [$box yMin]] [microns [$box yMax]] [microns [$box xMax]]]
+    }
+  }
+  return [lsort -dictionary -index 0 $boxes]
+}
+
+proc pin_place {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 951 "no port $name"
+  }
+  set box [$bterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# unplaced instances whose names match the patterns
+proc members {block patterns} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
+      continue
+    }
+    set plain [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc cell_area {instances} {
+  set area 0
+  foreach inst $instances {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# height in microns that the instances take in a band of the given width
+proc band_height {instances width} {
+  return [expr {[cell_area $instances] / $::env(REGION_DENSITY) / $width}]
+}
+
+# region from a box in microns, clipped to the strip
+proc strip_region {block name x1 y1 x2 y2 instances} {
+  set dbu [$block getDbUnitsPerMicron]
+  set x1 [expr {max($x1, $::strip_west)}]
+  set x2 [expr {min($x2, $::strip_east)}]
+  set y1 [expr {max($y1, $::core_bottom)}]
+  set y2 [expr {min($y2, $::core_top)}]
+  if {[llength $instances] == 0} {
+    utl::error FLW 952 "region $name holds no instance"
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $instances {
+    $group addInst $inst
+  }
+  set area [cell_area $instances]
+  utl::info FLW 953 [format "region %-14s x %7.2f to %7.2f, y %8.2f to %8.2f, %4d instances, %5.1f %% full" \
+    $name $x1 $x2 $y1 $y2 [llength $instances] [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]]
+}
+
+set banks [master_boxes $block $::env(SRAM_CELL)]
+set partitions [master_boxes $block $::env(PARTITION_CELL)]
+set ::strip_west 0
+foreach bank $banks {
+  set ::strip_west [expr {max($::strip_west, [lindex $bank 3] + $halo_x)}]
+}
+set ::strip_east $corridor_west
+set ::core_bottom [microns [$core yMin]]
+set ::core_top [microns [$core yMax]]
+set side [expr {$::strip_east - $::env(STRIP_SIDE)}]
+
+# resets
+lassign [pin_place $block rst_n] - rst_y
+strip_region $block reset_core $::strip_west [expr {$rst_y - 20}] [expr {$::strip_west + 30}] [expr {$rst_y + 20}] \
+  [members $block {u_reset.u_core_sync.* u_reset.u_area_release.* u_reset.fft_ready*}]
+lassign [pin_place $block presetn] preset_x -
+strip_region $block reset_apb [expr {$preset_x - 20}] [expr {$::core_top - 40}] [expr {$preset_x + 20}] $::core_top \
+  [members $block {u_reset.u_apb_sync.* u_reset.u_request_sync.* u_reset.u_core_flag.*}]
+
+# replay control across the middle channel on the corridor side
+set middle [expr {([lindex $partitions 1 2] + [lindex $partitions 2 1]) / 2}]
+set replay [members $block {u_replay.*}]
+set half [expr {[band_height $replay $::env(STRIP_SIDE)] / 2}]
+set replay_low [expr {$middle - $half}]
+set replay_high [expr {$middle + $half}]
+strip_region $block replay $side $replay_low $::strip_east $replay_high $replay
+
+# intake west of that band, centred on the tone pins
+set tone_low $::core_top
+set tone_high $::core_bottom
+foreach bterm [$block getBTerms] {
+  if {[string match fft_* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+    lassign [pin_place $block [$bterm getName]] - y
+    set tone_low [expr {min($tone_low, $y)}]
+    set tone_high [expr {max($tone_high, $y)}]
+  }
+}
+set intake [members $block {u_intake.*}]
+set half [expr {[band_height $intake [expr {$side - $::strip_west}]] / 2}]
+set tone_middle [expr {($tone_low + $tone_high) / 2}]
+strip_region $block intake $::strip_west [expr {$tone_middle - $half}] $side [expr {$tone_middle + $half}] $intake
+
+# each area's crossbar outputs on the corridor side at the height of its
+# partition's pins
+foreach partition $partitions index {0 1 2 3} {
+  lassign $partition - low high
+  set crossbar [members $block [list "u_crossbar.gen_area\\\[$index\\\].*"]]
+  set half [expr {[band_height $crossbar $::env(STRIP_SIDE)] / 2}]
+  set centre [expr {($low + $high) / 2}]
+  strip_region $block crossbar_area$index $side [expr {$centre - $half}] $::strip_east [expr {$centre + $half}] $crossbar
+}
