@@ -45,7 +45,8 @@ FLOW_AREA_EST := $(FLOW_SHARED) 1_synth:flow/area_est/config.mk \
   3_2_place_iop:flow/area_est/pins.tcl 3_2_place_iop:flow/area_est/pin_places.tcl
 FLOW_CHEST := $(FLOW_SHARED) 1_synth:flow/chest/config.mk \
   2_2_floorplan_macro:flow/chest/macros.tcl 2_4_floorplan_pdn:flow/chest/pdn.tcl \
-  3_2_place_iop:flow/chest/pins.tcl 3_2_place_iop:flow/chest/pin_places.tcl 3_3_place_gp:flow/chest/east_strip.tcl \
+  3_2_place_iop:flow/chest/pins.tcl 3_2_place_iop:flow/chest/pin_places.tcl 3_3_place_gp:flow/chest/east_strip.tcl 3_3_place_gp:flow/chest/pre_global_place.tcl \
+  3_3_place_gp:flow/chest/regions.tcl 3_4_place_resized:flow/chest/reset_tree.tcl \
   5_1_grt:flow/chest/antenna_guard.tcl 5_2_route:flow/chest/post_detail_route.tcl \
   5_2_route:flow/chest/extract_routed.tcl
 
