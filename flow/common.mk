@@ -45,6 +45,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/scripts/scan/stitch.tcl
 export SCAN_ENABLE = scan_en
 export SCAN_SYNC_FIRST_STAGE = *stage1*
 
+# spare cells, fixed before the first global placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ROOT)/scripts/spares/place.tcl
+
 # placement; timing-driven global placement stays off with scan on this kit
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -25,6 +25,7 @@ export SCAN_CHAINS = clk clk clk clk
 export SCAN_PORT_OFFSET = 0
 
 # placement
+export SPARE_GROUPS = $(ROOT)/flow/area_est/spares.tcl
 export PLACE_DENSITY = 0.68
 
 # routing; crowding Metal2 slows detailed routing, and Metal3 and Metal5 at

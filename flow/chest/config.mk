@@ -36,6 +36,7 @@ export SCAN_CHAINS = clk clk clk pclk
 export SCAN_PORT_OFFSET = 16
 
 # placement
+export SPARE_GROUPS = $(ROOT)/flow/chest/spares.tcl
 export PLACE_DENSITY = 0.55
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/chest/east_strip.tcl
