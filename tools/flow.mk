@@ -36,16 +36,16 @@ flow_restart = mkdir -p build/$(1)/stamps; for pair in $(2); do \
 
 FLOW_SHARED := 1_synth:flow/common.mk 1_synth:flow/parasitics.tcl 2_1_floorplan:flow/tracks.tcl 2_1_floorplan:flow/layers.tcl \
   2_1_floorplan:scripts/scan/swap.tcl 2_2_floorplan_macro:flow/macro_channels.tcl \
-  3_1_place_gp_skip_io:scripts/scan/stitch.tcl 4_1_cts:scripts/cts/detach_macro_clocks.tcl \
+  3_1_place_gp_skip_io:scripts/scan/stitch.tcl 3_1_place_gp_skip_io:scripts/spares/place.tcl 4_1_cts:scripts/cts/detach_macro_clocks.tcl \
   4_1_cts:scripts/cts/early_branch.tcl 4_1_cts:scripts/cts/tune_branches.tcl 4_1_cts:scripts/cts/arrivals.tcl 4_1_cts:flow/post_cts.tcl \
   5_1_grt:flow/pre_global_route.tcl 5_1_grt:flow/layers.tcl 5_2_route:flow/pre_detail_route.tcl \
   5_2_route:flow/post_detail_route.tcl 5_2_route:scripts/cts/routed_leads.tcl
 FLOW_AREA_EST := $(FLOW_SHARED) 1_synth:flow/area_est/config.mk \
   2_2_floorplan_macro:flow/area_est/macros.tcl 2_4_floorplan_pdn:flow/area_est/pdn.tcl \
-  3_2_place_iop:flow/area_est/pins.tcl
+  3_1_place_gp_skip_io:flow/area_est/spares.tcl 3_2_place_iop:flow/area_est/pins.tcl
 FLOW_CHEST := $(FLOW_SHARED) 1_synth:flow/chest/config.mk \
   2_2_floorplan_macro:flow/chest/macros.tcl 2_4_floorplan_pdn:flow/chest/pdn.tcl \
-  3_2_place_iop:flow/chest/pins.tcl 3_3_place_gp:flow/chest/east_strip.tcl \
+  3_1_place_gp_skip_io:flow/chest/spares.tcl 3_2_place_iop:flow/chest/pins.tcl 3_3_place_gp:flow/chest/east_strip.tcl \
   5_1_grt:flow/chest/antenna_guard.tcl 5_2_route:flow/chest/post_detail_route.tcl \
   5_2_route:flow/chest/extract_routed.tcl
 
