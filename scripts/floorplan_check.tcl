@@ -305,11 +305,17 @@ if {$design eq "area_est"} {
   result pin_height [expr {[llength $outside] == 0}] "[llength $outside] west pins outside the channel [format %.1f-%.1f [um $low] [um $high]] um"
 }
 
-# scan chains
+# scan chains; spare flops have their scan pins tied low and stay out
 set pattern [setting SCAN_SYNC_FIRST_STAGE]
 set scan_flops {}
+set spares 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  } else {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -462,7 +468,7 @@ foreach inst [$block getInsts] {
     incr plain
   }
 }
-result scan_flops [expr {$unchained == 0 && $plain == 0}] "$chained in chains, $unchained scan flops outside them, $plain flops without scan"
+result scan_flops [expr {$unchained == 0 && $plain == 0}] "$chained in chains, $unchained scan flops outside them, $plain flops without scan, $spares spare flops left out"
 
 # scan enable through a buffer tree
 set enable [[$block findBTerm [setting SCAN_ENABLE]] getNet]
@@ -484,7 +490,7 @@ while {[llength $stack]} {
 }
 set sce 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCE] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCE] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr sce
   }
 }

@@ -78,10 +78,11 @@ proc scan_sweep {net} {
   }
 }
 
-# scan flops and their clocks
+# Scan flops and their clocks. Spare flops stay out of the chains, since their
+# clock is tied low until a change puts them to use.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [scan_clock_root [[$inst findITerm CLK] getNet]]
