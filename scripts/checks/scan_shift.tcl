@@ -72,9 +72,16 @@ foreach statement [split $body ";"] {
 if {[dict size $ports] == 0} {
   fail "module $top declares no ports"
 }
+# Spare flops have their scan pins tied low and belong to no chain.
 set scan_flops {}
+set spares 0
 dict for {name cell} $instances {
-  if {[string match sg13g2_sdf* $cell]} {
+  if {![string match sg13g2_sdf* $cell]} {
+    continue
+  }
+  if {[string match spare_* $name]} {
+    incr spares
+  } else {
     dict set scan_flops $name 0
   }
 }
@@ -167,7 +174,7 @@ dict for {index chain} $chains {
   }
 }
 set outside [lsearch -all -inline -exact [dict values $scan_flops] 0]
-puts "$top: [dict size $scan_flops] scan flops, [llength $outside] outside the listed chains"
+puts "$top: [dict size $scan_flops] scan flops, [llength $outside] outside the listed chains, $spares spare flops skipped"
 if {[llength $outside]} {
   incr failures
 }

@@ -1,5 +1,6 @@
 // Hand-written test netlist for the scan shift check: five scan flops in two
-// chains, the second behind a clock gate, with the reset bypass of test mode.
+// chains, the second behind a clock gate, with the reset bypass of test mode,
+// and a spare flop tied low outside the chains.
 module shift_case (clk, rst_n, scan_en, test_mode, scan_in, d, q, scan_out);
   input clk;
   input rst_n;
@@ -18,6 +19,7 @@ module shift_case (clk, rst_n, scan_en, test_mode, scan_in, d, q, scan_out);
   wire flop0_d;
   wire flop0_q;
   wire gated0_q;
+  wire spare_tie;
   wire gated1_d;
   wire gated1_q;
 
@@ -37,4 +39,7 @@ module shift_case (clk, rst_n, scan_en, test_mode, scan_in, d, q, scan_out);
   sg13g2_sdfrbp_1 u_gated1 (.CLK(gated_clk), .D(gated1_d), .RESET_B(core_rst_n), .SCD(gated0_q), .SCE(scan_en), .Q(gated1_q), .Q_N());
   sg13g2_buf_2 u_q (.A(gated1_q), .X(q));
   assign scan_out[1] = gated1_q;
+
+  sg13g2_tielo spare_case_tie_0 (.L_LO(spare_tie));
+  sg13g2_sdfrbpq_1 spare_case_flop_0 (.CLK(spare_tie), .D(spare_tie), .RESET_B(spare_tie), .SCD(spare_tie), .SCE(spare_tie), .Q());
 endmodule
