@@ -170,6 +170,8 @@ foreach row $rows {
 
 # boxes of placed instances
 set cell_area 0.0
+set spare_area 0.0
+set spares 0
 set cells {}
 set unplaced 0
 set blocks {}
@@ -203,6 +205,10 @@ foreach component $components {
   } elseif {[string match CORE* $class]} {
     set cell_area [expr {$cell_area + $width * $height}]
     lappend cells [list $name $box]
+    if {[string match spare_* $name]} {
+      set spare_area [expr {$spare_area + $width * $height}]
+      incr spares
+    }
   } else {
     fail "$name is a $cell of class $class"
   }
@@ -334,9 +340,10 @@ if {$free <= 0} {
 }
 
 # The starting utilization counts the synthesized cells, before scan, ties and
-# repair; the DEF's own cells are reported beside it.
+# repair, and the spare cells, which are placed before the first global
+# placement. The DEF's own cells are reported beside it.
 set placed_utilization [expr {100.0 * $cell_area / $free}]
-set start_area $cell_area
+set start_area [expr {$cell_area - $spare_area}]
 set synthesized [dict get $options -synthesized]
 if {$synthesized ne ""} {
   set start_area ""
@@ -349,11 +356,11 @@ if {$synthesized ne ""} {
     fail "no standard-cell area in $synthesized"
   }
 }
-set utilization [expr {100.0 * $start_area / $free}]
+set utilization [expr {100.0 * ($start_area + $spare_area) / $free}]
 set target [dict get $options -utilization]
 result utilization [expr {abs($utilization - $target) <= 1.0}] \
-  [format "%.1f %% (%.0f um2 of cells in %.0f um2), target %s +- 1 %%; %.1f %% with the DEF's cells" \
-    $utilization $start_area $free $target $placed_utilization]
+  [format "%.2f %% (%.0f um2 of cells and %.0f um2 of %d spare cells in %.0f um2), target %s +- 1 %%; %.1f %% with the DEF's cells" \
+    $utilization $start_area $spare_area $spares $free $target $placed_utilization]
 
 if {$failures} {
   puts "outline: [file tail [dict get $options -def]] FAILED ($failures)"
