@@ -114,6 +114,20 @@ check-outline:
 	cat $(CHECKS_DIR)/outline/chest.log; \
 	exit $$failed
 
+# spare cells of each level by group and kind, with their ties, from the
+# final DEF unless another is given
+SPARES_DEF_AREA_EST ?= build/area_est/final/area_est.def
+SPARES_DEF_CHEST ?= build/chest/final/chest.def
+SPARES_LEF := $(CHECKS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+checks_spares = timeout $(CHECKS_TIMEOUT) tclsh scripts/spares/report.tcl -def $(1) -lefs $(SPARES_LEF)
+
+.PHONY: spares spares-area_est spares-chest
+spares: spares-area_est spares-chest
+spares-area_est spares-chest: spares-%:
+	@mkdir -p build/$*/reports
+	@$(call checks_spares,$(SPARES_DEF_$(shell echo $* | tr a-z A-Z))) > build/$*/reports/spares.rpt 2>&1; \
+	  status=$$?; cat build/$*/reports/spares.rpt; exit $$status
+
 # flat timing of the top with its partitions, one corner a session: setup at
 # slow, hold at both; the sign-off folders by default, or the files given
 FLAT_DIR := $(CHECKS_DIR)/flat
@@ -234,3 +248,10 @@ check-cases: $(CHECKS_LIBERTY)
 	@$(call checks_must_fail,$(CHECKS_CASES)/outline_bad.log,bad.def FAILED (4),$(call checks_outline_case,bad))
 	@echo "outline, tests/cases/outline/blocked.def"
 	@$(call checks_must_fail,$(CHECKS_CASES)/outline_blocked.log,utilization  FAIL 56.5,$(call checks_outline_case,blocked))
+	@echo "outline, tests/cases/outline/spares.def"
+	@$(call checks_must_fail,$(CHECKS_CASES)/outline_spares.log,utilization  FAIL 53.7,\
+	  $(call checks_outline_case,spares) -synthesized tests/cases/outline/spares_count.txt)
+	@echo "spares, tests/cases/spares/good.def"
+	@$(call checks_run,$(CHECKS_CASES)/spares_good.log,spares: good.def passed,$(call checks_spares,tests/cases/spares/good.def))
+	@echo "spares, tests/cases/spares/bad.def"
+	@$(call checks_must_fail,$(CHECKS_CASES)/spares_bad.log,bad.def FAILED (4),$(call checks_spares,tests/cases/spares/bad.def))
