@@ -2,11 +2,12 @@
 Project checks
 ==============
 
-Sign-off measures most of the targets of ``chest`` and ``area_est``. Six
+Sign-off measures most of the targets of ``chest`` and ``area_est``. Seven
 short checks of the project's own cover the rest: a four-state reset
 simulation, the hold-buffer share of cell area, a scan shift through every
-chain, the outline of each placed level, flat timing across the hierarchy,
-and the clock-gate and reset watchers of the testbench. Each one exits with 1
+chain, the outline of each placed level, the spare cells of each level, flat
+timing across the hierarchy, and the clock-gate and reset watchers of the
+testbench. Each one exits with 1
 on a miss and also when it cannot run, so a missing file, tool or report
 section, a line it cannot read, a crash or a time-out is never a pass. The
 scripts are in ``scripts/checks/``, the testbench of the reset check is
@@ -29,6 +30,8 @@ scan_shift     netlist with stitched chains,    every chain delivers the both
                                                 its length in shifts
 outline        placed DEF, cell and macro LEF,  ratio, utilization,      ratio, channels and
                the level's flow settings        channels, corridor       corridor at ``chest``
+spares         final DEF, cell LEF              spares unused, tied and  both
+                                                fixed
 flat_timing    final netlists and SPEF of both  no negative setup or     ``chest`` with its four
                levels, Liberty, functional      hold slack               partitions
                constraints
@@ -110,7 +113,10 @@ the partitions' chains are checked in ``area_est``.
 The script first holds the list to the netlist. Every listed name must be a
 scan flop of the top module, no flop may be in two chains, each chain must
 list exactly its length, and no scan flop of the module may be outside the
-list. It then writes a testbench that runs every clock at 40 ns with
+list. Spare flops (instances named ``spare_*``) have their clock, reset and
+scan pins tied low and belong to no chain, so they are left out of these
+rules, and their number is printed with the count of scan flops. It then
+writes a testbench that runs every clock at 40 ns with
 ``scan_en``, ``test_mode`` and the resets held high and every other input
 low, and shifts a pseudo-random pattern of the longest length plus 64 bits
 into every chain at once. A chain passes when its scan output delivers the
@@ -123,6 +129,8 @@ with the PDK's cell and SRAM models and specify blocks off.
 one of them behind a clock gate and the reset bypass of test mode, and must
 pass with ``chains.txt``. ``broken.v`` takes the scan data of the last flop of
 chain 1 from the scan input, and must fail with that chain one shift short.
+Both netlists also hold a spare flop tied low outside the chains, which the
+check must skip for ``chains.v`` to pass.
 
 Not checked: capture, the functional path of a flop, timing of the shift, and
 chains of a partition seen through the top.
@@ -138,8 +146,11 @@ placement blockages (the gaps between the top's banks among them), the plain
 channels between partitions and the routing corridor. Soft and partial
 blockages count as open. The starting utilization counts
 the synthesized standard-cell area (``-synthesized``, the level's
-``cell_count.txt``), before scan, tie cells, the clock tree and repair; the
-utilization of the DEF's own cells is printed beside it. Fill and decap cells
+``cell_count.txt``), before scan, tie cells, the clock tree and repair. The
+spare cells of the DEF (``spare_*``) are added to it, because they are
+placed before the first global placement and take their rows from then on.
+Both areas are printed, and the utilization of the DEF's own cells beside
+them. Fill and decap cells
 are not counted. Halos and the corridor are taken from the level's flow settings
 (``MACRO_HALO`` and ``CORRIDOR``), and a channel is the area between two
 partitions of the column over the width they share.
@@ -164,7 +175,10 @@ layout with a wider die, a 33 um channel, a cell in the corridor and fewer
 cells, and must fail all four items. ``blocked.def`` adds a hard placement
 blockage of 300 um2 and a soft one of the same size to ``good.def``, and must
 fail on utilization (56.5 %), which it passes only if the hard blockage is
-not counted.
+not counted. ``spares.def`` adds two fixed spare cells (74 um2) to
+``good.def`` and is checked with ``spares_count.txt``, which gives the area of
+``good.def``'s cells as the synthesized area. It must fail on utilization
+(53.7 %), which it passes only if the spares are not counted.
 
 Not checked: pin sides, keep-outs inside the halos, macro orientation, chains
 and routing layers, which the floorplan check covers, and the width of the
@@ -174,6 +188,42 @@ The macro scripts of both levels stop the floorplan with an error when a
 partition or bank lies outside the core rows. ``make check-macros-bad`` runs
 the top's floorplan with a core 13 um shorter than the partition column,
 which must stop there. The macro placer itself refuses the placement first.
+
+Spare cells
+===========
+
+Each level carries groups of spare cells for metal-only changes, placed
+fixed before the first global placement (``scripts/spares/place.tcl``, with
+the groups of each level in ``flow/<level>/spares.tcl``). Every spare
+instance is named ``spare_<group>_<kind>_<index>``, for example
+``spare_pilot_nand2_0``, and the tie-low cells ``spare_<group>_tie_<index>``
+drive the nets ``spare_<group>_tie<index>``. The report reads a DEF with the
+cell LEF and lists each group with its box and the count of each kind, and
+each kind with its cell, count and area. It fails when:
+
+* an output of a spare, other than a tie-low cell's, is on a net that
+  connects anything else
+* an input of a spare is not on a net driven by a spare tie-low cell
+* a tie net has more than 8 loads, the Liberty's default fanout limit, or a
+  load that is not a spare
+* a spare is not FIXED
+* the DEF holds no spare cell, or a spare has a name or cell that the report
+  cannot read
+
+The tie-high cell of each group is a spare itself, so its output must be
+unloaded too. The supplies are not checked here, since the flow's checks and
+sign-off cover every cell's supply pins.
+
+``tests/cases/spares/good.def`` holds one small group beside a cell of the
+logic and must pass. ``bad.def`` is the same layout with the spare NAND
+driving the logic's inverter, nine loads on the first tie, the spare
+inverter's input on no net and the tie-high cell only placed, and must fail
+all four (``bad.def FAILED (4)``).
+
+Not checked: the place of each group against its list, the kinds and counts
+of a group against the plan, and whether a spare's cell is on the approved
+list, which the cell-list report covers. A spare that a later change connects to
+the logic breaks these rules and is reported as a fault.
 
 Flat timing
 ===========
@@ -305,6 +355,9 @@ target                     runs
 ``check-outline``          the outline of both placed levels
                            (``OUTLINE_DEF_*``)
 ``checks``                 the four above
+``spares-<level>``         the spare report of a level from its final DEF
+                           (``SPARES_DEF_AREA_EST``, ``SPARES_DEF_CHEST``),
+                           written to ``build/<level>/reports/spares.rpt``
 ``check-cases``            every check on its cases in ``tests/cases``, where
                            the good cases must pass and the bad ones must fail
                            with their expected message
