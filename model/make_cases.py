@@ -158,7 +158,7 @@ class Case:
 
     # bursts
 
-    def burst(self, symbol, subframe, length=TONES, idle=None, mbsfn=True, reset=None):
+    def burst(self, symbol, subframe, length=TONES, idle=None, mbsfn=True, reset=None, write=None):
         if idle is None:
             idle = FIRST_IDLE if self.last_end is None else START_SPACING - self.last_length
         sop = idle if self.last_end is None else self.last_end + idle + 1
@@ -173,6 +173,14 @@ class Case:
         self.tones.extend(tones)
         self.model.sop(sop, Burst(symbol, subframe, mbsfn, tones))
         end = sop + length - 1
+
+        # a write inside the burst, which takes effect before the burst ends
+        if write is not None:
+            tone, address, data = write
+            if not 0 <= tone <= length - APB_SPAN:
+                raise ModelError(f"write at tone {tone} of burst {index} does not end inside it")
+            self.model.apb_write(sop + tone, address, data)
+            self.events.append(self._encode_event(WRITE, index, tone, 0, address, 0, data))
 
         if reset is not None:
             kind, tone = reset
@@ -541,6 +549,82 @@ def case_ends_read(est_bits):
     return case
 
 
+def case_disable_commit(est_bits):
+    case = Case("disable_commit", est_bits, (13, 26, 39, 52))
+    case.configure()
+
+    def disable(area):
+        return lambda: case.write(area_register(area, AREA_CTRL), 0)
+
+    # read while the area is still disabled, then move the disable on
+    def swap(on, off):
+        def change():
+            case.read_snapshots(counted=True)
+            case.write(area_register(on, AREA_CTRL), 1)
+            case.write(area_register(off, AREA_CTRL), 0)
+        return change
+
+    # area 1 disabled by the frame in the cycle after a good pilot 6
+    case.subframe(1, [2, 6], after={2: disable(1)})
+    case.subframe(2, [spec(2, idle=0), 6, 10], after={2: swap(1, 2)})
+
+    # area 2 disabled by a frame 6 cycles after that good pilot 10, and
+    # area 3 by one 13 cycles after a good pilot 6, both inside the commit
+    case.subframe(3, [spec(2, idle=5), 6], after={2: swap(2, 3)})
+    case.subframe(4, [spec(10, idle=12)])
+    case.read_snapshots(counted=True)
+    case.read_state()
+    case.read_counters()
+
+    # area 0 disabled long after its last good pilot, so that the frame's
+    # snapshot rests on the totals alone
+    case.write(area_register(3, AREA_CTRL), 1)
+    case.subframe(5, [2], after={2: disable(0)})
+    case.subframe(6, [2, 6, 10])
+    case.read_snapshots(counted=True)
+    case.read_state()
+
+    case.write(area_register(0, AREA_CTRL), 1)
+    case.subframe(7, [2, 6, 10, 11])
+    case.read_all()
+    return case
+
+
+def case_disable_burst(est_bits):
+    case = Case("disable_burst", est_bits, (14, 28, 42, 56))
+    case.configure()
+
+    # intake disabled in the middle of a good pilot 6, which completes and
+    # makes replay A due, and the next burst is dropped
+    case.subframe(1, [2, 3, 4, 5, spec(6, write=(600, CTRL, 0)), 7])
+    case.read(CTRL)
+    case.read_status()
+    case.read_counters()
+    case.read_snapshots(counted=True)
+
+    # enabled again in the middle of a pilot 2 whose sop came while it was clear
+    case.subframe(2, [spec(2, write=(600, CTRL, 1)), 3, 6, 7, 8, 9, 10, 11])
+    case.read(CTRL)
+    case.read_status()
+    case.read_counters()
+    case.read_snapshots(counted=True)
+
+    # disabled in the middle of symbol 11, whose replay is still sent, and
+    # every burst of the next subframe is dropped
+    case.subframe(3, [2, 6, 10, spec(11, write=(300, CTRL, 0))])
+    case.read_status()
+    case.read_counters()
+    case.subframe(4, [2, 6, 10])
+    case.read_status()
+    case.read_counters()
+    case.read_snapshots(counted=True)
+
+    case.write(CTRL, 1)
+    case.subframe(5, [2, 6, 10, 11])
+    case.read_all()
+    return case
+
+
 def reset_case(name, kind, est_bits):
     case = Case(name, est_bits, (7, 70, 170, 240))
     case.configure()
@@ -583,6 +667,8 @@ CASES = {
     "ends_three": case_ends_three,
     "ends_frame": case_ends_frame,
     "ends_read": case_ends_read,
+    "disable_commit": case_disable_commit,
+    "disable_burst": case_disable_burst,
     "reset_core": lambda est_bits: reset_case("reset_core", CORE_RESET, est_bits),
     "reset_apb": lambda est_bits: reset_case("reset_apb", APB_RESET, est_bits),
 }
