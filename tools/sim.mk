@@ -2,7 +2,8 @@
 
 BENCH_DIR ?= build/bench
 BENCH_RUNS ?= workload order length config edges abandon reset_core reset_apb \
-              reset_traffic reset_first reset_min reset_sweep ends_short ends_three ends_frame ends_read
+              reset_traffic reset_first reset_min reset_sweep ends_short ends_three ends_frame ends_read \
+              disable_commit disable_burst
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 9.6
 BENCH_THREADS ?= 2
@@ -111,4 +112,29 @@ bench-watch-bad:
 	( $(call watch_bad,equalizer_gate_open,WATCH ERROR: equalizer gate of area 0 clocked outside its window in cycles .*latest burst: symbol) ) || failed=1; \
 	( $(call watch_bad,crossbar_gate_open,WATCH ERROR: crossbar gate of bank 0 clocked outside its window in cycles .*latest burst: symbol) ) || failed=1; \
 	echo "watch      bad inputs in $$(( $$(date +%s) - start )) s, logs in $(WATCH_DIR)/bad"; \
+	exit $$failed
+
+# the cases of enables cleared in a commit or a burst against a copy of the
+# rtl with the patch of tests/cases/disable, on which the case must fail
+DISABLE_DIR ?= build/disable
+
+# $(1) patch, $(2) case
+disable_bad = folder=$(DISABLE_DIR)/$(1); rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ && \
+  patch -s -p1 -d $$folder < tests/cases/disable/$(1).patch && \
+  verilator --binary --timing --assert -j $(BENCH_THREADS) --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal \
+    --top-module chest_tb --Mdir $$folder/obj $(BENCH_KIT) $(addprefix -v ,$(BENCH_KIT_LIBRARY)) \
+    $(addprefix $$folder/,$(BENCH_RTL)) $(BENCH_TB) > $$folder/build.log 2>&1 || \
+  { echo "$(1): no model to run, log $$folder/build.log"; exit 1; }; \
+  timeout 300 $$folder/obj/Vchest_tb +test=$(2) $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $$folder/run.log 2>&1; \
+  if grep -q '^BENCH PASS$$' $$folder/run.log || ! grep -q '^BENCH FAIL' $$folder/run.log; then \
+    echo "$(1): $(2) did not fail on a bad input, log $$folder/run.log"; exit 1; fi; \
+  echo "$(1): $(2) fails as it must: $$(grep -m 1 '^ERROR' $$folder/run.log)"
+
+.PHONY: bench-disable-bad
+
+bench-disable-bad:
+	@start=$$(date +%s); failed=0; \
+	( $(call disable_bad,commit_needs_enable,disable_commit) ) || failed=1; \
+	( $(call disable_bad,burst_cut_by_enable,disable_burst) ) || failed=1; \
+	echo "disable    bad inputs in $$(( $$(date +%s) - start )) s, logs in $(DISABLE_DIR)"; \
 	exit $$failed
