@@ -31,6 +31,16 @@ SIGNOFF_CORES ?= 8
 function-%: kit
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.function
 
+# surviving mutants proved invisible at their unit's outputs, and a visible
+# change that the proof must find; run outside the test target
+PROVE_SECONDS ?= 300
+.PHONY: prove-mutants
+prove-mutants:
+	@status=0; \
+	scripts/formal/prove_mutant.sh area_pilot tests/cases/mutants/good_wait_inverted.patch equivalent $(PROVE_SECONDS) || status=1; \
+	scripts/formal/prove_mutant.sh area_pilot tests/cases/mutants/commit_late.patch different $(PROVE_SECONDS) || status=1; \
+	exit $$status
+
 # constraints against the limits before routing
 early-area_est:
 	signoff run signoff/area_est.toml --early build/area_est/3_place.def --out build/signoff/area_est.early
