@@ -1,9 +1,6 @@
 #!/bin/bash
-# Proves a mutant of a unit equal to the unit at the unit's own outputs, or
-# shows it different, with the mutation applied as a patch to a copy of the rtl.
 # usage: prove_mutant.sh UNIT PATCH equivalent|different SECONDS
-# Both copies start with every register at zero, and the clocks, the reset
-# and every input are free. An undecided proof or a time-out fails.
+# An undecided proof or a time-out fails, whatever was expected.
 set -u
 unit=$1
 patch=$2
@@ -19,21 +16,17 @@ cp -r rtl "$folder/gate/"
 patch -s -p1 -d "$folder/gate" < "$patch" || { echo "$name: patch does not apply"; exit 1; }
 
 # sources of each unit
-cases=tests/cases/mutants
 case $unit in
   area_pilot)
     files="rtl/area_est/gold_jump_pkg.sv rtl/area_est/area_gold.sv rtl/area_est/area_pilot.sv"
-    extra="" ;;
-  pilot_gated)
-    files="rtl/common/clock_gate.sv rtl/area_est/gold_jump_pkg.sv rtl/area_est/area_gold.sv rtl/area_est/area_pilot.sv"
-    extra="$cases/gate_cell.sv $cases/pilot_gated.sv" ;;
+    ;;
   *) echo "$name: unknown unit $unit"; exit 1 ;;
 esac
 
 for side in gold gate; do
   sources=$(for file in $files; do printf '%s ' "$folder/$side/$file"; done)
   yosys -q -l "$folder/$side.log" -p "
-    read_slang $sources $extra --top $unit
+    read_slang $sources --top $unit
     hierarchy -top $unit
     proc
     memory
