@@ -322,8 +322,9 @@ the change was written.
      - A pilot that started while the area was enabled is committed and
        snapshot whatever the enable is when it ends, and a frame's snapshot
        depends on the totals alone, as the RTL of both releases does.
-     - No bench case disables an area during a commit. Listed among the
-       weaknesses.
+     - Bench case ``disable_commit`` (run ``config +disable``): areas
+       disabled by frames 1, 6 and 13 cycles after a good pilot and by one
+       long after it. It passes, and it fails when a commit needs the enable.
    * - R31
      - The CTRL register said that every burst is dropped while its enable is
        clear, and the intake rules classify a burst only at ``fft_sop``, so a
@@ -331,8 +332,9 @@ the change was written.
      - medium
      - CTRL now says that a burst whose ``fft_sop`` comes while the enable is
        clear is dropped. A burst already open completes.
-     - No bench case clears the enable during a burst. Listed among the
-       weaknesses.
+     - Bench case ``disable_burst`` (run ``config +disable``): the enable
+       cleared inside a pilot 6 and a symbol 11 and set inside a pilot 2. It
+       passes, and it fails when the intake drops the tones of an open burst.
    * - R32
      - A short pilot followed at once by the next pilot on the same grid bank
        (the short one does not move ``late_bank``) writes the bank twice within
