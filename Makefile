@@ -81,9 +81,9 @@ signoff: kit
 	@status=0; \
 	$(MAKE) --no-print-directory final-area_est || status=1; \
 	signoff run signoff/area_est.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory abstract-area_est final-chest usage-chest || status=1; \
+	$(MAKE) --no-print-directory abstract-area_est final-chest usage-chest reset-chest || status=1; \
 	signoff run signoff/chest.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory cell-list checks check-flat_timing check-port_clocks check-area_est check-chest \
+	$(MAKE) -k --no-print-directory cell-list checks spares check-flat_timing check-port_clocks check-area_est check-chest \
 	  check-floorplan-bad-chest || status=1; \
 	$(MAKE) --no-print-directory check-reset_x \
 	  RESET_X_NETLIST="build/chest/final/chest.v build/area_est/final/area_est.v" || status=1; \
@@ -99,6 +99,7 @@ signoff: kit
 HANDOFF_TOP_GDS ?= build/chest/final/chest.gds
 HANDOFF_PARTITION_GDS ?= build/area_est/final/area_est.gds
 HANDOFF_PARTITION_NETLIST ?= build/area_est/final/area_est.v
+HANDOFF_PARTITION_DEF ?= build/area_est/final/area_est.def
 HANDOFF_TOP_PARASITICS ?= build/signoff/chest/parasitics
 HANDOFF_PARTITION_PARASITICS ?= build/signoff/area_est/parasitics
 HANDOFF_PIN_ORDER ?= doc/east_pin_order.txt
@@ -125,6 +126,9 @@ handoff: kit
 	$(call handoff_copy,chest/chest.v,$(HANDOFF_TOP_NETLIST))
 	$(call handoff_copy,area_est/area_est.gds,$(HANDOFF_PARTITION_GDS))
 	$(call handoff_copy,area_est/area_est.v,$(HANDOFF_PARTITION_NETLIST))
+	$(MAKE) --no-print-directory spares SPARES_DEF_AREA_EST=$(HANDOFF_PARTITION_DEF) SPARES_DEF_CHEST=$(HANDOFF_TOP_DEF)
+	$(call handoff_copy,area_est/spares.rpt,build/area_est/reports/spares.rpt)
+	$(call handoff_copy,chest/spares.rpt,build/chest/reports/spares.rpt)
 	$(MAKE) --no-print-directory handoff-sdc
 	$(foreach view,area_est.lef area_est_slow.lib area_est_typ.lib area_est_fast.lib,\
 	  $(call handoff_copy,area_est/$(view),$(HANDOFF_ABSTRACT)/$(view)) &&) true

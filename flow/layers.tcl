@@ -22,3 +22,17 @@ if {[info exists ::env(STRIP_ADJUSTMENTS)]} {
     set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
   }
 }
+
+# West of the partitions the router puts the long vertical runs on Metal4
+# first and leaves Metal2 and TopMetal1 with room; capacity cut there moves
+# them, so that no layer passes the sizing rule's 80% of its tracks.
+if {[info exists ::env(CORRIDOR_ADJUSTMENTS)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set region [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [lindex $::env(CORRIDOR) 1] [expr {[$core yMax] / double($dbu)}]]
+  foreach {layer adjustment} $::env(CORRIDOR_ADJUSTMENTS) {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+  }
+}

@@ -41,13 +41,15 @@ export PLACE_DENSITY = 0.55
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/chest/pre_global_place.tcl
 
-# regions of the strip, filled to 70% by their own cells; the corridor side
-# band is 25 um wide
+# regions of the strip for the global placement, filled to 50% by their own
+# cells; the replay and crossbar regions raised the crossings of the middle
+# boundary from about 560 to 855, so only the intake's is used
 export STRIP_SIDE = 25
-export REGION_DENSITY = 0.7
+export REGION_DENSITY = 0.5
+export STRIP_REGIONS = intake
 
 # core reset tree, built before repair
-export PRE_RESIZE_TCL = $(ROOT)/flow/chest/reset_tree.tcl
+export PRE_RESIZE_TCL = $(ROOT)/flow/chest/pre_resize.tcl
 export RESET_TREE_SYNC = u_reset.u_core_sync.stage2*
 export RESET_TREE_TAP = sg13g2_buf_8
 export RESET_TREE_MID = sg13g2_buf_4
@@ -71,3 +73,6 @@ export POST_DETAIL_ROUTE_TCL = $(ROOT)/flow/chest/post_detail_route.tcl
 export MAX_ROUTING_LAYER = TopMetal1
 export ROUTING_ADJUSTMENTS = Metal2 0.15 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
 export STRIP_ADJUSTMENTS = Metal2 0.18
+# Metal4 west of the partitions at 0.9 x 0.85 of its tracks, so that the
+# router moves vertical runs to Metal2, which it left at 60 to 70%
+export CORRIDOR_ADJUSTMENTS = Metal4 0.15

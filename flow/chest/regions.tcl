@@ -4,8 +4,8 @@
 # channel on the corridor side, where its select reaches every area's
 # crossbar equally. Each area's crossbar outputs lie on the corridor side
 # beside that area. The placer keeps other cells out of a region, so each is
-# sized from its cells' area at REGION_DENSITY and the rest of the strip keeps
-# room for the bank logic and the register bus.
+# sized from its cells' area at REGION_DENSITY, and the regions hold only for
+# the global placement (release_regions.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -68,27 +68,36 @@ proc band_height {instances width} {
   return [expr {[cell_area $instances] / $::env(REGION_DENSITY) / $width}]
 }
 
-# region from a box in microns, clipped to the strip
-proc strip_region {block name x1 y1 x2 y2 instances} {
+# region from boxes in microns, clipped to the strip
+proc strip_region {block name boxes instances} {
   set dbu [$block getDbUnitsPerMicron]
-  set x1 [expr {max($x1, $::strip_west)}]
-  set x2 [expr {min($x2, $::strip_east)}]
-  set y1 [expr {max($y1, $::core_bottom)}]
-  set y2 [expr {min($y2, $::core_top)}]
   if {[llength $instances] == 0} {
     utl::error FLW 952 "region $name holds no instance"
   }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set room 0
+  set text {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {max($x1, $::strip_west)}]
+    set x2 [expr {min($x2, $::strip_east)}]
+    set y1 [expr {max($y1, $::core_bottom)}]
+    set y2 [expr {min($y2, $::core_top)}]
+    if {$x2 <= $x1 || $y2 <= $y1} {
+      continue
+    }
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set room [expr {$room + ($x2 - $x1) * ($y2 - $y1)}]
+    lappend text [format "x %.2f to %.2f, y %.2f to %.2f" $x1 $x2 $y1 $y2]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $instances {
     $group addInst $inst
   }
-  set area [cell_area $instances]
-  utl::info FLW 953 [format "region %-14s x %7.2f to %7.2f, y %8.2f to %8.2f, %4d instances, %5.1f %% full" \
-    $name $x1 $x2 $y1 $y2 [llength $instances] [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]]
+  utl::info FLW 953 [format "region %-14s %4d instances, %5.1f %% full: %s" \
+    $name [llength $instances] [expr {100.0 * [cell_area $instances] / $room}] [join $text {; }]]
 }
 
 set banks [master_boxes $block $::env(SRAM_CELL)]
@@ -103,11 +112,17 @@ set ::core_top [microns [$core yMax]]
 set side [expr {$::strip_east - $::env(STRIP_SIDE)}]
 
 # resets
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+proc on_rows {y} {
+  return [expr {$::row_height * round($y / $::row_height)}]
+}
+set ::row_height $row_height
 lassign [pin_place $block rst_n] - rst_y
-strip_region $block reset_core $::strip_west [expr {$rst_y - 20}] [expr {$::strip_west + 30}] [expr {$rst_y + 20}] \
+set reset_box [list $::strip_west [on_rows [expr {$rst_y - 20}]] [expr {$::strip_west + 30}] [on_rows [expr {$rst_y + 20}]]]
+strip_region $block reset_core [list $reset_box] \
   [members $block {u_reset.u_core_sync.* u_reset.u_area_release.* u_reset.fft_ready*}]
 lassign [pin_place $block presetn] preset_x -
-strip_region $block reset_apb [expr {$preset_x - 20}] [expr {$::core_top - 40}] [expr {$preset_x + 20}] $::core_top \
+strip_region $block reset_apb [list [list [expr {$preset_x - 20}] [expr {$::core_top - 40}] [expr {$preset_x + 20}] $::core_top]] \
   [members $block {u_reset.u_apb_sync.* u_reset.u_request_sync.* u_reset.u_core_flag.*}]
 
 # replay control across the middle channel on the corridor side
@@ -116,9 +131,12 @@ set replay [members $block {u_replay.*}]
 set half [expr {[band_height $replay $::env(STRIP_SIDE)] / 2}]
 set replay_low [expr {$middle - $half}]
 set replay_high [expr {$middle + $half}]
-strip_region $block replay $side $replay_low $::strip_east $replay_high $replay
+if {"replay" in $::env(STRIP_REGIONS)} {
+  strip_region $block replay [list [list $side $replay_low $::strip_east $replay_high]] $replay
+}
 
-# intake west of that band, centred on the tone pins
+# intake west of that band, centred on the tone pins, round the core reset's
+# box where the two meet
 set tone_low $::core_top
 set tone_high $::core_bottom
 foreach bterm [$block getBTerms] {
@@ -131,14 +149,40 @@ foreach bterm [$block getBTerms] {
 set intake [members $block {u_intake.*}]
 set half [expr {[band_height $intake [expr {$side - $::strip_west}]] / 2}]
 set tone_middle [expr {($tone_low + $tone_high) / 2}]
-strip_region $block intake $::strip_west [expr {$tone_middle - $half}] $side [expr {$tone_middle + $half}] $intake
+set low [on_rows [expr {$tone_middle - $half}]]
+set high [on_rows [expr {$tone_middle + $half}]]
+lassign $reset_box reset_west reset_low reset_east reset_high
+if {$reset_high > $low && $reset_low < $high} {
+  # bands of whole rows, so that no cell straddles two boxes
+  set boxes [list [list $::strip_west $low $side $reset_low] [list $reset_east $reset_low $side $reset_high] \
+    [list $::strip_west $reset_high $side $high]]
+} else {
+  set boxes [list [list $::strip_west $low $side $high]]
+}
+if {"intake" in $::env(STRIP_REGIONS)} {
+  strip_region $block intake $boxes $intake
+}
 
 # each area's crossbar outputs on the corridor side at the height of its
 # partition's pins
+if {"crossbar" ni $::env(STRIP_REGIONS)} {
+  return
+}
 foreach partition $partitions index {0 1 2 3} {
   lassign $partition - low high
   set crossbar [members $block [list "u_crossbar.gen_area\\\[$index\\\].*"]]
   set half [expr {[band_height $crossbar $::env(STRIP_SIDE)] / 2}]
   set centre [expr {($low + $high) / 2}]
-  strip_region $block crossbar_area$index $side [expr {$centre - $half}] $::strip_east [expr {$centre + $half}] $crossbar
+  set bottom [expr {$centre - $half}]
+  set top [expr {$centre + $half}]
+  if {$top > $replay_low && $bottom < $replay_high} {
+    if {$centre < $middle} {
+      set top $replay_low
+      set bottom [expr {$top - 2 * $half}]
+    } else {
+      set bottom $replay_high
+      set top [expr {$bottom + 2 * $half}]
+    }
+  }
+  strip_region $block crossbar_area$index [list [list $side $bottom $::strip_east $top]] $crossbar
 }

@@ -5,8 +5,10 @@ usage: corridor_usage.py GUIDE DEF PARTITION_CELL BANK_EAST CORRIDOR_WEST CORRID
 Each net's global-route guide on a vertical layer that spans a cut takes one
 track there. The use is given per region (bank column with its halo, strip,
 corridor) and layer, against the layer's tracks in the region. Exits 1 when
-Metal2 or Metal4 in the strip or the corridor is used beyond LIMIT percent at
-any cut.
+any layer of the strip or the corridor, or TopMetal1 over the bank column, is
+used beyond LIMIT percent at any cut. Metal2 and Metal4 over the bank column
+are not judged, since the banks block them and only the halo's tracks are
+free there.
 """
 
 import re
@@ -81,14 +83,15 @@ def main():
                         nets.add(net)
                 tracks = int((east - west) / pitch)
                 use = len(nets) / tracks if tracks else 0.0
-                if name != "bank column" and layer != "TopMetal1":
-                    worst[name] = max(worst.get(name, 0.0), use)
+                if name != "bank column" or layer == "TopMetal1":
+                    key = (name, layer)
+                    worst[key] = max(worst.get(key, 0.0), use)
                 print(f"{cut:9.1f} {name:<12} {layer:<10} {len(nets):5d} {tracks:6d} {100 * use:4.0f}%")
     failed = False
-    for name, use in worst.items():
+    for (name, layer), use in worst.items():
         passed = 100 * use <= limit
         failed = failed or not passed
-        print(f"worst {name} use on Metal2 and Metal4 {100 * use:.0f}%, limit {limit:.0f}%: {'ok' if passed else 'FAIL'}")
+        print(f"worst {name} use on {layer} {100 * use:.0f}%, limit {limit:.0f}%: {'ok' if passed else 'FAIL'}")
     sys.exit(1 if failed else 0)
 
 
