@@ -49,6 +49,7 @@ FLOW_CHEST := $(FLOW_SHARED) 1_synth:flow/chest/config.mk \
   3_1_place_gp_skip_io:flow/chest/spares.tcl 3_2_place_iop:flow/chest/pins.tcl 3_2_place_iop:flow/chest/pin_places.tcl \
   3_3_place_gp:flow/chest/east_strip.tcl 3_3_place_gp:flow/chest/pre_global_place.tcl \
   3_3_place_gp:flow/chest/regions.tcl 3_4_place_resized:flow/chest/reset_tree.tcl \
+  3_4_place_resized:flow/chest/pre_resize.tcl 3_4_place_resized:flow/chest/release_regions.tcl \
   5_1_grt:flow/chest/antenna_guard.tcl 5_2_route:flow/chest/post_detail_route.tcl \
   5_2_route:flow/chest/extract_routed.tcl
 
@@ -256,9 +257,9 @@ check-flow-bad:
 	  echo "flow checks fail on tests/cases/floorplan/area_est_unmatched.sdc, as they must"
 
 # corridor and strip use at each cut, and the congestion picture, from the
-# flow's global route of the top; Metal2 and Metal4 in the strip and the
-# corridor must stay at about 80% (USAGE_LIMIT)
-USAGE_LIMIT := 85
+# flow's global route of the top; every layer of the strip and the corridor,
+# and TopMetal1 over the banks, must stay within the sizing rule's 80%
+USAGE_LIMIT := 80
 usage_bank_east = $$(awk -v halo="$$(sed -n 's/^export MACRO_HALO = \([0-9.]*\).*/\1/p' flow/chest/config.mk)" \
   'BEGIN { print 4.8 + 336.46 + halo }')
 .PHONY: usage-chest check-usage-bad check-floorplan-bad-chest
@@ -289,7 +290,7 @@ check-macros-bad: $(call flow_results,chest)/1_2_yosys.v
 # the use report must fail on a route guide that fills the corridor
 check-usage-bad:
 	@$(PYTHON_EXE) tests/cases/corridor_usage/make_case.py build/usage_bad
-	@$(call checks_must_fail,build/usage_bad/usage.log,worst corridor use on Metal2 and Metal4 100%.*FAIL,\
+	@$(call checks_must_fail,build/usage_bad/usage.log,worst corridor use on Metal4 100%.*FAIL,\
 	  $(PYTHON_EXE) scripts/floorplan/corridor_usage.py build/usage_bad/crowded.guide build/usage_bad/case.def \
 	  case_partition 10 20 30 $(USAGE_LIMIT))
 
@@ -297,3 +298,21 @@ check-usage-bad:
 check-floorplan-bad-chest:
 	@$(call checks_must_fail,build/chest/logs/floorplan_check_bad.log,corridor_rows  FAIL,\
 	  $(call flow_check,chest,build/chest/3_place.def,$(ABSTRACT_DIR)/area_est.lef,tests/cases/floorplan/chest_bad.mk))
+
+# the core reset's tree and its recovery and removal slack on the routed top,
+# one corner a session
+RESET_SYNC := u_reset.u_core_sync.stage2*
+reset_report = REPORT_CORNER=$(1) REPORT_LIBS="$(2)" REPORT_DB=$(call flow_results,chest)/6_final.odb \
+  REPORT_SPEF=$(call flow_results,chest)/6_final.spef REPORT_SDC=constraints/chest.sdc PROJECT_ROOT=$(CURDIR) \
+  REPORT_RESET_SYNC='$(RESET_SYNC)' REPORT_PARTITION=area_est \
+  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/reset_report.tcl > build/chest/reports/reset_tree_$(1).rpt 2>&1 \
+  || { tail -n 5 build/chest/reports/reset_tree_$(1).rpt; exit 1; }
+.PHONY: reset-chest
+reset-chest:
+	@mkdir -p build/chest/reports
+	@$(call reset_report,slow,$(PNR_SLOW_LIBS) $(ABSTRACT_DIR)/area_est_slow.lib)
+	@$(call reset_report,fast,$(PNR_FAST_LIBS) $(ABSTRACT_DIR)/area_est_fast.lib)
+	@sed -n '/^core reset/,/^partition reset/p' build/chest/reports/reset_tree_slow.rpt
+	@for corner in slow fast; do echo "$$corner corner"; \
+	  grep -m 2 -A 6 'group asynchronous' build/chest/reports/reset_tree_$$corner.rpt | grep 'RESET_B\|rst_n' | head -n 1; \
+	  grep -A 6 'min_delay/hold group asynchronous' build/chest/reports/reset_tree_$$corner.rpt | grep 'RESET_B\|rst_n' | head -n 1; done
