@@ -10,7 +10,10 @@ and the requirements, R14 to R18 from the revision of the floorplan, and R19 to 
 of the revised floorplan's derivation, which was made after its layout and
 not before. R26 to R35 come from a review of release 1.1's change to the
 pilot unit, made on the requirements and the changed specification before
-the change was written.
+the change was written. R36 to R46 come from a review of release 1.2's
+floorplan (spare cells, top placement, core reset tree, corridor layers),
+made on the requirements and the changed floorplan section before the
+release's layout.
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +367,87 @@ the change was written.
      - low
      - A burst that starts in the cycle in which another ends.
      - Bench run ``back_to_back``.
+   * - R36
+     - By the outline's own sizing (half of the strip's tracks to the cells,
+       TopMetal1 net of its straps) 80% of the middle boundary's tracks is 605
+       nets, and release 1.1's route crossed it 612 times, so the 80% rule
+       cannot hold there on every layer with the outline kept.
+     - high
+     - The specification states both counts: the usage report's (every track
+       of a layer in the region), by which the rule is judged, and the
+       stricter sizing, by which 612 crossings are 81%. The outline is kept
+       as the release asks, and the layers are balanced in global routing.
+     - ``make usage-chest`` on release 1.2's route (runs/release_1_2.rst).
+   * - R37
+     - The corridor section counted every strip track and TopMetal1 with its
+       straps (727 nets at 80%), while the outline's sizing counted 605, so
+       the two derivations disagreed.
+     - medium
+     - One derivation, with the usage report's denominators named.
+     - The specification, section Corridor layers.
+   * - R38
+     - Each reset tap sits on the corridor side at its row's middle, where the
+       crossbar-output region lay, and the intake region with the 25 um band
+       took the whole strip width beside row 1's pins.
+     - medium
+     - The regions hold for the global placement only and are released
+       before the tree is built, and the crossbar-output regions are not used.
+     - The top's placement and routed layout, DRC clean (runs/release_1_2.rst).
+   * - R39
+     - Repair buffers join their driver's region, so every repeater of a long
+       net out of a region would be held inside it.
+     - medium
+     - The regions are released before repair.
+     - The top's repair and detailed placement (runs/release_1_2.rst).
+   * - R40
+     - A fix that uses a spare flip-flop with only ``CLK``, ``RESET_B`` and
+       ``D`` connected leaves it out of every chain, capturing during shift.
+     - medium
+     - The specification's recipe also connects ``SCE`` and ``SCD`` and
+       splices the flop into the nearest chain.
+     - None until a metal fix is made; the spare report lists each flop.
+   * - R41
+     - The nearest clock leaf can be behind another clock gate, and a spare's
+       ``RESET_B`` on a reset leaf group of eight loads breaks the fanout
+       limit.
+     - medium
+     - The recipe takes a leaf of the same gated or free branch, and the
+       group's spare buffer for the reset where the leaf is full.
+     - None until a metal fix is made.
+   * - R42
+     - The partition's three groups (3 flip-flops, 33 gates, one group beside
+       the pilot unit) cannot carry a fix of release 1.1's size (16 and 236).
+     - medium
+     - The specification states that a metal-only fix in the partition is
+       limited to one flip-flop and eleven gates at each of three places. A
+       larger change needs a new outline or a functional ECO.
+     - Listed among the weaknesses.
+   * - R43
+     - The partition's starting utilization with spares is 54.98% and leaves
+       126 um2 to the tolerance, where the specification still gave 1,300.
+     - medium
+     - The figure is corrected. The tolerance is the specification's.
+     - The outline check with spares (runs/release_1_2.rst).
+   * - R44
+     - Spare flip-flops with a tied clock are endpoints without a clock, which
+       the flow's check of unconstrained endpoints could flag.
+     - low
+     - None needed: a flip-flop whose clock and inputs are constant starts
+       and ends no path, so no exception is written.
+     - ``ci-checks-area_est`` (no unconstrained endpoint) and the timing
+       checks of sign-off at both levels.
+   * - R45
+     - The group ``grid_north`` at y 2,450 um lies in row 2, not between rows
+       2 and 3 as the table said.
+     - low
+     - The table is corrected.
+     - The spare report's boxes.
+   * - R46
+     - The plan put the areas' release stage in the core reset's box and had
+       the taps drive each partition's ``rst_n`` without saying which comes
+       first.
+     - low
+     - The specification gives the order: second stage, test-mode
+       multiplexer, root, taps. The release synchronizer is one load of the
+       tree and times ``fft_ready`` only.
+     - The reset tree report (runs/release_1_2.rst).

@@ -515,8 +515,9 @@ The smallest row count whose tracks carry the nets at 80% at most is taken.
 
 The partition's width is set by 54.8% rather than 54%, which is within the
 1-point tolerance and gives the corridor 12 um more. This uses the tolerance
-up: partition cells of 1,300 um2 more (0.4%) would fail the outline check and
-call for a new outline. With 210 rows this gives 757 tracks (637 on Metal2 and
+up: release 1.0's partition left 1,300 um2 of cells to the tolerance, and
+release 1.2, with release 1.1's RTL and its spare cells, leaves 126 um2.
+With 210 rows this gives 756 tracks (637 on Metal2 and
 Metal4, 119 on TopMetal1), so the nets take 78%. The router gives TopMetal1
 little of this traffic: in the final route 612 nets cross the middle boundary
 and 21 of them use TopMetal1 alone, so Metal2 and Metal4 carry the rest at
@@ -559,21 +560,157 @@ The top's west pins lie within 360 um of the middle of partition row 1. With
 them at mid-height, the global route of the first try overflowed most where
 the intake logic gathered at the pins, on the middle boundary that every long
 bus crosses, and moving them took the overflow down in two tries (run record
-Outline). The final placement does not hold the logic beside the pins,
-however: most of the intake and replay registers lie in row 0, the reset
-synchronizers near the north end, and the middle boundary still carries the
-most nets (612, against 446 and 543).
+Outline). In releases 1.0 and 1.1 the placement did not hold the logic beside
+the pins: most of the intake and replay registers lay in row 0 and the reset
+synchronizers near the north end. Release 1.2 places them by region (section
+Top placement).
 
-Layers and grids
-----------------
+Release 1.2 keeps release 1.1's pins at both levels, so that the chip
+floorplan holds. The pin places are written from release 1.1's final DEF of
+each level into ``flow/LEVEL/pin_places.tcl`` and placed before the pin
+placer runs, which then finds no pin to move.
 
-Partition signals use Metal1 to Metal5. Its grid has Metal1 rails, Metal5
-straps (which also cross the banks' Metal4 supply pins) and TopMetal1 straps,
-and its supply pins are on TopMetal1. Top signals use up to TopMetal1. The top's
-grid uses TopMetal1 and TopMetal2, joins the partitions' pins from TopMetal2,
-and reaches the rotated banks' Metal4 supply pins through stacked vias from
-TopMetal1. The 3% static IR-drop limit is split 1.5% to the partition and 1.5%
-to the top.
+Spare cells
+-----------
+
+Release 1.2 is the base layer set of the next tape-out, so that a later fix
+can be made in metal alone. Release 1.1's change of the pilot unit, made in
+metal, would have needed 16 flip-flops and 236 gates (its synthesized cone
+before buffering) within reach of the logic that it touched, about 250 cells
+or 1% of the partition's placed cells. Each level therefore plans about 1% of
+its cells as spares, in groups beside the logic that a fix is most likely to
+touch.
+
+A group holds the mix of such a cone, with one flip-flop for about eleven
+gates:
+
+=========================== ===== =============================================
+cell                        count use
+=========================== ===== =============================================
+``sg13g2_sdfrbpq_1``        1     scan flip-flop with reset
+``sg13g2_inv_2``            2     inverter
+``sg13g2_nand2_2``          2     two-input NAND
+``sg13g2_nor2_2``           2     two-input NOR
+``sg13g2_a21oi_2``          1     three-input AND-OR-invert
+``sg13g2_o21ai_1``          1     three-input OR-AND-invert
+``sg13g2_mux2_2``           1     two-input multiplexer
+``sg13g2_xor2_1``           1     XOR
+``sg13g2_buf_2``            1     buffer
+``sg13g2_tiehi``            1     tie high, itself spare
+``sg13g2_tielo``            4     tie low for the group's 27 inputs
+=========================== ===== =============================================
+
+A group is 17 cells and 225 um2, packed in four rows of 16.80 by 15.12 um.
+Every spare input is tied low through the group's tie-low cells, at most eight
+inputs on each (the library's fanout limit), and every output is left
+unloaded. The flip-flop's ``CLK`` and ``RESET_B`` are tied low too, so that it
+adds no load or skew to the clock tree and holds a constant 0, and it has no
+timing check. A fix that uses it connects ``CLK`` to a leaf net of the same
+gated or free branch as the logic that it joins (the nearest leaf can be
+behind another clock gate), ``RESET_B`` to that logic's reset through the
+group's spare buffer where the reset's leaf already drives eight loads, ``D``
+to its logic, and ``SCE`` and ``SCD`` to ``scan_en`` and the nearest chained
+flop, so that the chains keep every flip-flop. Instance names begin with ``spare_`` and
+the group's name. Spares are placed and fixed before the first global
+placement and held ``dont_touch``, so repair never uses, sizes or moves them,
+and they stay out of the scan chains.
+
+Starting utilization is counted with the spares. In the partition the 54%
+target with its 1-point tolerance allows 55.0%, which leaves 801 um2 beside
+release 1.1's 358,275 um2 of synthesized cells in 652,866 um2. Only three
+groups fit (675 um2, 54.98%, with 126 um2 left), 51 cells or 0.2% of the
+partition, one beside each of the pilot unit, the equalizer and the area
+registers, and none on a grid. The outline is kept, so a metal-only fix in
+the partition is limited to one flip-flop and eleven gates at each of these
+three places, far less than release 1.1's change. The top has the room for
+its 1%:
+
+========== ============ ====================== ==========================================
+level      group        centre (um)            beside
+========== ============ ====================== ==========================================
+area_est   pilot        1,004, 287             pilot unit, east of the banks
+area_est   equalizer    1,292, 567             equalizer
+area_est   registers    518, 397               area registers, in the bank channel
+chest      intake       378, 1,236             intake, in its region
+chest      replay       390, 1,650             replay control, west of its region
+chest      crossbar     390, 2,065             area 2's crossbar outputs
+chest      bridge       385, 3,150             APB bridge, north end of the strip
+chest      grid_south   378, 420               strip, row 0
+chest      grid_north   378, 2,450             strip, near the top of row 2
+========== ============ ====================== ==========================================
+
+The six groups of the top are 102 cells, 1,350 um2, which brings its starting
+utilization from 51.5% to 52.1%.
+
+Top placement
+-------------
+
+The top's own logic is placed in regions of the west strip during the global
+placement. The placer keeps other cells out of a region, so each region is
+sized from its own cells' area at 50% density, and the regions are released
+before repair, so that repair buffers, the reset tree and the strip's other
+cells are placed freely and legalization moves the region's cells no further
+than the nearest free sites.
+
+============== ===================================================================
+region         place
+============== ===================================================================
+core reset     the core reset synchronizer, the areas' release synchronizer and
+               ``fft_ready``, in a 30 by 40 um box at the strip's west edge beside
+               ``rst_n``
+APB reset      the APB and request synchronizers and the core reset flag, in a 40
+               by 40 um box at the north edge beside ``presetn``
+intake         the strip west of a 25 um band on the corridor side, centred on the
+               tone pins, round the core reset's box
+============== ===================================================================
+
+Regions for the replay control across the middle channel and for each area's
+crossbar outputs beside its partition's pins, both in the 25 um band on the
+corridor side, were tried (run record Release 1.2) and are not used: they
+drew the bank data and the replay select together at the middle boundary,
+whose crossings rose from about 560 to 855, Metal4 there to 111% of its
+tracks, and the routed setup slack fell to +0.38 ns. The replay control and
+the crossbar are left to the placer, which keeps them in the strip's east
+part.
+
+The synchronized core reset reaches the four partitions and 489 of the top's
+own loads, among them the areas' release synchronizer, which only times
+``fft_ready``. The second stage of the core synchronizer feeds the test-mode
+multiplexer, whose output is the core reset. It is distributed as a planned
+tree, built on the global placement before repair: a root buffer beside the
+multiplexer, one tap for each partition row on the corridor side at
+the row's middle, which drives that partition's ``rst_n``, and below each tap
+the row's loads in groups of at most eight in order of height, with one more
+level of groups where a tap would have more than seven. Repair may size these
+buffers and add repeaters to the long wires between the root and the taps.
+
+Corridor layers
+---------------
+
+The long vertical runs west of the partitions crossed the middle boundary 612
+times in release 1.1's route (446 and 543 at the other two). The usage report
+counts, at each boundary, the nets whose route guide crosses it on each
+vertical layer, against every track of that layer in the region: Metal2 and
+Metal4 have 143 tracks each over the strip and 231 each in the corridor, and
+TopMetal1 108 over the bank column, 20 over the strip and 33 in the corridor,
+straps included. By these counts 80% of Metal2 and Metal4 in the strip and
+the corridor is 598 nets. The outline's own sizing (section Top level) is
+stricter, since it leaves half of the strip's tracks to the cells and takes
+TopMetal1 net of its straps: 637 and 119 tracks, or 605 nets at 80%, so 612
+crossings are 81% by that rule, and the outline was sized with 592 from an
+earlier placement. Release 1.1's router put 21 of the middle boundary's nets
+on TopMetal1 and Metal4 carried 93% of its tracks in the corridor.
+
+Release 1.2 keeps the outline, so the crossings have to stay near release
+1.1's, and their share of each layer is set in global routing. The router
+fills Metal4 first, while Metal2 stays at 60 to 70%, so Metal4 loses 15% of
+its capacity west of the partitions on top of its global 10%, which leaves it
+76.5% of its tracks there and moves the excess to Metal2. ``make usage-chest``
+reports each layer at each boundary and fails above 80% on any layer of the
+strip and the corridor and on TopMetal1 over the bank column. A cut of 6% on
+Metal2 and 12% on Metal4 and TopMetal1 (80% of each) was tried as well and
+left Metal4 at 87%, since the router then overflowed Metal4 rather than climb
+to TopMetal1, which it keeps below 40% with either setting.
 
 Timing budgets
 ==============
