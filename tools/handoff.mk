@@ -194,3 +194,22 @@ check-handoff-bad:
 	@echo "read-back of $(HANDOFF_CONSTRAINTS_chest_func) as the hand-off file"
 	@$(call checks_must_fail,$(HANDOFF_BAD)/sdc_project.log,line [0-9]* uses .source.,\
 	  $(call handoff_check_sdc,chest,func,slow,$(HANDOFF_CONSTRAINTS_chest_func)))
+
+# the pins and outline of both levels against an earlier release's hand-off
+# views, and the comparison on a view with one pin moved
+PINS_PREVIOUS ?=
+.PHONY: check-pins-previous check-pins-bad
+check-pins-previous:
+	@test -n "$(PINS_PREVIOUS)" || { echo "check-pins-previous: PINS_PREVIOUS names no hand-off folder"; exit 1; }
+	@status=0; for view in chest/chest.lef area_est/area_est.lef; do \
+	  $(PYTHON_EXE) scripts/handoff/compare_pins.py $(PINS_PREVIOUS)/$$view $(HANDOFF)/$$view || status=1; \
+	done; exit $$status
+
+check-pins-bad:
+	@mkdir -p build/pins_bad
+	@awk '/^  PIN clk$$/ { pin = 1 } pin && /RECT/ && !moved { $$3 = $$3 - 0.42; $$5 = $$5 - 0.42; moved = 1 } { print }' \
+	  $(HANDOFF)/area_est/area_est.lef > build/pins_bad/area_est.lef
+	@if $(PYTHON_EXE) scripts/handoff/compare_pins.py $(HANDOFF)/area_est/area_est.lef build/pins_bad/area_est.lef \
+	  > build/pins_bad/compare.log 2>&1; then echo "check-pins-bad: a moved pin passed"; exit 1; fi
+	@grep -q 'pin clk differs' build/pins_bad/compare.log || { cat build/pins_bad/compare.log; exit 1; }
+	@echo "check-pins-bad: fails as it must: $$(head -n 1 build/pins_bad/compare.log)"
