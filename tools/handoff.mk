@@ -198,9 +198,9 @@ check-handoff-bad:
 # the pins and outline of both levels against an earlier release's hand-off
 # views, and the comparison on a view with one pin moved
 PINS_PREVIOUS ?=
-.PHONY: check-pins-previous check-pins-bad
-check-pins-previous:
-	@test -n "$(PINS_PREVIOUS)" || { echo "check-pins-previous: PINS_PREVIOUS names no hand-off folder"; exit 1; }
+.PHONY: compare-pins check-pins-bad
+compare-pins:
+	@test -n "$(PINS_PREVIOUS)" || { echo "compare-pins: PINS_PREVIOUS names no hand-off folder"; exit 1; }
 	@status=0; for view in chest/chest.lef area_est/area_est.lef; do \
 	  $(PYTHON_EXE) scripts/handoff/compare_pins.py $(PINS_PREVIOUS)/$$view $(HANDOFF)/$$view || status=1; \
 	done; exit $$status
