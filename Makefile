@@ -81,14 +81,15 @@ signoff: kit
 	@status=0; \
 	$(MAKE) --no-print-directory final-area_est || status=1; \
 	signoff run signoff/area_est.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory abstract-area_est final-chest usage-chest reset-chest || status=1; \
+	$(MAKE) --no-print-directory abstract-area_est final-chest || status=1; \
+	$(MAKE) -k --no-print-directory usage-chest reset-chest || status=1; \
 	signoff run signoff/chest.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory cell-list checks spares check-flat_timing check-port_clocks check-area_est check-chest \
 	  check-floorplan-bad-chest || status=1; \
 	$(MAKE) --no-print-directory check-reset_x \
 	  RESET_X_NETLIST="build/chest/final/chest.v build/area_est/final/area_est.v" || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) -k --no-print-directory check-handoff check-handoff-bad || status=1; \
+	$(MAKE) -k --no-print-directory check-handoff check-handoff-bad check-pins-bad || status=1; \
 	exit $$status
 
 # Hand-off views for chip integration, from the final layouts, the partition's

@@ -4,6 +4,15 @@
 # partition output drives gets one beside it.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
+
+# the core reset tree's nets take diodes too, so they are no longer held;
+# its buffers stay dont_touch
+foreach inst [$block getInsts] {
+  if {[string match reset_tree_* [$inst getName]]} {
+    [[$inst findITerm X] getNet] setDoNotTouch 0
+    [[$inst findITerm A] getNet] setDoNotTouch 0
+  }
+}
 set east_group [$block findGroup east_ports]
 
 proc guard {block diode group name iterm} {

@@ -51,6 +51,7 @@ export STRIP_REGIONS = intake
 # core reset tree, built before repair
 export PRE_RESIZE_TCL = $(ROOT)/flow/chest/pre_resize.tcl
 export RESET_TREE_SYNC = u_reset.u_core_sync.stage2*
+export RESET_TREE_ROOT = sg13g2_buf_16
 export RESET_TREE_TAP = sg13g2_buf_8
 export RESET_TREE_MID = sg13g2_buf_4
 export RESET_TREE_LEAF = sg13g2_buf_2
@@ -58,6 +59,11 @@ export RESET_TREE_LEAF = sg13g2_buf_2
 # The partitions' clock pins are balanced by the tree builder against the
 # insertion delay in their timing views; the banks take early branches.
 export CTS_EARLY_PINS = $(SRAM_CELL)/A_CLK
+
+# The intake beside bank 1 leaves its write data short paths into the bank,
+# and the banks' early branches are tuned again after routing, which took
+# 0.13 ns of hold from them at the slow corner with the common margin.
+export HOLD_SLACK_MARGIN = 0.15
 
 # partition pins get antenna diodes before the route
 export PRE_ROUTE_LEVEL_TCL = $(ROOT)/flow/chest/antenna_guard.tcl

@@ -2,8 +2,10 @@
 # before repair: a root buffer beside the synchronizer, one tap for each
 # partition row on the corridor side of the strip, which drives that
 # partition's rst_n, and below each tap the top's loads of that row in groups
-# of at most eight (the library's fanout limit). Repair may size the tree's
-# buffers and add repeaters to its long wires, and it builds nothing else on it.
+# of at most eight (the library's fanout limit). The tree's buffers and nets
+# are dont_touch, since repair otherwise moved loads between its branches and
+# strung fanout buffers along them, up to 20 deep; the nets are released
+# before the route, which puts antenna diodes on them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::fanout 8
@@ -143,11 +145,20 @@ for {set row 0} {$row < $row_count} {incr row} {
   utl::info FLW 965 "row $row: [llength $row_loads] top loads, [expr {$depth + 1}] levels below the tap"
 }
 
-set root [tree_buffer reset_tree_root $::env(RESET_TREE_TAP) [$sync_box xMax] [$sync_box yMax] $taps]
+set root [tree_buffer reset_tree_root $::env(RESET_TREE_ROOT) [$sync_box xMax] [$sync_box yMax] $taps]
 foreach iterm $loads {
   if {[$iterm getNet] eq $root_net} {
     utl::error FLW 966 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] was left on the core reset net"
   }
 }
 $root connect $root_net
-utl::info FLW 967 "core reset tree: root, [llength $taps] taps"
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match reset_tree_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 1
+    incr held
+  }
+}
+$root_net setDoNotTouch 1
+utl::info FLW 967 "core reset tree: root, [llength $taps] taps, $held buffers held"
