@@ -26,10 +26,11 @@ if {$root eq ""} {
 }
 
 # walk the nets from the synchronizer's output through buffers, inverters and
-# the test-mode mux; each other load ends a branch
+# the first multiplexer, the test-mode one; each other load ends a branch
 set levels {}
 set buffers 0
 set partitions {}
+set muxes 0
 set queue [list [list $root 0]]
 while {[llength $queue] > 0} {
   set queue [lassign $queue entry]
@@ -44,11 +45,14 @@ while {[llength $queue] > 0} {
     if {$pin in {SCD SCE}} {
       continue
     }
-    if {[regexp {_(buf|inv|mux2)_} $master] && $pin in {A A1}} {
+    if {[regexp {_(buf|inv|mux2)_} $master] && $pin in {A A0 A1}} {
       set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
-      if {[string match *mux2* $master] && $depth > 0} {
+      if {[string match *mux2* $master] && $muxes > 0} {
         dict incr levels $depth
         continue
+      }
+      if {[string match *mux2* $master]} {
+        incr muxes
       }
       if {![string match *mux2* $master]} {
         incr buffers
@@ -72,6 +76,11 @@ foreach depth [lsort -integer [dict keys $levels]] {
   puts [format "  %2d  %5d" $depth [dict get $levels $depth]]
 }
 puts "partition reset pins: [join [lsort $partitions] {, }]"
+
+set launch [get_pins "[[[$root getFirstOutput] getInst] getName]/CLK"]
+puts "recovery and removal of the core reset, from its synchronizer"
+report_checks -from $launch -path_delay max -format end -group_path_count 3
+report_checks -from $launch -path_delay min -format end -group_path_count 3
 
 puts "recovery (setup) and removal (hold) of the asynchronous resets"
 report_checks -path_group **async_default** -path_delay max -format end -group_path_count 5
