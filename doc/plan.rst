@@ -759,8 +759,9 @@ Release 1.1 engineering change
 
 Release 1.1 changes the pilot unit's handling of ended bursts, as described in
 the section Ended pilot bursts, and nothing else. It is made as a functional
-ECO on the routed layout of release 1.0: the RTL of release 1.0 stays as it
-is, and the change is a patch in ``eco/`` that the build applies to a copy.
+ECO on the routed layout of release 1.0: the RTL of release 1.0 stayed as it
+was, and the change was a patch that the build applied to a copy. Release 1.2
+takes the changed RTL as its own and lays it out again.
 
 In release 1.0 the pilot unit holds one ended burst at a time. It commits a
 good burst once its pipeline drains, or, when the next burst has started, nine
