@@ -1,19 +1,19 @@
 name,figure,value
 area_est,bench_cycles,187538
 area_est,bench_tones_per_kcycle,4000
-area_est,cell_area_um2,425865
+area_est,cell_area_um2,426061
 area_est,core_area_um2,1.19413e+06
 area_est,die_area_um2,1.20858e+06
-area_est,excepted_endpoints,1228
+area_est,excepted_endpoints,1232
 area_est,exceptions,8
-area_est,hold_slack_ns,0.11866
+area_est,hold_slack_ns,0.078126
 area_est,max_delays_ns,9.6
 area_est,period_ns,9.6
-area_est,power_mw,6.19704
-area_est,setup_slack_ns,1.53263
-area_est,synth_cells,21298
-area_est,timed_endpoints,13911
-area_est,wire_length_um,1.04093e+06
+area_est,power_mw,6.41758
+area_est,setup_slack_ns,1.49924
+area_est,synth_cells,21296
+area_est,timed_endpoints,13923
+area_est,wire_length_um,1.02727e+06
 area_est_eco,bench_cycles,187538
 area_est_eco,bench_tones_per_kcycle,4000
 area_est_eco,cell_area_um2,427035
@@ -31,19 +31,19 @@ area_est_eco,timed_endpoints,13923
 area_est_eco,wire_length_um,1.05922e+06
 chest,bench_cycles,187538
 chest,bench_tones_per_kcycle,4000
-chest,cell_area_um2,185869
+chest,cell_area_um2,188380
 chest,core_area_um2,6.77321e+06
 chest,die_area_um2,6.82159e+06
 chest,excepted_endpoints,482
 chest,exceptions,22
-chest,hold_slack_ns,0.04533
+chest,hold_slack_ns,0.020677
 chest,max_delays_ns,9.6
 chest,period_ns,9.6
-chest,power_mw,36.0027
-chest,setup_slack_ns,0.974183
+chest,power_mw,36.9686
+chest,setup_slack_ns,0.77199
 chest,synth_cells,4928
 chest,timed_endpoints,9501
-chest,wire_length_um,2.00724e+06
+chest,wire_length_um,2.21585e+06
 chest_eco,bench_cycles,187538
 chest_eco,bench_tones_per_kcycle,4000
 chest_eco,cell_area_um2,185869
