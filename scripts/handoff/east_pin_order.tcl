@@ -37,7 +37,7 @@ while {[gets $channel line] >= 0} {
       set name ""
     } elseif {$name ne "" && [regexp {\+ LAYER (\S+)} $line -> value]} {
       set layer $value
-    } elseif {$name ne "" && [regexp {\+ PLACED \( (-?\d+) (-?\d+) \)} $line -> x y]} {
+    } elseif {$name ne "" && [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $line -> x y]} {
       lappend pins [list $name $layer $x $y]
       set name ""
     }
