@@ -2,12 +2,13 @@
 Project checks
 ==============
 
-Sign-off measures most of the targets of ``chest`` and ``area_est``. Seven
+Sign-off measures most of the targets of ``chest`` and ``area_est``. Nine
 short checks of the project's own cover the rest: a four-state reset
 simulation, the hold-buffer share of cell area, a scan shift through every
 chain, the outline of each placed level, the spare cells of each level, flat
-timing across the hierarchy, and the clock-gate and reset watchers of the
-testbench. Each one exits with 1
+timing across the hierarchy, the corridor's use at each partition boundary,
+the pins against an earlier release, and the clock-gate and reset watchers
+of the testbench. Each one exits with 1
 on a miss and also when it cannot run, so a missing file, tool or report
 section, a line it cannot read, a crash or a time-out is never a pass. The
 scripts are in ``scripts/checks/``, the testbench of the reset check is
@@ -35,6 +36,14 @@ spares         final DEF, cell LEF              spares unused, tied and  both
 flat_timing    final netlists and SPEF of both  no negative setup or     ``chest`` with its four
                levels, Liberty, functional      hold slack               partitions
                constraints
+corridor_usage the top's route guide and        no layer of the strip or ``chest``
+               global route DEF                 corridor, nor TopMetal1
+                                                over the banks, above
+                                                80% of its tracks at a
+                                                boundary
+compare_pins   two LEF views of a level         equal outline, pin       both
+                                                names, directions,
+                                                layers and shapes
 watchers       RTL, the testbench and its       every gated clock edge   ``chest`` with its four
                twelve runs                      in its window, every     partitions
                                                 reset synchronizer
@@ -370,3 +379,24 @@ target                     runs
 ``bench-watch-bad``        the watchers on each patch in ``tests/cases/watch``,
                            which must fail with their expected message
 ========================== ===================================================
+
+Corridor use
+============
+
+``make usage-chest`` reads the top's global route guide and counts, at the
+middle of each channel between partition rows, the nets whose guide on a
+vertical layer crosses it, for each region (bank column with its halo, strip,
+corridor) and layer, against every track of that layer in the region. It
+fails above 80% on any layer of the strip and the corridor and on TopMetal1
+over the bank column; Metal2 and Metal4 over the banks are printed only,
+since the banks block them. ``make check-usage-bad`` must see it fail on a
+generated guide that fills the corridor's Metal4.
+
+Pins against an earlier release
+===============================
+
+``make compare-pins PINS_PREVIOUS=DIR`` compares each level's LEF view in the
+hand-off folder with the one in ``DIR``: the macro's size and origin, and each
+pin's direction, layers and shapes, supply pins included. It fails on any
+difference and on a pin that only one view has. ``make check-pins-bad`` must
+see it fail on a copy of the partition's view with ``clk`` moved by 0.42 um.

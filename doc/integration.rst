@@ -13,13 +13,13 @@ Views
 
 ``make signoff`` rebuilds every view from the repository, and ``make handoff``
 collects them into ``build/handoff/chest/`` and ``build/handoff/area_est/``.
-Only the east pin order is committed. The views are those of release 1.1:
-the partition's ECO layout (Hyrax-CHEST specification, section Release 1.1
-engineering change) and the top's release 1.0 layout with the ECO partition
-merged in and timed by its new abstract. The top's own cells, wires, pins and
-chains are those of release 1.0, so its DEF, netlist and east pin order are
-unchanged. Release 1.0's views can still be made by giving ``make handoff``
-release 1.0's files in its ``HANDOFF_`` make variables. The views of ``chest`` describe the
+Only the east pin order is committed. The views are those of release 1.2,
+which lays out both levels again with spare cells, inside release 1.1's
+outlines and with its pins and pin order, so the chip floorplan holds
+(``make compare-pins`` shows both levels' LEF views equal to release 1.1's in
+outline and pins). Releases 1.0 and 1.1 are rebuilt from their release
+commits (README, sections Release 1.0 and Release 1.1) and give their views
+the same way. The views of ``chest`` describe the
 whole block, and those of ``area_est`` are needed only to time or verify
 across the partition boundary.
 
@@ -51,6 +51,9 @@ partition abstract          ``area_est.lef``, ``area_est_slow.lib``,     the rou
                             ``area_est_typ.lib``, ``area_est_fast.lib``  corner a session
 east pin order              ``east_pin_order.txt``                       the final DEF of ``chest``, also committed
                                                                          as ``doc/east_pin_order.txt``
+spare cells                 ``spares.rpt`` of each level                 the spare report on the final DEF: each
+                                                                         group's box and cells by kind, and the
+                                                                         count and area of each kind
 cell-list reports           ``cell_list.rpt`` of each level, and         the cell-list script on the final netlist
                             ``cell_list_STAGE.rpt`` for each stage       and on every netlist that the flow writes,
                                                                          hold repair included
@@ -128,7 +131,9 @@ derate of the constraints to them, as an integrating timer does. At the table
 points the view was up to 3.3 ps later on maximum paths and earlier on
 minimum paths than full timing, which is pessimistic on both sides. On the
 revised outline the longest arcs, the scan outputs' 4 to 5.3 ns at the slow
-corner, differed by up to 5.7 ps, about 0.11% of the arc. The cause of this
+corner, differed by up to 5.7 ps, about 0.11% of the arc, and by up to 5.5
+ps on release 1.2's layout, where the flow, sign-off and the hand-off read
+one Liberty revision, so the revision is not its cause. The cause of this
 part was not found. The tolerance is therefore 4 ps, plus 0.2% of the arc,
 plus each arc's interpolation bound. A wrong derate (about 125 ps on a 2.5 ns
 arc) or a wrong arc lies far outside it.
@@ -290,25 +295,22 @@ Every flip-flop is a scan flip-flop on one of 20 chains, and no chain changes
 clock. In shift both clocks run at 40 ns (25 MHz), ``scan_en`` and
 ``test_mode`` are held at 1, and every clock gate is open. ``scan_in`` enters
 the west edge and ``scan_out`` leaves the east edge, with the same index for
-each chain. The lengths below are those of the release runs of both
-releases. Chains 0 to 15 are the four chains of each partition copy, chain
+each chain. Chains 0 to 15 are the four chains of each partition copy, chain
 ``4a + k`` being chain ``k`` of ``u_area<a>``, and every copy has the same
-lengths. The ECO of release 1.1 takes 14 flops out of the partition's chains
-and puts 16 in, each after the nearest chained flop, so that chain 1 grows by
-two. The top's chains are those of release 1.0.
+lengths. The spare flip-flops are in no chain.
 
-============== ================== ============ ============ =====
-index          flops of           length, 1.0  length, 1.1  clock
-============== ================== ============ ============ =====
-``4a``         ``u_area<a>``      769          769          clk
-``4a + 1``     ``u_area<a>``      768          770          clk
-``4a + 2``     ``u_area<a>``      768          768          clk
-``4a + 3``     ``u_area<a>``      769          769          clk
-16             ``chest``          506          506          clk
-17             ``chest``          503          503          clk
-18             ``chest``          503          503          clk
-19             ``chest``          86           86           pclk
-============== ================== ============ ============ =====
+============== ================== ============ ============ ============ =====
+index          flops of           length, 1.0  length, 1.1  length, 1.2  clock
+============== ================== ============ ============ ============ =====
+``4a``         ``u_area<a>``      769          769          769          clk
+``4a + 1``     ``u_area<a>``      768          770          769          clk
+``4a + 2``     ``u_area<a>``      768          768          769          clk
+``4a + 3``     ``u_area<a>``      769          769          769          clk
+16             ``chest``          506          506          506          clk
+17             ``chest``          503          503          503          clk
+18             ``chest``          503          503          503          clk
+19             ``chest``          86           86           86           pclk
+============== ================== ============ ============ ============ =====
 
 The order of the flops in each chain, from its scan input, is in the chain
 list that the layout flow writes beside each level's results
@@ -360,10 +362,13 @@ Known weaknesses
      - Release 1.1 commits every ended burst in order at any spacing. With
        release 1.0, bursts must start at least 5,000 ``clk`` cycles apart, as
        the FFT keeps them.
-   * - Neither level has spare cells, so no change can be made in metal
-       alone, on release 1.0 or on release 1.1.
-     - A change of function is a functional ECO that places and routes new
-       cells, as release 1.1 is.
+   * - Release 1.2's spare cells are three groups in the partition and six at
+       the top (``spares.rpt``). A spare flip-flop's clock, reset, data, scan
+       enable and scan input are tied low.
+     - A metal-only fix in the partition is limited to one flip-flop and eleven
+       gates at each of three places. A fix that uses a spare flip-flop must
+       splice it into a chain and take its clock from the branch of the logic
+       that it joins.
    * - Sign-off feeds each level's IR drop at its own top supply layer.
      - Chip level must confirm that its grid keeps the top within 1.5%.
    * - The equivalence job that leaves ``test_mode`` free does not look for
@@ -397,18 +402,21 @@ Known weaknesses
      - Chip-level constraints must keep the bound from the functional
        constraints.
    * - The Liberty view's arcs differ from full timing by up to 0.11% on the
-       longest arcs, for a reason not found.
+       longest arcs (5.5 ps on release 1.2), for a reason not found.
      - The read-back allows 4 ps plus 0.2% of the arc.
    * - The hand-off constraints are resolved in the router's timer with the
-       kit's Liberty views. Sign-off's timer reads the flow platform's
-       Liberty files, of an earlier revision, and times an output against the
-       late arrival at the reference register, without a credit.
-     - On the release 1.0 layouts every output's slack with the hand-off
-       constraints was 2 to 207 ps below sign-off's.
+       restricted Liberty views, which sign-off now reads too. Sign-off times
+       an output against the late arrival at the reference register, without
+       a credit.
+     - On release 1.0's layouts every output's slack with the hand-off
+       constraints was 2 to 207 ps below sign-off's; release 1.2's were not
+       compared.
    * - Neither level is filled with metal or active shapes, and the block's
        density was not checked. The corridor (x 424.96 to 536.16 um, the
        whole core height) has no Activ, GatPoly or Metal1.
      - Chip integration must fill the block and check density.
-   * - The top's core reset reaches its registers through a chain of about 45
-       repair buffers from synchronizers near the north end.
-     - Functional recovery keeps +1.71 ns at the slow corner.
+   * - The top's core reset is a planned tree of four taps from
+       synchronizers beside ``rst_n``; with the route's repeaters its loads lie
+       5 to 15 cells from the synchronizer.
+     - Recovery from the core synchronizer keeps +5.49 ns and removal
+       +1.70 ns at the slow corner, +7.60 and +0.68 ns at the fast corner.

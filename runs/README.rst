@@ -33,6 +33,12 @@ eco-2         area_est  ECO, final  +1.469  0     +0.116  n/a       0     427,03
 eco-2         chest     ECO, final  +0.974  0     +0.045  n/a       0     185,869   eco.rst
 release-3     area_est  ECO, final  +1.469  0     +0.116  n/a       0     427,035   release_1_1.rst
 release-3     chest     ECO, final  +0.974  0     +0.045  n/a       0     185,869   release_1_1.rst
+try-2         chest     final       +0.38   0     n/a     27,511    0     n/a       release_1_2.rst
+try-5         chest     final       +1.01   0     +0.01   3,210     0     n/a       release_1_2.rst
+try-6         chest     final       +0.772  0     +0.021  3,830     0     188,380   release_1_2.rst
+try-9         chest     det. route  n/a     n/a   n/a     3,921     12199 n/a       release_1_2.rst
+release-4     area_est  final       +1.499  0     +0.078  n/a       0     426,061   release_1_2.rst
+release-4     chest     final       +0.772  0     +0.021  3,830     0     188,380   release_1_2.rst
 ============= ========= =========== ======= ===== ======= ========= ===== ========= ================
 
 Synthesis slack is the tool's own figure with ideal clocks and no repair;
@@ -45,6 +51,10 @@ revised outline, ``release-2`` the build of release 1.0. The ``eco-`` rows
 are the ECO of release 1.1 on release 1.0's routed layouts: ``eco-1`` failed
 the bench and its figures are the flow's own timing report, ``eco-2`` is
 signed off, and ``release-3`` is the clean build of release 1.1. The ECO routes only the touched nets incrementally and the top
-is not routed again, so neither has an overflow figure of its own.
+is not routed again, so neither has an overflow figure of its own. The
+``try-`` rows are layouts of release 1.2's top (its table of tries in
+``release_1_2.rst``, slack from the flow's own reports but for ``try-6``,
+whose sign-off run recorded ``signoff.csv``), and ``release-4`` is the
+release build of release 1.2.
 Sign-off figures are in ``signoff.csv``, and short excerpts of the reports in
 ``signoff_*.txt``.
