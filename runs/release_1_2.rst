@@ -242,12 +242,12 @@ The hand-off constraints give every port the slack of the committed
 constraints within 2 fs. The output slacks of the hand-off files were not
 compared with sign-off's own in this release.
 
-``make test`` passed on a clean clone of commit 15b7cf3 through ``.ci/run``
-with an empty ``HOME`` in 1,266 s (21 minutes), while the chest's sign-off
-ran on 8 threads and the release build's flow started beside it; the two
-sign-off runs of the RTL and bench took about 7.5 minutes each of it. It was
-not timed on an idle machine, so whether it keeps the 20-minute aim there is
-not measured.
+``make test`` passed through ``.ci/run`` with an empty ``HOME`` on a clean
+clone of commit 15b7cf3 in 1,266 s while other runs shared the machine, and
+on a clean clone of commit 60e22cf on an idle machine in 1,279 s (21.3
+minutes), past the 20-minute aim. The mutants of the two sign-off runs of the
+RTL and bench take 372 s and 391 s of it, and the rest of ``make test``
+about 8 minutes.
 
 What was run and what was not
 =============================
