@@ -73,12 +73,18 @@ export PRE_ROUTE_LEVEL_TCL = $(ROOT)/flow/chest/antenna_guard.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export POST_DETAIL_ROUTE_TCL = $(ROOT)/flow/chest/post_detail_route.tcl
+# The banks' early branches are tuned again on the routed clock, which moves
+# their clock pins and can take hold from the intake's write data into bank
+# 1 at the slow corner (0.04 ns short once); hold is repaired once more
+# after that, on the extracted routes, at both corners (post_detail_route.tcl).
+export ROUTED_HOLD_MARGIN = 0.05
 
-# routing; Metal2 in the strip is held back by 30% for the cells' pins, in the
-# corridor and the banks' halo by 15%
+# routing; Metal2 is held back by 15% for the cells' pins. The router fills
+# Metal4 up to its capacity first and leaves Metal2 room, so Metal4 west of
+# the partitions (strip and corridor) is set at 0.9 x 0.85 of its tracks.
+# Metal2 over the strip keeps the common 15%: a further 18% there pushed the
+# long vertical runs into the corridor, whose Metal4 then carried 81% of its
+# tracks at the upper boundary, while the strip's Metal2 stayed near 60%.
 export MAX_ROUTING_LAYER = TopMetal1
 export ROUTING_ADJUSTMENTS = Metal2 0.15 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
-export STRIP_ADJUSTMENTS = Metal2 0.18
-# Metal4 west of the partitions at 0.9 x 0.85 of its tracks, so that the
-# router moves vertical runs to Metal2, which it left at 60 to 70%
 export CORRIDOR_ADJUSTMENTS = Metal4 0.15

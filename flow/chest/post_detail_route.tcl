@@ -21,6 +21,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 remove_fillers
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Hold once more, at both corners: the banks' branches tuned again on the
+# routed clock above move their clock pins after the last hold repair.
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
 
 # new and resized cells are placed with all others held
 set changed {}
