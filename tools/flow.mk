@@ -215,7 +215,7 @@ route-chest: $(call flow_results,chest)/3_place.odb
 	  ROUTE_SDC=$(call flow_results,chest)/3_place.sdc ROUTE_OUT=build/chest/route PLATFORM_DIR=$(PLATFORM_DIR) \
 	  FASTROUTE_TCL=flow/layers.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	  ROUTING_ADJUSTMENTS="$$(sed -n 's/^export ROUTING_ADJUSTMENTS = //p' flow/chest/config.mk)" \
-	  STRIP_ADJUSTMENTS="$$(sed -n 's/^export STRIP_ADJUSTMENTS = //p' flow/chest/config.mk)" \
+	  CORRIDOR_ADJUSTMENTS="$$(sed -n 's/^export CORRIDOR_ADJUSTMENTS = //p' flow/chest/config.mk)" \
 	  CORRIDOR="$$(sed -n 's/^export CORRIDOR = //p' flow/chest/config.mk)" \
 	  MACRO_HALO="$$(sed -n 's/^export MACRO_HALO = //p' flow/chest/config.mk)" SRAM_CELL=$(PNR_SRAM_CELL) \
 	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/global_route.tcl > build/chest/route/route.log
