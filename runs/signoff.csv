@@ -31,19 +31,19 @@ area_est_eco,timed_endpoints,13923
 area_est_eco,wire_length_um,1.05922e+06
 chest,bench_cycles,187538
 chest,bench_tones_per_kcycle,4000
-chest,cell_area_um2,188380
+chest,cell_area_um2,186727
 chest,core_area_um2,6.77321e+06
 chest,die_area_um2,6.82159e+06
 chest,excepted_endpoints,482
 chest,exceptions,22
-chest,hold_slack_ns,0.020677
+chest,hold_slack_ns,0.065157
 chest,max_delays_ns,9.6
 chest,period_ns,9.6
-chest,power_mw,36.9686
-chest,setup_slack_ns,0.77199
+chest,power_mw,36.9285
+chest,setup_slack_ns,0.413945
 chest,synth_cells,4928
 chest,timed_endpoints,9501
-chest,wire_length_um,2.21585e+06
+chest,wire_length_um,2.17292e+06
 chest_eco,bench_cycles,187538
 chest_eco,bench_tones_per_kcycle,4000
 chest_eco,cell_area_um2,185869
