@@ -213,3 +213,17 @@ check-pins-bad:
 	  > build/pins_bad/compare.log 2>&1; then echo "check-pins-bad: a moved pin passed"; exit 1; fi
 	@grep -q 'pin clk differs' build/pins_bad/compare.log || { cat build/pins_bad/compare.log; exit 1; }
 	@echo "check-pins-bad: fails as it must: $$(head -n 1 build/pins_bad/compare.log)"
+
+# output slacks of the hand-off constraints (their read-back tables) against
+# sign-off's own timing of the same level, mode and corner
+SLACKS_SIGNOFF ?= build/signoff
+.PHONY: compare-slacks
+compare-slacks:
+	@mkdir -p $(HANDOFF_CHECK)/slacks
+	@status=0; for level in $(HANDOFF_SDC_LEVELS); do for mode in $(HANDOFF_SDC_MODES); do for corner in slow fast; do \
+	  name=$$(case $$corner in slow) echo $(handoff_corner_slow);; fast) echo $(handoff_corner_fast);; esac); \
+	  $(PYTHON_EXE) scripts/handoff/compare_slacks.py $(SLACKS_SIGNOFF)/$$level/timing/$$mode/$$name/sta.tsv \
+	    $(HANDOFF_CHECK)/sdc/$${level}_$${mode}_$${corner}.slacks > $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt \
+	    || { status=1; tail -n 3 $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt; }; \
+	  echo "$${level} $${mode} $${corner}: $$(grep '^max:' $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt); $$(grep '^min:' $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt)"; \
+	done; done; done; exit $$status
