@@ -240,9 +240,13 @@ release's layout.
      - ``make route-chest`` did not pass the strip's Metal2 adjustment to the
        trial route, which then held the strip at 15% instead of 30%.
      - low
-     - The target passes the strip, corridor and halo settings of the top.
-     - The trial route's Metal2 resource, 172,225 tracks over gcell edges as
-       in the flow's global route of the release run.
+     - The target passes the top's layer settings west of the partitions from
+       its configuration: the strip's Metal2 cut while the top had one, and
+       the Metal4 cut west of the partitions since release 1.2 took the
+       Metal2 cut off (the Metal4 cut was not passed before that).
+     - The trial route's resources, 185,976 on Metal2 and 195,081 on Metal4
+       over gcell edges, equal the flow's global route of release 1.2's
+       layout (runs/release_1_2.rst).
    * - R22
      - The floorplan check passed a top with rows in its corridor, because it
        counted only the cells there.

@@ -669,9 +669,13 @@ crossbar outputs beside its partition's pins, both in the 25 um band on the
 corridor side, were tried (run record Release 1.2) and are not used: they
 drew the bank data and the replay select together at the middle boundary,
 whose crossings rose from about 560 to 855, Metal4 there to 111% of its
-tracks, and the routed setup slack fell to +0.38 ns. The replay control and
-the crossbar are left to the placer, which keeps them in the strip's east
-part.
+tracks, and the routed setup slack fell to +0.38 ns. A region for area 3's
+crossbar outputs alone, just below the upper boundary, raised that
+boundary's crossings from 507 to 530, since the other areas' bit slices
+stayed spread over the strip; with a second region for the global registers
+beside the bridge the upper boundary fell to 471 but the lower one rose from
+496 to 544 (tries 11 and 12). The replay control and the crossbar are left
+to the placer, which keeps them in the strip's east part.
 
 The synchronized core reset reaches the four partitions and 489 of the top's
 own loads, among them the areas' release synchronizer, which only times
@@ -702,15 +706,36 @@ earlier placement. Release 1.1's router put 21 of the middle boundary's nets
 on TopMetal1 and Metal4 carried 93% of its tracks in the corridor.
 
 Release 1.2 keeps the outline, so the crossings have to stay near release
-1.1's, and their share of each layer is set in global routing. The router
-fills Metal4 first, while Metal2 stays at 60 to 70%, so Metal4 loses 15% of
-its capacity west of the partitions on top of its global 10%, which leaves it
-76.5% of its tracks there and moves the excess to Metal2. ``make usage-chest``
+1.1's, and their share of each layer is set in global routing. At each of the
+three boundaries about 500 nets cross west of the partitions: the bank data
+into the crossbar and its outputs (about 260 at the middle and upper
+boundaries, which is the least that per-area multiplexers allow at the
+middle), the register bus and the read data of the areas and the global
+registers (150 to 190), and the intake's and the replay control's traffic to
+the banks. That is about 70% of the 748 Metal2 and Metal4 tracks of the
+strip and the corridor, so the plan is a balance between the two regions and
+the two layers rather than more tracks.
+
+The router fills Metal4 up to its capacity first and leaves Metal2 room.
+Metal4 west of the partitions (the bank column, the strip and the corridor)
+therefore keeps 0.9 x 0.85 of its tracks, 76.5%, and Metal2 keeps the top's
+common 85% everywhere, the strip included. Metal2 over the strip was once cut
+by a further 18% for the cells' pins; that moved the long runs from the strip
+into the corridor, whose Metal4 then carried 81% of its tracks at the upper
+boundary while the strip's Metal2 stayed near 60%. Without that cut the strip
+takes its share, and the detailed route stayed clean. ``make usage-chest``
 reports each layer at each boundary and fails above 80% on any layer of the
-strip and the corridor and on TopMetal1 over the bank column. A cut of 6% on
-Metal2 and 12% on Metal4 and TopMetal1 (80% of each) was tried as well and
-left Metal4 at 87%, since the router then overflowed Metal4 rather than climb
-to TopMetal1, which it keeps below 40% with either setting.
+strip and the corridor and on TopMetal1 over the bank column.
+
+TopMetal1 is left to the router, which keeps it at 30 to 40% in the strip and
+the corridor and below 15% over the bank column. Runs that were given
+TopMetal1 by name crowded it beyond its tracks in detailed routing, also with
+the corridor's straps taken out (run record Release 1.2, tries 8 to 10).
+Regions for area 3's crossbar outputs below the upper boundary and for the
+global registers beside the bridge moved crossings from one boundary to
+another rather than lowering them (tries 11 and 12). Neither is used. With
+the Metal2 cut taken off, the largest use of any layer at any boundary is
+75% (the corridor's Metal4 at the lower boundary).
 
 Timing budgets
 ==============
