@@ -39,6 +39,11 @@ try-6         chest     final       +0.772  0     +0.021  3,830     0     188,38
 try-9         chest     det. route  n/a     n/a   n/a     3,921     12199 n/a       release_1_2.rst
 release-4     area_est  final       +1.499  0     +0.078  n/a       0     426,061   release_1_2.rst
 release-4     chest     final       +0.772  0     +0.021  3,830     0     188,380   release_1_2.rst
+try-15        chest     final       +0.55   0     +0.09   5,505     0     n/a       release_1_2.rst
+try-16        chest     final       +0.61   0     +0.07   4,614     0     n/a       release_1_2.rst
+try-17        chest     final       +0.414  0     +0.065  3,959     0     186,727   release_1_2.rst
+release-5     area_est  final       +1.499  0     +0.078  n/a       0     426,061   release_1_2.rst
+release-5     chest     final       +0.414  0     +0.065  3,959     0     186,727   release_1_2.rst
 ============= ========= =========== ======= ===== ======= ========= ===== ========= ================
 
 Synthesis slack is the tool's own figure with ideal clocks and no repair;
@@ -54,7 +59,8 @@ signed off, and ``release-3`` is the clean build of release 1.1. The ECO routes 
 is not routed again, so neither has an overflow figure of its own. The
 ``try-`` rows are layouts of release 1.2's top (its table of tries in
 ``release_1_2.rst``, slack from the flow's own reports but for ``try-6``,
-whose sign-off run recorded ``signoff.csv``), and ``release-4`` is the
-release build of release 1.2.
+and ``try-17``, whose sign-off runs recorded ``signoff.csv``). ``release-4``
+is the first release build of release 1.2, whose corridor missed the 80%
+rule, and ``release-5`` the release build of its final layout (try 17).
 Sign-off figures are in ``signoff.csv``, and short excerpts of the reports in
 ``signoff_*.txt``.
