@@ -400,3 +400,15 @@ hand-off folder with the one in ``DIR``: the macro's size and origin, and each
 pin's direction, layers and shapes, supply pins included. It fails on any
 difference and on a pin that only one view has. ``make check-pins-bad`` must
 see it fail on a copy of the partition's view with ``clk`` moved by 0.42 um.
+
+Output slacks of the hand-off constraints
+=========================================
+
+``make compare-slacks`` is a report, not a check with a bar. For each level,
+mode and the slow and fast corners it reads sign-off's timing table and the
+port slacks of the hand-off read-back, and prints each output's setup and
+hold slack from both with their difference, then the range of the
+differences. It fails when a file is missing or a line is not understood, or
+when an output has a slack in one file and not in the other. Run by hand on
+release 1.2's release build with ``comb_data[5]`` taken out of the
+partition's hand-off table, it failed on that port with exit 1.

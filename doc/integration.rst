@@ -131,7 +131,7 @@ derate of the constraints to them, as an integrating timer does. At the table
 points the view was up to 3.3 ps later on maximum paths and earlier on
 minimum paths than full timing, which is pessimistic on both sides. On the
 revised outline the longest arcs, the scan outputs' 4 to 5.3 ns at the slow
-corner, differed by up to 5.7 ps, about 0.11% of the arc, and by up to 5.5
+corner, differed by up to 5.7 ps, about 0.11% of the arc, and by up to 5.0
 ps on release 1.2's layout, where the flow, sign-off and the hand-off read
 one Liberty revision, so the revision is not its cause. The cause of this
 part was not found. The tolerance is therefore 4 ps, plus 0.2% of the arc,
@@ -234,34 +234,34 @@ and on a clock without a port register. ``make check-port_clocks-bad`` runs
 it on a copy of the top's netlist without ``pclk``
 (``tests/cases/port_clocks/no_pclk.sed``), where it must fail.
 
-The figures below were measured by ``make check-port_clocks`` in the release
-run of commit d8e3dc9 (``runs/release.rst``), on the final netlists with
-their antenna diodes and the parasitics of their sign-off extraction. Latency
-is in ns, and skew is the maximum less the minimum.
+The figures below were measured by ``make check-port_clocks`` in release
+1.2's release build (``release-5``, run record Release 1.2), on the final
+netlists with their antenna diodes and the parasitics of their sign-off
+extraction. Latency is in ns, and skew is the maximum less the minimum.
 
 =================== ====== ================ ====== ====== ====== ====== ======
 corner              clock  registers        count  min    mean   max    skew
 =================== ====== ================ ====== ====== ====== ====== ======
-``slow_1p08V_125C`` clk    port registers   329    2.059  2.149  2.208  0.149
-``slow_1p08V_125C`` clk    top's own        1512   2.034  2.091  2.235  0.202
-``slow_1p08V_125C`` clk    all              13808  2.034  2.148  2.235  0.202
-``slow_1p08V_125C`` pclk   port registers   78     0.365  0.373  0.386  0.021
-``slow_1p08V_125C`` pclk   all (top's own)  86     0.365  0.374  0.387  0.021
-``typ_1p20V_25C``   clk    port registers   329    1.290  1.374  1.434  0.145
-``typ_1p20V_25C``   clk    top's own        1512   1.278  1.315  1.415  0.138
-``typ_1p20V_25C``   clk    all              13808  1.278  1.384  1.435  0.158
-``typ_1p20V_25C``   pclk   port registers   78     0.231  0.235  0.243  0.012
-``typ_1p20V_25C``   pclk   all (top's own)  86     0.231  0.235  0.243  0.013
-``fast_1p32V_m40C`` clk    port registers   329    0.855  0.929  0.992  0.138
-``fast_1p32V_m40C`` clk    top's own        1512   0.843  0.875  0.950  0.107
-``fast_1p32V_m40C`` clk    all              13808  0.843  0.938  0.993  0.149
-``fast_1p32V_m40C`` pclk   port registers   78     0.154  0.157  0.162  0.008
-``fast_1p32V_m40C`` pclk   all (top's own)  86     0.153  0.157  0.162  0.009
+``slow_1p08V_125C`` clk    port registers   329    2.159  2.242  2.301  0.143
+``slow_1p08V_125C`` clk    top's own        1512   2.195  2.221  2.406  0.211
+``slow_1p08V_125C`` clk    all              13816  2.138  2.224  2.406  0.267
+``slow_1p08V_125C`` pclk   port registers   78     0.467  0.472  0.476  0.008
+``slow_1p08V_125C`` pclk   all (top's own)  86     0.467  0.472  0.476  0.008
+``typ_1p20V_25C``   clk    port registers   329    1.376  1.423  1.462  0.087
+``typ_1p20V_25C``   clk    top's own        1512   1.369  1.405  1.549  0.180
+``typ_1p20V_25C``   clk    all              13816  1.369  1.419  1.549  0.180
+``typ_1p20V_25C``   pclk   port registers   78     0.292  0.296  0.299  0.007
+``typ_1p20V_25C``   pclk   all (top's own)  86     0.292  0.296  0.299  0.007
+``fast_1p32V_m40C`` clk    port registers   329    0.911  0.954  0.983  0.072
+``fast_1p32V_m40C`` clk    top's own        1512   0.894  0.940  1.056  0.162
+``fast_1p32V_m40C`` clk    all              13816  0.894  0.953  1.056  0.162
+``fast_1p32V_m40C`` pclk   port registers   78     0.196  0.199  0.202  0.006
+``fast_1p32V_m40C`` pclk   all (top's own)  86     0.196  0.199  0.202  0.006
 =================== ====== ================ ====== ====== ====== ====== ======
 
-At the slow corner the 76 registers of the FFT link lie at 2.059 to 2.107 ns
+At the slow corner the 76 registers of the FFT link lie at 2.199 to 2.222 ns
 and the 216 output registers of the ``comb*`` ports, which are inside the
-partitions, at 2.141 to 2.197 ns.
+partitions, at 2.169 to 2.301 ns.
 
 Resets
 ======
@@ -402,21 +402,26 @@ Known weaknesses
      - Chip-level constraints must keep the bound from the functional
        constraints.
    * - The Liberty view's arcs differ from full timing by up to 0.11% on the
-       longest arcs (5.5 ps on release 1.2), for a reason not found.
+       longest arcs (5.0 ps on release 1.2), for a reason not found.
      - The read-back allows 4 ps plus 0.2% of the arc.
    * - The hand-off constraints are resolved in the router's timer with the
        restricted Liberty views, which sign-off now reads too. Sign-off times
        an output against the late arrival at the reference register, without
        a credit.
-     - On release 1.0's layouts every output's slack with the hand-off
-       constraints was 2 to 207 ps below sign-off's; release 1.2's were not
-       compared.
+     - No output's slack with the hand-off constraints is more than 0.4 ps
+       above sign-off's (``make compare-slacks``). In release 1.2's release
+       build, at the slow corner, the top's ``comb*`` outputs are 176 to 208
+       ps below, ``scan_out`` 37 to 207 ps, ``fft_ready`` 126 to 131 ps and
+       the APB outputs up to 38 ps, at the fast corner all are at most 101 ps
+       below, and the partition's outputs are up to 147 ps below. With one
+       Liberty revision on both sides the difference is as large as on
+       release 1.0 (2 to 207 ps), so it does not come from the revision.
    * - Neither level is filled with metal or active shapes, and the block's
        density was not checked. The corridor (x 424.96 to 536.16 um, the
        whole core height) has no Activ, GatPoly or Metal1.
      - Chip integration must fill the block and check density.
    * - The top's core reset is a planned tree of four taps from
        synchronizers beside ``rst_n``; with the route's repeaters its loads lie
-       5 to 15 cells from the synchronizer.
-     - Recovery from the core synchronizer keeps +5.49 ns and removal
-       +1.70 ns at the slow corner, +7.60 and +0.68 ns at the fast corner.
+       4 to 14 cells from the synchronizer.
+     - Recovery from the core synchronizer keeps +5.57 ns and removal
+       +1.50 ns at the slow corner, +7.68 and +0.59 ns at the fast corner.
