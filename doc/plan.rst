@@ -675,7 +675,9 @@ boundary's crossings from 507 to 530, since the other areas' bit slices
 stayed spread over the strip; with a second region for the global registers
 beside the bridge the upper boundary fell to 471 but the lower one rose from
 496 to 544 (tries 11 and 12). The replay control and the crossbar are left
-to the placer, which keeps them in the strip's east part.
+to the placer, which spreads them over the strip's width: in release 1.2's
+layout a third of the crossbar's cells and a quarter of the replay
+control's lie in the 25 um band on the corridor side.
 
 The synchronized core reset reaches the four partitions and 489 of the top's
 own loads, among them the areas' release synchronizer, which only times
