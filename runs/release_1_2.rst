@@ -329,11 +329,12 @@ which read only pins marked PLACED, and was completed from commit c9e6b75,
 which changed only that script.
 
 ``make test`` ran in continuous integration on commit 4585e50 in 1,183 s,
-within the 20-minute aim, and on a clean clone of commit 60e22cf on an idle
-machine in 1,279 s (21.3 minutes). The mutants of the two sign-off runs of
-the RTL and bench take 372 s and 391 s of it. Of what ``make test`` runs,
-release 1.2's later commits change only the shared layer script, in a part
-that the partition never used.
+within the 20-minute aim. Through ``.ci/run`` with an empty ``HOME`` it took
+1,279 s (21.3 minutes) on a clean clone of commit 60e22cf, and 630 s on a
+clean clone of commit 5b871d3 on the machine of the release build, whose
+mutant runs took 173 s and 223 s (372 s and 391 s before). Of what ``make
+test`` runs, release 1.2's later commits change only the shared layer script,
+in a part that the partition never used.
 
 What was run and what was not
 =============================
@@ -349,8 +350,11 @@ partition's own run, where M3.d found none. The merged shape there measures
 0.1449 um2 in the top's GDS, above the rule's 0.144 um2, and partition 0's
 copy is not marked; why the deck marks the other three was not found.
 
-The stricter antenna deck was not run on the top's GDS in this release. The
-Murphi models were not run, since release 1.2 changes neither the link nor
+The stricter copy of the kit's antenna deck that sign-off's notes give for
+this kit, which does not count a driver that only a higher metal joins, ran
+by hand on the top's final GDS from the release build, in 541 s, and found
+no marker in its 31 rules.
+The Murphi models were not run, since release 1.2 changes neither the link nor
 the bridge. ``make prove-mutants`` and ``make bench-disable-bad`` ran on the
 development tree, not in the release build. Neither level is filled, and
 density was not checked.
