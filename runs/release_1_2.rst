@@ -213,8 +213,16 @@ chest (1.1)     setup, slow, shift +2.298 ns    +2.235 ns    -0.063
 The flow repaired against the restricted views all along, so its last slack
 and sign-off's now agree more closely. The top's two hold-buffer figures do
 not come from the Liberty files: the flow's netlist (1.31% in release 1.0,
-3.99% in release 1.2) has no antenna diodes, and the final netlist (1.27%,
+3.99% in ``release-4``) has no antenna diodes, and the final netlist (1.27%,
 3.88%) counts its 945 diodes in the cell area.
+
+The partition's timing views, which the top's flow and sign-off read, are
+written one corner a session (``make abstract-area_est``), since with several
+corners loaded the fast view would take the slow corner's clock-to-output.
+In release 1.2's release build the smallest table value of each of the 360
+clock-to-output arcs lies between 1.62 and 2.89 ns in the slow view, 1.06
+and 1.87 ns in the typical one and 0.74 and 1.28 ns in the fast one.
+
 Release 1.2 against release 1.1
 ===============================
 
