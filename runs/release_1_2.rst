@@ -4,10 +4,10 @@ Release 1.2
 
 Release 1.2 lays out release 1.1's function again at both levels, with spare
 cells, the top's reset and intake placed by region, the core reset as a
-planned tree and one set of timing views, inside release 1.1's outlines and
-pins (Hyrax-CHEST specification, sections Spare cells, Top placement and
-Corridor layers). The builds ran on a machine of 15 cores and 48 GB, the flow
-on 8 threads.
+planned tree, a layer plan for the corridor and one set of timing views,
+inside release 1.1's outlines and pins (Hyrax-CHEST specification, sections
+Spare cells, Top placement and Corridor layers). The builds ran on machines
+of 15 cores and 48 GB, the flow on 8 threads.
 
 Top placement and corridor tries
 ================================
@@ -91,9 +91,9 @@ every layer at 75% or less, with a clean detailed route. A region setting of
 0 (try 16) did not give the same route as no setting (try 17).
 
 Tries 15 and 16 missed hold at the slow corner in the router's final
-timing, from ``u_intake.bus_data`` into bank 1's ``A_DIN`` as in try 6: the
-banks' early branches are tuned again on the routed clock after the last hold
-repair. Try 17 therefore repairs hold once more on the extracted routes after
+timing, from ``u_intake.bus_data`` into bank 1's ``A_DIN``, the path that
+set try 6's hold margin: the banks' early branches are tuned again on the
+routed clock after the last hold repair. Try 17 therefore repairs hold once more on the extracted routes after
 that tuning, at both corners with a margin of 0.05 ns. It found 3 endpoints
 below the margin and added 38 buffers, and its slow-corner hold in the
 router's timing is +0.16 ns. Its setup slack there is +0.45 ns (bank 2's read
