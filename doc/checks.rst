@@ -412,3 +412,9 @@ differences. It fails when a file is missing or a line is not understood, or
 when an output has a slack in one file and not in the other. Run by hand on
 release 1.2's release build with ``comb_data[5]`` taken out of the
 partition's hand-off table, it failed on that port with exit 1.
+
+The hand-off slacks are expected to lie below sign-off's by the reference
+register's arrival window less each output's credit, as the integration
+notes derive in section Output slacks against sign-off. A hand-off slack
+more than a few picoseconds above sign-off's therefore points to a fault in
+the hand-off constraints.

@@ -89,11 +89,12 @@ file sources anything or tests a flow variable.
 Every port delay is written as a number against the ideal clock edge. It is
 the committed delay plus the reference register's clock arrival, late for an
 input's setup and early for its hold, and subtracted, early for an output's
-setup and late for its hold. The timer also credits a path to an output with
-the clock path that its launching register shares with the reference
-register, which a plain delay cannot express. Each output's delay therefore
-includes the credit of its worst path (0.093 ns on the partition's ``comb_*``
-ports at the slow corner), and the delays of an interface can differ by port.
+setup and late for its hold. The router's timer also credits a path to an
+output with the clock path that its launching register shares with the
+reference register, which a plain delay cannot express. Each output's delay
+therefore includes the credit of its worst path (0.059 ns on the partition's
+``comb_*`` ports at the slow corner in release 1.2's release build), and the
+delays of an interface can differ by port.
 Inputs receive no such credit. The worst slack of every port is reproduced,
 but a less critical path to the same port that shares less of the tree can be
 timed optimistic by the difference in credit. The arrivals differ by corner,
@@ -165,6 +166,104 @@ east pin moved to the north edge and one setup arc 0.25 ns late
 (``tests/cases/handoff/shift_port_delay.tcl``). It also gives the committed
 ``constraints/chest.sdc`` to the constraints part as the hand-off file. The
 read-back must fail on each with its own message.
+
+Output slacks against sign-off
+==============================
+
+``make compare-slacks`` sets each output's slack with the hand-off
+constraints against sign-off's own timing of the same level, mode and
+corner. No hand-off slack is more than 0.4 ps above sign-off's. Most are
+below it, because sign-off's timer (OpenSTA) and the router's timer, in
+which the hand-off constraints are resolved, time an output delay with a
+reference pin differently. Both take an input's reference arrival late for
+setup and early for hold, without a credit.
+
+For an output, OpenSTA also takes the reference register's arrival on the
+data path's own side, late for setup and early for hold. Both clock paths
+are then on one side, so it removes no reconvergence pessimism. The router's
+timer treats the reference register as the capturing clock. It takes the
+early arrival for setup and the late one for hold, and credits the clock
+path that the launching register shares with the reference register. The
+hand-off files hold the router's reading as plain delays, and OpenSTA reads
+them to the same slack (within 1.5 ps on ``comb0_data[10]``). The
+difference therefore lies in how the committed constraints' reference pins
+are timed, not in the files.
+
+Each output's hand-off slack is below sign-off's by the reference register's
+arrival window (late less early arrival at sign-off's reference register)
+less the credit of the output's worst path. On release 1.2's release build
+(``release-5``) this predicts the difference of every output to within
+2.5 ps, which is what the two timers' delay calculation leaves on the launch
+path. The shift mode gives the same figures as the functional one (ps,
+hand-off less sign-off):
+
+============ ====== ======== ====== ============= ================ ================
+level        corner clock    window credit        setup            hold
+============ ====== ======== ====== ============= ================ ================
+``chest``    slow   ``clk``  267.6  62.4 to 138.9 -207.8 to -130.4 -203.9 to -125.2
+``chest``    slow   ``pclk`` 61.7   24.6 to 61.8  -37.6 to -0.3    -37.2 to +0.4
+``chest``    fast   ``clk``  123.8  25.1 to 114.4 -100.5 to -11.4  -98.4 to -8.6
+``chest``    fast   ``pclk`` 28.1   10.6 to 18.3  -17.7 to -9.8    -17.6 to -9.8
+``area_est`` slow   ``clk``  205.5  59.5 to 183.6 -146.7 to -22.1  -146.0 to -20.9
+``area_est`` fast   ``clk``  101.7  28.8          -72.3 to -71.6   -71.5 to -71.2
+============ ====== ======== ====== ============= ================ ================
+
+The largest difference is on the top's outputs that leave the partition
+``u_area0`` (``comb0_*`` and ``scan_out[0]`` to ``scan_out[3]``) at the slow
+corner, whose clock path shares only the clock port and the root buffer with
+the reference register. The setup path to
+``comb0_data[10]`` in the functional mode reads in the two timers (ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - line
+     - OpenSTA (sign-off)
+     - router's timer
+   * - reference register
+     - ``u_register_bus.reg_wdata[121]$_DFFE_PP_``
+     - ``u_crossbar.gen_area[2].data[41]$_DFF_P_``
+   * - clock edge, source latency
+     - 9.6000, 0.0000
+     - 9.6000, 0.0000
+   * - clock at the reference ``CLK``
+     - +2.3542 (late)
+     - +2.0856 (early)
+   * - clock uncertainty
+     - -0.3000
+     - -0.3000
+   * - clock reconvergence pessimism
+     - 0.0000
+     - +0.0624
+   * - output external delay
+     - -4.8000
+     - -4.8000
+   * - data required time
+     - 6.8542
+     - 6.6479
+   * - data arrival time
+     - 3.4823
+     - 3.4838
+   * - slack
+     - 3.3719
+     - 3.1641
+
+The launch path through ``u_area0/clk`` is late in both, with the same 5%
+derates on cells and nets, and the two reference registers' arrivals differ
+by about 2 ps in either timer. The credit of 0.0624 ns is the clock port and
+``clkbuf_0_clk``, late less early. The hand-off file gives the port
+``set_output_delay 2.652077 -clock clk -max``, which is 4.8 ns less the early
+arrival and the credit, so both timers find the router's required time of
+6.6479 ns with the file. Against the top's mean arrival of 2.2204 ns,
+OpenSTA counts this output's setup from 0.134 ns after the mean and the
+router's timer from 0.072 ns before it, and about the reverse for hold.
+
+The hand-off constraints are kept as the router resolves them. They are the
+more pessimistic reading and give a path to an output the on-chip variation
+margin that both timers give a capturing register. In release 1.2 the
+hand-off slacks of the outputs are at least +2.385 ns for setup and
++0.091 ns for hold.
 
 Ports and pins
 ==============
@@ -404,18 +503,14 @@ Known weaknesses
    * - The Liberty view's arcs differ from full timing by up to 0.11% on the
        longest arcs (5.0 ps on release 1.2), for a reason not found.
      - The read-back allows 4 ps plus 0.2% of the arc.
-   * - The hand-off constraints are resolved in the router's timer with the
-       restricted Liberty views, which sign-off now reads too. Sign-off times
-       an output against the late arrival at the reference register, without
-       a credit.
-     - No output's slack with the hand-off constraints is more than 0.4 ps
-       above sign-off's (``make compare-slacks``). In release 1.2's release
-       build, at the slow corner, the top's ``comb*`` outputs are 176 to 208
-       ps below, ``scan_out`` 37 to 207 ps, ``fft_ready`` 126 to 131 ps and
-       the APB outputs up to 38 ps, at the fast corner all are at most 101 ps
-       below, and the partition's outputs are up to 147 ps below. With one
-       Liberty revision on both sides the difference is as large as on
-       release 1.0 (2 to 207 ps), so it does not come from the revision.
+   * - The hand-off constraints are resolved in the router's timer, which
+       times an output's reference register as a capturing clock. Sign-off's
+       timer takes its arrival on the data path's side (late for setup, early
+       for hold) without a credit.
+     - Each output's hand-off slack is below sign-off's by the reference
+       register's arrival window less the output's credit, at most 208 ps
+       (the top's outputs from ``u_area0`` at the slow corner, section Output
+       slacks against sign-off), and never more than 0.4 ps above it.
    * - Neither level is filled with metal or active shapes, and the block's
        density was not checked. The corridor (x 424.96 to 536.16 um, the
        whole core height) has no Activ, GatPoly or Metal1.
