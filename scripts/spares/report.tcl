@@ -1,6 +1,6 @@
 #!/usr/bin/env tclsh
 # usage: tclsh scripts/spares/report.tcl -def FILE -lefs {FILE ...} [-loads COUNT]
-# Exits 1 on a spare that is used, loose or not fixed, and on anything it cannot read.
+# Exits 1 on a spare that is partly connected, floating, shorted or not fixed, and on anything it cannot read.
 
 proc fail {message} {
   puts stderr "spares: $message"
@@ -67,9 +67,11 @@ foreach lef [dict get $options -lefs] {
   }
 }
 
-# spare components and the nets of the DEF
+# components, ports and nets of the DEF
 set dbu ""
+set cells {}
 set spares {}
+set ports {}
 set nets {}
 set section ""
 set statement ""
@@ -78,10 +80,10 @@ foreach line [read_lines [dict get $options -def]] {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  if {[regexp {^(COMPONENTS|NETS)\s+\d+} $line -> section]} {
+  if {[regexp {^(COMPONENTS|PINS|NETS)\s+\d+} $line -> section]} {
     continue
   }
-  if {[regexp {^END\s+(COMPONENTS|NETS)} $line]} {
+  if {[regexp {^END\s+(COMPONENTS|PINS|NETS)$} $line]} {
     set section ""
     continue
   }
@@ -98,19 +100,24 @@ foreach line [read_lines [dict get $options -def]] {
   }
   set statement ""
   if {$section eq "COMPONENTS"} {
+    regexp {^(\S+)} $rest -> cell
+    dict set cells $name $cell
     if {![string match spare_* $name]} {
       continue
     }
     if {![regexp {^spare_([a-z0-9_]+)_([a-z0-9]+)_(\d+)$} $name -> group kind]} {
       fail "cannot read spare name $name"
     }
-    set cell [lindex $rest 0]
     set status ""
     set place ""
     if {[regexp {\+\s*(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $rest -> status x y orient]} {
       set place [list $x $y $orient]
     }
     dict set spares $name [dict create group $group kind $kind cell $cell status $status place $place]
+  } elseif {$section eq "PINS"} {
+    if {[regexp {\+\s*DIRECTION\s+(\S+)} $rest -> direction]} {
+      dict set ports $name $direction
+    }
   } else {
     set connections [lindex [split [string map {" + " "\x01"} " $rest "] "\x01"] 0]
     set pins {}
@@ -125,6 +132,49 @@ if {$dbu eq ""} {
 }
 if {[dict size $spares] == 0} {
   fail "no spare cells in [dict get $options -def]"
+}
+
+# Direction seen from the net, so a port that takes a signal in is a driver.
+# Pins of macros and of cells outside the LEF have no known direction.
+proc direction {instance pin} {
+  global cells directions ports
+  if {$instance eq "PIN"} {
+    if {![dict exists $ports $pin]} {
+      return ""
+    }
+    switch -- [dict get $ports $pin] {
+      INPUT {return OUTPUT}
+      OUTPUT {return INPUT}
+      default {return ""}
+    }
+  }
+  if {![dict exists $cells $instance] || ![dict exists $directions [dict get $cells $instance] $pin]} {
+    return ""
+  }
+  set direction [dict get $directions [dict get $cells $instance] $pin]
+  return [expr {$direction in {INPUT OUTPUT} ? $direction : ""}]
+}
+
+proc label {instance pin} {
+  return [expr {$instance eq "PIN" ? "port $pin" : "$instance/$pin"}]
+}
+
+proc drivers {net} {
+  global nets
+  set known {}
+  set unknown {}
+  foreach pin [dict get $nets $net] {
+    switch -- [direction {*}$pin] {
+      OUTPUT {lappend known [label {*}$pin]}
+      "" {lappend unknown [label {*}$pin]}
+    }
+  }
+  return [list $known $unknown]
+}
+
+proc loads {net instance pin} {
+  global nets
+  return [lsearch -all -inline -not -exact [dict get $nets $net] [list $instance $pin]]
 }
 
 # net of every spare pin
@@ -146,14 +196,22 @@ dict for {name spare} $spares {
   }
   foreach {pin direction} [dict get $directions [dict get $spare cell]] {
     if {$direction eq "OUTPUT" && [dict exists $pin_nets $name $pin]} {
-      dict set ties [dict get $pin_nets $name $pin] $name
+      dict set ties [dict get $pin_nets $name $pin] [list $name $pin]
     }
   }
 }
 
-# rules
+# A tie-low on one of these inputs holds the output constant, so a used spare
+# must have them connected to the logic.
+set holding {flop {CLK RESET_B} nand2 {A B} o21ai {B1}}
+
+# use and faults of each spare
 set faults {}
+set shorted {}
+set used {}
 dict for {name spare} $spares {
+  set group [dict get $spare group]
+  set kind [dict get $spare kind]
   set cell [dict get $spare cell]
   if {![dict exists $sizes $cell] || ![dict exists $directions $cell]} {
     fail "no LEF view of $cell ($name)"
@@ -161,43 +219,108 @@ dict for {name spare} $spares {
   if {[dict get $spare status] ne "FIXED"} {
     lappend faults "$name is [expr {[dict get $spare status] eq "" ? "not placed" : [dict get $spare status]}], not FIXED"
   }
+
+  set inputs {}
+  set tied {}
+  set joined {}
+  set outputs {}
+  set loaded {}
+  set nets_of {}
   foreach {pin direction} [dict get $directions $cell] {
     set net [expr {[dict exists $pin_nets $name $pin] ? [dict get $pin_nets $name $pin] : ""}]
+    dict set nets_of $pin $net
     if {$direction eq "INPUT"} {
-      if {![dict exists $ties $net]} {
-        lappend faults "$name/$pin is on [expr {$net eq "" ? "no net" : "net $net"}], not on a tie"
+      lappend inputs $pin
+      if {$net eq ""} {
+        lappend faults "$name/$pin is on no net"
+      } elseif {[dict exists $ties $net] && [dict get $spares [lindex [dict get $ties $net] 0] group] eq $group} {
+        lappend tied $pin
+      } else {
+        lappend joined $pin
       }
-    } elseif {$net ne "" && ![dict exists $ties $net]} {
-      set loads {}
-      foreach other [dict get $nets $net] {
-        if {$other ne [list $name $pin]} {
-          lappend loads [join $other /]
+      continue
+    }
+    lappend outputs $pin
+    if {$net eq ""} {
+      continue
+    }
+    set loads [loads $net $name $pin]
+    if {$kind eq "tie"} {
+      set loads [lmap load $loads {
+        if {[string match spare_* [lindex $load 0]] && [direction {*}$load] eq "INPUT"} {
+          continue
         }
-      }
-      if {[llength $loads]} {
-        lappend faults "$name/$pin drives net $net, which also connects [join [lrange $loads 0 2] {, }]"
+        set load
+      }]
+    }
+    if {[llength $loads]} {
+      lappend loaded $pin
+    }
+    lassign [drivers $net] known
+    if {[llength $known] > 1 && ![dict exists $shorted $net]} {
+      dict set shorted $net 1
+      lappend faults "net $net has [llength $known] drivers: [join [lrange $known 0 3] {, }]"
+    }
+  }
+
+  if {[llength $joined] && ![llength $loaded]} {
+    set parts [lmap pin $joined {string cat $pin " on " [dict get $nets_of $pin]}]
+    lappend faults "$name is partly connected ([join $parts {, }]) but no output drives a load"
+  }
+  if {[llength $loaded] && [llength $inputs] && ![llength $joined]} {
+    set parts [lmap pin $loaded {dict get $nets_of $pin}]
+    lappend faults "$name drives [join $parts {, }] with no input connected to the logic"
+  }
+  if {[llength $loaded] && [llength $joined] && [dict exists $holding $kind]} {
+    foreach pin [dict get $holding $kind] {
+      if {$pin in $tied} {
+        lappend faults "$name/$pin stays on tie net [dict get $nets_of $pin], which holds the output constant"
       }
     }
+  }
+  foreach pin $joined {
+    set net [dict get $nets_of $pin]
+    lassign [drivers $net] known unknown
+    if {![llength $known] && ![llength $unknown]} {
+      lappend faults "$name/$pin is on net $net, which nothing drives"
+    }
+  }
+
+  if {[llength $joined] || [llength $loaded]} {
+    set rows {}
+    foreach pin [concat [lsort -dictionary $inputs] [lsort -dictionary $outputs]] {
+      set net [dict get $nets_of $pin]
+      if {$net eq ""} {
+        lappend rows [list $pin "" "no net"]
+        continue
+      }
+      if {$pin in $outputs} {
+        set ends [lmap load [loads $net $name $pin] {label {*}$load}]
+        set side to
+      } else {
+        lassign [drivers $net] ends unknown
+        if {![llength $ends]} {
+          set ends $unknown
+        }
+        set side from
+      }
+      if {![llength $ends]} {
+        set ends nothing
+      }
+      set more [expr {[llength $ends] > 3 ? " and [expr {[llength $ends] - 3}] more" : ""}]
+      lappend rows [list $pin $net "$side [join [lrange $ends 0 2] {, }]$more"]
+    }
+    dict set used $name $rows
   }
 }
 dict for {net driver} $ties {
-  set loads {}
-  foreach pin [dict get $nets $net] {
-    lassign $pin instance name
-    if {$instance ne $driver} {
-      lappend loads $instance/$name
-    }
-  }
+  set loads [loads $net {*}$driver]
   if {[llength $loads] > $tie_loads} {
     lappend faults "tie net $net has [llength $loads] loads, more than $tie_loads"
   }
-  set others [lsearch -all -inline -not -glob $loads spare_*]
-  if {[llength $others]} {
-    lappend faults "tie net $net also drives [join [lrange $others 0 2] {, }]"
-  }
 }
 
-# groups: box and count of each kind
+# groups: box, and count of each kind placed and left
 set kinds {}
 set groups {}
 dict for {name spare} $spares {
@@ -217,45 +340,75 @@ dict for {name spare} $spares {
       dict set groups $group box [list [expr {min($x1, $x)}] [expr {min($y1, $y)}] \
         [expr {max($x2, $x + $width)}] [expr {max($y2, $y + $height)}]]
     }
-    set count [expr {[dict exists $groups $group count,$kind] ? [dict get $groups $group count,$kind] : 0}]
-    dict set groups $group count,$kind [expr {$count + 1}]
+    set taken [dict exists $used $name]
+    foreach key [list used left,$kind] {
+      if {![dict exists $groups $group $key]} {
+        dict set groups $group $key 0
+      }
+    }
+    set key [expr {$taken ? "used" : "left,$kind"}]
+    dict set groups $group $key [expr {[dict get $groups $group $key] + 1}]
     if {![dict exists $kinds $kind]} {
-      dict set kinds $kind [dict create cells {} count 0 area 0.0]
+      dict set kinds $kind [dict create cells {} count 0 used 0 area 0.0 used_area 0.0]
     }
     dict set kinds $kind cells [lsort -unique [concat [dict get $kinds $kind cells] $cell]]
     dict set kinds $kind count [expr {[dict get $kinds $kind count] + 1}]
     dict set kinds $kind area [expr {[dict get $kinds $kind area] + $width * $height}]
+    if {$taken} {
+      dict set kinds $kind used [expr {[dict get $kinds $kind used] + 1}]
+      dict set kinds $kind used_area [expr {[dict get $kinds $kind used_area] + $width * $height}]
+    }
   }
 }
 
 set order [dict keys $kinds]
 puts "spare cells of [file tail [dict get $options -def]]"
 puts ""
-puts [string trimright [format "%-12s %-38s %s" group "box (um)" [join [lmap kind $order {format %-6s $kind}] " "]]]
+puts "spares left by group and kind"
+puts [format "%-12s %-38s %s %s" group "box (um)" [join [lmap kind $order {format %-6s $kind}] " "] used]
 foreach group [lsort [dict keys $groups]] {
   set box "not placed"
   if {[dict exists $groups $group box]} {
     set box [format "(%.2f %.2f) (%.2f %.2f)" {*}[dict get $groups $group box]]
   }
   set counts [lmap kind $order {
-    format %-6d [expr {[dict exists $groups $group count,$kind] ? [dict get $groups $group count,$kind] : 0}]
+    format %-6d [expr {[dict exists $groups $group left,$kind] ? [dict get $groups $group left,$kind] : 0}]
   }]
-  puts [string trimright [format "%-12s %-38s %s" $group $box [join $counts " "]]]
+  puts [format "%-12s %-38s %s %d" $group $box [join $counts " "] [dict get $groups $group used]]
 }
 puts ""
-puts [format "%-8s %-20s %6s %12s" kind cell count "area (um2)"]
-set total_count 0
-set total_area 0.0
+set layout "%-8s %-20s %6s %6s %6s %13s %11s %11s"
+puts [format $layout kind cell placed used left "placed (um2)" "used (um2)" "left (um2)"]
+set layout "%-8s %-20s %6d %6d %6d %13.2f %11.2f %11.2f"
+set totals {count 0 used 0 area 0.0 used_area 0.0}
 foreach kind $order {
-  dict with kinds $kind {
-    puts [format "%-8s %-20s %6d %12.2f" $kind [join $cells ,] $count $area]
-    incr total_count $count
-    set total_area [expr {$total_area + $area}]
+  lassign [lmap key {count used area used_area} {dict get $kinds $kind $key}] count taken area taken_area
+  puts [format $layout $kind [join [dict get $kinds $kind cells] ,] $count $taken [expr {$count - $taken}] \
+    $area $taken_area [expr {$area - $taken_area}]]
+  foreach key {count used area used_area} {
+    dict set totals $key [expr {[dict get $totals $key] + [dict get $kinds $kind $key]}]
   }
 }
-puts [format "%-8s %-20s %6d %12.2f" total "" $total_count $total_area]
+lassign [lmap key {count used area used_area} {dict get $totals $key}] count taken area taken_area
+puts [format $layout total "" $count $taken [expr {$count - $taken}] $area $taken_area [expr {$area - $taken_area}]]
 puts ""
-puts "[dict size $groups] groups, [dict size $ties] tie nets, at most $tie_loads loads a tie"
+
+if {[dict size $used] == 0} {
+  puts "used spares: none"
+} else {
+  puts "used spares"
+  set layout "%-12s %-26s %-18s %-8s %-30s %s"
+  puts [format $layout group instance cell pin net connects]
+  foreach name [lsort -dictionary [dict keys $used]] {
+    set first [list [dict get $spares $name group] $name [dict get $spares $name cell]]
+    foreach row [dict get $used $name] {
+      puts [format $layout {*}$first {*}$row]
+      set first {"" "" ""}
+    }
+  }
+}
+puts ""
+puts "[dict size $groups] groups, [dict size $ties] tie nets, at most $tie_loads loads a tie, [dict size $used] spares used"
 
 foreach fault $faults {
   puts "fault: $fault"
