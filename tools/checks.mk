@@ -255,3 +255,13 @@ check-cases: $(CHECKS_LIBERTY)
 	@$(call checks_run,$(CHECKS_CASES)/spares_good.log,spares: good.def passed,$(call checks_spares,tests/cases/spares/good.def))
 	@echo "spares, tests/cases/spares/bad.def"
 	@$(call checks_must_fail,$(CHECKS_CASES)/spares_bad.log,bad.def FAILED (4),$(call checks_spares,tests/cases/spares/bad.def))
+	@echo "spares, tests/cases/spares/used.def"
+	@$(call checks_run,$(CHECKS_CASES)/spares_used.log,spares: used.def passed,$(call checks_spares,tests/cases/spares/used.def))
+	@grep -q ', 3 spares used$$' $(CHECKS_CASES)/spares_used.log || \
+	  { echo "the report does not count the three used spares, log $(CHECKS_CASES)/spares_used.log"; exit 1; }
+	@echo "spares, tests/cases/spares/partly.def"
+	@$(call checks_must_fail,$(CHECKS_CASES)/spares_partly.log,partly.def FAILED (4),\
+	  $(call checks_spares,tests/cases/spares/partly.def))
+	@echo "spares, tests/cases/spares/drivers.def"
+	@$(call checks_must_fail,$(CHECKS_CASES)/spares_drivers.log,drivers.def FAILED (2),\
+	  $(call checks_spares,tests/cases/spares/drivers.def))
