@@ -31,8 +31,10 @@ scan_shift     netlist with stitched chains,    every chain delivers the both
                                                 its length in shifts
 outline        placed DEF, cell and macro LEF,  ratio, utilization,      ratio, channels and
                the level's flow settings        channels, corridor       corridor at ``chest``
-spares         final DEF, cell LEF              spares unused, tied and  both
-                                                fixed
+spares         final DEF, cell LEF              no spare partly          both
+                                                connected, floating or
+                                                shorted, ties within 8
+                                                loads, every spare fixed
 flat_timing    final netlists and SPEF of both  no negative setup or     ``chest`` with its four
                levels, Liberty, functional      hold slack               partitions
                constraints
@@ -207,32 +209,70 @@ the groups of each level in ``flow/<level>/spares.tcl``). Every spare
 instance is named ``spare_<group>_<kind>_<index>``, for example
 ``spare_pilot_nand2_0``, and the tie-low cells ``spare_<group>_tie_<index>``
 drive the nets ``spare_<group>_tie<index>``. The report reads a DEF with the
-cell LEF and lists each group with its box and the count of each kind, and
-each kind with its cell, count and area. It fails when:
+cell LEF, which gives the direction of every cell pin.
 
-* an output of a spare, other than a tie-low cell's, is on a net that
-  connects anything else
-* an input of a spare is not on a net driven by a spare tie-low cell
-* a tie net has more than 8 loads, the Liberty's default fanout limit, or a
-  load that is not a spare
+A spare is unused while every input is on a tie net of its own group and no
+output drives a load. It is used once an input is on any other net or an
+output drives a load, and a used spare may keep its other inputs on their
+ties (``B1`` of an AND-OR-invert used as a NAND, for example). A tie-low cell
+is counted as a spare of its group while its net reaches only spare inputs,
+and as used once that net also reaches the logic or a port. The tie-high cell
+of each group is a spare itself, used once its output drives a load. The
+report gives:
+
+* each group with its box, the count of each kind left unused and the count
+  of spares used
+* each kind with its cell, and the count and area placed, used and left
+* each used spare with its group and cell, and every signal pin with its net,
+  the driver of an input's net and the other pins of an output's net, which
+  names the cells that a change takes and where a spare flip-flop's clock,
+  reset, scan enable and scan input come from
+
+A pin of a macro, or of a cell that the LEF does not hold, has no known
+direction. It counts as a possible driver of its net but never as a second
+one, and an input port counts as a driver. The report fails when:
+
+* a spare input is on no net
+* a spare has an input off its ties but no output that drives a load, which
+  leaves it partly connected
+* a spare with inputs drives a load while none of them is off its ties, so its
+  output is a constant
+* a used spare leaves on a tie an input that holds its output constant
+  (``CLK`` or ``RESET_B`` of the flip-flop, ``A`` or ``B`` of the NAND, ``B1``
+  of the OR-AND-invert)
+* an input of a used spare is on a net that nothing drives
+* a net on a spare output has more than one driver
+* a tie net has more than 8 loads, the Liberty's default fanout limit
 * a spare is not FIXED
 * the DEF holds no spare cell, or a spare has a name or cell that the report
   cannot read
 
-The tie-high cell of each group is a spare itself, so its output must be
-unloaded too. The supplies are not checked here, since the flow's checks and
-sign-off cover every cell's supply pins.
+The supplies are not checked here, since the flow's checks and sign-off cover
+every cell's supply pins.
 
 ``tests/cases/spares/good.def`` holds one small group beside a cell of the
 logic and must pass. ``bad.def`` is the same layout with the spare NAND
-driving the logic's inverter, nine loads on the first tie, the spare
-inverter's input on no net and the tie-high cell only placed, and must fail
-all four (``bad.def FAILED (4)``).
+driving the logic's inverter from its tied inputs, nine loads on the first
+tie, the spare inverter's input on no net and the tie-high cell only placed,
+and must fail all four (``bad.def FAILED (4)``). ``used.def`` is the layout
+after a change that takes three spares. A NAND of the first flip-flop's
+output and ``in_b`` feeds the spare flip-flop, which shares the first
+flip-flop's clock, reset and scan enable and follows it in the chain, and the
+AND-OR-invert drives ``out_z`` with ``B1`` left on its tie. It must pass with
+three spares used. ``partly.def`` leaves the spare flip-flop's reset on its
+tie, the NAND's ``B`` on no net, the NOR on ``in_b`` with no load and the
+inverter driving from its tie, and must fail four times. ``drivers.def``
+joins the AND-OR-invert's output to ``out_y``, which the logic's inverter
+drives, and puts the NAND's ``B`` on a net without a driver, and must fail
+twice.
 
 Not checked: the place of each group against its list, the kinds and counts
 of a group against the plan, and whether a spare's cell is on the approved
-list, which the cell-list report covers. A spare that a later change connects to
-the logic breaks these rules and is reported as a fault.
+list, which the cell-list report covers. The report does not compare a DEF
+with an earlier release, so a spare or a cell of the logic that a change
+moves, adds or removes is not seen here. The function and timing of the used
+spares are left to the equivalence check and sign-off, and a tie that holds
+an output constant is only found on the inputs listed above.
 
 Flat timing
 ===========
