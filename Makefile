@@ -26,8 +26,29 @@ $(SYNTH_STAMPS)/$(SYNTH_AREA_EST_NAME).stamp $(SYNTH_STAMPS)/chest.stamp: $(KIT_
 model:
 	model/murphi/run.sh
 
+# Release 1.3 is a metal-only change of the top on release 1.2's spare cells.
+# Its RTL, model, testbench and case changes are patches in eco/, applied in
+# name order to a copy of the sources in build/eco/src. The copy is made again
+# when a patch or a copied file changes in content.
+ECO_SOURCE := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests/cases
+.PHONY: eco-source
+eco-source:
+	@mkdir -p $(dir $(ECO_SOURCE))
+	@sum=$$(cat $(ECO_PATCHES) $$(find $(ECO_COPIED) -type f | sort) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_SOURCE)/.stamp ] && [ "$$(cat $(ECO_SOURCE)/.stamp)" = "$$sum" ]; then exit 0; fi; \
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests && \
+	cp -r rtl tb model $(ECO_SOURCE)/ && cp -r tests/cases $(ECO_SOURCE)/tests/ && \
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done && echo $$sum > $(ECO_SOURCE)/.stamp && echo "eco sources in $(ECO_SOURCE): $(ECO_PATCHES)"
+
+-include tools/eco.mk
+
 # sign-off of the RTL and bench, with mutants, at both levels
 SIGNOFF_CORES ?= 8
+function-chest_eco: eco-source
 function-%: kit
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.function
 
@@ -51,6 +72,7 @@ early-chest: synth-chest abstract-area_est
 test: kit
 	$(MAKE) --no-print-directory function-area_est
 	$(MAKE) --no-print-directory function-chest
+	$(MAKE) --no-print-directory function-chest_eco
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory bench-watch
 	$(MAKE) --no-print-directory bench-watch-bad
