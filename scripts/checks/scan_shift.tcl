@@ -72,7 +72,8 @@ foreach statement [split $body ";"] {
 if {[dict size $ports] == 0} {
   fail "module $top declares no ports"
 }
-# Spare flops have their scan pins tied low and belong to no chain.
+# Spare flops have their scan pins tied low and belong to no chain, until a
+# change uses one and the chain list names it.
 set scan_flops {}
 set spares 0
 dict for {name cell} $instances {
@@ -113,6 +114,14 @@ foreach line [split [read_text [dict get $options -chains]] "\n"] {
 }
 if {[dict size $chains] == 0} {
   fail "no chain in [dict get $options -chains]"
+}
+dict for {index chain} $chains {
+  foreach name [dict get $chain flops] {
+    if {[string match spare_* $name] && [dict exists $instances $name] && ![dict exists $scan_flops $name]} {
+      dict set scan_flops $name 0
+      incr spares -1
+    }
+  }
 }
 
 # a chain's port as NAME or NAME[BIT], returned as the testbench refers to it
