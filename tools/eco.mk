@@ -149,3 +149,37 @@ eco-chest: eco-source
 	@$(MAKE) --no-print-directory eco-check-scan_shift-chest
 	@$(MAKE) --no-print-directory eco-equivalence-chest
 	@$(MAKE) --no-print-directory eco-record-chest
+
+# the project's own checks on the changed layout, each in the change's folder
+ECO_CHECKS := $(ECO_BUILD)/checks
+eco_reset_report = REPORT_CORNER=$(1) REPORT_LIBS="$(2)" REPORT_DB=$(ECO_RESULTS)/6_final.odb \
+  REPORT_SPEF=$(ECO_RESULTS)/6_final.spef REPORT_SDC=constraints/chest.sdc PROJECT_ROOT=$(CURDIR) \
+  REPORT_RESET_SYNC='$(RESET_SYNC)' REPORT_PARTITION=area_est \
+  $(eco_router) flow/reset_report.tcl > $(ECO_BUILD)/reports/reset_tree_$(1).rpt 2>&1 \
+  || { tail -n 5 $(ECO_BUILD)/reports/reset_tree_$(1).rpt; exit 1; }
+
+.PHONY: eco-checks eco-spares-chest eco-reset-chest
+eco-spares-chest:
+	@$(call checks_spares,$(ECO_FINAL)/chest.def) > $(ECO_BUILD)/reports/spares.rpt 2>&1; \
+	  status=$$?; cat $(ECO_BUILD)/reports/spares.rpt; exit $$status
+
+eco-reset-chest:
+	@$(call eco_reset_report,slow,$(PNR_SLOW_LIBS) $(ABSTRACT_DIR)/area_est_slow.lib)
+	@$(call eco_reset_report,fast,$(PNR_FAST_LIBS) $(ABSTRACT_DIR)/area_est_fast.lib)
+	@sed -n '/^core reset/,/^partition reset/p' $(ECO_BUILD)/reports/reset_tree_slow.rpt
+	@for corner in slow fast; do echo "$$corner corner"; \
+	  grep -m 2 -A 6 'group asynchronous' $(ECO_BUILD)/reports/reset_tree_$$corner.rpt | grep 'RESET_B\|rst_n' | head -n 1; \
+	  grep -A 6 'min_delay/hold group asynchronous' $(ECO_BUILD)/reports/reset_tree_$$corner.rpt | grep 'RESET_B\|rst_n' | head -n 1; done
+
+# after the change's sign-off run, whose parasitics the flat timing reads
+eco-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-check-scan_shift-chest || status=1; \
+	$(MAKE) --no-print-directory eco-spares-chest || status=1; \
+	$(MAKE) --no-print-directory eco-reset-chest || status=1; \
+	$(MAKE) -k --no-print-directory check-hold_buffers check-outline check-flat_timing check-port_clocks CHECKS_DIR=$(ECO_CHECKS) \
+	  HOLD_NETLIST_CHEST=$(ECO_FINAL)/chest.v OUTLINE_DEF_CHEST=$(ECO_FINAL)/chest.def \
+	  OUTLINE_SYNTH_CHEST=$(ECO_SYNTH)/cell_count.txt FLAT_CHEST=build/signoff/chest_eco || status=1; \
+	$(MAKE) --no-print-directory check-reset_x CHECKS_DIR=$(ECO_CHECKS) \
+	  RESET_X_NETLIST="$(ECO_FINAL)/chest.v build/area_est/final/area_est.v" || status=1; \
+	exit $$status
