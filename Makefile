@@ -110,20 +110,26 @@ signoff: kit
 	  check-floorplan-bad-chest || status=1; \
 	$(MAKE) --no-print-directory check-reset_x \
 	  RESET_X_NETLIST="build/chest/final/chest.v build/area_est/final/area_est.v" || status=1; \
+	$(MAKE) --no-print-directory eco-chest || status=1; \
+	signoff run signoff/chest_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-1_2 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) -k --no-print-directory check-handoff check-handoff-bad check-pins-bad || status=1; \
+	$(MAKE) --no-print-directory compare-pins PINS_PREVIOUS=$(HANDOFF_1_2) || status=1; \
 	exit $$status
 
 # Hand-off views for chip integration, from the final layouts, the partition's
 # abstract and the last sign-off runs (their parasitics), with the cell-list
 # report of every netlist that the flow writes and a manifest of sources and
 # checksums. Fails when any view is missing. Each source can be given, so
-# that the views can be made from a copy of the layouts.
-HANDOFF_TOP_GDS ?= build/chest/final/chest.gds
+# that the views can be made from a copy of the layouts. The top's views are
+# release 1.3's, its metal change on release 1.2's layout.
+HANDOFF_TOP_GDS ?= build/chest_eco/final/chest.gds
 HANDOFF_PARTITION_GDS ?= build/area_est/final/area_est.gds
 HANDOFF_PARTITION_NETLIST ?= build/area_est/final/area_est.v
 HANDOFF_PARTITION_DEF ?= build/area_est/final/area_est.def
-HANDOFF_TOP_PARASITICS ?= build/signoff/chest/parasitics
+HANDOFF_TOP_PARASITICS ?= build/signoff/chest_eco/parasitics
 HANDOFF_PARTITION_PARASITICS ?= build/signoff/area_est/parasitics
 HANDOFF_PIN_ORDER ?= doc/east_pin_order.txt
 # The stages whose netlists final-LEVEL writes (tools/flow.mk), hold repair
@@ -131,8 +137,19 @@ HANDOFF_PIN_ORDER ?= doc/east_pin_order.txt
 # included; 3_3_place_gp is written only by the placement targets.
 HANDOFF_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route
 HANDOFF_NETLISTS_area_est ?= build/area_est/synth/synth.v $(HANDOFF_STAGES:%=build/area_est/%.v) $(HANDOFF_PARTITION_NETLIST)
-HANDOFF_NETLISTS_chest ?= build/chest/synth/synth.v $(HANDOFF_STAGES:%=build/chest/%.v) $(HANDOFF_TOP_NETLIST)
+HANDOFF_NETLISTS_chest ?= build/chest_eco/synth/synth.v $(HANDOFF_STAGES:%=build/chest/%.v) $(HANDOFF_TOP_NETLIST)
 HANDOFF_CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# release 1.2's views of the top, to which release 1.3's pins and outline
+# are compared
+HANDOFF_1_2 := build/handoff_1_2
+.PHONY: handoff-1_2
+handoff-1_2:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_1_2) HANDOFF_PIN_ORDER=$(HANDOFF_1_2)/east_pin_order.txt \
+	  HANDOFF_TOP_GDS=build/chest/final/chest.gds HANDOFF_TOP_DEF=build/chest/final/chest.def \
+	  HANDOFF_TOP_NETLIST=build/chest/final/chest.v HANDOFF_TOP_DB=$(call flow_results,chest)/6_final.odb \
+	  HANDOFF_TOP_PARASITICS=build/signoff/chest/parasitics HANDOFF_TOP_SPEF=build/signoff/chest/parasitics/CORNER.spef \
+	  HANDOFF_NETLISTS_chest="build/chest/synth/synth.v $(HANDOFF_STAGES:%=build/chest/%.v) build/chest/final/chest.v"
 
 # $(1) path under $(HANDOFF), $(2) source
 handoff_copy = cp $(2) $(HANDOFF)/$(1) && echo "$(1) $(2)" >> $(HANDOFF)/logs/sources.txt
