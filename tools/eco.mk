@@ -88,11 +88,17 @@ $(ECO_FINAL)/chest.v: $(ECO_RESULTS)/6_final.odb
 	@for corner in slow fast; do sed -n '/corner$$/,/^worst slack min/p' $(ECO_BUILD)/reports/timing_6_final_$$corner.rpt; done
 	mv $@.new $@
 
-ECO_PICTURE := $(ECO_BUILD)/pictures/6_final.png
-$(ECO_PICTURE): $(ECO_FINAL)/chest.v flow/picture.tcl
+# pictures of the strip and of the grid_south group, with the change's nets
+# and the spare cells highlighted
+ECO_PICTURE := $(ECO_BUILD)/pictures/eco_strip.png
+eco_picture = QT_QPA_PLATFORM=offscreen LEFS="$(ECO_LEFS)" DEF=$(ECO_FINAL)/chest.def NETS=$(ECO_BUILD)/reports/eco_nets.txt \
+  PICTURE=$(1) RESOLUTION=$(2) AREA="$(3)" \
+  $(OPENROAD) -no_splash -gui -threads $(ECO_THREADS) -exit flow/eco/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1
+
+$(ECO_PICTURE): $(ECO_FINAL)/chest.v flow/eco/picture.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen LEFS="$(ECO_LEFS)" DEF=$(ECO_FINAL)/chest.def PICTURE=$@ RESOLUTION=2.5 \
-	  $(OPENROAD) -no_splash -no_init -threads $(ECO_THREADS) -exit flow/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1
+	$(call eco_picture,$@,1.0,330 0 450 3303.72)
+	$(call eco_picture,$(@D)/eco_grid_south.png,0.08,345 395 415 445)
 
 .PHONY: eco-chest eco-layout-chest eco-synth-chest eco-cell-list-chest eco-check-scan_shift-chest \
   eco-equivalence-chest eco-record-chest

@@ -2,12 +2,12 @@
 
 HANDOFF ?= build/handoff
 HANDOFF_THREADS := 4
-HANDOFF_TOP_DB ?= $(call flow_results,chest)/6_final.odb
-HANDOFF_TOP_DEF ?= build/chest/final/chest.def
-HANDOFF_TOP_NETLIST ?= build/chest/final/chest.v
+HANDOFF_TOP_DB ?= build/chest_eco/results/ihp-sg13g2/chest/eco/6_final.odb
+HANDOFF_TOP_DEF ?= build/chest_eco/final/chest.def
+HANDOFF_TOP_NETLIST ?= build/chest_eco/final/chest.v
 HANDOFF_ABSTRACT ?= $(ABSTRACT_DIR)
 # CORNER stands for the sign-off corner's name
-HANDOFF_TOP_SPEF ?= build/signoff/chest/parasitics/CORNER.spef
+HANDOFF_TOP_SPEF ?= build/signoff/chest_eco/parasitics/CORNER.spef
 HANDOFF_OBS_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 HANDOFF_SUPPLY_LAYER := TopMetal2
 HANDOFF_CORNERS := slow typ fast
@@ -217,12 +217,14 @@ check-pins-bad:
 # output slacks of the hand-off constraints (their read-back tables) against
 # sign-off's own timing of the same level, mode and corner
 SLACKS_SIGNOFF ?= build/signoff
+SLACKS_RUN_chest ?= chest_eco
+SLACKS_RUN_area_est ?= area_est
 .PHONY: compare-slacks
 compare-slacks:
 	@mkdir -p $(HANDOFF_CHECK)/slacks
 	@status=0; for level in $(HANDOFF_SDC_LEVELS); do for mode in $(HANDOFF_SDC_MODES); do for corner in slow fast; do \
 	  name=$$(case $$corner in slow) echo $(handoff_corner_slow);; fast) echo $(handoff_corner_fast);; esac); \
-	  $(PYTHON_EXE) scripts/handoff/compare_slacks.py $(SLACKS_SIGNOFF)/$$level/timing/$$mode/$$name/sta.tsv \
+	  $(PYTHON_EXE) scripts/handoff/compare_slacks.py $(SLACKS_SIGNOFF)/$$(case $$level in chest) echo $(SLACKS_RUN_chest);; *) echo $(SLACKS_RUN_area_est);; esac)/timing/$$mode/$$name/sta.tsv \
 	    $(HANDOFF_CHECK)/sdc/$${level}_$${mode}_$${corner}.slacks > $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt \
 	    || { status=1; tail -n 3 $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt; }; \
 	  echo "$${level} $${mode} $${corner}: $$(grep '^max:' $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt); $$(grep '^min:' $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt)"; \
