@@ -10,7 +10,9 @@ all: place-area_est place-chest route-chest
 # restricted cell views
 KIT_VIEWS := build/kit/sg13g2_stdcell.lef build/kit/sg13g2_stdcell_slow_1p08V_125C.lib \
   build/kit/sg13g2_stdcell_typ_1p20V_25C.lib build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib
-$(KIT_VIEWS) &: scripts/cells/restrict_kit.tcl
+build/kit/restrict.stamp: FORCE
+	@scripts/content_stamp.sh $@ scripts/cells/restrict_kit.tcl
+$(KIT_VIEWS) &: build/kit/restrict.stamp
 	tclsh scripts/cells/restrict_kit.tcl build/kit
 kit: $(KIT_VIEWS)
 
