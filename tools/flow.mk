@@ -53,10 +53,14 @@ FLOW_CHEST := $(FLOW_SHARED) 1_synth:flow/chest/config.mk \
   5_1_grt:flow/chest/antenna_guard.tcl 5_2_route:flow/chest/post_detail_route.tcl \
   5_2_route:flow/chest/extract_routed.tcl
 
-# a new netlist, new constraints or new views restart the level from synthesis
+# a netlist, constraints or views of new content restart the level from
+# synthesis
 # $(1) level, $(2) netlist, $(3) constraints, $(4) views
 define flow_inputs
-$(call flow_results,$(1))/1_2_yosys.v: $(2) $(3) $(4)
+build/$(1)/stamps/inputs.stamp: FORCE $(2) $(3) $(4)
+	@scripts/content_stamp.sh $$@ $(2) $(3) $(4)
+
+$(call flow_results,$(1))/1_2_yosys.v: build/$(1)/stamps/inputs.stamp
 	mkdir -p $$(@D)
 	rm -f $$(@D)/1_synth.odb $$(@D)/1_synth.sdc
 	cp $(2) $$@
