@@ -87,6 +87,40 @@ foreach name [dict keys $routed] {
 if {[llength $unrouted]} {
   utl::error FLW 1005 "eco: nets without wires after the splice: [lrange $unrouted 0 9]"
 }
+# layers that the spliced wires use, for the masks that the change touches
+set shape [odb::dbShape]
+set layers {}
+foreach name [dict keys $routed] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set boxes [lmap box [$via getBoxes] {[$box getTechLayer] getName}]
+    } else {
+      set boxes [list [[$shape getTechLayer] getName]]
+    }
+    foreach layer [lsort -unique $boxes] {
+      dict incr layers $layer
+    }
+  }
+}
+set channel [open $::env(ECO_REPORTS)/eco_layers.txt w]
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  set name [$layer getName]
+  if {[dict exists $layers $name]} {
+    puts $channel [format "%-10s %6d" $name [dict get $layers $name]]
+  }
+}
+close $channel
+
 check_wiring
 detailed_route -check_only -output_drc $::env(ECO_REPORTS)/eco_drc.rpt
 set antenna_nets [check_antennas]
