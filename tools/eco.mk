@@ -143,6 +143,7 @@ eco-record-chest: $(ECO_FINAL)/chest.v
 	  echo "hold slack fast (ns)         $(call eco_slack,fast,min)"; \
 	  grep -h 'FLW-099[15]\|FLW-0997\|FLW-100[46]\|check_wiring\|Number of violations' \
 	    $(ECO_BUILD)/logs/edit.log $(ECO_BUILD)/logs/route.log $(ECO_BUILD)/logs/splice.log; \
+	  echo; echo "shapes of the spliced wires by layer"; cat $(ECO_BUILD)/reports/eco_layers.txt; \
 	  echo; echo "run times"; echo "synthesis $$(cat $(ECO_SYNTH)/run_time.txt)"; cat $(ECO_BUILD)/reports/run_time.txt; \
 	  } > $(ECO_RECORD)
 	@cat $(ECO_RECORD)
