@@ -13,7 +13,7 @@ pilot unit, made on the requirements and the changed specification before
 the change was written. R36 to R46 come from a review of release 1.2's
 floorplan (spare cells, top placement, core reset tree, corridor layers),
 made on the requirements and the changed floorplan section before the
-release's layout.
+release's layout. R47 concerns release 1.3's flag ``off``.
 
 .. list-table::
    :header-rows: 1
@@ -455,3 +455,15 @@ release's layout.
        multiplexer, root, taps. The release synchronizer is one load of the
        tree and times ``fft_ready`` only.
      - The reset tree report (runs/release_1_2.rst).
+   * - R47
+     - A ``CTRL`` write that takes effect between the edge that samples
+       ``fft_sop`` and the cycle in which the intake classifies the burst.
+       A flag ``off`` taken from the enable at the link register would then
+       flag a burst that is accepted, or miss one that is dropped as
+       disabled, and a clear in the cycle of its set would lose it.
+     - medium
+     - The intake registers ``off`` in its event register from the cycle and
+       enable value of the drop rule, and set wins over clear as for every
+       flag. The interface gives the edges.
+     - Bench run ``off_sweep`` (in ``config +disable +off``) and its bad
+       inputs ``off_enable_early``, ``off_late`` and ``off_clear_wins``.

@@ -100,15 +100,16 @@ Global registers
 ====== ========== ====== ========= ==========================================
 offset name       bits   access    function
 ====== ========== ====== ========= ==========================================
-0x000  ID         31:0   RO        0x4348_0001
+0x000  ID         31:0   RO        0x4348_0002 (release 1.2: 0x4348_0001)
 0x004  CTRL       0      RW        intake enable, reset 0; a burst whose
                                    ``fft_sop`` comes while it is clear is
-                                   dropped and counted
+                                   dropped and counted, and sets ``off``
 0x008  STATUS     0      W1C       flag ``length``
                   1      W1C       flag ``order``
                   2      W1C       flag ``missing``
                   3      W1C       flag ``abandon``
                   4      W1C       flag ``stray``
+                  5      W1C       flag ``off``
                   8      RO        a burst is open
                   9      RO        a replay is due or running
 0x00C  BURSTS     15:0   RO        bursts started (every ``fft_sop`` sampled)
@@ -123,6 +124,15 @@ offset name       bits   access    function
                                    subframe (bit 11 for pilot 2)
                   19:16  RO        current subframe
 ====== ========== ====== ========= ==========================================
+
+The events that set each flag are given in the Hyrax-CHEST specification,
+section Flags and counters. Release 1.3 adds flag ``off`` and its ID. In release 1.2's layout
+``ID`` reads 0x4348_0001 and ``STATUS`` bit 5 reads 0 and ignores writes.
+
+The intake judges a burst by ``CTRL.enable`` as it stands after the ``clk``
+edge that follows the edge sampling ``fft_sop``. Flag ``off`` is set, and
+``BURSTS`` counts the burst, at the second edge after that one. A write takes
+effect at the edge that ends the cycle in which the core side samples it.
 
 Area registers
 --------------
@@ -268,6 +278,11 @@ shadow register write during a subframe         the value becomes active at the 
 shadow register write in the cycle of a load    the load takes the old shadow value; pending
                                                 stays set for the next subframe
 flag set and W1C clear in one cycle             the flag stays set
+``CTRL`` write and a burst start                a write that takes effect at the edge after
+                                                the one that samples ``fft_sop``, or earlier,
+                                                applies to the burst, a later one from the
+                                                next burst; ``off`` and the drop always
+                                                follow the same value
 ``tone_frame`` with an ended pilot burst still  the ended burst is committed first, then the
 draining                                        frame's snapshot is taken if the totals
                                                 still hold a good pilot, up to 14 cycles

@@ -108,7 +108,8 @@ At each ``fft_sop`` the intake classifies the burst from ``fft_subframe``,
    the pilot state of the old subframe is cleared, and buffered symbols that
    were not replayed are discarded (flag ``missing``).
 2. ``CTRL.enable`` clear, a non-MBSFN subframe, or symbol 0 or 1. The burst is
-   dropped and counted. Nothing else changes.
+   dropped and counted, and with ``CTRL.enable`` clear it sets flag ``off``.
+   Nothing else changes.
 3. Symbol 12 to 15. The burst is dropped with flag ``order``.
 4. Pilot symbol (2, 6, 10). If its number is not greater than that of the last
    pilot burst seen in this subframe, it is out of order: it is dropped with
@@ -173,7 +174,19 @@ missing    a replay becomes due with an invalid slot, or a valid slot is
            without its opening pilot, or an abandon leave it clear)
 abandon    a replay is abandoned by a burst
 stray      ``fft_valid`` is high without ``fft_sop`` while no burst is open
+off        a burst starts while ``CTRL.enable`` is clear, whatever its
+           subframe and symbol
 ========== ==================================================================
+
+Flag ``off`` tells software that the FFT sent bursts while the intake was
+disabled. The intake sets it from the same reading of ``CTRL.enable`` as the
+drop, in the cycle in which the drop is counted, so every burst dropped for
+the enable sets it and no other burst does. A burst that is already open
+when the enable is cleared completes without it. The core reset clears it
+and the APB reset does not. Release 1.3 adds the flag and reads ``ID`` as
+0x4348_0002. Release 1.2's layout has no flag ``off`` and reads ``ID`` as
+0x4348_0001. The cycles are given in the interface description (Hyrax-CHEST
+interface, section Global registers).
 
 Area configuration
 ==================
