@@ -126,8 +126,9 @@ offset name       bits   access    function
 ====== ========== ====== ========= ==========================================
 
 The events that set each flag are given in the Hyrax-CHEST specification,
-section Flags and counters. Release 1.3 adds flag ``off`` and its ID. In release 1.2's layout
-``ID`` reads 0x4348_0001 and ``STATUS`` bit 5 reads 0 and ignores writes.
+section Flags and counters. Release 1.3 adds flag ``off`` and its ID. In
+release 1.2's layout ``ID`` reads 0x4348_0001 and ``STATUS`` bit 5 reads 0
+and ignores writes.
 
 The intake judges a burst by ``CTRL.enable`` as it stands after the ``clk``
 edge that follows the edge sampling ``fft_sop``. Flag ``off`` is set, and
