@@ -626,7 +626,7 @@ to its logic, and ``SCE`` and ``SCD`` to ``scan_en`` and the nearest chained
 flop, so that the chains keep every flip-flop. Instance names begin with ``spare_`` and
 the group's name. Spares are placed and fixed before the first global
 placement and held ``dont_touch``, so repair never uses, sizes or moves them,
-and they stay out of the scan chains.
+and they stay out of the scan chains until a change uses them.
 
 Starting utilization is counted with the spares. In the partition the 54%
 target with its 1-point tolerance allows 55.0%, which leaves 801 um2 beside
@@ -654,6 +654,32 @@ chest      grid_north   378, 2,450             strip, near the top of row 2
 
 The six groups of the top are 102 cells, 1,350 um2, which brings its starting
 utilization from 51.5% to 52.1%.
+
+Release 1.3 uses 18 of the top's spares for flag ``off`` and the new ``ID``
+(section Flags and counters). Its event register and the two gates in
+front of it are in the ``intake`` group. The flag, its set-and-clear logic and
+the read data of ``STATUS`` bit 5 and ``ID`` bits 0 and 1 are in
+``grid_south``, which lies 150 to 270 um from the global registers. The
+write data bit 5 of the APB bridge runs 2.8 mm south, so it is repeated by the
+spare buffers of ``bridge``, ``grid_north`` and ``replay``. The global
+registers' read multiplexer is not rebuilt. The three read data bits are
+changed at the D pins of their registers, with the multiplexer's own
+``ID`` and ``STATUS`` selects.
+
+The clock of a spare flip-flop cannot come from a leaf net, because every leaf
+of the top's free-running clock already drives eight registers, the library's
+fanout limit. The group's spare buffer therefore makes a one-register leaf off
+the nearest level-6 net of the tree, whose buffers drive four or five leaves.
+A buffer with one load is quicker than a leaf buffer with eight, so the two
+flops are clocked about 0.07 ns before the median register and 0.04 ns before
+the earliest one of release 1.2 (slow corner), and the top's clock skew grows
+by as much. The reset then comes from the nearest reset-tree leaf that drives
+fewer than eight loads, at 112 and 153 um. ``SCE`` comes from a scan-enable net with room, and
+the flop follows the nearest chained flop of the ``clk`` domain in its chain.
+A later change should plan on the same connections. After release 1.3 the
+``intake`` group has no flip-flop or buffer left and ``grid_south`` only one
+NOR gate, so a further change near the global registers would draw on the
+``crossbar``, ``replay`` and ``grid_north`` groups, whose flip-flops are free.
 
 Top placement
 -------------
