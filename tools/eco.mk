@@ -190,3 +190,20 @@ eco-checks:
 	$(MAKE) --no-print-directory check-reset_x CHECKS_DIR=$(ECO_CHECKS) \
 	  RESET_X_NETLIST="$(ECO_FINAL)/chest.v build/area_est/final/area_est.v" || status=1; \
 	exit $$status
+
+# The off runs must fail on each wrong version of the flag in
+# tests/cases/off_bad, applied to a copy of the patched RTL.
+ECO_BAD := $(ECO_BUILD)/off_bad
+.PHONY: eco-cases-bad
+eco-cases-bad: eco-source
+	@failed=0; for patch in $(sort $(wildcard $(ECO_SOURCE)/tests/cases/off_bad/*.patch)); do \
+	  name=$$(basename $$patch .patch); rm -rf $(ECO_BAD)/$$name && mkdir -p $(ECO_BAD)/$$name && \
+	  cp -r $(ECO_SOURCE)/rtl $(ECO_BAD)/$$name/ && patch -s -p1 -d $(ECO_BAD)/$$name < $$patch || { failed=1; continue; }; \
+	  rtl=$$(python3 -c 'import json, sys; print(" ".join(f.replace(sys.argv[2] + "/", "") for f in json.load(open(sys.argv[1]))["files"]))' \
+	    designs/chest_eco.json $(ECO_SOURCE)); \
+	  if $(MAKE) --no-print-directory -f tools/sim.mk bench BENCH_DIR=$(ECO_BAD)/$$name/bench BENCH_RUNS="off off_sweep" \
+	    BENCH_RTL="$$(for file in $$rtl; do printf '%s ' $(ECO_BAD)/$$name/$$file; done)" \
+	    BENCH_TB=$(ECO_SOURCE)/tb/chest_tb.sv BENCH_ARGS=+cases=$(ECO_SOURCE)/tests/cases > $(ECO_BAD)/$$name/run.log 2>&1; then \
+	    echo "$$name: the off runs pass on a wrong flag"; failed=1; \
+	  else echo "$$name: fails as it must"; fi; \
+	done; exit $$failed
