@@ -75,6 +75,7 @@ test: kit
 	$(MAKE) --no-print-directory function-area_est
 	$(MAKE) --no-print-directory function-chest
 	$(MAKE) --no-print-directory function-chest_eco
+	$(MAKE) --no-print-directory eco-cases-bad
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory bench-watch
 	$(MAKE) --no-print-directory bench-watch-bad
