@@ -46,16 +46,16 @@ chest,timed_endpoints,9501
 chest,wire_length_um,2.17292e+06
 chest_eco,bench_cycles,187538
 chest_eco,bench_tones_per_kcycle,4000
-chest_eco,cell_area_um2,185869
+chest_eco,cell_area_um2,186727
 chest_eco,core_area_um2,6.77321e+06
 chest_eco,die_area_um2,6.82159e+06
-chest_eco,excepted_endpoints,482
+chest_eco,excepted_endpoints,486
 chest_eco,exceptions,22
-chest_eco,hold_slack_ns,0.04533
+chest_eco,hold_slack_ns,0.064867
 chest_eco,max_delays_ns,9.6
 chest_eco,period_ns,9.6
-chest_eco,power_mw,36.1313
-chest_eco,setup_slack_ns,0.974183
-chest_eco,synth_cells,4928
-chest_eco,timed_endpoints,9501
-chest_eco,wire_length_um,2.00724e+06
+chest_eco,power_mw,36.9561
+chest_eco,setup_slack_ns,0.428194
+chest_eco,synth_cells,4951
+chest_eco,timed_endpoints,9513
+chest_eco,wire_length_um,2.18136e+06
