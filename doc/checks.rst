@@ -126,7 +126,9 @@ scan flop of the top module, no flop may be in two chains, each chain must
 list exactly its length, and no scan flop of the module may be outside the
 list. Spare flops (instances named ``spare_*``) have their clock, reset and
 scan pins tied low and belong to no chain, so they are left out of these
-rules, and their number is printed with the count of scan flops. It then
+rules, and their number is printed with the count of scan flops. A spare flop
+that the chain list names has been used by a change and spliced into that
+chain, and it is held to the rules like any other scan flop. It then
 writes a testbench that runs every clock at 40 ns with
 ``scan_en``, ``test_mode`` and the resets held high and every other input
 low, and shifts a pseudo-random pattern of the longest length plus 64 bits
@@ -142,6 +144,13 @@ pass with ``chains.txt``. ``broken.v`` takes the scan data of the last flop of
 chain 1 from the scan input, and must fail with that chain one shift short.
 Both netlists also hold a spare flop tied low outside the chains, which the
 check must skip for ``chains.v`` to pass.
+
+The same checks run on release 1.3's changed top (``make eco-checks``, logs in
+``build/chest_eco/checks/``), with its chain list, in which the two used spare
+flops are chained. ``make eco-cases-bad`` applies each wrong version of flag
+``off`` in ``tests/cases/off_bad/`` of the patched cases to a copy of release
+1.3's RTL and runs the testbench's ``off`` and ``off_sweep`` runs on it, and
+fails if any version passes both.
 
 Not checked: capture, the functional path of a flop, timing of the shift, and
 chains of a partition seen through the top.

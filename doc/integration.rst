@@ -13,13 +13,17 @@ Views
 
 ``make signoff`` rebuilds every view from the repository, and ``make handoff``
 collects them into ``build/handoff/chest/`` and ``build/handoff/area_est/``.
-Only the east pin order is committed. The views are those of release 1.2,
-which lays out both levels again with spare cells, inside release 1.1's
-outlines and with its pins and pin order, so the chip floorplan holds
-(``make compare-pins`` shows both levels' LEF views equal to release 1.1's in
-outline and pins). Releases 1.0 and 1.1 are rebuilt from their release
-commits (README, sections Release 1.0 and Release 1.1) and give their views
-the same way. The views of ``chest`` describe the
+Only the east pin order is committed. The views are those of release 1.3,
+a metal-only change of release 1.2's top that adds flag ``off`` and reads
+``ID`` as 0x4348_0002. Its base layers, outline, pins and pin order are
+release 1.2's, and the partition's views are release 1.2's unchanged. ``make
+signoff`` also writes release 1.2's views of the top into
+``build/handoff_1_2/``, and ``make compare-pins`` shows both levels' LEF views
+of release 1.3 equal to them in outline and pins. Release 1.2 itself laid out
+both levels again with spare cells inside release 1.1's outlines, pins and
+pin order. Releases 1.0 and 1.1 are rebuilt from their release commits
+(README, sections Release 1.0 and Release 1.1) and give their views the same
+way. The views of ``chest`` describe the
 whole block, and those of ``area_est`` are needed only to time or verify
 across the partition boundary.
 
@@ -52,8 +56,10 @@ partition abstract          ``area_est.lef``, ``area_est_slow.lib``,     the rou
 east pin order              ``east_pin_order.txt``                       the final DEF of ``chest``, also committed
                                                                          as ``doc/east_pin_order.txt``
 spare cells                 ``spares.rpt`` of each level                 the spare report on the final DEF: each
-                                                                         group's box and cells by kind, and the
-                                                                         count and area of each kind
+                                                                         group's box and the cells left by kind,
+                                                                         the count and area placed, used and left
+                                                                         of each kind, and each used spare's pins
+                                                                         with their nets
 cell-list reports           ``cell_list.rpt`` of each level, and         the cell-list script on the final netlist
                             ``cell_list_STAGE.rpt`` for each stage       and on every netlist that the flow writes,
                                                                          hold repair included
@@ -396,20 +402,22 @@ clock. In shift both clocks run at 40 ns (25 MHz), ``scan_en`` and
 the west edge and ``scan_out`` leaves the east edge, with the same index for
 each chain. Chains 0 to 15 are the four chains of each partition copy, chain
 ``4a + k`` being chain ``k`` of ``u_area<a>``, and every copy has the same
-lengths. The spare flip-flops are in no chain.
+lengths. The spare flip-flops are in no chain until a change uses them:
+release 1.3 adds ``spare_grid_south_flop_0`` to chain 16 and
+``spare_intake_flop_0`` to chain 18.
 
 ============== ================== ============ ============ ============ =====
-index          flops of           length, 1.0  length, 1.1  length, 1.2  clock
-============== ================== ============ ============ ============ =====
-``4a``         ``u_area<a>``      769          769          769          clk
-``4a + 1``     ``u_area<a>``      768          770          769          clk
-``4a + 2``     ``u_area<a>``      768          768          769          clk
-``4a + 3``     ``u_area<a>``      769          769          769          clk
-16             ``chest``          506          506          506          clk
-17             ``chest``          503          503          503          clk
-18             ``chest``          503          503          503          clk
-19             ``chest``          86           86           86           pclk
-============== ================== ============ ============ ============ =====
+index          flops of           length, 1.0  length, 1.1  length, 1.2  length, 1.3  clock
+============== ================== ============ ============ ============ ============ =====
+``4a``         ``u_area<a>``      769          769          769          769          clk
+``4a + 1``     ``u_area<a>``      768          770          769          769          clk
+``4a + 2``     ``u_area<a>``      768          768          769          769          clk
+``4a + 3``     ``u_area<a>``      769          769          769          769          clk
+16             ``chest``          506          506          506          507          clk
+17             ``chest``          503          503          503          503          clk
+18             ``chest``          503          503          503          504          clk
+19             ``chest``          86           86           86           86           pclk
+============== ================== ============ ============ ============ ============ =====
 
 The order of the flops in each chain, from its scan input, is in the chain
 list that the layout flow writes beside each level's results
@@ -462,12 +470,15 @@ Known weaknesses
        release 1.0, bursts must start at least 5,000 ``clk`` cycles apart, as
        the FFT keeps them.
    * - Release 1.2's spare cells are three groups in the partition and six at
-       the top (``spares.rpt``). A spare flip-flop's clock, reset, data, scan
-       enable and scan input are tied low.
+       the top (``spares.rpt``). An unused spare flip-flop's clock, reset,
+       data, scan enable and scan input are tied low. Release 1.3 uses 18 of
+       the top's 102 spares, two flip-flops among them.
      - A metal-only fix in the partition is limited to one flip-flop and eleven
        gates at each of three places. A fix that uses a spare flip-flop must
        splice it into a chain and take its clock from the branch of the logic
-       that it joins.
+       that it joins, through the group's buffer, since every leaf of the
+       top's clock drives eight registers (specification, section Spare
+       cells).
    * - Sign-off feeds each level's IR drop at its own top supply layer.
      - Chip level must confirm that its grid keeps the top within 1.5%.
    * - The equivalence job that leaves ``test_mode`` free does not look for
