@@ -54,7 +54,7 @@ try   change                                   worst use   overflow  result
       hold repaired on the extracted routes
 ===== ======================================== =========== ========= ===================
 
-In try 2 laypnr's placer kept all other cells out of the regions, and its
+In try 2 the placer kept all other cells out of the regions, and its
 repair put each new buffer into its driver's region, so detailed placement
 failed twice before the regions were sized at 50% and then failed again at
 global route (1,634 sites short). The regions are therefore released after
