@@ -148,7 +148,7 @@ HANDOFF_CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_1_2 := build/handoff_1_2
 .PHONY: handoff-1_2
 handoff-1_2:
-	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_1_2) HANDOFF_PIN_ORDER=$(HANDOFF_1_2)/east_pin_order.txt \
+	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_1_2) HANDOFF_PIN_ORDER=$(HANDOFF_1_2)_east_pin_order.txt \
 	  HANDOFF_TOP_GDS=build/chest/final/chest.gds HANDOFF_TOP_DEF=build/chest/final/chest.def \
 	  HANDOFF_TOP_NETLIST=build/chest/final/chest.v HANDOFF_TOP_DB=$(call flow_results,chest)/6_final.odb \
 	  HANDOFF_TOP_PARASITICS=build/signoff/chest/parasitics HANDOFF_TOP_SPEF=build/signoff/chest/parasitics/CORNER.spef \
