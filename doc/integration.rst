@@ -343,6 +343,10 @@ The figures below were measured by ``make check-port_clocks`` in release
 1.2's release build (``release-5``, run record Release 1.2), on the final
 netlists with their antenna diodes and the parasitics of their sign-off
 extraction. Latency is in ns, and skew is the maximum less the minimum.
+Release 1.3's figures, from its release build (``release-7``, run record
+Release 1.3), lie within 7 ps of these at the port registers. Its top's own
+registers spread over 0.258 ns at the slow corner in place of 0.211 ns,
+because the two spare flops that it uses are the earliest.
 
 =================== ====== ================ ====== ====== ====== ====== ======
 corner              clock  registers        count  min    mean   max    skew
@@ -406,7 +410,7 @@ lengths. The spare flip-flops are in no chain until a change uses them:
 release 1.3 adds ``spare_grid_south_flop_0`` to chain 16 and
 ``spare_intake_flop_0`` to chain 18.
 
-============== ================== ============ ============ ============ =====
+============== ================== ============ ============ ============ ============ =====
 index          flops of           length, 1.0  length, 1.1  length, 1.2  length, 1.3  clock
 ============== ================== ============ ============ ============ ============ =====
 ``4a``         ``u_area<a>``      769          769          769          769          clk

@@ -44,6 +44,11 @@ try-16        chest     final       +0.61   0     +0.07   4,614     0     n/a   
 try-17        chest     final       +0.414  0     +0.065  3,959     0     186,727   release_1_2.rst
 release-5     area_est  final       +1.499  0     +0.078  n/a       0     426,061   release_1_2.rst
 release-5     chest     final       +0.414  0     +0.065  3,959     0     186,727   release_1_2.rst
+eco-3         chest     ECO, final  +0.428  0     +0.065  n/a       0     186,727   release_1_3.rst
+release-6     chest     ECO, final  +0.428  0     +0.065  n/a       0     186,727   release_1_3.rst
+release-7     area_est  final       +1.499  0     +0.078  n/a       0     426,061   release_1_3.rst
+release-7     chest     final       +0.414  0     +0.065  3,959     0     186,727   release_1_3.rst
+release-7     chest     ECO, final  +0.428  0     +0.065  n/a       0     186,727   release_1_3.rst
 ============= ========= =========== ======= ===== ======= ========= ===== ========= ================
 
 Synthesis slack is the tool's own figure with ideal clocks and no repair;
@@ -62,5 +67,11 @@ is not routed again, so neither has an overflow figure of its own. The
 and ``try-17``, whose sign-off runs recorded ``signoff.csv``). ``release-4``
 is the first release build of release 1.2, whose corridor missed the 80%
 rule, and ``release-5`` the release build of its final layout (try 17).
-Sign-off figures are in ``signoff.csv``, and short excerpts of the reports in
-``signoff_*.txt``.
+``eco-3`` is the development sign-off run of release 1.3's metal change of the
+top (``chest_eco``, DRC aside), which recorded ``signoff.csv``. The change
+routes only its own nets and those blocking a spare's pin, so it has no
+overflow figure. ``release-6`` and ``release-7`` are release builds of release
+1.3. ``release-6`` failed at the hand-off of release 1.2's comparison views,
+and ``release-7`` is the release, with release 1.2's levels rebuilt in the
+same run. Sign-off figures are in ``signoff.csv``, and short excerpts of the
+reports in ``signoff_*.txt``.
