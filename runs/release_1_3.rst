@@ -111,7 +111,17 @@ change, which cleared them in one round:
 
 The routed nets' entries then replace theirs in the edited DEF, which is read
 as the new database (``flow/eco/splice.tcl``). The router's rule check of the
-whole layout, the wiring check and the antenna check found nothing.
+whole layout, the wiring check and the antenna check found nothing, so no
+antenna needed a route of its own. Hold was met at every corner and mode
+without a fix, so no spare buffer or inverter pair was spent on it. The edit
+reuses the chain reader and the pin reconnection of release 1.1's
+database-edit script (``flow/eco/edit.tcl`` of commit a12fba8).
+
+A first patch drove the write data bit 5 straight from the bridge's register
+to ``grid_south``. Its 2.8 mm of wire loaded the register's output with
+0.66 pF against the library's 0.3 pF, with a slew of 3.9 ns against 2.5 ns,
+in the router's timing of the development build, so the spare buffers of three
+groups on the way were added to the patch.
 
 Masks
 =====
