@@ -4,6 +4,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= python3
 
+# the flow closes at the 120 MHz grade; sign-off sets each configuration's own
+export GRADE ?= 120
+
 .PHONY: all kit model test early-area_est early-chest cell-list signoff handoff
 all: place-area_est place-chest route-chest
 
@@ -28,29 +31,9 @@ $(SYNTH_STAMPS)/$(SYNTH_AREA_EST_NAME).stamp $(SYNTH_STAMPS)/chest.stamp: $(KIT_
 model:
 	model/murphi/run.sh
 
-# Release 1.3 is a metal-only change of the top on release 1.2's spare cells.
-# Its RTL, model, testbench and case changes are patches in eco/, applied in
-# name order to a copy of the sources in build/eco/src. The copy is made again
-# when a patch or a copied file changes in content.
-ECO_SOURCE := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model tests/cases
-.PHONY: eco-source
-eco-source:
-	@mkdir -p $(dir $(ECO_SOURCE))
-	@sum=$$(cat $(ECO_PATCHES) $$(find $(ECO_COPIED) -type f | sort) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(ECO_SOURCE)/.stamp ] && [ "$$(cat $(ECO_SOURCE)/.stamp)" = "$$sum" ]; then exit 0; fi; \
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tests && \
-	cp -r rtl tb model $(ECO_SOURCE)/ && cp -r tests/cases $(ECO_SOURCE)/tests/ && \
-	for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done && echo $$sum > $(ECO_SOURCE)/.stamp && echo "eco sources in $(ECO_SOURCE): $(ECO_PATCHES)"
-
--include tools/eco.mk
 
 # sign-off of the RTL and bench, with mutants, at both levels
 SIGNOFF_CORES ?= 8
-function-chest_eco: eco-source
 function-%: kit
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.function
 
@@ -74,8 +57,7 @@ early-chest: synth-chest abstract-area_est
 test: kit
 	$(MAKE) --no-print-directory function-area_est
 	$(MAKE) --no-print-directory function-chest
-	$(MAKE) --no-print-directory function-chest_eco
-	$(MAKE) --no-print-directory eco-cases-bad
+	$(MAKE) --no-print-directory cases-bad
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory bench-watch
 	$(MAKE) --no-print-directory bench-watch-bad
@@ -98,41 +80,43 @@ cell-list: kit
 	  test ! -f build/$$level/final/$$level.v || cp build/$$level/final/$$level.cell_list.rpt build/$$level/final/cell_list.rpt; \
 	done; exit $$status
 
-# every level from the RTL to GDS, each with the whole sign-off, then the
-# project's own checks on the final layouts and the hand-off views with their
-# read-back; a failure is reported at the end and the next step still runs.
-# SIGNOFF_FLAGS passes --record or --release to every sign-off run.
+# every level from the RTL to GDS, each layout signed off at both speed
+# grades, then the project's own checks on the final layouts and the hand-off
+# views with their read-back; a failure is reported at the end and the next
+# step still runs. SIGNOFF_FLAGS passes --record or --release to every
+# sign-off run.
+SIGNOFF_AREA_EST := area_est area_est_120
+SIGNOFF_CHEST := chest chest_120
 signoff: kit
 	@status=0; \
 	$(MAKE) --no-print-directory final-area_est || status=1; \
-	signoff run signoff/area_est.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_AREA_EST); do signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) --no-print-directory abstract-area_est final-chest || status=1; \
 	$(MAKE) -k --no-print-directory usage-chest reset-chest || status=1; \
-	signoff run signoff/chest.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CHEST); do signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) -k --no-print-directory cell-list checks spares check-flat_timing check-port_clocks check-area_est check-chest \
-	  check-floorplan-bad-chest || status=1; \
+	  check-floorplan-bad-chest sram-lead sram-lead-bad || status=1; \
+	$(MAKE) --no-print-directory check-flat_timing GRADE=104 CHECKS_DIR=build/checks/grade_104 || status=1; \
 	$(MAKE) --no-print-directory check-reset_x \
 	  RESET_X_NETLIST="build/chest/final/chest.v build/area_est/final/area_est.v" || status=1; \
-	$(MAKE) --no-print-directory eco-chest || status=1; \
-	signoff run signoff/chest_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory handoff-1_2 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) -k --no-print-directory check-handoff check-handoff-bad check-pins-bad || status=1; \
-	$(MAKE) --no-print-directory compare-pins PINS_PREVIOUS=$(HANDOFF_1_2) || status=1; \
+	$(MAKE) --no-print-directory compare-pins PINS_PREVIOUS=$(PINS_1_3) || status=1; \
 	exit $$status
+
+# release 1.3's pins and outlines, to which each later release is compared
+PINS_1_3 := runs/views_1_3
 
 # Hand-off views for chip integration, from the final layouts, the partition's
 # abstract and the last sign-off runs (their parasitics), with the cell-list
 # report of every netlist that the flow writes and a manifest of sources and
 # checksums. Fails when any view is missing. Each source can be given, so
-# that the views can be made from a copy of the layouts. The top's views are
-# release 1.3's, its metal change on release 1.2's layout.
-HANDOFF_TOP_GDS ?= build/chest_eco/final/chest.gds
+# that the views can be made from a copy of the layouts.
+HANDOFF_TOP_GDS ?= build/chest/final/chest.gds
 HANDOFF_PARTITION_GDS ?= build/area_est/final/area_est.gds
 HANDOFF_PARTITION_NETLIST ?= build/area_est/final/area_est.v
 HANDOFF_PARTITION_DEF ?= build/area_est/final/area_est.def
-HANDOFF_TOP_PARASITICS ?= build/signoff/chest_eco/parasitics
+HANDOFF_TOP_PARASITICS ?= build/signoff/chest/parasitics
 HANDOFF_PARTITION_PARASITICS ?= build/signoff/area_est/parasitics
 HANDOFF_PIN_ORDER ?= doc/east_pin_order.txt
 # The stages whose netlists final-LEVEL writes (tools/flow.mk), hold repair
@@ -140,19 +124,8 @@ HANDOFF_PIN_ORDER ?= doc/east_pin_order.txt
 # included; 3_3_place_gp is written only by the placement targets.
 HANDOFF_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route
 HANDOFF_NETLISTS_area_est ?= build/area_est/synth/synth.v $(HANDOFF_STAGES:%=build/area_est/%.v) $(HANDOFF_PARTITION_NETLIST)
-HANDOFF_NETLISTS_chest ?= build/chest_eco/synth/synth.v $(HANDOFF_STAGES:%=build/chest/%.v) $(HANDOFF_TOP_NETLIST)
+HANDOFF_NETLISTS_chest ?= build/chest/synth/synth.v $(HANDOFF_STAGES:%=build/chest/%.v) $(HANDOFF_TOP_NETLIST)
 HANDOFF_CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-
-# release 1.2's views of the top, to which release 1.3's pins and outline
-# are compared
-HANDOFF_1_2 := build/handoff_1_2
-.PHONY: handoff-1_2
-handoff-1_2:
-	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_1_2) HANDOFF_PIN_ORDER=$(HANDOFF_1_2)_east_pin_order.txt \
-	  HANDOFF_TOP_GDS=build/chest/final/chest.gds HANDOFF_TOP_DEF=build/chest/final/chest.def \
-	  HANDOFF_TOP_NETLIST=build/chest/final/chest.v HANDOFF_TOP_DB=$(call flow_results,chest)/6_final.odb \
-	  HANDOFF_TOP_PARASITICS=build/signoff/chest/parasitics HANDOFF_TOP_SPEF=build/signoff/chest/parasitics/CORNER.spef \
-	  HANDOFF_NETLISTS_chest="build/chest/synth/synth.v $(HANDOFF_STAGES:%=build/chest/%.v) build/chest/final/chest.v"
 
 # $(1) path under $(HANDOFF), $(2) source
 handoff_copy = cp $(2) $(HANDOFF)/$(1) && echo "$(1) $(2)" >> $(HANDOFF)/logs/sources.txt

@@ -54,7 +54,7 @@
       "+test=workload",
       "+test=order +ends",
       "+test=length",
-      "+test=config +disable",
+      "+test=config +disable +off",
       "+test=edges",
       "+test=abandon",
       "+test=reset_core",

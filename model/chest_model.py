@@ -7,8 +7,8 @@ TONES = 1200
 PILOTS = 600
 GOLD_OFFSET = 1600
 PILOT_SYMBOLS = (2, 6, 10)
-CHIP_ID = 0x43480001
-STATUS_FLAGS = 0x1F
+CHIP_ID = 0x43480002
+STATUS_FLAGS = 0x3F
 
 # replay boundaries may move by this much either way
 REPLAY_MARGIN = 64
@@ -20,7 +20,7 @@ COMMIT_DELAY = 10
 SNAPSHOT_DELAY = 14
 LATER_DELAY = 15
 
-LENGTH, ORDER, MISSING, ABANDON, STRAY = (1 << bit for bit in range(5))
+LENGTH, ORDER, MISSING, ABANDON, STRAY, OFF = (1 << bit for bit in range(6))
 
 OPENING_PILOT = {3: 2, 4: 2, 5: 2, 7: 6, 8: 6, 9: 6, 11: 10}
 REPLAY_OF = {3: "A", 4: "A", 5: "A", 7: "B", 8: "B", 9: "B", 11: "C"}
@@ -533,7 +533,9 @@ class Chest:
             for area in self.areas:
                 area.frame(time, burst.subframe)
 
-        if not self.ctrl_enable or not burst.mbsfn or symbol < 2:
+        if not self.ctrl_enable:
+            self.flags |= OFF
+        elif not burst.mbsfn or symbol < 2:
             pass
         elif symbol >= 12:
             self.flags |= ORDER

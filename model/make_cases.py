@@ -625,6 +625,61 @@ def case_disable_burst(est_bits):
     return case
 
 
+def case_off(est_bits):
+    case = Case("off", est_bits, (19, 38, 57, 76))
+    case.read(STATUS)
+
+    # a pilot while the intake is disabled, then the other flags' clear and
+    # the clear of off alone
+    case.burst(2, 1)
+    case.read(STATUS)
+    case.read_counters()
+    case.write(STATUS, 0x1F)
+    case.read(STATUS)
+    case.write(STATUS, 0x20)
+    case.read(STATUS)
+
+    # a data symbol of a subframe that is not MBSFN and a symbol 0, both while
+    # disabled, then an APB reset, which leaves the flag, and a core reset
+    case.burst(3, 1, mbsfn=False)
+    case.read(STATUS)
+    case.write(STATUS, 0x20)
+    case.burst(0, 2)
+    case.read(STATUS)
+    case.read_counters()
+    case.reset(APB_RESET)
+    case.read(STATUS)
+    case.reset(CORE_RESET)
+    case.read(STATUS)
+    case.read(BURSTS)
+
+    # drops while enabled: symbols 0 and 1, a subframe that is not MBSFN, data
+    # without its pilot, symbol 13 and a short pilot, none of which sets off
+    case.configure()
+    case.subframe(3, [0, 1, 2])
+    case.read(STATUS)
+    case.read_counters()
+    case.subframe(4, [2, 3], mbsfn=False)
+    case.read(STATUS)
+    case.subframe(5, [3, 13, 2, spec(6, length=700), 7])
+    case.read(STATUS)
+    case.read_counters()
+    case.write(STATUS, 0x1F)
+
+    # disabled inside a pilot, which completes without the flag, so that only
+    # the next burst sets it
+    case.subframe(6, [2, spec(6, write=(600, CTRL, 0))])
+    case.read(STATUS)
+    case.burst(7, 6)
+    case.read(STATUS)
+    case.read_counters()
+    case.write(STATUS, 0x3F)
+    case.write(CTRL, 1)
+    case.subframe(7, [2, 3, 4, 5, 6])
+    case.read_all()
+    return case
+
+
 def reset_case(name, kind, est_bits):
     case = Case(name, est_bits, (7, 70, 170, 240))
     case.configure()
@@ -669,6 +724,7 @@ CASES = {
     "ends_read": case_ends_read,
     "disable_commit": case_disable_commit,
     "disable_burst": case_disable_burst,
+    "off": case_off,
     "reset_core": lambda est_bits: reset_case("reset_core", CORE_RESET, est_bits),
     "reset_apb": lambda est_bits: reset_case("reset_apb", APB_RESET, est_bits),
 }
