@@ -2,12 +2,12 @@
 
 HANDOFF ?= build/handoff
 HANDOFF_THREADS := 4
-HANDOFF_TOP_DB ?= build/chest_eco/results/ihp-sg13g2/chest/eco/6_final.odb
-HANDOFF_TOP_DEF ?= build/chest_eco/final/chest.def
-HANDOFF_TOP_NETLIST ?= build/chest_eco/final/chest.v
+HANDOFF_TOP_DB ?= $(call flow_results,chest)/6_final.odb
+HANDOFF_TOP_DEF ?= build/chest/final/chest.def
+HANDOFF_TOP_NETLIST ?= build/chest/final/chest.v
 HANDOFF_ABSTRACT ?= $(ABSTRACT_DIR)
 # CORNER stands for the sign-off corner's name
-HANDOFF_TOP_SPEF ?= build/signoff/chest_eco/parasitics/CORNER.spef
+HANDOFF_TOP_SPEF ?= build/signoff/chest/parasitics/CORNER.spef
 HANDOFF_OBS_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 HANDOFF_SUPPLY_LAYER := TopMetal2
 HANDOFF_CORNERS := slow typ fast
@@ -217,7 +217,7 @@ check-pins-bad:
 # output slacks of the hand-off constraints (their read-back tables) against
 # sign-off's own timing of the same level, mode and corner
 SLACKS_SIGNOFF ?= build/signoff
-SLACKS_RUN_chest ?= chest_eco
+SLACKS_RUN_chest ?= chest
 SLACKS_RUN_area_est ?= area_est
 .PHONY: compare-slacks
 compare-slacks:

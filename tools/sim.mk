@@ -3,7 +3,7 @@
 BENCH_DIR ?= build/bench
 BENCH_RUNS ?= workload order length config edges abandon reset_core reset_apb \
               reset_traffic reset_first reset_min reset_sweep ends_short ends_three ends_frame ends_read \
-              disable_commit disable_burst
+              disable_commit disable_burst off off_sweep
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 9.6
 BENCH_THREADS ?= 2
@@ -138,3 +138,17 @@ bench-disable-bad:
 	( $(call disable_bad,burst_cut_by_enable,disable_burst) ) || failed=1; \
 	echo "disable    bad inputs in $$(( $$(date +%s) - start )) s, logs in $(DISABLE_DIR)"; \
 	exit $$failed
+
+# The off runs must fail on each wrong version of the flag in
+# tests/cases/off_bad, applied to a copy of the RTL.
+CASES_BAD_DIR ?= build/cases_bad
+.PHONY: cases-bad
+cases-bad:
+	@failed=0; for patch in $(sort $(wildcard tests/cases/off_bad/*.patch)); do \
+	  name=$$(basename $$patch .patch); rm -rf $(CASES_BAD_DIR)/$$name && mkdir -p $(CASES_BAD_DIR)/$$name && \
+	  cp -r rtl $(CASES_BAD_DIR)/$$name/ && patch -s -p1 -d $(CASES_BAD_DIR)/$$name < $$patch || { failed=1; continue; }; \
+	  if $(MAKE) --no-print-directory -f tools/sim.mk bench BENCH_DIR=$(CASES_BAD_DIR)/$$name/bench BENCH_RUNS="off off_sweep" \
+	    BENCH_RTL="$(addprefix $(CASES_BAD_DIR)/$$name/,$(BENCH_RTL))" > $(CASES_BAD_DIR)/$$name/run.log 2>&1; then \
+	    echo "$$name: the off runs pass on a wrong flag"; failed=1; \
+	  else echo "$$name: fails as it must"; fi; \
+	done; exit $$failed
