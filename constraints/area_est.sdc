@@ -1,5 +1,8 @@
+# core period of the speed grade
+source [file join [expr {[info exists ::env(PROJECT_ROOT)] ? $::env(PROJECT_ROOT) : "."}] constraints/grade.tcl]
+
 # core clock
-create_clock -name clk -period 9.6 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -31,11 +34,11 @@ set core_clock [at_mean_arrival clk]
 
 # tone, replay and register bus inputs, 40% of the period for the top's side
 set west_inputs [get_ports {tone_* replay_* reg_sel reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$core_clock -max 3.84 $west_inputs
+set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] $west_inputs
 set_input_delay {*}$core_clock -min 0.0 $west_inputs
 
 # register read data, 40% of the period for the top's side
-set_output_delay {*}$core_clock -max 3.84 [get_ports {reg_rdata[*]}]
+set_output_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports {reg_rdata[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {reg_rdata[*]}]
 
 # Combined outputs get the top's 4.8 ns port budget plus its buffer and wire
@@ -44,15 +47,15 @@ set_output_delay {*}$core_clock -max 5.1 [get_ports comb_*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports comb_*]
 
 # scan chains
-set_input_delay {*}$core_clock -max 3.84 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 3.84 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # reset
 set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
 # The reset input is asynchronous and only reaches the reset synchronizer, so
 # it is bounded to one core period instead of a port budget.
-set_max_delay 9.6 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # its removal is not checked, since the synchronizer resolves it
 set_false_path -hold -from [get_ports rst_n]

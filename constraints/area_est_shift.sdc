@@ -1,3 +1,6 @@
+# core period of the speed grade
+source [file join [expr {[info exists ::env(PROJECT_ROOT)] ? $::env(PROJECT_ROOT) : "."}] constraints/grade.tcl]
+
 # core clock at the scan shift rate
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
@@ -48,6 +51,6 @@ set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
 # The tester holds the reset steady while it shifts. With the synchronizer
 # bypassed it reaches every flip-flop and keeps the functional bound of one
 # core period.
-set_max_delay 9.6 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # its removal is not checked, since the reset never changes during a shift
 set_false_path -hold -from [get_ports rst_n]

@@ -1,5 +1,8 @@
+# core period of the speed grade
+source [file join [expr {[info exists ::env(PROJECT_ROOT)] ? $::env(PROJECT_ROOT) : "."}] constraints/grade.tcl]
+
 # clocks
-create_clock -name clk -period 9.6 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -57,9 +60,9 @@ for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_clock -max 3.84 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports $core_scan_inputs]
 set_input_delay {*}$core_clock -min 0.0 [get_ports $core_scan_inputs]
-set_output_delay {*}$core_clock -max 3.84 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports $core_scan_outputs]
 set_output_delay {*}$core_clock -min 0.0 [get_ports $core_scan_outputs]
 set_input_delay {*}$apb_clock -max 8.0 [get_ports {scan_in[19]}]
 set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[19]}]
@@ -72,7 +75,7 @@ set_input_delay {*}$apb_clock 0.0 [get_ports presetn]
 # Both resets are asynchronous and reach only reset synchronizers, the core
 # reset flag on the APB side among them, so each is bounded to one core period
 # instead of a port budget.
-set_max_delay 9.6 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # their removal is not checked, since the synchronizers resolve it
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -84,25 +87,25 @@ set core_hold [get_pins *u_bridge*hold_rdata*/CLK]
 
 # The bridge's request is a level that stays high until the acknowledge comes
 # back, and its synchronizer gives it two core edges to resolve, so the
-# crossing is bounded to one functional core period (9.6 ns).
-set_max_delay 9.6 -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
+# crossing is bounded to one functional core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
 # no hold check into the request synchronizer, whose first stage may resolve late
 set_false_path -hold -from [get_clocks pclk] -to $request_sync
 
 # the acknowledge crosses back the same way, into the pclk synchronizer
-set_max_delay 9.6 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 # no hold check into the acknowledge synchronizer, whose first stage may resolve late
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
 # Address, direction and write data load with the request and stay unchanged
 # until the handshake is idle again. Bounded like the request, they settle at
 # least one core edge before the synchronized request uses them.
-set_max_delay 9.6 -ignore_clock_latency -from $apb_hold -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $apb_hold -to [get_clocks clk]
 # no hold check on the APB hold registers, which never change while sampled
 set_false_path -hold -from $apb_hold -to [get_clocks clk]
 
 # Read data loads with the acknowledge and stays until the next access. Bounded
 # like the acknowledge, it settles before the synchronized acknowledge loads it.
-set_max_delay 9.6 -ignore_clock_latency -from $core_hold -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from $core_hold -to [get_clocks pclk]
 # no hold check on the read data hold register, which never changes while sampled
 set_false_path -hold -from $core_hold -to [get_clocks pclk]

@@ -1,3 +1,6 @@
+# core period of the speed grade
+source [file join [expr {[info exists ::env(PROJECT_ROOT)] ? $::env(PROJECT_ROOT) : "."}] constraints/grade.tcl]
+
 # clocks at the scan shift rate
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name pclk -period 40.0 [get_ports pclk]
@@ -80,25 +83,25 @@ set core_hold [get_pins *u_bridge*hold_rdata*/CLK]
 
 # The bridge's request is a level that stays high until the acknowledge comes
 # back, and its synchronizer gives it two core edges to resolve, so the
-# crossing is bounded to one functional core period (9.6 ns).
-set_max_delay 9.6 -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
+# crossing is bounded to one functional core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to $request_sync
 # no hold check into the request synchronizer, whose first stage may resolve late
 set_false_path -hold -from [get_clocks pclk] -to $request_sync
 
 # the acknowledge crosses back the same way, into the pclk synchronizer
-set_max_delay 9.6 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 # no hold check into the acknowledge synchronizer, whose first stage may resolve late
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
 # Address, direction and write data load with the request and stay unchanged
 # until the handshake is idle again. Bounded like the request, they settle at
 # least one core edge before the synchronized request uses them.
-set_max_delay 9.6 -ignore_clock_latency -from $apb_hold -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $apb_hold -to [get_clocks clk]
 # no hold check on the APB hold registers, which never change while sampled
 set_false_path -hold -from $apb_hold -to [get_clocks clk]
 
 # Read data loads with the acknowledge and stays until the next access. Bounded
 # like the acknowledge, it settles before the synchronized acknowledge loads it.
-set_max_delay 9.6 -ignore_clock_latency -from $core_hold -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from $core_hold -to [get_clocks pclk]
 # no hold check on the read data hold register, which never changes while sampled
 set_false_path -hold -from $core_hold -to [get_clocks pclk]

@@ -15,10 +15,12 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/area_est.sdc"]
+vars = { GRADE = "104" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/area_est_shift.sdc"]
+vars = { GRADE = "104" }
 
 # partition budgets from the specification, section Timing budgets
 [[timing.port]]

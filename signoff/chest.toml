@@ -21,10 +21,12 @@ lib = { slow = "build/area_est/abstract/area_est_slow.lib", typical = "build/are
 [[mode]]
 name = "func"
 sdc = ["constraints/chest.sdc"]
+vars = { GRADE = "104" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/chest_shift.sdc"]
+vars = { GRADE = "104" }
 
 # drivers and loads of every port, and the scan ports' budgets (40% of the
 # chain clock's period); the specification's port budgets are in the limits
