@@ -58,7 +58,8 @@ FLOW_CHEST := $(FLOW_SHARED) 1_synth:flow/chest/config.mk \
 # $(1) level, $(2) netlist, $(3) constraints, $(4) views
 define flow_inputs
 build/$(1)/stamps/inputs.stamp: FORCE $(2) $(3) $(4)
-	@scripts/content_stamp.sh $$@ $(2) $(3) $(4)
+	@mkdir -p $$(@D) && echo "GRADE $(GRADE)" > $$(@D)/grade.txt
+	@scripts/content_stamp.sh $$@ $(2) $(3) constraints/grade.tcl $$(@D)/grade.txt $(4)
 
 $(call flow_results,$(1))/1_2_yosys.v: build/$(1)/stamps/inputs.stamp
 	mkdir -p $$(@D)

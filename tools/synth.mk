@@ -50,6 +50,11 @@ synth-chest: $(SYNTH_CHEST_DIR)/synth.v
 equivalence-area_est: $(EQCHECK_AREA_EST_WORK)/passed
 equivalence-chest: $(EQCHECK_CHEST_WORK)/passed
 
+# Synthesis maps against the 104 MHz constraints at both grades, so that the
+# netlists stay release 1.3's. The partition has about 130 um2 left under its
+# utilization limit, and the 120 MHz grade is closed in placement and repair.
+SYNTH_GRADE := 104
+
 # content stamps
 # The settings file holds what is not in a file (tool versions and make
 # variables), so that a change of them also redoes the stage.
@@ -58,15 +63,15 @@ synth_settings = mkdir -p $(SYNTH_STAMPS) && \
   { $(foreach tool,$(3),$(tool) --version;) printf '%s\n' $(1); } > $(SYNTH_STAMPS)/$(2).settings
 
 $(SYNTH_STAMPS)/$(SYNTH_AREA_EST_NAME).stamp: FORCE
-	@$(call synth_settings,"parameters $(SYNTH_AREA_EST_PARAMETERS)" "threads $(SYNTH_THREADS)",$(SYNTH_AREA_EST_NAME),gatesyn)
+	@$(call synth_settings,"parameters $(SYNTH_AREA_EST_PARAMETERS)" "threads $(SYNTH_THREADS)" "grade $(SYNTH_GRADE)",$(SYNTH_AREA_EST_NAME),gatesyn)
 	@scripts/content_stamp.sh $@ $(SYNTH_STAMPS)/$(SYNTH_AREA_EST_NAME).settings \
-	  tools/synth.tcl tools/synth.mk scripts/cell_count.tcl constraints/area_est.sdc \
+	  tools/synth.tcl tools/synth.mk scripts/cell_count.tcl constraints/area_est.sdc constraints/grade.tcl \
 	  $(SYNTH_AREA_EST_SOURCES) $(SYNTH_LIBERTY) $(SYNTH_LEF)
 
 $(SYNTH_STAMPS)/chest.stamp: FORCE
-	@$(call synth_settings,"threads $(SYNTH_THREADS)",chest,gatesyn)
+	@$(call synth_settings,"threads $(SYNTH_THREADS)" "grade $(SYNTH_GRADE)",chest,gatesyn)
 	@scripts/content_stamp.sh $@ $(SYNTH_STAMPS)/chest.settings \
-	  tools/synth.tcl tools/synth.mk scripts/cell_count.tcl constraints/chest.sdc \
+	  tools/synth.tcl tools/synth.mk scripts/cell_count.tcl constraints/chest.sdc constraints/grade.tcl \
 	  $(SYNTH_CHEST_SOURCES) $(SYNTH_LIBERTY) $(SYNTH_LEF)
 
 $(SYNTH_STAMPS)/eqcheck_$(SYNTH_AREA_EST_NAME).stamp: FORCE $(SYNTH_AREA_EST_DIR)/synth.v $(EQUIVALENCE_AREA_EST_NETLIST)
@@ -90,7 +95,7 @@ synth_lock = mkdir -p $(SYNTH_WORK)/locks && exec 9> $(SYNTH_WORK)/locks/$(subst
 # run: gatesyn with tools/synth.tcl, then the cell count
 # $(1) top, $(2) output folder, $(3) parameters, $(4) black boxes, $(5) sources, $(6) constraints
 synth_run = $(call synth_lock,$(2)) && rm -rf $(2)/stages $(2)/synth.v && mkdir -p $(2) && start=$$(date +%s) && \
-  if ! gatesyn tools/synth.tcl out $(2) threads $(SYNTH_THREADS) top $(1) parameters "$(3)" \
+  if ! GRADE=$(SYNTH_GRADE) gatesyn tools/synth.tcl out $(2) threads $(SYNTH_THREADS) top $(1) parameters "$(3)" \
     blackboxes "$(4)" liberty "$(SYNTH_LIBERTY)" lef "$(SYNTH_LEF)" sources "$(5)" \
     sdc $(6) sdc_dir $(SYNTH_SDC_DIR) 2> $(2)/synth.log; then \
     tail -n 20 $(2)/synth.log; echo "synthesis of $(1) failed, see $(2)/synth.log"; exit 1; fi && \
