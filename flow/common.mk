@@ -69,9 +69,12 @@ export PRE_CTS_TCL = $(ROOT)/scripts/cts/detach_macro_clocks.tcl
 export POST_CTS_TCL = $(ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# SRAMs are clocked ahead of their registers by a branch of their own
+# SRAMs are clocked ahead of their registers by a branch of their own. The
+# lead counts from the macro's late arrival to its registers' early mean
+# arrival at the slow corner, and 0.85 ns keeps it inside the window of 0.75
+# to 1.25 ns with the tuning's tolerance of 0.06 ns.
 export CTS_EARLY_PINS = $(SRAM_CELL)/A_CLK
-export CTS_MACRO_LEAD = 0.8
+export CTS_MACRO_LEAD = 0.85
 export CTS_EARLY_ROOT = clk
 export CTS_BRANCH_BUFFER = sg13g2_buf_8
 export CTS_BRANCH_REACH = 300

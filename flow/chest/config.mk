@@ -47,6 +47,8 @@ export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/chest/pre_global_place.tcl
 export STRIP_SIDE = 25
 export REGION_DENSITY = 0.5
 export STRIP_REGIONS = intake
+# each bank's read-data registers in a band of this width beside its pins
+export BANK_DATA_SIDE = 20
 
 # core reset tree, built before repair
 export PRE_RESIZE_TCL = $(ROOT)/flow/chest/pre_resize.tcl

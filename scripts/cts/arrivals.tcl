@@ -23,13 +23,20 @@ proc macro_registers {inst_name} {
   return $pins
 }
 
+# The lead is what the read path has after the derates: the registers' early
+# arrival against the macro's late one. With both corners loaded the early
+# property gives the fast corner, so the slow corner's early arrival is taken
+# from its late one by the ratio of the constraints' derates, which are the
+# same on cells and nets.
+set ::early_ratio [expr {0.95 / 1.05}]
+
 proc mean_arrival {pins} {
   set sum 0.0
   set count 0
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
-      set sum [expr {$sum + $arrival}]
+      set sum [expr {$sum + $arrival * $::early_ratio}]
       incr count
     }
   }
@@ -41,7 +48,7 @@ proc arrival_span {pins} {
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival]} {
-      lappend values $arrival
+      lappend values [expr {$arrival * $::early_ratio}]
     }
   }
   if {![llength $values]} {
