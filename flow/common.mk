@@ -71,10 +71,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # SRAMs are clocked ahead of their registers by a branch of their own. The
 # lead counts from the macro's late arrival to its registers' early mean
-# arrival at the slow corner, and 0.85 ns keeps it inside the window of 0.75
-# to 1.25 ns with the tuning's tolerance of 0.06 ns.
+# arrival at the slow corner, and must lie within 0.75 to 1.25 ns. The tuning
+# takes the early arrival from the late one by the derates' ratio, which reads
+# 0.03 to 0.10 ns more lead than the timer's own early arrival, so it aims at
+# 0.95 ns with a tolerance of 0.05 ns.
 export CTS_EARLY_PINS = $(SRAM_CELL)/A_CLK
-export CTS_MACRO_LEAD = 0.85
+export CTS_MACRO_LEAD = 0.95
 export CTS_EARLY_ROOT = clk
 export CTS_BRANCH_BUFFER = sg13g2_buf_8
 export CTS_BRANCH_REACH = 300

@@ -27,6 +27,9 @@ export SCAN_PORT_OFFSET = 0
 # placement
 export SPARE_GROUPS = $(ROOT)/flow/area_est/spares.tcl
 export PLACE_DENSITY = 0.68
+# read-data registers beside the banks' pins through the global placement
+export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/area_est/pre_global_place.tcl
+export PRE_RESIZE_TCL = $(ROOT)/flow/area_est/pre_resize.tcl
 
 # routing; crowding Metal2 slows detailed routing, and Metal3 and Metal5 at
 # 0.5 and 0.15 left 45 tracks of overflow where the bank channel opens east

@@ -111,62 +111,12 @@ foreach bank $banks {
 set ::strip_east $corridor_west
 set side [expr {$::strip_east - $::env(STRIP_SIDE)}]
 
-# the register that takes one read-data bit, through buffers or inverters
-# left by synthesis
-proc read_register {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    set sinks {}
-    foreach sink [$net getITerms] {
-      if {[$sink isInputSignal]} {
-        lappend sinks $sink
-      }
-    }
-    if {[llength $sinks] != 1} {
-      return NULL
-    }
-    set inst [[lindex $sinks 0] getInst]
-    if {[[$inst getMaster] isSequential]} {
-      return $inst
-    }
-    set net NULL
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal]} {
-        set net [$output getNet]
-      }
-    }
-  }
-  return NULL
-}
-
-# Each bank's read-data registers are put beside their A_DOUT pins and held
-# there through the global placement, so that each pin reaches its register
-# without repeaters. release_regions.tcl frees them for legalization. The
-# other strip regions start east of their band.
-set data_west $::strip_west
-set data_east [expr {$data_west + $::env(BANK_DATA_SIDE)}]
+# Each bank's read-data registers lie beside its pins, and the other strip
+# regions start east of their band.
+source $::env(PROJECT_ROOT)/flow/read_registers.tcl
+hold_read_registers $::env(SRAM_CELL) $halo_x $halo_y
+set ::strip_west [expr {$::strip_west + $::env(BANK_DATA_SIDE)}]
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-foreach bank $banks {
-  set name [lindex $bank 0]
-  set count 0
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set register [read_register $iterm]
-    if {$register eq "NULL" || [$register isFixed]} {
-      utl::error FLW 957 "$name/[[$iterm getMTerm] getName] drives no single register"
-    }
-    lassign [$iterm getAvgXY] - - pin_y
-    set row [expr {round(([microns $pin_y] - $::core_bottom) / $row_height - 0.5)}]
-    $register setLocation [expr {round($data_west * $dbu)}] [expr {round(($::core_bottom + $row * $row_height) * $dbu)}]
-    $register setPlacementStatus FIRM
-    odb::dbIntProperty_create $register bank_data 1
-    incr count
-  }
-  utl::info FLW 958 "$name: $count read-data registers beside its pins"
-}
-set ::strip_west $data_east
 
 # resets
 proc on_rows {y} {

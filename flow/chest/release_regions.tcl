@@ -21,14 +21,5 @@ foreach group [$block getGroups] {
 }
 utl::info FLW 954 "released $released placement regions"
 
-# the banks' read-data registers, held beside their pins by regions.tcl
-set freed 0
-foreach inst [$block getInsts] {
-  set mark [odb::dbIntProperty_find $inst bank_data]
-  if {$mark ne "NULL"} {
-    $inst setPlacementStatus PLACED
-    odb::dbProperty_destroy $mark
-    incr freed
-  }
-}
-utl::info FLW 959 "$freed read-data registers freed for legalization"
+source $::env(PROJECT_ROOT)/flow/read_registers.tcl
+free_read_registers

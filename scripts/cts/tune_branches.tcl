@@ -1,5 +1,5 @@
 # Brings each early branch to a lead of CTS_MACRO_LEAD ns over the registers
-# around its macros, within 0.06 ns: a buffer more in front of the branch's
+# around its macros, within 0.05 ns: a buffer more in front of the branch's
 # last driver while the lead is too large, a delay buffer fewer while it is
 # too small. The caller gives the command that updates the parasitics.
 source $::env(PROJECT_ROOT)/scripts/cts/arrivals.tcl
@@ -88,7 +88,7 @@ proc change_branch {driver step} {
 proc tune_early_branches {update} {
   set block [ord::get_db_block]
   set aim $::env(CTS_MACRO_LEAD)
-  set tolerance 0.06
+  set tolerance 0.05
   set_branches_touchable 1
 
   dict for {driver_name pins} [early_branches] {
@@ -143,7 +143,7 @@ proc routed_leads {} {
 proc tune_routed_branches {} {
   set block [ord::get_db_block]
   set aim $::env(CTS_MACRO_LEAD)
-  set tolerance 0.06
+  set tolerance 0.05
   for {set round 0} {$round < 3} {incr round} {
     set plan {}
     dict for {driver lead} [routed_leads] {

@@ -1,13 +1,17 @@
-# Bad input for the SRAM lead check. The repeaters of bank 2's early clock
-# branch get a late derate of 2.0, which puts its clock pin about 1.2 ns later,
-# behind the register tree, as if it hung on a leaf of that tree. The check
-# must fail on bank 2's lead, which turns negative.
+# bad input for the sram lead check: the repeaters of bank 2's early clock
+# branch get a late derate of 2.0, which puts its clock pin about 1.1 ns later,
+# behind the register tree, as if it hung on a leaf of that tree, so its lead
+# turns negative
 source constraints/chest.sdc
 
 # repeaters from the clock pin back to the port
 set branch {}
 set pin [get_pins u_buffer.u_bank2.u_macro/A_CLK]
-while {[llength [set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]} {
+while 1 {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {![llength $driver]} {
+    break
+  }
   set cell [get_cells -of_objects $driver]
   lappend branch $cell
   set pin [get_pins -of_objects $cell -filter "direction == input"]
