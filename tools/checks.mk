@@ -265,3 +265,80 @@ check-cases: $(CHECKS_LIBERTY)
 	@echo "spares, tests/cases/spares/drivers.def"
 	@$(call checks_must_fail,$(CHECKS_CASES)/spares_drivers.log,drivers.def FAILED (2),\
 	  $(call checks_spares,tests/cases/spares/drivers.def))
+
+# SRAM clock lead, slacks and read placement of each level, one corner a
+# session, on the sign-off runs' databases and parasitics. The sign-off
+# database is written in an older schema than laypnr reads, so the check runs
+# in OpenROAD. The window comes from SRAM_LEAD_MIN, SRAM_LEAD_MAX,
+# SRAM_LEAD_SLACK, SRAM_LEAD_DISTANCE, SRAM_LEAD_FANOUT and
+# SRAM_LEAD_PLACEMENT where they are set.
+SRAM_LEAD_DIR = $(CHECKS_DIR)/sram_lead
+SRAM_LEAD_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+SRAM_LEAD_AREA_EST ?= build/signoff/area_est_120
+SRAM_LEAD_CHEST ?= build/signoff/chest_120
+SRAM_LEAD_DB_AREA_EST ?= $(SRAM_LEAD_AREA_EST)/layout/final.odb
+SRAM_LEAD_DB_CHEST ?= $(SRAM_LEAD_CHEST)/layout/final.odb
+# CORNER stands for the corner's name
+SRAM_LEAD_SPEF_AREA_EST ?= $(SRAM_LEAD_AREA_EST)/parasitics/CORNER.spef
+SRAM_LEAD_SPEF_CHEST ?= $(SRAM_LEAD_CHEST)/parasitics/CORNER.spef
+SRAM_LEAD_SDC_AREA_EST ?= constraints/area_est.sdc
+SRAM_LEAD_SDC_CHEST ?= constraints/chest.sdc
+SRAM_LEAD_COUNT_AREA_EST := 2
+SRAM_LEAD_COUNT_CHEST := 4
+# the top reads the partition's timing view of the same corner
+SRAM_LEAD_VIEW_slow_1p08V_125C ?= build/area_est/abstract/area_est_slow.lib
+SRAM_LEAD_VIEW_fast_1p32V_m40C ?= build/area_est/abstract/area_est_fast.lib
+sram_lead_key = $(shell echo $(1) | tr a-z A-Z)
+
+# $(1) level, $(2) corner, $(3) SDC, $(4) report
+checks_sram_lead = SRAM_LEAD_CORNER=$(2) SRAM_LEAD_DB=$(SRAM_LEAD_DB_$(call sram_lead_key,$(1))) \
+  SRAM_LEAD_SPEF=$(subst CORNER,$(2),$(SRAM_LEAD_SPEF_$(call sram_lead_key,$(1)))) \
+  SRAM_LEAD_LIBERTY="$(FLAT_LIBERTY_$(2)) $(if $(filter chest,$(1)),$(SRAM_LEAD_VIEW_$(2)))" \
+  SRAM_LEAD_SDC=$(3) SRAM_LEAD_COUNT=$(SRAM_LEAD_COUNT_$(call sram_lead_key,$(1))) SRAM_LEAD_REPORT=$(4) \
+  timeout $(CHECKS_TIMEOUT) openroad -no_init -no_splash -threads 4 -exit scripts/checks/sram_lead.tcl
+
+# Prints the table, or the end of the log where there is none, and passes on
+# exit 0 with the pass line last. $(1) level, $(2) corner
+checks_sram_lead_corner = log=$(SRAM_LEAD_DIR)/$(1)_$(2).log; \
+  $(call checks_sram_lead,$(1),$(2),$(SRAM_LEAD_SDC_$(call sram_lead_key,$(1))),$(SRAM_LEAD_DIR)/$(1)_$(2).rpt) \
+    > $$log 2>&1; status=$$?; \
+  if grep -q '^sram clock lead of' $$log; then sed -n '/^sram clock lead of/,$$p' $$log; else tail -n 12 $$log; fi; \
+  [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "sram_lead: $(1) $(2) passed" ] || \
+  { echo "FAILED with exit $$status, log $$log"; false; }
+
+.PHONY: sram-lead sram-lead-area_est sram-lead-chest sram-lead-bad
+sram-lead: sram-lead-area_est sram-lead-chest
+
+sram-lead-area_est sram-lead-chest: sram-lead-%: $(foreach corner,$(SRAM_LEAD_CORNERS),$(firstword $(FLAT_LIBERTY_$(corner))))
+	@mkdir -p $(SRAM_LEAD_DIR)
+	@failed=0; \
+	$(foreach corner,$(SRAM_LEAD_CORNERS),( $(call checks_sram_lead_corner,$*,$(corner)) ) || failed=1; echo;) \
+	exit $$failed
+
+# the top at the slow corner with tests/cases/sram_lead/late_bank.sdc, which
+# puts bank 2's clock pin behind the register tree, so its lead turns negative
+sram-lead-bad: $(firstword $(FLAT_LIBERTY_slow_1p08V_125C))
+	@mkdir -p $(SRAM_LEAD_DIR)
+	@$(call checks_must_fail,$(SRAM_LEAD_DIR)/bad.log,u_buffer.u_bank2.u_macro: lead -,\
+	  $(call checks_sram_lead,chest,slow_1p08V_125C,tests/cases/sram_lead/late_bank.sdc,$(SRAM_LEAD_DIR)/bad.rpt))
+
+# the same after the clock tree, on the flow's database with its own wire
+# estimates, in laypnr
+SRAM_LEAD_CTS_DIR = $(CHECKS_DIR)/sram_lead_cts
+.PHONY: sram-lead-cts sram-lead-cts-area_est sram-lead-cts-chest
+sram-lead-cts: sram-lead-cts-area_est sram-lead-cts-chest
+
+sram-lead-cts-area_est sram-lead-cts-chest: sram-lead-cts-%:
+	@mkdir -p $(SRAM_LEAD_CTS_DIR)
+	@failed=0; for corner in $(SRAM_LEAD_CORNERS); do \
+	  log=$(SRAM_LEAD_CTS_DIR)/$*_$$corner.log; \
+	  libs="$(FLAT_LIBERTY_slow_1p08V_125C) $(if $(filter chest,$*),$(SRAM_LEAD_VIEW_slow_1p08V_125C))"; \
+	  [ $$corner = slow_1p08V_125C ] || libs="$(FLAT_LIBERTY_fast_1p32V_m40C) $(if $(filter chest,$*),$(SRAM_LEAD_VIEW_fast_1p32V_m40C))"; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEAD_CORNER=$$corner SRAM_LEAD_DB=$(call flow_results,$*)/4_cts.odb \
+	    SRAM_LEAD_SPEF=placement SRAM_LEAD_LIBERTY="$$libs" SRAM_LEAD_SDC=constraints/$*.sdc \
+	    SRAM_LEAD_COUNT=$(SRAM_LEAD_COUNT_$(call sram_lead_key,$*)) SRAM_LEAD_REPORT=$(SRAM_LEAD_CTS_DIR)/$*_$$corner.rpt \
+	    timeout $(CHECKS_TIMEOUT) laypnr -no_init -no_splash -threads 4 -exit scripts/checks/sram_lead.tcl > $$log 2>&1; \
+	  status=$$?; sed -n '/^sram clock lead of/,$$p' $$log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "sram_lead: $* $$corner passed" ] || \
+	    { echo "FAILED with exit $$status, log $$log"; failed=1; }; \
+	done; exit $$failed

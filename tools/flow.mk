@@ -39,11 +39,13 @@ FLOW_SHARED := 1_synth:flow/common.mk 1_synth:flow/parasitics.tcl 2_1_floorplan:
   3_1_place_gp_skip_io:scripts/scan/stitch.tcl 3_1_place_gp_skip_io:scripts/spares/place.tcl 4_1_cts:scripts/cts/detach_macro_clocks.tcl \
   4_1_cts:scripts/cts/early_branch.tcl 4_1_cts:scripts/cts/tune_branches.tcl 4_1_cts:scripts/cts/arrivals.tcl 4_1_cts:flow/post_cts.tcl \
   5_1_grt:flow/pre_global_route.tcl 5_1_grt:flow/layers.tcl 5_2_route:flow/pre_detail_route.tcl \
-  5_2_route:flow/post_detail_route.tcl 5_2_route:scripts/cts/routed_leads.tcl
+  5_2_route:flow/post_detail_route.tcl 5_2_route:scripts/cts/routed_leads.tcl \
+  3_3_place_gp:flow/read_registers.tcl 3_4_place_resized:flow/read_registers.tcl
 FLOW_AREA_EST := $(FLOW_SHARED) 1_synth:flow/area_est/config.mk \
   2_2_floorplan_macro:flow/area_est/macros.tcl 2_4_floorplan_pdn:flow/area_est/pdn.tcl \
   3_1_place_gp_skip_io:flow/area_est/spares.tcl 3_2_place_iop:flow/area_est/pins.tcl \
-  3_2_place_iop:flow/area_est/pin_places.tcl
+  3_2_place_iop:flow/area_est/pin_places.tcl 3_3_place_gp:flow/area_est/pre_global_place.tcl \
+  3_4_place_resized:flow/area_est/pre_resize.tcl
 FLOW_CHEST := $(FLOW_SHARED) 1_synth:flow/chest/config.mk \
   2_2_floorplan_macro:flow/chest/macros.tcl 2_4_floorplan_pdn:flow/chest/pdn.tcl \
   3_1_place_gp_skip_io:flow/chest/spares.tcl 3_2_place_iop:flow/chest/pins.tcl 3_2_place_iop:flow/chest/pin_places.tcl \
