@@ -47,11 +47,12 @@ prove-mutants:
 	scripts/formal/prove_mutant.sh area_pilot tests/cases/mutants/commit_late.patch different $(PROVE_SECONDS) || status=1; \
 	exit $$status
 
-# constraints against the limits before routing
-early-area_est:
-	signoff run signoff/area_est.toml --early build/area_est/3_place.def --out build/signoff/area_est.early
-early-chest: synth-chest abstract-area_est
-	signoff run signoff/chest.toml --early build/chest/synth/synth.v --out build/signoff/chest.early
+# constraints against the limits of both grades before routing
+.PHONY: early-area_est_120 early-chest_120
+early-area_est early-area_est_120: early-%:
+	signoff run signoff/$*.toml --early build/area_est/3_place.def --out build/signoff/$*.early
+early-chest early-chest_120: early-%: synth-chest abstract-area_est
+	signoff run signoff/$*.toml --early build/chest/synth/synth.v --out build/signoff/$*.early
 
 # the test that continuous integration runs
 test: kit
@@ -63,8 +64,8 @@ test: kit
 	$(MAKE) --no-print-directory bench-watch-bad
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence-area_est EQUIVALENCE_AREA_EST_NETLIST=build/area_est/3_place.v
-	$(MAKE) --no-print-directory early-area_est
-	$(MAKE) --no-print-directory early-chest
+	$(MAKE) --no-print-directory early-area_est early-area_est_120
+	$(MAKE) --no-print-directory early-chest early-chest_120
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory cell-list
 

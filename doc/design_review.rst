@@ -13,7 +13,9 @@ pilot unit, made on the requirements and the changed specification before
 the change was written. R36 to R46 come from a review of release 1.2's
 floorplan (spare cells, top placement, core reset tree, corridor layers),
 made on the requirements and the changed floorplan section before the
-release's layout. R47 concerns release 1.3's flag ``off``.
+release's layout. R47 concerns release 1.3's flag ``off``. R48 to R50 come
+from a review of the 120 MHz grade's plan made in the same way, on the
+requirements, the rest of the plan and the SRAM's timing views.
 
 .. list-table::
    :header-rows: 1
@@ -467,3 +469,42 @@ release's layout. R47 concerns release 1.3's flag ``off``.
        flag. The interface gives the edges.
      - Bench run ``off_sweep`` (in ``config +disable +off``) and its bad
        inputs ``off_enable_early``, ``off_late`` and ``off_clear_wins``.
+   * - R48
+     - The partition's starting utilization is 54.98%, 126 um2 below the 55%
+       that its tolerance allows, so a 16-bit register stage (about 780 um2
+       of scan flip-flops) gives 55.10% and a 48-bit one about 55.3%. At the
+       top, a second corridor stage for the four areas (about 256 flip-flops,
+       12,500 um2) gives about 57.5% against 53%.
+     - medium
+     - The partition closes at 120 MHz in placement, the clock tree and
+       repair, with its netlist synthesized against the 104 MHz constraints
+       and so no larger than release 1.3's. A register stage at the top is
+       weighed against its headroom of about 2,000 um2 before it is added.
+     - The outline check of starting utilization at both levels on release
+       2.0's layouts (``make check-area_est check-chest`` and the outline
+       check of ``make checks``), and synthesis at the 104 MHz constraints.
+   * - R49
+     - The grade's plan moved its open items to ``tb/pending``, so a miss such
+       as bank 2's read into its data register at 8.333 ns (about -0.84 ns on
+       release 1.3's layout) would have stood outside ``signoff/pending``,
+       where the requirements keep every miss.
+     - medium
+     - ``signoff/pending`` holds every miss with its figure, and the project
+       keeps no ``tb/pending``. The release bars allow no open item.
+     - ``signoff run --release`` of the four configurations (``chest``,
+       ``chest_120``, ``area_est`` and ``area_est_120``).
+   * - R50
+     - A lead of 0.4 ns meets the read at 8.333 ns, but input hold of up to
+       1.05 ns at the slow corner, with 0.05 ns of uncertainty, then leaves
+       about 0.7 ns of minimum path on each of about 140 input pins of a SRAM,
+       built in buffers without delay cells, against the 8% hold-buffer
+       limit. At the fast corner the lead shrinks to about 0.35 ns against an
+       ``A_DIN`` hold of 0.41 to 0.48 ns.
+     - low
+     - The lead is a window of 0.75 to 1.25 ns at the slow corner after the
+       derates, and every early clock branch is tuned to 0.95 ns. The fast
+       corner is held by the hold slack into every SRAM input.
+     - The SRAM lead check at both corners after the tree
+       (``make sram-lead-cts``) and after routing (``make sram-lead``), its
+       bad case ``make sram-lead-bad``, and the hold-buffer check at each
+       level.

@@ -9,7 +9,8 @@ channel of up to four MBSFN areas from their reference signals, and sends the
 maximum-ratio combined data tones of each area to the measurement back end to
 its east. Control and status are on an APB3 port with its own clock.
 
-The design is built on IHP SG13G2 at 104 MHz with the restricted cell list. It
+The design is built on IHP SG13G2 with the restricted cell list, at a core
+clock of 104 MHz and, from release 2.0, of 120 MHz (section Speed grades). It
 has two levels. The top level ``chest`` holds the intake, a symbol buffer of
 four 1024x64 SRAMs, the replay crossbar, the APB bridge with the global
 registers, and the reset and test logic. The hardened partition ``area_est`` is
@@ -386,15 +387,15 @@ them.
 Clocking
 ========
 
-``clk`` (9.6 ns) enters the west edge beside partition row 1 and clocks
-everything but the APB side of the bridge. ``pclk`` (20 ns) enters the north
-edge and is asynchronous to ``clk``. In scan shift both run at 40 ns.
+``clk`` enters the west edge beside partition row 1 and clocks everything but
+the APB side of the bridge. Its period is 9.6 ns at the 104 MHz grade and
+8.333 ns at the 120 MHz grade. ``pclk`` (20 ns) enters the north edge and is
+asynchronous to ``clk``. In scan shift both run at 40 ns.
 
-Every SRAM is clocked about 0.8 ns (slow corner) ahead of the registers around
-it. The banks' input hold time is up to 1.05 ns at the slow corner, which would
-otherwise cost hundreds of hold buffers, and the read path gains the same
-0.8 ns. The bank's clock-to-output of 7.3 ns at the slow corner leaves room for
-nothing but the register at its pins.
+Every SRAM is clocked ahead of the registers wired to its pins, by a branch of
+the clock tree that serves SRAMs alone (section SRAM clock lead). Without the
+lead, input hold into the SRAMs would cost hundreds of hold buffers, and at
+120 MHz the read would not fit the period.
 
 Clock gates (``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``) stop a unit
 outside its window. The crossbar registers and the partition's tone input
@@ -404,6 +405,66 @@ the pilot unit from ``tone_sop`` of a pilot until its last grid write, its
 commit and every snapshot that is due (at most ``e + 15``), and in the cycle of
 every snapshot, also one that ``tone_frame`` takes between bursts. Valid bits and the east output registers are on the ungated clock.
 ``scan_en`` opens every gate.
+
+SRAM clock lead
+---------------
+
+The lead of a SRAM is the mean early clock arrival at the registers wired to
+its pins less the late clock arrival at its ``A_CLK``, both at the slow
+corner, so it is the time that the read path gains after the derates. Every
+SRAM, the four banks at the top and the two grid banks of each partition (12
+in all), must have a lead of 0.75 to 1.25 ns at the slow corner.
+
+The read needs a lead of at least 0.4 ns at 120 MHz (section Timing budgets).
+The lower end of the window is set by input hold instead. The SRAM's inputs
+need up to 1.05 ns of hold at the slow corner, and with the 0.05 ns hold
+uncertainty a lead of 0.4 ns would leave about 0.7 ns of minimum path to be
+built in buffers on each of the about 140 input pins of a SRAM, since the cell
+list has no delay cells. From a lead of about 0.75 ns on, hold into the SRAM
+costs few buffers. At the upper end, setup into the SRAM's inputs (up to
+0.85 ns) still leaves the driving register and its wire 8.333 - 1.25 - 0.85 -
+0.3 = 5.93 ns.
+
+At the fast corner the lead shrinks to about 0.35 to 0.45 ns, while ``A_DIN``
+needs 0.41 to 0.48 ns of hold there. The lead has no window at that corner.
+The fast corner is held instead by the hold slack into every SRAM input,
+which must not be negative.
+
+When the clock tree is built, each SRAM's ``A_CLK`` is kept out of it and
+hung on an early branch from the clock root, a line of ``sg13g2_buf_8``
+repeaters about every 400 um ahead of the register tree. Each bank at the top
+has a branch of its own. The two grid banks of a partition, whose clock pins
+face each other across the channel, share one. The flow then adds or removes
+delay buffers in front of each branch's last driver until the branch's lead
+is 0.95 ns within 0.05 ns. Both corners are loaded at that step, so the
+registers' early arrival at the slow corner is estimated from their late
+arrival by the ratio of the derates (0.95 / 1.05). This estimate reads 0.03 to
+0.10 ns more lead than the timer's own early arrival, and the aim of 0.95 ns
+keeps the lead inside the window. After detailed routing the leads are taken
+again from an extraction, and a branch that is more than 0.05 ns off is
+corrected by whole buffers (about 0.09 ns each) in up to three rounds, with
+the changed nets routed again. Repair leaves the branches as built.
+
+``scripts/checks/sram_lead.tcl`` times one level at one corner and reports,
+for each SRAM, its lead and that of its earliest register, the worst setup
+and hold slack out of ``A_DOUT`` and into the inputs, the worst hold slack into
+``A_DIN``, the largest distance from an ``A_DOUT`` pin to a register that it
+reaches, and the fanout of the ``A_DOUT`` bits in use. It fails on a lead
+outside the window at the slow corner, on a negative slack at either corner,
+on a register more than 100 um from its ``A_DOUT`` pin, on an ``A_DOUT`` bit
+that drives more than its register, and on a count of SRAMs other than four
+at the top and two in the partition. It runs at the slow and the fast corner:
+
+======================== ==========================================================
+target                   layout and parasitics
+======================== ==========================================================
+``make sram-lead-cts``   the flow's database after the clock tree, with the flow's
+                         wire estimates
+``make sram-lead``       the routed layouts, with the extraction of the 120 MHz
+                         sign-off runs
+``make sram-lead-bad``   the routed top with bank 2's branch slowed until its clock
+                         pin lies behind the register tree, which must fail
+======================== ==========================================================
 
 Resets
 ======
@@ -437,14 +498,15 @@ Minimum reset lengths
 =========== ============================ ========================================
 reset       minimum low time             reason
 =========== ============================ ========================================
-``rst_n``   2 ``clk`` periods (19.2 ns)  every core flop clears on assertion and
-                                         the APB flag is set asynchronously, so
-                                         the length only has to be a clean pulse
+``rst_n``   2 ``clk`` periods (19.2 ns   every core flop clears on assertion and
+            at 104 MHz, 16.7 ns at       the APB flag is set asynchronously, so
+            120 MHz)                     the length only has to be a clean pulse
 ``presetn`` 8 ``pclk`` periods (160 ns), the core side finishes any handshake
             with ``clk`` running         it has started within 10 ``clk`` cycles
-                                         (96 ns) after the request falls, and
-                                         the acknowledge synchronizer needs two
-                                         more ``pclk`` edges to show it low
+                                         (96 ns at 104 MHz) after the request
+                                         falls, and the acknowledge
+                                         synchronizer needs two more ``pclk``
+                                         edges to show it low
 =========== ============================ ========================================
 
 The ``presetn`` minimum is what keeps the handshake in step after an APB reset.
@@ -546,7 +608,9 @@ The partition is 1,508.16 by 801.36 um, 210 rows. Its grid banks form its
 west side, bank 0 in R0 at the top and bank 1 mirrored at the bottom, with
 their pin edges facing a channel of 793.80 - 2 x 336.46 = 120.88 um inside
 the core margins (112.88 um inside the halos). The grid registers sit in that channel, and the tone
-input and register bus pins are on the west edge at its height. The pilot unit
+input and register bus pins are on the west edge at its height. The grid
+banks' read-data registers line the channel in two rows along each bank's pin
+edge (section Read-data registers). The pilot unit
 and equalizer fill the region east of the banks, and the output registers line
 the east edge. The width puts the synthesized cells at 54.8% of the rows
 beside and between the banks (652,866 um2).
@@ -703,6 +767,9 @@ intake         the strip west of a 25 um band on the corridor side, centred on t
                tone pins, round the core reset's box
 ============== ===================================================================
 
+The strip's west edge in this table is the east side of the banks' 20 um
+read-data band (section Read-data registers), so no region reaches into it.
+
 Regions for the replay control across the middle channel and for each area's
 crossbar outputs beside its partition's pins, both in the 25 um band on the
 corridor side, were tried (run record Release 1.2) and are not used: they
@@ -728,6 +795,23 @@ the row's middle, which drives that partition's ``rst_n``, and below each tap
 the row's loads in groups of at most eight in order of height, with one more
 level of groups where a tap would have more than seven. Repair may size these
 buffers and add repeaters to the long wires between the root and the taps.
+
+Read-data registers
+-------------------
+
+Every SRAM output is registered beside its pins (section Timing budgets).
+Before the global placement, ``flow/read_registers.tcl`` puts the register of
+each ``A_DOUT`` bit in use just outside the SRAM's halo, across from its pin,
+and holds it there through the global placement. The registers are then freed
+for legalization and repair. A bit in use that does not reach exactly one
+register, directly or through buffers and inverters, stops the flow.
+
+At the top the banks' pins face east, and their registers take a band 20 um
+wide east of each bank's halo. In the partition the grid banks' pins face the
+channel between the banks and lie 11.24 um apart, while a register is
+16.8 um wide, so the registers of each bank take two rows in turn. Every
+``A_DOUT`` bit in use (64 of each bank, and 4 x ``EST_BITS`` = 40 of each
+grid bank) then drives its register alone, 16 to 38 um away.
 
 Corridor layers
 ---------------
@@ -781,28 +865,94 @@ the Metal2 cut taken off, the largest use of any layer at any boundary is
 Timing budgets
 ==============
 
-============================== ====================================================
-item                           budget
-============================== ====================================================
-``clk``                        9.6 ns, setup uncertainty 0.3 ns, hold 0.05 ns, 5% OCV
-``pclk``                       20 ns, same uncertainties
-shift                          40 ns on both clocks
-``fft_*``                      input delay 3.8 ns; output delay 3.8 ns on ``fft_ready``
-``comb*``                      output delay 4.8 ns
-``apb_*``                      input and output delay 9 ns against ``pclk``
-crossings                      ``set_max_delay`` 9.6 ns with the hold check removed
-============================== ====================================================
+Every clock has a setup uncertainty of 0.3 ns and a hold uncertainty of
+0.05 ns, and cell and net delays are derated by 5% early and late. Setup is
+checked at the slow corner, and hold at the slow and the fast corner. The two
+speed grades (section Speed grades) differ in the core period and in the
+budgets that are taken from it.
+
+=========================================== ================ ================
+item                                        104 MHz grade    120 MHz grade
+=========================================== ================ ================
+``clk``                                     9.6 ns           8.333 ns
+``pclk``                                    20 ns            20 ns
+scan shift, both clocks                     40 ns            40 ns
+``fft_*`` input delay                       3.8 ns           3.8 ns
+``fft_ready`` output delay                  3.8 ns           3.8 ns
+``comb*`` output delay                      4.8 ns           4.8 ns
+``apb_*`` input and output delay (``pclk``) 9 ns             9 ns
+partition boundary, top's side (40%)        3.84 ns          3.33 ns
+scan ports on ``clk`` (40%)                 3.84 ns          3.33 ns
+crossings and asynchronous resets           9.6 ns           8.333 ns
+=========================================== ================ ================
+
+Crossings and the asynchronous resets are bounded by a ``set_max_delay`` of
+one core period, with the hold check removed.
+
+A path from a port has the period less the port delay and the setup
+uncertainty, and so does a path to a port:
+
+=========================================== ================ ================
+path                                        104 MHz grade    120 MHz grade
+=========================================== ================ ================
+``fft_*`` port to the intake's registers    5.5 ns           4.23 ns
+partition's output register to ``comb*``    4.5 ns           3.23 ns
+=========================================== ================ ================
+
+The SRAM's clock-to-output at the slow corner is 7.27 to 7.58 ns in its
+Liberty table, 7.63 to 7.96 ns with the late derate. With about 0.32 ns of
+setup of the scan flip-flop that takes the data and the 0.3 ns uncertainty, a
+read takes up to 8.58 ns. That leaves 1.02 ns at 9.6 ns. At 8.333 ns the SRAM
+must be clocked at least 0.4 ns ahead of its data register after the derates
+(section SRAM clock lead), which leaves about 0.15 ns for the wire from
+``A_DOUT``. The data register must therefore lie within about 100 um of its
+``A_DOUT`` pin, and ``A_DOUT`` drives that register alone (section Read-data
+registers).
+
+A bank's data register reaches its area's entry register in the crossbar
+through up to about 2.5 mm of wire and the bank and bus select, about 2 ns
+when repeated, which fits either period.
 
 Partition ports
 ---------------
 
 The top's side of a register-to-register path into or out of a partition takes
-at most 40% of the period, 3.84 ns. The partition's inputs and ``reg_rdata``
-are therefore constrained at 3.84 ns. A ``comb_`` output drives the top's
-``comb*`` port through one buffer and about 1,400 um of wire, about 0.25 ns,
-so its partition budget is 4.8 + 0.3 = 5.1 ns, which leaves the partition
-9.6 - 5.1 - 0.3 = 4.2 ns from its clock pin to the output pin. The 40% rule
-would have allowed 5.46 ns there, more than the top can take.
+at most 40% of the period, 3.84 ns at 9.6 ns and 3.33 ns at 8.333 ns. The
+partition's inputs and ``reg_rdata`` are constrained at that figure. A
+``comb_`` output drives the top's ``comb*`` port through one buffer and about
+1,400 um of wire, about 0.25 ns, so its partition budget is 4.8 + 0.3 = 5.1 ns
+at both grades. The partition keeps the period less 5.1 ns and the 0.3 ns
+uncertainty from its clock pin to the output pin. The 40% rule would have
+allowed more there than the top can take:
+
+=========================================== ================ ================
+``comb_`` clock pin to output pin           104 MHz grade    120 MHz grade
+=========================================== ================ ================
+with the 5.1 ns output delay                4.2 ns           2.93 ns
+by the 40% rule                             5.46 ns          4.70 ns
+=========================================== ================ ================
+
+Speed grades
+============
+
+Release 2.0 is the 120 MHz grade of release 1.3. It has the same function,
+ports, pin order, outline, SRAMs and macro placement, with new base layers at
+both levels that are laid out again and closed at 8.333 ns. Each level's
+layout is signed off against the limits of both grades, ``chest`` and
+``area_est`` at 104 MHz and ``chest_120`` and ``area_est_120`` at 120 MHz. The
+two sets of limits differ only in the core period and the crossing bound that
+follows from it. The constraints description (Hyrax-CHEST constraints,
+section Speed grades) gives how each run selects its grade.
+
+The ports keep their cycle timing. The first combined tone of area ``a``
+still leaves in cycle ``B + 35 + a``, and the read-to-port latency stays
+8 cycles (section Pipeline and latency).
+
+Synthesis maps both levels against the 104 MHz constraints, so that the
+netlists stay those of release 1.3. The partition's starting utilization is
+54.98%, 126 um2 below the 55% that its tolerance allows (section Spare
+cells), which leaves no room for a larger netlist. The 120 MHz grade is
+therefore closed in placement, the clock tree and repair.
 
 Size
 ====

@@ -87,3 +87,7 @@ lib = "build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
 name = "fast_1p32V_m40C"
 role = "fast"
 lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# the workload at the grade's core period
+[power]
+workload = "test=workload +period_ns=8.333"
