@@ -39,8 +39,9 @@ handoff-top-views:
 	echo "chest/chest.lef $(HANDOFF_TOP_DB)" >> $(HANDOFF)/logs/sources.txt
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(corner)) &&) true
 
-# Self-contained constraints of each level, mode and corner, one a session,
-# with the port delays resolved on the final layout as the flow resolves them
+# Self-contained constraints of each level, speed grade, mode and corner, one
+# a session, with the port delays resolved on the final layout as the flow
+# resolves them
 HANDOFF_PARTITION_DB ?= $(call flow_results,area_est)/6_final.odb
 HANDOFF_PARTITION_SPEF ?= $(HANDOFF_PARTITION_PARASITICS)/CORNER.spef
 HANDOFF_CONSTRAINTS_chest_func ?= constraints/chest.sdc
@@ -49,8 +50,9 @@ HANDOFF_CONSTRAINTS_area_est_func ?= constraints/area_est.sdc
 HANDOFF_CONSTRAINTS_area_est_shift ?= constraints/area_est_shift.sdc
 HANDOFF_SDC_LEVELS := chest area_est
 HANDOFF_SDC_MODES := func shift
+HANDOFF_SDC_GRADES := 104 120
 handoff_sdc_combinations = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),\
-  $(foreach corner,$(1),$(level)-$(mode)-$(corner))))
+  $(foreach corner,$(1),$(foreach grade,$(HANDOFF_SDC_GRADES),$(level)-$(mode)-$(corner)-$(grade)))))
 handoff_db_chest = $(HANDOFF_TOP_DB)
 handoff_db_area_est = $(HANDOFF_PARTITION_DB)
 
@@ -60,22 +62,23 @@ handoff_spef_area_est = $(subst CORNER,$(handoff_corner_$(1)),$(HANDOFF_PARTITIO
 handoff_sdc_libs_chest = $(handoff_libs_$(1)) $(HANDOFF_ABSTRACT)/area_est_$(1).lib
 handoff_sdc_libs_area_est = $(handoff_libs_$(1))
 
-# level, mode and corner of a stem such as area_est-shift-fast
+# level, mode, corner and grade of a stem such as area_est-shift-fast-120
 handoff_level = $(word 1,$(subst -, ,$(1)))
 handoff_mode = $(word 2,$(subst -, ,$(1)))
 handoff_corner = $(word 3,$(subst -, ,$(1)))
+handoff_grade = $(word 4,$(subst -, ,$(1)))
 
-# $(1) level, $(2) mode, $(3) corner
-handoff_sdc_name = $(1)/$(1)_$(2)_$(3).sdc
+# $(1) level, $(2) mode, $(3) corner, $(4) grade
+handoff_sdc_name = $(1)/$(1)_$(4)_$(2)_$(3).sdc
 handoff_sdc_inputs = $(HANDOFF_CONSTRAINTS_$(1)_$(2)) $(handoff_db_$(1)) $(call handoff_spef_$(1),$(3)) \
   $(if $(filter chest,$(1)),$(HANDOFF_ABSTRACT)/area_est_$(3).lib)
-handoff_write_sdc = log=$(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log; \
-  WRITE_SDC_TOP=$(1) WRITE_SDC_MODE=$(2) WRITE_SDC_CORNER=$(handoff_corner_$(3)) WRITE_SDC_LIBS="$(call handoff_sdc_libs_$(1),$(3))" \
+handoff_write_sdc = log=$(HANDOFF)/logs/sdc_$(1)_$(4)_$(2)_$(3).log; \
+  GRADE=$(4) WRITE_SDC_TOP=$(1) WRITE_SDC_MODE=$(2) WRITE_SDC_CORNER=$(handoff_corner_$(3)) WRITE_SDC_LIBS="$(call handoff_sdc_libs_$(1),$(3))" \
   WRITE_SDC_DB=$(handoff_db_$(1)) WRITE_SDC_SPEF=$(call handoff_spef_$(1),$(3)) \
-  WRITE_SDC_CONSTRAINTS=$(HANDOFF_CONSTRAINTS_$(1)_$(2)) WRITE_SDC_OUT=$(HANDOFF)/$(call handoff_sdc_name,$(1),$(2),$(3)) \
+  WRITE_SDC_CONSTRAINTS=$(HANDOFF_CONSTRAINTS_$(1)_$(2)) WRITE_SDC_OUT=$(HANDOFF)/$(call handoff_sdc_name,$(1),$(2),$(3),$(4)) \
   $(handoff_router) scripts/handoff/write_sdc.tcl > $$log 2>&1 || { tail -n 5 $$log; echo "FAILED, log $$log"; exit 1; }; \
   tail -n 1 $$log; \
-  echo "$(call handoff_sdc_name,$(1),$(2),$(3)) $(strip $(call handoff_sdc_inputs,$(1),$(2),$(3)))" >> $(HANDOFF)/logs/sources.txt
+  echo "$(call handoff_sdc_name,$(1),$(2),$(3),$(4)) $(strip $(call handoff_sdc_inputs,$(1),$(2),$(3)))" >> $(HANDOFF)/logs/sources.txt
 
 handoff-sdc:
 	mkdir -p $(HANDOFF)/chest $(HANDOFF)/area_est $(HANDOFF)/logs
@@ -83,7 +86,7 @@ handoff-sdc:
 	  $(MAKE) --no-print-directory handoff-sdc-$$stem || exit 1; done
 
 handoff-sdc-%:
-	@$(call handoff_write_sdc,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*))
+	@$(call handoff_write_sdc,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*),$(call handoff_grade,$*))
 
 # Read-back of the views in $(HANDOFF), or of those given: the LEF against
 # the DEF and the netlist, and the Liberty against the full timing of the
@@ -138,17 +141,17 @@ check-handoff-corner-%:
 # Constraints: the project's with the flow's procs give each port's setup and
 # hold slack, and a fresh session that has never loaded those procs must find
 # the same slacks with the hand-off file alone.
-CHECK_HANDOFF_SDC ?= $(HANDOFF)/LEVEL/LEVEL_MODE_CORNER.sdc
+CHECK_HANDOFF_SDC ?= $(HANDOFF)/LEVEL/LEVEL_GRADE_MODE_CORNER.sdc
 CHECK_HANDOFF_SDC_TOLERANCE ?= 0.0001
 
-# $(1) level, $(2) mode, $(3) corner, $(4) constraints under test
-handoff_check_sdc = mkdir -p $(HANDOFF_CHECK)/sdc && ( export READ_BACK_TOP=$(1) READ_BACK_LABEL=$(1)_$(2)_$(3) \
+# $(1) level, $(2) mode, $(3) corner, $(4) constraints under test, $(5) grade
+handoff_check_sdc = mkdir -p $(HANDOFF_CHECK)/sdc && ( export GRADE=$(5) READ_BACK_TOP=$(1) READ_BACK_LABEL=$(1)_$(2)_$(3)_$(5) \
   READ_BACK_LIBS="$(call handoff_sdc_libs_$(1),$(3))" READ_BACK_DB=$(handoff_db_$(1)) \
-  READ_BACK_SPEF=$(call handoff_spef_$(1),$(3)) READ_BACK_TABLE=$(HANDOFF_CHECK)/sdc/$(1)_$(2)_$(3).slacks \
+  READ_BACK_SPEF=$(call handoff_spef_$(1),$(3)) READ_BACK_TABLE=$(HANDOFF_CHECK)/sdc/$(1)_$(5)_$(2)_$(3).slacks \
   READ_BACK_TOLERANCE=$(CHECK_HANDOFF_SDC_TOLERANCE); \
   READ_BACK_ROLE=reference READ_BACK_SDC=$(HANDOFF_CONSTRAINTS_$(1)_$(2)) $(handoff_router) scripts/handoff/read_back_sdc.tcl \
   && READ_BACK_ROLE=handoff READ_BACK_SDC=$(strip $(4)) $(handoff_router) scripts/handoff/read_back_sdc.tcl )
-handoff_sdc_under_test = $(subst LEVEL,$(1),$(subst MODE,$(2),$(subst CORNER,$(3),$(CHECK_HANDOFF_SDC))))
+handoff_sdc_under_test = $(subst LEVEL,$(1),$(subst MODE,$(2),$(subst CORNER,$(3),$(subst GRADE,$(4),$(CHECK_HANDOFF_SDC)))))
 
 check-handoff-sdc:
 	@failed=0; for stem in $(call handoff_sdc_combinations,$(CHECK_HANDOFF_CORNERS)); do \
@@ -157,7 +160,8 @@ check-handoff-sdc:
 check-handoff-sdc-%:
 	@$(call handoff_check_run,$(HANDOFF_CHECK)/sdc_$(subst -,_,$*).log,read_back_sdc: $(subst -,_,$*) passed,\
 	  $(call handoff_check_sdc,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*),\
-	  $(call handoff_sdc_under_test,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*))))
+	  $(call handoff_sdc_under_test,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*),$(call handoff_grade,$*)),\
+	  $(call handoff_grade,$*)))
 
 check-handoff:
 	@failed=0; \
@@ -186,14 +190,14 @@ check-handoff-bad:
 	@echo "read-back of the slow Liberty with the setup of $(HANDOFF_BAD_ARC) shifted"
 	@$(call checks_must_fail,$(HANDOFF_BAD)/timing.log,$(HANDOFF_BAD_ARC) setup rise against clk: model .* over the tolerance,\
 	  $(call handoff_check_timing,slow,$(HANDOFF_BAD)/chest_slow.lib))
-	tclsh tests/cases/handoff/shift_port_delay.tcl -sdc $(call handoff_sdc_under_test,chest,func,slow) \
+	tclsh tests/cases/handoff/shift_port_delay.tcl -sdc $(call handoff_sdc_under_test,chest,func,slow,120) \
 	  -port '$(HANDOFF_BAD_DELAY)' -shift 0.25 -out $(HANDOFF_BAD)/chest_func_slow.sdc
 	@echo "read-back of the slow functional constraints with the delay of $(HANDOFF_BAD_DELAY) shifted"
 	@$(call checks_must_fail,$(HANDOFF_BAD)/sdc.log,$(HANDOFF_BAD_DELAY) setup: slack .* over the tolerance,\
-	  $(call handoff_check_sdc,chest,func,slow,$(HANDOFF_BAD)/chest_func_slow.sdc))
+	  $(call handoff_check_sdc,chest,func,slow,$(HANDOFF_BAD)/chest_func_slow.sdc,120))
 	@echo "read-back of $(HANDOFF_CONSTRAINTS_chest_func) as the hand-off file"
 	@$(call checks_must_fail,$(HANDOFF_BAD)/sdc_project.log,line [0-9]* uses .source.,\
-	  $(call handoff_check_sdc,chest,func,slow,$(HANDOFF_CONSTRAINTS_chest_func)))
+	  $(call handoff_check_sdc,chest,func,slow,$(HANDOFF_CONSTRAINTS_chest_func),120))
 
 # the pins and outline of both levels against an earlier release's hand-off
 # views, and the comparison on a view with one pin moved
@@ -217,15 +221,16 @@ check-pins-bad:
 # output slacks of the hand-off constraints (their read-back tables) against
 # sign-off's own timing of the same level, mode and corner
 SLACKS_SIGNOFF ?= build/signoff
-SLACKS_RUN_chest ?= chest
-SLACKS_RUN_area_est ?= area_est
+SLACKS_GRADE ?= 120
+SLACKS_RUN_chest ?= $(if $(filter 120,$(SLACKS_GRADE)),chest_120,chest)
+SLACKS_RUN_area_est ?= $(if $(filter 120,$(SLACKS_GRADE)),area_est_120,area_est)
 .PHONY: compare-slacks
 compare-slacks:
 	@mkdir -p $(HANDOFF_CHECK)/slacks
 	@status=0; for level in $(HANDOFF_SDC_LEVELS); do for mode in $(HANDOFF_SDC_MODES); do for corner in slow fast; do \
 	  name=$$(case $$corner in slow) echo $(handoff_corner_slow);; fast) echo $(handoff_corner_fast);; esac); \
 	  $(PYTHON_EXE) scripts/handoff/compare_slacks.py $(SLACKS_SIGNOFF)/$$(case $$level in chest) echo $(SLACKS_RUN_chest);; *) echo $(SLACKS_RUN_area_est);; esac)/timing/$$mode/$$name/sta.tsv \
-	    $(HANDOFF_CHECK)/sdc/$${level}_$${mode}_$${corner}.slacks > $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt \
+	    $(HANDOFF_CHECK)/sdc/$${level}_$(SLACKS_GRADE)_$${mode}_$${corner}.slacks > $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt \
 	    || { status=1; tail -n 3 $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt; }; \
 	  echo "$${level} $${mode} $${corner}: $$(grep '^max:' $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt); $$(grep '^min:' $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt)"; \
 	done; done; done; exit $$status
