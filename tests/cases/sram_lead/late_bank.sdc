@@ -1,7 +1,6 @@
 # bad input for the sram lead check: the repeaters of bank 2's early clock
-# branch get a late derate of 2.0, which puts its clock pin about 1.1 ns later,
-# behind the register tree, as if it hung on a leaf of that tree, so its lead
-# turns negative
+# branch get a late derate of 2.0, which puts its clock pin about 0.8 ns later,
+# near the registers' own arrival, so its lead falls below the window
 source constraints/chest.sdc
 
 # repeaters from the clock pin back to the port
