@@ -316,10 +316,10 @@ sram-lead-area_est sram-lead-chest: sram-lead-%: $(foreach corner,$(SRAM_LEAD_CO
 	exit $$failed
 
 # the top at the slow corner with tests/cases/sram_lead/late_bank.sdc, which
-# puts bank 2's clock pin behind the register tree, so its lead turns negative
+# delays bank 2's clock branch, so its lead falls below the window
 sram-lead-bad: $(firstword $(FLAT_LIBERTY_slow_1p08V_125C))
 	@mkdir -p $(SRAM_LEAD_DIR)
-	@$(call checks_must_fail,$(SRAM_LEAD_DIR)/bad.log,u_buffer.u_bank2.u_macro: lead -,\
+	@$(call checks_must_fail,$(SRAM_LEAD_DIR)/bad.log,u_buffer.u_bank2.u_macro: lead .* outside,\
 	  $(call checks_sram_lead,chest,slow_1p08V_125C,tests/cases/sram_lead/late_bank.sdc,$(SRAM_LEAD_DIR)/bad.rpt))
 
 # the same after the clock tree, on the flow's database with its own wire
