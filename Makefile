@@ -86,15 +86,22 @@ cell-list: kit
 # views with their read-back; a failure is reported at the end and the next
 # step still runs. SIGNOFF_FLAGS passes --record or --release to every
 # sign-off run.
-SIGNOFF_AREA_EST := area_est area_est_120
-SIGNOFF_CHEST := chest chest_120
+# The two grades' runs of a level go side by side, each with its own log,
+# which is printed when both have ended.
+SIGNOFF_GRADE_CORES ?= 6
+signoff_grades = pids=""; for config in $(1); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_GRADE_CORES) $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1 & \
+	  pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(1); do cat build/signoff/$$config.log; done
+
 signoff: kit
-	@status=0; \
+	@mkdir -p build/signoff; status=0; \
 	$(MAKE) --no-print-directory final-area_est || status=1; \
-	for config in $(SIGNOFF_AREA_EST); do signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
+	$(call signoff_grades,area_est area_est_120); \
 	$(MAKE) --no-print-directory abstract-area_est final-chest || status=1; \
 	$(MAKE) -k --no-print-directory usage-chest reset-chest || status=1; \
-	for config in $(SIGNOFF_CHEST); do signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
+	$(call signoff_grades,chest chest_120); \
 	$(MAKE) -k --no-print-directory cell-list checks spares check-flat_timing check-port_clocks check-area_est check-chest \
 	  check-floorplan-bad-chest sram-lead sram-lead-bad || status=1; \
 	$(MAKE) --no-print-directory check-flat_timing GRADE=104 CHECKS_DIR=build/checks/grade_104 || status=1; \
