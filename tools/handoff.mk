@@ -160,8 +160,7 @@ check-handoff-sdc:
 check-handoff-sdc-%:
 	@$(call handoff_check_run,$(HANDOFF_CHECK)/sdc_$(subst -,_,$*).log,read_back_sdc: $(subst -,_,$*) passed,\
 	  $(call handoff_check_sdc,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*),\
-	  $(call handoff_sdc_under_test,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*),$(call handoff_grade,$*)),\
-	  $(call handoff_grade,$*)))
+	  $(call handoff_sdc_under_test,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*),$(call handoff_grade,$*)),$(call handoff_grade,$*)))
 
 check-handoff:
 	@failed=0; \
