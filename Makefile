@@ -100,7 +100,7 @@ signoff: kit
 	$(MAKE) --no-print-directory final-area_est || status=1; \
 	$(call signoff_grades,area_est area_est_120); \
 	$(MAKE) --no-print-directory abstract-area_est final-chest || status=1; \
-	$(MAKE) -k --no-print-directory usage-chest reset-chest || status=1; \
+	$(MAKE) -k --no-print-directory usage-chest reset-chest sram-lead-cts || status=1; \
 	$(call signoff_grades,chest chest_120); \
 	$(MAKE) -k --no-print-directory cell-list checks spares check-flat_timing check-port_clocks check-area_est check-chest \
 	  check-floorplan-bad-chest sram-lead sram-lead-bad || status=1; \
