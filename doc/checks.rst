@@ -2,13 +2,13 @@
 Project checks
 ==============
 
-Sign-off measures most of the targets of ``chest`` and ``area_est``. Nine
+Sign-off measures most of the targets of ``chest`` and ``area_est``. Ten
 short checks of the project's own cover the rest: a four-state reset
 simulation, the hold-buffer share of cell area, a scan shift through every
 chain, the outline of each placed level, the spare cells of each level, flat
-timing across the hierarchy, the corridor's use at each partition boundary,
-the pins against an earlier release, and the clock-gate and reset watchers
-of the testbench. Each one exits with 1
+timing across the hierarchy, the SRAMs' clock lead, the corridor's use at each
+partition boundary, the pins against an earlier release, and the clock-gate
+and reset watchers of the testbench. Each one exits with 1
 on a miss and also when it cannot run, so a missing file, tool or report
 section, a line it cannot read, a crash or a time-out is never a pass. The
 scripts are in ``scripts/checks/``, the testbench of the reset check is
@@ -38,6 +38,12 @@ spares         final DEF, cell LEF              no spare partly          both
 flat_timing    final netlists and SPEF of both  no negative setup or     ``chest`` with its four
                levels, Liberty, functional      hold slack               partitions
                constraints
+sram_lead      database after the clock tree or lead 0.75 to 1.25 ns at  both
+               after routing, wire estimates or the slow corner, no
+               extraction, Liberty, functional  negative slack at an
+               constraints                      SRAM, ``A_DOUT`` within
+                                                100 um of its one
+                                                register
 corridor_usage the top's route guide and        no layer of the strip or ``chest``
                global route DEF                 corridor, nor TopMetal1
                                                 over the banks, above
@@ -144,13 +150,6 @@ pass with ``chains.txt``. ``broken.v`` takes the scan data of the last flop of
 chain 1 from the scan input, and must fail with that chain one shift short.
 Both netlists also hold a spare flop tied low outside the chains, which the
 check must skip for ``chains.v`` to pass.
-
-The same checks run on release 1.3's changed top (``make eco-checks``, logs in
-``build/chest_eco/checks/``), with its chain list, in which the two used spare
-flops are chained. ``make eco-cases-bad`` applies each wrong version of flag
-``off`` in ``tests/cases/off_bad/`` of the patched cases to a copy of release
-1.3's RTL and runs the testbench's ``off`` and ``off_sweep`` runs on it, and
-fails if any version passes both.
 
 Not checked: capture, the functional path of a flop, timing of the shift, and
 chains of a partition seen through the top.
@@ -287,16 +286,18 @@ Flat timing
 ===========
 
 Sign-off times each level alone, and the top against the partition's Liberty
-view, so it never sees a path across a partition boundary with the
-partition's own cells and wires. The flat timing check links ``chest`` with
-the netlist of ``area_est`` under each of its four instances and reads the
-top's SPEF and each copy's SPEF under its instance name (``u_area0`` to
-``u_area3``). The inputs are the final netlist (``layout/final.v``) and the
-extracted parasitics (``parasitics/<corner>.spef``) that sign-off writes for
-each level under ``build/signoff/area_est`` and ``build/signoff/chest``, the
-restricted cell views and the SRAM's Liberty, and ``constraints/chest.sdc``
-with ``clock_tree_built`` set, so that the clocks are propagated. Each corner
-is timed in a session of its own.
+view, so it never sees a path across a partition boundary with the partition's
+own cells and wires. The flat timing check links ``chest`` with the netlist of
+``area_est`` under each of its four instances and reads the top's SPEF and
+each copy's SPEF under its instance name (``u_area0`` to ``u_area3``). The
+inputs are the final netlist (``layout/final.v``) and the extracted parasitics
+(``parasitics/<corner>.spef``) that sign-off writes for each level under
+``build/signoff/area_est`` and ``build/signoff/chest``, the restricted cell
+views and the SRAM's Liberty, and ``constraints/chest.sdc`` at the grade in
+``GRADE`` with ``clock_tree_built`` set, so that the clocks are propagated.
+Each corner is timed in a session of its own. ``make signoff`` runs the check
+at both grades, at 120 MHz into ``build/checks/flat/`` and with ``GRADE=104``
+into ``build/checks/grade_104/flat/``.
 
 =================== ===================================== ============
 corner              Liberty                               checks
@@ -357,6 +358,89 @@ the ``comb*`` ports.
 Not checked: the shift mode, the typical corner, setup at the fast corner,
 slew, capacitance and fanout limits, and coupling, which counts as
 capacitance to ground.
+
+SRAM clock lead
+===============
+
+Every SRAM is clocked ahead of the registers on its pins by an early branch
+of the clock tree (Hyrax-CHEST specification, section SRAM clock lead).
+``scripts/checks/sram_lead.tcl`` times one level at one corner in a session
+of its own and reports, for each SRAM:
+
+* the lead, the mean early clock arrival at the registers wired to its pins
+  less the late arrival at ``A_CLK``, and the same for the earliest of those
+  registers
+* the worst setup and hold slack out of ``A_DOUT`` and into the inputs, and
+  the worst hold slack into ``A_DIN``
+* the largest Manhattan distance from an ``A_DOUT`` pin to a register that it
+  reaches, and the fewest and most loads of an ``A_DOUT`` bit in use
+
+The registers are the start points of the paths into the SRAM's inputs and
+the end points of those out of its outputs. Inputs tied to a constant and
+unused outputs are left out, and an antenna diode is no load. The top reads
+the partition's timing view of the same corner. The check fails on:
+
+* a lead outside 0.75 to 1.25 ns at the slow corner (the fast corner has no
+  window)
+* a negative slack at either corner, or an input or output in use without one
+* a register more than 100 um from its ``A_DOUT`` pin, an ``A_DOUT`` bit with
+  other than one load, or a load that is not a register's data input
+
+It cannot run, and fails, when a file is missing, the SPEF names another
+design or parts that the layout lacks, the constraints print a warning or
+leave a clock ideal, a loaded driver has no parasitics or only part of them,
+a line of the timer's annotation report cannot be read, the level holds no
+SRAM or other than four at the top and two in the partition, an ``A_CLK`` or
+a register has no clock arrival, or the corner is neither slow nor fast.
+The ``SRAM_LEAD_*`` variables can change the bars, and
+``SRAM_LEAD_PLACEMENT=0`` reports the distance and fanout without judging
+them.
+
+The check runs at the slow and the fast corner at two stages, with the
+functional constraints at the grade in ``GRADE``:
+
+=============== =========================================== ===========
+stage           layout and parasitics                       tool
+=============== =========================================== ===========
+clock tree      the flow's ``4_cts`` database of each       the router
+                level, with the flow's wire estimates
+routing         the databases and extraction of the         OpenROAD
+                120 MHz sign-off runs (``area_est_120``,
+                ``chest_120``)
+=============== =========================================== ===========
+
+The routed stage runs in OpenROAD because the sign-off database is written in
+an older schema than the router reads. ``make signoff`` runs the first stage
+once the top is laid out, and the second with its bad case after the sign-off
+runs. The tables go to ``build/checks/sram_lead_cts/`` and
+``build/checks/sram_lead/``, one ``<level>_<corner>.rpt`` each.
+
+In release 2.0's release build (``release-8``) the leads after routing are,
+in ns:
+
+============ =================================== ======= =======
+level        SRAM                                slow    fast
+============ =================================== ======= =======
+``chest``    ``u_buffer.u_bank0.u_macro``        0.979   0.396
+``chest``    ``u_buffer.u_bank1.u_macro``        0.997   0.391
+``chest``    ``u_buffer.u_bank2.u_macro``        0.952   0.393
+``chest``    ``u_buffer.u_bank3.u_macro``        0.858   0.357
+``area_est`` ``u_grid.g_bank[0].u_sram.u_macro`` 0.971   0.425
+``area_est`` ``u_grid.g_bank[1].u_sram.u_macro`` 0.970   0.425
+============ =================================== ======= =======
+
+Every ``A_DOUT`` bit in use drives one register, at most 44.4 um away at the
+top and 18.4 um in the partition. The worst hold slack into ``A_DIN`` is
++0.093 ns, into bank 2 at the fast corner.
+
+``make sram-lead-bad`` times the routed top at the slow corner with
+``tests/cases/sram_lead/late_bank.sdc``, which reads the functional
+constraints and gives every repeater from bank 2's ``A_CLK`` back to the
+clock port a late derate of 2.0. Bank 2's lead falls to 0.198 ns, and the
+check must fail with ``lead ... outside`` on that bank.
+
+Not checked: the lead at the typical corner, the shift mode, and the branch
+structure itself (repeater spacing and sharing), which the flow builds.
 
 Watchers
 ========
@@ -424,6 +508,14 @@ target                     runs
                            files given
 ``check-flat_timing-bad``  the flat timing check on ``late_comb.sdc``, which
                            must fail
+``sram-lead``              the SRAM lead check of both levels at both corners
+                           after routing (``SRAM_LEAD_AREA_EST``,
+                           ``SRAM_LEAD_CHEST``), or of one level
+                           (``sram-lead-<level>``)
+``sram-lead-cts``          the same after the clock tree, on the flow's
+                           databases (``sram-lead-cts-<level>``)
+``sram-lead-bad``          the SRAM lead check on ``late_bank.sdc``, which
+                           must fail
 ``bench-watch``            the twelve testbench runs with the watchers
 ``bench-watch-bad``        the watchers on each patch in ``tests/cases/watch``,
                            which must fail with their expected message
@@ -455,12 +547,13 @@ Output slacks of the hand-off constraints
 
 ``make compare-slacks`` is a report, not a check with a bar. For each level,
 mode and the slow and fast corners it reads sign-off's timing table and the
-port slacks of the hand-off read-back, and prints each output's setup and
-hold slack from both with their difference, then the range of the
-differences. It fails when a file is missing or a line is not understood, or
-when an output has a slack in one file and not in the other. Run by hand on
-release 1.2's release build with ``comb_data[5]`` taken out of the
-partition's hand-off table, it failed on that port with exit 1.
+port slacks of the hand-off read-back at the grade in ``SLACKS_GRADE`` (120
+unless it is given, against the runs ``chest_120`` and ``area_est_120``), and
+prints each output's setup and hold slack from both with their difference,
+then the range of the differences. It fails when a file is missing or a line
+is not understood, or when an output has a slack in one file and not in the
+other. Run by hand on release 1.2's release build with ``comb_data[5]`` taken
+out of the partition's hand-off table, it failed on that port with exit 1.
 
 The hand-off slacks are expected to lie below sign-off's by the reference
 register's arrival window less each output's credit, as the integration

@@ -13,19 +13,16 @@ Views
 
 ``make signoff`` rebuilds every view from the repository, and ``make handoff``
 collects them into ``build/handoff/chest/`` and ``build/handoff/area_est/``.
-Only the east pin order is committed. The views are those of release 1.3,
-a metal-only change of release 1.2's top that adds flag ``off`` and reads
-``ID`` as 0x4348_0002. Its base layers, outline, pins and pin order are
-release 1.2's, and the partition's views are release 1.2's unchanged. ``make
-signoff`` also writes release 1.2's views of the top into
-``build/handoff_1_2/``, and ``make compare-pins`` shows both levels' LEF views
-of release 1.3 equal to them in outline and pins. Release 1.2 itself laid out
-both levels again with spare cells inside release 1.1's outlines, pins and
-pin order. Releases 1.0 and 1.1 are rebuilt from their release commits
-(README, sections Release 1.0 and Release 1.1) and give their views the same
-way. The views of ``chest`` describe the
-whole block, and those of ``area_est`` are needed only to time or verify
-across the partition boundary.
+Only the east pin order is committed. The views are those of release 2.0, for
+which both levels were laid out again from release 1.3's RTL and closed at 120
+MHz, with release 1.3's outlines, pins and pin order. ``make compare-pins
+PINS_PREVIOUS=runs/views_1_3`` shows both LEF views equal to release 1.3's in
+outline and pins (421 pins of ``chest`` and 226 of ``area_est``, supply pins
+included). Release 1.3 and the earlier releases are rebuilt from their release
+commits (README, sections Release 1.3 to Release 1.0): 1.3 from 268ae22, 1.2
+from 1fcf8f9 (268ae22 also builds 1.2's top), 1.1 from b28849f and 1.0 from
+d8e3dc9. The views of ``chest`` describe the whole block, and those of
+``area_est`` are needed only to time or verify across the partition boundary.
 
 =========================== ============================================ ============================================
 view                        files                                        made by
@@ -47,10 +44,13 @@ block timing                ``chest_slow.lib``, ``chest_typ.lib``,       the rou
 parasitics                  ``slow_1p08V_125C.spef``,                    sign-off's extraction of each level, slow
                             ``typ_1p20V_25C.spef``,                      with maximum RC, typical with nominal RC
                             ``fast_1p32V_m40C.spef``                     and fast with minimum RC
-constraints                 ``chest_MODE_CORNER.sdc`` for the modes      the committed constraints of each mode,
-                            ``func`` and ``shift`` and the corners       resolved on the routed database and its
-                            ``slow``, ``typ`` and ``fast``, and the      extraction, one level, mode and corner a
-                            same for ``area_est``                        session
+constraints                 ``chest_GRADE_MODE_CORNER.sdc`` for the      the committed constraints of each grade
+                            grades ``104`` and ``120``, the modes        and mode, resolved on the routed database
+                            ``func`` and ``shift`` and the corners       and its extraction, one level, grade, mode
+                            ``slow``, ``typ`` and ``fast``               and corner a session
+                            (``chest_120_func_slow.sdc``, for example),
+                            and the same for ``area_est``, twelve a
+                            level
 partition abstract          ``area_est.lef``, ``area_est_slow.lib``,     the routed database of ``area_est``, one
                             ``area_est_typ.lib``, ``area_est_fast.lib``  corner a session
 east pin order              ``east_pin_order.txt``                       the final DEF of ``chest``, also committed
@@ -68,9 +68,11 @@ manifest                    ``MANIFEST.csv``                             ``make 
                                                                          the commit it was built from
 =========================== ============================================ ============================================
 
-The Liberty views of both levels are written from the level's functional
-constraints without the ``set_driving_cell`` lines, because those name the
-slow library, which the other corners lack. Each corner is written in a
+The Liberty views of both levels and the partition abstract are written at
+the 120 MHz grade. Their arcs do not depend on the period, so they serve both
+grades. They are written from the level's functional constraints without the
+``set_driving_cell`` lines, because those name the slow library, which the
+other corners lack. Each corner is written in a
 session of its own, since with several corners loaded the fast view would
 take the slow clock-to-output. Both are timed with propagated clocks and no
 source latency, so the clock insertion delay given under Clocks is inside
@@ -80,17 +82,18 @@ Each partition copy is read with the partition's SPEF under its instance name
 (``read_spef -path u_area0``). The SPEF files include the antenna diodes, and
 so do the hand-off netlists, which are written from the routed databases.
 
-The committed constraints source ``/opt/signoff/sdc.tcl`` of the sign-off
-tool and count every port delay from the clock's arrival at one register, the
-one nearest the mean arrival of its clock (``at_mean_arrival``). That register
-and its arrival exist only on the built tree, so the hand-off constraints are
-written without them (``scripts/handoff/write_sdc.tcl``). For each level, mode
-and corner, one session loads the routed database with its sign-off
-parasitics, the top with the partition's Liberty view as for the block timing.
-It reads the committed constraints with the clock tree marked as built and
-writes what the timer then holds: clocks, uncertainty, propagated clocks,
-derates, case analysis, drivers and loads, design rules and exceptions. No
-file sources anything or tests a flow variable.
+The committed constraints source ``/opt/signoff/sdc.tcl`` of the sign-off tool
+and count every port delay from the clock's arrival at one register, the one
+nearest the mean arrival of its clock (``at_mean_arrival``). That register and
+its arrival exist only on the built tree, so the hand-off constraints are
+written without them (``scripts/handoff/write_sdc.tcl``). For each level,
+grade, mode and corner, one session loads the routed database with its
+sign-off parasitics, the top with the partition's Liberty view as for the
+block timing. It reads the committed constraints at that grade with the clock
+tree marked as built and writes what the timer then holds: clocks,
+uncertainty, propagated clocks, derates, case analysis, drivers and loads,
+design rules and exceptions. No file sources anything or tests a flow
+variable.
 
 Every port delay is written as a number against the ideal clock edge. It is
 the committed delay plus the reference register's clock arrival, late for an
@@ -106,6 +109,36 @@ but a less critical path to the same port that shares less of the tree can be
 timed optimistic by the difference in credit. The arrivals differ by corner,
 so each corner has a file of its own, whose header names the reference
 registers.
+
+Changes at 120 MHz
+==================
+
+Release 2.0 has one layout of each level, signed off at 104 MHz (``clk`` at
+9.6 ns) and at 120 MHz (``clk`` at 8.333 ns). A chip that runs ``chest`` at
+120 MHz takes the constraints of that grade (``chest_120_*.sdc`` and
+``area_est_120_*.sdc``). In them the crossings and the asynchronous resets
+are bounded at 8.333 ns, and the partition boundary and the top's scan ports
+on ``clk`` have 3.33 ns (40% of the period). The port budgets given in ns,
+``pclk``, the shift clocks, the uncertainties and the derates are the same at
+both grades (Hyrax-CHEST constraints, section Speed grades).
+
+The layout is the same at both grades, so the clock insertion delay
+(section Insertion delay and skew) and the SRAMs' clock lead (section Clocks)
+inside the views hold at either. Power rises with the clock. In release
+2.0's release build, the sign-off runs of each grade give the power of the
+testbench's workload and the static IR drop:
+
+============ ========================= ============ ============
+level        figure                    9.6 ns       8.333 ns
+============ ========================= ============ ============
+``chest``    workload power            40.25 mW     41.85 mW
+``chest``    static IR drop            0.076%       0.087%
+``area_est`` workload power            6.40 mW      7.38 mW
+``area_est`` static IR drop            0.037%       0.042%
+============ ========================= ============ ============
+
+Every drop is within its level's 1.5% share (section Power). Release 1.3's top
+took 36.96 mW at 9.6 ns.
 
 Reading the views back
 ======================
@@ -151,24 +184,25 @@ slew axis and adds its delay at the clock port), the latency, pulse-width and
 period arcs of the clock pins, the transition tables, and table points away
 from zero slew and the sign-off load.
 
-The constraints part takes two sessions for each level, mode and corner, on
-the routed database and its sign-off parasitics. The first reads the
-committed constraints with ``/opt/signoff/sdc.tcl``, as sign-off does, and
-records the worst setup and hold slack of every input and output port. The
-second is a fresh session that never loads that file. It fails on any line of
-the hand-off file that is not a plain constraint or that names ``source``,
-the file's procs, ``::clock_tree_built``, an environment variable or a
-reference pin. It then reads the file, fails on any warning and when the
-procs are defined afterwards, and compares the slacks port by port. A missing
-file, a port missing on either side or constrained on one side only also
-fails. The delays are written to 1 fs, and the tolerance is 0.1 ps, the
-fourth decimal of a timing report in ns. On the release 1.0 layouts the
-largest difference was 4 fs.
+The constraints part takes two sessions for each level, grade, mode and
+corner, on the routed database and its sign-off parasitics, both at the file's
+grade. The first reads the committed constraints with
+``/opt/signoff/sdc.tcl``, as sign-off does, and records the worst setup and
+hold slack of every input and output port. The second is a fresh session that
+never loads that file. It fails on any line of the hand-off file that is not a
+plain constraint or that names ``source``, the file's procs,
+``::clock_tree_built``, an environment variable or a reference pin. It then
+reads the file, fails on any warning and when the procs are defined
+afterwards, and compares the slacks port by port. A missing file, a port
+missing on either side or constrained on one side only also fails. The delays
+are written to 1 fs, and the tolerance is 0.1 ps, the fourth decimal of a
+timing report in ns. On the release 1.0 layouts the largest difference was 4
+fs.
 
 ``make check-handoff-bad`` derives three wrong views from the real ones: one
 east pin moved to the north edge and one setup arc 0.25 ns late
 (``tests/cases/handoff/make_bad_views.tcl``), and the maximum input delay of
-``fft_valid`` 0.25 ns late in ``chest_func_slow.sdc``
+``fft_valid`` 0.25 ns late in ``chest_120_func_slow.sdc``
 (``tests/cases/handoff/shift_port_delay.tcl``). It also gives the committed
 ``constraints/chest.sdc`` to the constraints part as the hand-off file. The
 read-back must fail on each with its own message.
@@ -176,13 +210,12 @@ read-back must fail on each with its own message.
 Output slacks against sign-off
 ==============================
 
-``make compare-slacks`` sets each output's slack with the hand-off
-constraints against sign-off's own timing of the same level, mode and
-corner. No hand-off slack is more than 0.4 ps above sign-off's. Most are
-below it, because sign-off's timer (OpenSTA) and the router's timer, in
-which the hand-off constraints are resolved, time an output delay with a
-reference pin differently. Both take an input's reference arrival late for
-setup and early for hold, without a credit.
+``make compare-slacks`` sets each output's slack with the hand-off constraints
+against sign-off's own timing of the same level, grade, mode and corner. Most
+hand-off slacks are below sign-off's, because sign-off's timer (OpenSTA) and
+the router's timer, in which the hand-off constraints are resolved, time an
+output delay with a reference pin differently. Both take an input's reference
+arrival late for setup and early for hold, without a credit.
 
 For an output, OpenSTA also takes the reference register's arrival on the
 data path's own side, late for setup and early for hold. Both clock paths
@@ -200,8 +233,8 @@ arrival window (late less early arrival at sign-off's reference register)
 less the credit of the output's worst path. On release 1.2's release build
 (``release-5``) this predicts the difference of every output to within
 2.5 ps, which is what the two timers' delay calculation leaves on the launch
-path. The shift mode gives the same figures as the functional one (ps,
-hand-off less sign-off):
+path. The table and the path below are that build's. Its shift mode gave the
+same figures as the functional one (ps, hand-off less sign-off):
 
 ============ ====== ======== ====== ============= ================ ================
 level        corner clock    window credit        setup            hold
@@ -265,6 +298,22 @@ arrival and the credit, so both timers find the router's required time of
 OpenSTA counts this output's setup from 0.134 ns after the mean and the
 router's timer from 0.072 ns before it, and about the reverse for hold.
 
+On release 2.0's development build, whose final DEFs equal those of its
+release build ``release-8``, ``make compare-slacks`` at
+the 120 MHz grade, against the sign-off runs ``chest_120`` and
+``area_est_120``, gives the ranges below (ps, hand-off less sign-off). The
+shift mode gives the same, and no hand-off slack is more than 0.2 ps above
+sign-off's.
+
+============ ====== ================= =================
+level        corner setup             hold
+============ ====== ================= =================
+``chest``    slow   -194.3 to -0.2    -188.8 to +0.2
+``chest``    fast   -88.4 to -0.2     -85.5 to 0.0
+``area_est`` slow   -154.8 to -152.7  -152.1 to -150.6
+``area_est`` fast   -76.9 to -34.7    -76.7 to -33.8
+============ ====== ================= =================
+
 The hand-off constraints are kept as the router resolves them. They are the
 more pessimistic reading and give a path to an output the on-chip variation
 margin that both timers give a capturing register. In release 1.2 the
@@ -315,10 +364,15 @@ the acknowledge are synchronized and the constraints bound each crossing with
 port. The partitions' clock pins are balanced by the top's tree against the
 insertion delay in their timing views.
 
-Every SRAM is clocked about 0.8 ns ahead of the registers around it at the
-slow corner, on early branches of its own, because the banks' input hold time
-would otherwise need hundreds of hold buffers. These branches must not be
-rebalanced at chip level.
+Every SRAM is clocked ahead of the registers wired to its pins, on an early
+branch of its own, because the banks' input hold time would otherwise need
+hundreds of hold buffers and at 120 MHz the read would not fit the period.
+This lead, the registers' mean early clock arrival less the late arrival at
+the SRAM's ``A_CLK``, must lie between 0.75 and 1.25 ns at the slow corner
+(Hyrax-CHEST specification, section SRAM clock lead). In release 2.0's
+release build, by the timer's early arrival (``make sram-lead``), the twelve
+SRAMs lead by 0.86 to 1.00 ns on the routed top (the four banks) and by
+0.97 ns in the partition (its two grid banks). These branches must not be rebalanced at chip level.
 
 Insertion delay and skew
 ------------------------
@@ -340,37 +394,37 @@ it on a copy of the top's netlist without ``pclk``
 (``tests/cases/port_clocks/no_pclk.sed``), where it must fail.
 
 The figures below were measured by ``make check-port_clocks`` in release
-1.2's release build (``release-5``, run record Release 1.2), on the final
+2.0's release build (``release-8``, run record Release 2.0), on the final
 netlists with their antenna diodes and the parasitics of their sign-off
-extraction. Latency is in ns, and skew is the maximum less the minimum.
-Release 1.3's figures, from its release build (``release-7``, run record
-Release 1.3), lie within 7 ps of these at the port registers. Its top's own
-registers spread over 0.258 ns at the slow corner in place of 0.211 ns,
-because the two spare flops that it uses are the earliest.
+extraction. Latency is in ns, and skew is the maximum less the minimum. The
+rows are the check's ``port registers``, ``registers of chest`` and ``all
+registers``.
 
 =================== ====== ================ ====== ====== ====== ====== ======
 corner              clock  registers        count  min    mean   max    skew
 =================== ====== ================ ====== ====== ====== ====== ======
-``slow_1p08V_125C`` clk    port registers   329    2.159  2.242  2.301  0.143
-``slow_1p08V_125C`` clk    top's own        1512   2.195  2.221  2.406  0.211
-``slow_1p08V_125C`` clk    all              13816  2.138  2.224  2.406  0.267
-``slow_1p08V_125C`` pclk   port registers   78     0.467  0.472  0.476  0.008
-``slow_1p08V_125C`` pclk   all (top's own)  86     0.467  0.472  0.476  0.008
-``typ_1p20V_25C``   clk    port registers   329    1.376  1.423  1.462  0.087
-``typ_1p20V_25C``   clk    top's own        1512   1.369  1.405  1.549  0.180
-``typ_1p20V_25C``   clk    all              13816  1.369  1.419  1.549  0.180
-``typ_1p20V_25C``   pclk   port registers   78     0.292  0.296  0.299  0.007
-``typ_1p20V_25C``   pclk   all (top's own)  86     0.292  0.296  0.299  0.007
-``fast_1p32V_m40C`` clk    port registers   329    0.911  0.954  0.983  0.072
-``fast_1p32V_m40C`` clk    top's own        1512   0.894  0.940  1.056  0.162
-``fast_1p32V_m40C`` clk    all              13816  0.894  0.953  1.056  0.162
-``fast_1p32V_m40C`` pclk   port registers   78     0.196  0.199  0.202  0.006
-``fast_1p32V_m40C`` pclk   all (top's own)  86     0.196  0.199  0.202  0.006
+``slow_1p08V_125C`` clk    port registers   329    2.132  2.208  2.256  0.124
+``slow_1p08V_125C`` clk    top's own        1514   2.131  2.187  2.265  0.134
+``slow_1p08V_125C`` clk    all              13818  2.131  2.196  2.265  0.134
+``slow_1p08V_125C`` pclk   port registers   78     0.347  0.356  0.361  0.014
+``slow_1p08V_125C`` pclk   all (top's own)  86     0.347  0.355  0.361  0.014
+``typ_1p20V_25C``   clk    port registers   329    1.304  1.383  1.427  0.123
+``typ_1p20V_25C``   clk    top's own        1514   1.304  1.356  1.432  0.128
+``typ_1p20V_25C``   clk    all              13818  1.304  1.392  1.436  0.132
+``typ_1p20V_25C``   pclk   port registers   78     0.216  0.221  0.225  0.009
+``typ_1p20V_25C``   pclk   all (top's own)  86     0.216  0.221  0.225  0.009
+``fast_1p32V_m40C`` clk    port registers   329    0.841  0.914  0.968  0.127
+``fast_1p32V_m40C`` clk    top's own        1514   0.841  0.888  0.957  0.116
+``fast_1p32V_m40C`` clk    all              13818  0.841  0.926  0.971  0.130
+``fast_1p32V_m40C`` pclk   port registers   78     0.144  0.147  0.150  0.006
+``fast_1p32V_m40C`` pclk   all (top's own)  86     0.144  0.147  0.150  0.006
 =================== ====== ================ ====== ====== ====== ====== ======
 
-At the slow corner the 76 registers of the FFT link lie at 2.199 to 2.222 ns
+At the slow corner the 76 registers of the FFT link lie at 2.132 to 2.243 ns
 and the 216 output registers of the ``comb*`` ports, which are inside the
-partitions, at 2.169 to 2.301 ns.
+partitions, at 2.177 to 2.256 ns. The top's own registers spread over
+0.134 ns there, which is also sign-off's clock skew of ``chest`` (its port
+skew is 0.062 ns), against 0.258 ns in release 1.3.
 
 Resets
 ======
@@ -383,8 +437,8 @@ need no order between them.
 =========== ================================= ==============================================
 reset       minimum low time                  release
 =========== ================================= ==============================================
-``rst_n``   2 ``clk`` periods (19.2 ns)       The top's core domain runs after 2 ``clk``
-                                              edges and the partitions after 2 more, and
+``rst_n``   2 ``clk`` periods (19.2 ns at     The top's core domain runs after 2 ``clk``
+            104 MHz, 16.7 ns at 120 MHz)      edges and the partitions after 2 more, and
                                               ``fft_ready`` rises at the fifth edge. The core
                                               reset flag of the APB side clears after 2
                                               ``pclk`` edges.
@@ -406,22 +460,21 @@ clock. In shift both clocks run at 40 ns (25 MHz), ``scan_en`` and
 the west edge and ``scan_out`` leaves the east edge, with the same index for
 each chain. Chains 0 to 15 are the four chains of each partition copy, chain
 ``4a + k`` being chain ``k`` of ``u_area<a>``, and every copy has the same
-lengths. The spare flip-flops are in no chain until a change uses them:
-release 1.3 adds ``spare_grid_south_flop_0`` to chain 16 and
-``spare_intake_flop_0`` to chain 18.
+lengths. The spare flip-flops are in no chain until a change uses them. No
+spare is used in release 2.0, and no spare flip-flop is in a chain.
 
-============== ================== ============ ============ ============ ============ =====
-index          flops of           length, 1.0  length, 1.1  length, 1.2  length, 1.3  clock
-============== ================== ============ ============ ============ ============ =====
-``4a``         ``u_area<a>``      769          769          769          769          clk
-``4a + 1``     ``u_area<a>``      768          770          769          769          clk
-``4a + 2``     ``u_area<a>``      768          768          769          769          clk
-``4a + 3``     ``u_area<a>``      769          769          769          769          clk
-16             ``chest``          506          506          506          507          clk
-17             ``chest``          503          503          503          503          clk
-18             ``chest``          503          503          503          504          clk
-19             ``chest``          86           86           86           86           pclk
-============== ================== ============ ============ ============ ============ =====
+============== ================== ============ ============ ============ ============ ============ =====
+index          flops of           length, 1.0  length, 1.1  length, 1.2  length, 1.3  length, 2.0  clock
+============== ================== ============ ============ ============ ============ ============ =====
+``4a``         ``u_area<a>``      769          769          769          769          768          clk
+``4a + 1``     ``u_area<a>``      768          770          769          769          769          clk
+``4a + 2``     ``u_area<a>``      768          768          769          769          769          clk
+``4a + 3``     ``u_area<a>``      769          769          769          769          770          clk
+16             ``chest``          506          506          506          507          505          clk
+17             ``chest``          503          503          503          503          505          clk
+18             ``chest``          503          503          503          504          504          clk
+19             ``chest``          86           86           86           86           86           pclk
+============== ================== ============ ============ ============ ============ ============ =====
 
 The order of the flops in each chain, from its scan input, is in the chain
 list that the layout flow writes beside each level's results
@@ -473,10 +526,10 @@ Known weaknesses
      - Release 1.1 commits every ended burst in order at any spacing. With
        release 1.0, bursts must start at least 5,000 ``clk`` cycles apart, as
        the FFT keeps them.
-   * - Release 1.2's spare cells are three groups in the partition and six at
-       the top (``spares.rpt``). An unused spare flip-flop's clock, reset,
-       data, scan enable and scan input are tied low. Release 1.3 uses 18 of
-       the top's 102 spares, two flip-flops among them.
+   * - Release 2.0 places release 1.2's spare groups again: three groups of
+       51 cells in all in the partition and six groups of 102 cells at the top
+       (``spares.rpt``), none of them used. An unused spare flip-flop's clock,
+       reset, data, scan enable and scan input are tied low.
      - A metal-only fix in the partition is limited to one flip-flop and eleven
        gates at each of three places. A fix that uses a spare flip-flop must
        splice it into a chain and take its clock from the branch of the logic
@@ -489,9 +542,11 @@ Known weaknesses
        glitches on clocks and resets.
      - ``test_mode`` held at 0 in functional use, where the other job covers
        them.
-   * - Four mutants survive the testbench (Testbench, section Surviving
-       mutants). The watchers of ``make bench-watch`` fail on two of them,
-       but sign-off cannot run the watchers.
+   * - Eight drawn mutants survive the testbench, five in ``area_est`` and
+       three in ``chest`` (Testbench, section Surviving mutants; each stands
+       in ``signoff/pending``). One is proved equal at its unit's outputs,
+       and the watchers of ``make bench-watch`` fail on two more, but
+       sign-off cannot run the watchers.
      - They change clock power, move one partition's reset release by two
        cycles before any tone or access reaches it, or alter registers that
        are reloaded before use.
@@ -504,17 +559,19 @@ Known weaknesses
      - The traffic of those cases.
    * - Flat timing counts the port budgets from the registers of both levels,
        the top's sign-off from its own.
-     - The two means differ by about 0.06 ns at the slow corner.
+     - The two means differ by about 0.01 ns at the slow corner (2.196 and
+       2.187 ns, section Insertion delay and skew).
    * - The sign-off limits of 34,000 cells (``area_est``) and 18,000
        (``chest``) are twice the requirements' estimates.
      - The estimates are 17,000 and 9,000.
    * - The partition's synthesis slack moves by up to 0.4 ns with small
        unrelated register changes.
      - An RTL change is checked at synthesis before layout.
-   * - The Liberty view of ``chest`` cannot carry the 9.6 ns bound of
-       ``rst_n`` and ``presetn``, and shows them only as recovery arcs.
+   * - The Liberty view of ``chest`` cannot carry the bound of one core
+       period (9.6 ns, or 8.333 ns at 120 MHz) of ``rst_n`` and ``presetn``,
+       and shows them only as recovery arcs.
      - Chip-level constraints must keep the bound from the functional
-       constraints.
+       constraints of their grade.
    * - The Liberty view's arcs differ from full timing by up to 0.11% on the
        longest arcs (5.0 ps on release 1.2), for a reason not found.
      - The read-back allows 4 ps plus 0.2% of the arc.
@@ -523,15 +580,28 @@ Known weaknesses
        timer takes its arrival on the data path's side (late for setup, early
        for hold) without a credit.
      - Each output's hand-off slack is below sign-off's by the reference
-       register's arrival window less the output's credit, at most 208 ps
-       (the top's outputs from ``u_area0`` at the slow corner, section Output
-       slacks against sign-off), and never more than 0.4 ps above it.
+       register's arrival window less the output's credit, at most 194.3 ps
+       in release 2.0 (the top's outputs at the slow corner, section Output
+       slacks against sign-off), and never more than 0.2 ps above it.
    * - Neither level is filled with metal or active shapes, and the block's
        density was not checked. The corridor (x 424.96 to 536.16 um, the
        whole core height) has no Activ, GatPoly or Metal1.
      - Chip integration must fill the block and check density.
    * - The top's core reset is a planned tree of four taps from
-       synchronizers beside ``rst_n``; with the route's repeaters its loads lie
-       4 to 14 cells from the synchronizer.
-     - Recovery from the core synchronizer keeps +5.57 ns and removal
-       +1.50 ns at the slow corner, +7.68 and +0.59 ns at the fast corner.
+       synchronizers beside ``rst_n``. With the route's repeaters its loads
+       lie 4 to 13 cells from the synchronizer.
+     - At 8.333 ns, recovery from the core synchronizer keeps +4.52 ns and
+       removal +1.53 ns at the slow corner, +6.53 and +0.60 ns at the fast
+       corner.
+   * - In the top's shift mode, the removal slack from ``rst_n`` into the
+       core reset synchronizer is +0.011 ns at the fast corner (release 1.3:
+       +0.065 ns).
+     - Met against the minimum input delay of the shift constraints. With
+       11 ps left, a tester must release ``rst_n`` in shift no earlier than
+       those constraints allow.
+   * - West of the partitions the top's route guide fills the strip's Metal2
+       to 83% of its tracks at the upper partition boundary, and the
+       corridor's Metal4 to 81% at the middle one, against the sizing rule's
+       80%. The miss stands in ``signoff/pending`` (``corridor_usage``).
+     - The detailed route and DRC of both grades' sign-off are clean. A change
+       that adds crossings there has little room.

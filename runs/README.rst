@@ -49,6 +49,14 @@ release-6     chest     ECO, final  +0.428  0     +0.065  n/a       0     186,72
 release-7     area_est  final       +1.499  0     +0.078  n/a       0     426,061   release_1_3.rst
 release-7     chest     final       +0.414  0     +0.065  3,959     0     186,727   release_1_3.rst
 release-7     chest     ECO, final  +0.428  0     +0.065  n/a       0     186,727   release_1_3.rst
+g120-1        chest     final       -0.07   n/a   +0.14   n/a       n/a   n/a       release_2_0.rst
+g120-1        area_est  final       +0.34   n/a   +0.10   n/a       n/a   n/a       release_2_0.rst
+g120-8        chest     final       +0.86   n/a   +0.12   5,275     n/a   n/a       release_2_0.rst
+g120-8        area_est  final       +0.93   n/a   +0.10   n/a       n/a   n/a       release_2_0.rst
+corridor-c1   chest     glob. route n/a     n/a   n/a     n/a       n/a   n/a       release_2_0.rst
+corridor-c3   chest     glob. route n/a     n/a   n/a     20,724    n/a   n/a       release_2_0.rst
+release-8     area_est  final       +0.401  0     +0.091  n/a       0     424,778   release_2_0.rst
+release-8     chest     final       +0.559  0     +0.011  5,275     0     181,816   release_2_0.rst
 ============= ========= =========== ======= ===== ======= ========= ===== ========= ================
 
 Synthesis slack is the tool's own figure with ideal clocks and no repair;
@@ -75,3 +83,10 @@ overflow figure. ``release-6`` and ``release-7`` are release builds of release
 and ``release-7`` is the release, with release 1.2's levels rebuilt in the
 same run. Sign-off figures are in ``signoff.csv``, and short excerpts of the
 reports in ``signoff_*.txt``.
+
+``g120-1`` and ``g120-8`` are the first and last tries of release 2.0 at
+8.333 ns, by the flow's own timing of the routed layout. ``corridor-c1`` and
+``corridor-c3`` are two of the corridor tries, judged at global route by
+``make usage-chest`` (85% and 91% of a layer's tracks). ``release-8`` is
+release 2.0's release build, with the 120 MHz grade's figures; its 104 MHz
+figures and the before-and-after tables are in ``release_2_0.rst``.

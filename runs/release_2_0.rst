@@ -101,7 +101,34 @@ registers' mean early arrival less the late arrival at ``A_CLK``). Release
 1.3's come from its release build, timed at 9.6 ns. Release 2.0's come from
 ``make sram-lead-cts`` after the tree and ``make sram-lead`` after routing.
 
-LEADS_TABLE
+============================== ========= ========= ========= =========
+SRAM                           1.3 slow  1.3 fast  2.0 slow  2.0 fast
+                                                   tree,     tree,
+                                                   routed    routed
+============================== ========= ========= ========= =========
+top bank 0                     0.605     0.284     0.843,    0.369,
+                                                   0.979     0.396
+top bank 1                     0.545     0.250     0.876,    0.378,
+                                                   0.997     0.391
+top bank 2                     0.560     0.239     0.925,    0.411,
+                                                   0.952     0.393
+top bank 3                     0.567     0.263     0.771,    0.341,
+                                                   0.858     0.357
+partition grid bank 0          0.637     0.271     0.951,    0.445,
+                                                   0.971     0.425
+partition grid bank 1          0.639     0.271     0.951,    0.445,
+                                                   0.970     0.425
+============================== ========= ========= ========= =========
+
+Release 1.3 misses the window at every SRAM, and its read-data registers lay
+734 to 2,388 um (top) and 867 to 974 um (partition) from their pins. In
+release 2.0 every lead lies in the window at the slow corner after the tree
+and after routing, every ``A_DOUT`` bit drives its register alone at most
+44.4 um (top) and 18.4 um (partition) away, and no setup or hold slack into or
+out of a SRAM is negative. The smallest is the fast corner's hold into bank
+2's ``A_DIN``, +0.093 ns after routing (+0.120 ns in release 1.3). Routing
+raised the top's leads by 0.03 to 0.12 ns, within the window, since the
+branches are tuned again on the routed clock to the flow's estimate.
 
 Corridor use
 ============
@@ -133,4 +160,109 @@ tracks and carry 614 nets, 77% on average, so the rule can only be met with
 fewer crossings, not with another balance. None of the tries is kept, and
 the miss stands in ``signoff/pending`` (``corridor_usage``).
 
-RELEASE_BUILD
+Release build
+=============
+
+``release-8`` is commit b94c383 built from a clean clone with an empty
+``HOME`` and an empty build folder: ``make signoff SIGNOFF_FLAGS=--release``
+in 2,246 s, then ``make handoff`` and ``make check-handoff`` in the same
+clone (92 s, both passed). It gave SIGNOFF PASS for ``area_est`` and
+``area_est_120`` (30 checks each) and for ``chest`` and ``chest_120`` (31
+each), the ``record`` check included. Every own check passed but ``make
+usage-chest``, whose miss stands in ``signoff/pending``: the SRAM leads after
+the tree and after routing with the bad case, scan shift, reset X on the
+netlists, hold buffers, outline, the floorplan checks and their bad cases,
+the spare reports, the reset tree, flat timing at both grades, port clocks,
+the cell lists, the hand-off read-back with its bad cases (48 constraint
+files among the views) and ``make compare-pins`` against release 1.3 (421 and
+226 pins, equal). Both final DEFs equal the development build's byte for
+byte, so every figure here and in the README is the same in both builds.
+``make test`` passed through ``.ci/run`` on a clean clone of ff90b74 in
+1,191 s, side by side with the release build; the commits after it change
+only ``make signoff``.
+
+No RTL change was made: the RTL is release 1.3's, and every path at
+8.333 ns closed in placement, the clock tree and repair.
+
+The top (release 1.3's figures are ``chest_eco``'s in ``release-7``; slack,
+skew and IR drop as in the README):
+
+============================== ============ ============ ============
+figure                         1.3, 9.6 ns  2.0, 9.6 ns  2.0, 8.333  
+============================== ============ ============ ============
+setup, functional, slow        +0.428       +1.826       +0.559      
+setup, functional, fast        +3.944       +3.846       +2.579      
+setup, shift, slow             +1.993       +2.570       +1.303      
+setup, shift, fast             +6.698       +6.997       +5.730      
+hold, functional, slow         +0.247       +0.338       +0.338      
+hold, functional, fast         +0.089       +0.093       +0.093      
+hold, shift, slow              +0.247       +0.130       +0.130      
+hold, shift, fast              +0.065       +0.011       +0.011      
+clock skew                     0.258        0.134        0.134       
+port register skew             0.070        0.062        0.062       
+static IR drop (%)             0.103        0.076        0.087       
+power, workload (mW)           36.956       40.252       41.847      
+cell area (um2)                186,727      181,816      181,816     
+flat setup, slow               +0.428       +1.825       +0.558      
+flat hold, fast                +0.088       +0.093       +0.093      
+flat comb ports, setup         +2.879       +2.741       +1.474      
+hold buffers (% of cell area)  3.28         1.54         1.54        
+starting utilization (%)       52.09        52.20        52.20       
+placed cells                   10,429       9,927        9,927       
+============================== ============ ============ ============
+
+The partition:
+
+============================== ============ ============ ============
+figure                         1.3, 9.6 ns  2.0, 9.6 ns  2.0, 8.333  
+============================== ============ ============ ============
+setup, functional, slow        +1.499       +2.219       +0.952      
+setup, functional, fast        +3.834       +3.774       +2.507      
+setup, shift, slow             +2.288       +1.668       +0.401      
+setup, shift, fast             +6.669       +6.423       +5.156      
+hold, functional, slow         +0.323       +0.317       +0.317      
+hold, functional, fast         +0.078       +0.091       +0.091      
+hold, shift, slow              +0.324       +0.317       +0.317      
+hold, shift, fast              +0.078       +0.091       +0.091      
+clock skew                     0.068        0.073        0.073       
+port register skew             0.043        0.047        0.047       
+static IR drop (%)             0.047        0.037        0.042       
+power, workload (mW)           6.418        6.404        7.375       
+cell area (um2)                426,061      424,778      424,778     
+hold buffers (% of cell area)  0.18         0.22         0.22        
+starting utilization (%)       54.98        54.98        54.98       
+placed cells                   23,932       23,949       23,949      
+============================== ============ ============ ============
+
+Release 1.3 at 8.333 ns, from its release build's layouts and extraction
+(section Path classes): setup -0.839 ns at the top and +0.232 ns in the
+partition at the slow corner, +2.677 and +2.567 ns at the fast corner; hold
+is the same as at 9.6 ns; flat setup -0.839 ns. Its power and IR drop at
+8.333 ns were not run.
+
+The top's power at 9.6 ns rose from 36.96 to 40.25 mW although its own
+cells' power fell (clock 3.05 to 2.55 mW). Sign-off counts each partition
+with the power of its own sign-off run, and both top runs took the
+120 MHz run's 7.375 mW for each ``area_est``, against 6.42 mW in release
+1.3. With the partition's 104 MHz figure of 6.40 mW the top would read about
+36.4 mW at 9.6 ns. The partitions are counted the same way at 8.333 ns, where
+the figure is right.
+
+The top's shift-mode removal slack from ``rst_n`` into the core reset
+synchronizer is +0.011 ns at the fast corner, the smallest slack of the
+release; functional hold is +0.093 ns. Crossings of the partition row
+boundaries west of the partitions (strip and corridor, by the route guide)
+are 463, 557 and 567 from south to north, against 514, 533 and 523 in
+release 1.3.
+
+Not run: the stricter antenna deck, the Murphi models, ``make
+prove-mutants``, and power or IR drop of release 1.3 at 8.333 ns. The kit's
+extra DRC decks ran inside sign-off's ``drc`` check at both levels.
+
+The sign-off excerpts of ``release-8`` are ``signoff_area_est.txt``,
+``signoff_area_est_120.txt``, ``signoff_chest.txt`` and
+``signoff_chest_120.txt``. ``pictures/chest_final.png`` and
+``pictures/area_est_final.png`` are its routed layouts, and
+``pictures/chest_congestion.png`` the top's global-route congestion, written
+from the same build by ``flow/congestion_picture.py``, since ``make
+usage-chest`` stops before the picture when the use check fails.
