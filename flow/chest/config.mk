@@ -90,3 +90,15 @@ export ROUTED_HOLD_MARGIN = 0.05
 export MAX_ROUTING_LAYER = TopMetal1
 export ROUTING_ADJUSTMENTS = Metal2 0.15 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
 export CORRIDOR_ADJUSTMENTS = Metal4 0.15
+# after global placement each cell goes to the row that its data flow asks
+# for (data_flow.tcl): the area registers to their partition's row, every
+# other cell to the row where its nets cross the fewest row boundaries, each
+# row filled to at most 80% of the strip, and every cell at least 40 um from
+# a boundary; the scan pins are left out of the count, since the chains
+# are stitched again after the moves
+export DATA_FLOW_PASSES = 10
+export DATA_FLOW_FILL = 0.8
+export DATA_FLOW_SKIP_PINS = SCD SCE
+export DATA_FLOW_MAX_PINS = 40
+export DATA_FLOW_MARGIN = 40
+export DATA_FLOW_DEPTH = 1.0

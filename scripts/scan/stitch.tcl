@@ -78,6 +78,54 @@ proc scan_sweep {net} {
   }
 }
 
+# the buffer that a port's net feeds (input) or is driven by (output), or NULL
+proc scan_port_buffer {net direction} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
+      lappend found [$iterm getInst]
+    }
+  }
+  if {[llength $found] != 1} {
+    return NULL
+  }
+  set inst [lindex $found 0]
+  if {[[$inst getMaster] isSequential] || [scan_buffer_pin $inst input] eq "NULL" || [scan_buffer_pin $inst output] eq "NULL"} {
+    return NULL
+  }
+  return $inst
+}
+
+# the one signal input or output pin of a buffer, or NULL
+proc scan_buffer_pin {inst direction} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
+      lappend found $iterm
+    } elseif {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      return NULL
+    }
+  }
+  if {[llength $found] != 1} {
+    return NULL
+  }
+  return [lindex $found 0]
+}
+
+# removes a net that the stitch made, keeping the cells on it
+proc scan_drop_net {net} {
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $net
+}
+
 # Scan flops and their clocks. Spare flops stay out of the chains, since their
 # clock is tied low until a change puts them to use.
 set flops {}
@@ -90,6 +138,32 @@ foreach inst [$block getInsts] {
     utl::error FLW 921 "[$inst getName]: clock does not trace back to a port"
   }
   dict lappend flops $clock $inst
+}
+
+# chains made before, by an earlier placement, are taken apart first: each
+# scan input is disconnected, and the nets that only the chains used go
+set unstitched 0
+foreach inst [concat {*}[dict values $flops]] {
+  set scan_data [$inst findITerm SCD]
+  if {[$scan_data getNet] ne "NULL"} {
+    $scan_data disconnect
+    incr unstitched
+  }
+}
+if {$unstitched} {
+  foreach net [$block getNets] {
+    if {![string match scan_chain* [$net getName]] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {!$loads} {
+      scan_drop_net $net
+    }
+  }
+  utl::info FLW 926 "$unstitched scan inputs unstitched for new chains"
 }
 
 # synchronizer pairs
@@ -188,16 +262,37 @@ foreach clock $chain_clocks {
     $scan_in connect [odb::dbNet_create $block "scan_in\[$port\]"]
   }
   set previous [$scan_in getNet]
+  # behind the port's buffer once the ports are buffered
+  set buffer [scan_port_buffer $previous input]
+  if {$buffer ne "NULL"} {
+    set previous [scan_net_of $block [scan_buffer_pin $buffer output] "scan_in${port}_buffered"]
+  }
   foreach inst $chain {
     [$inst findITerm SCD] connect $previous
     set previous [scan_net_of $block [$inst findITerm Q] "scan_chain${port}_[$inst getName]"]
   }
 
-  # the scan output was tied low until now
-  set tie_net [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous
-  if {$tie_net ne "NULL"} {
+  # the scan output was tied low until now, or drives the port's buffer
+  set buffer [scan_port_buffer [$scan_out getNet] output]
+  if {$buffer ne "NULL"} {
+    set input [scan_buffer_pin $buffer input]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $previous
+  } else {
+    set tie_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+  }
+  if {$tie_net ne "NULL" && [string match scan_chain* [$tie_net getName]]} {
+    set loads 0
+    foreach iterm [$tie_net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {!$loads} {
+      scan_drop_net $tie_net
+    }
+  } elseif {$tie_net ne "NULL"} {
     scan_sweep $tie_net
   }
   utl::info FLW 925 "scan chain $port on $clock: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
