@@ -262,8 +262,10 @@ foreach clock $chain_clocks {
     $scan_in connect [odb::dbNet_create $block "scan_in\[$port\]"]
   }
   set previous [$scan_in getNet]
-  # behind the port's buffer once the ports are buffered
-  set buffer [scan_port_buffer $previous input]
+  # behind the port's buffer when the ports were buffered before (a second
+  # stitch, after the ports' buffers; a first stitch leaves the netlist's
+  # own cells on the scan ports to the sweep, as it always did)
+  set buffer [expr {$unstitched ? [scan_port_buffer $previous input] : "NULL"}]
   if {$buffer ne "NULL"} {
     set previous [scan_net_of $block [scan_buffer_pin $buffer output] "scan_in${port}_buffered"]
   }
@@ -273,7 +275,7 @@ foreach clock $chain_clocks {
   }
 
   # the scan output was tied low until now, or drives the port's buffer
-  set buffer [scan_port_buffer [$scan_out getNet] output]
+  set buffer [expr {$unstitched ? [scan_port_buffer [$scan_out getNet] output] : "NULL"}]
   if {$buffer ne "NULL"} {
     set input [scan_buffer_pin $buffer input]
     set tie_net [$input getNet]
