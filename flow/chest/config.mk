@@ -61,6 +61,13 @@ export RESET_TREE_LEAF = sg13g2_buf_2
 # The partitions' clock pins are balanced by the tree builder against the
 # insertion delay in their timing views; the banks take early branches.
 export CTS_EARLY_PINS = $(SRAM_CELL)/A_CLK
+# the banks lie up to 1,800 um from the clock port: their branches take the
+# stronger repeater every 700 um, so that bank 3, the farthest, keeps its lead
+# over the register tree, which the rows by data flow made faster (its lead
+# after the tree was 0.645 ns with sg13g2_buf_8 every 400 um, 0.729 ns with
+# sg13g2_buf_16, 0.420 ns every 250 um and 0.833 ns every 700 um)
+export CTS_BRANCH_BUFFER = sg13g2_buf_16
+export CTS_BRANCH_SPAN = 700
 
 # The intake beside bank 1 leaves its write data short paths into the bank,
 # and the banks' early branches are tuned again after routing, which took

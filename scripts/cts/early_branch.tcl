@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set buffer [$db findMaster $::env(CTS_BRANCH_BUFFER)]
-set repeater_span [expr {round(400 * $dbu)}]
+# repeaters every CTS_BRANCH_SPAN um (400 where the level does not set it)
+set repeater_span [expr {round(([info exists ::env(CTS_BRANCH_SPAN)] ? $::env(CTS_BRANCH_SPAN) : 400) * $dbu)}]
 set reach [expr {round($::env(CTS_BRANCH_REACH) * $dbu)}]
 
 proc pin_center {iterm} {
