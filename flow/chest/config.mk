@@ -57,6 +57,10 @@ export RESET_TREE_ROOT = sg13g2_buf_16
 export RESET_TREE_TAP = sg13g2_buf_8
 export RESET_TREE_MID = sg13g2_buf_4
 export RESET_TREE_LEAF = sg13g2_buf_2
+# the release of rst_n reaches the core synchronizer through three buffers
+# (reset_release.tcl), for its removal margin in shift mode at the fast corner
+export RESET_RELEASE_SYNC = u_reset.u_core_sync.stage*
+export RESET_RELEASE_DELAY = sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_1
 
 # The partitions' clock pins are balanced by the tree builder against the
 # insertion delay in their timing views; the banks take early branches.

@@ -5,3 +5,4 @@ source $::env(PROJECT_ROOT)/flow/chest/data_flow.tcl
 data_flow_assign
 source $::env(PROJECT_ROOT)/scripts/scan/stitch.tcl
 source $::env(PROJECT_ROOT)/flow/chest/reset_tree.tcl
+source $::env(PROJECT_ROOT)/flow/chest/reset_release.tcl
