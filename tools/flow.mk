@@ -51,7 +51,7 @@ FLOW_CHEST := $(FLOW_SHARED) 1_synth:flow/chest/config.mk \
   3_1_place_gp_skip_io:flow/chest/spares.tcl 3_2_place_iop:flow/chest/pins.tcl 3_2_place_iop:flow/chest/pin_places.tcl \
   3_3_place_gp:flow/chest/east_strip.tcl 3_3_place_gp:flow/chest/pre_global_place.tcl \
   3_3_place_gp:flow/chest/regions.tcl 3_4_place_resized:flow/chest/reset_tree.tcl \
-  3_4_place_resized:flow/chest/pre_resize.tcl 3_4_place_resized:scripts/scan/stitch.tcl 3_4_place_resized:flow/chest/data_flow.tcl 3_4_place_resized:flow/chest/release_regions.tcl \
+  3_4_place_resized:flow/chest/pre_resize.tcl 3_4_place_resized:flow/chest/reset_release.tcl 3_4_place_resized:scripts/scan/stitch.tcl 3_4_place_resized:flow/chest/data_flow.tcl 3_4_place_resized:flow/chest/release_regions.tcl \
   5_1_grt:flow/chest/antenna_guard.tcl 5_2_route:flow/chest/post_detail_route.tcl \
   5_2_route:flow/chest/extract_routed.tcl
 
