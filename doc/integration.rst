@@ -125,14 +125,16 @@ both grades (Hyrax-CHEST constraints, section Speed grades).
 The layout is the same at both grades, so the clock insertion delay
 (section Insertion delay and skew) and the SRAMs' clock lead (section Clocks)
 inside the views hold at either. Power rises with the clock. In release
-2.0's release build, the sign-off runs of each grade give the power of the
-testbench's workload and the static IR drop:
+2.0's development build of commit 74480aa (the partition's from
+``release-8``), the sign-off runs of each grade give the power of the
+testbench's workload and the static IR drop; the clock latency and skew
+figures below under Insertion delay and skew are still ``release-8``'s:
 
 ============ ========================= ============ ============
 level        figure                    9.6 ns       8.333 ns
 ============ ========================= ============ ============
-``chest``    workload power            40.25 mW     41.85 mW
-``chest``    static IR drop            0.076%       0.087%
+``chest``    workload power            40.90 mW     42.60 mW
+``chest``    static IR drop            0.098%       0.113%
 ``area_est`` workload power            6.40 mW      7.38 mW
 ``area_est`` static IR drop            0.037%       0.042%
 ============ ========================= ============ ============
@@ -589,19 +591,22 @@ Known weaknesses
      - Chip integration must fill the block and check density.
    * - The top's core reset is a planned tree of four taps from
        synchronizers beside ``rst_n``. With the route's repeaters its loads
-       lie 4 to 13 cells from the synchronizer.
-     - At 8.333 ns, recovery from the core synchronizer keeps +4.52 ns and
-       removal +1.53 ns at the slow corner, +6.53 and +0.60 ns at the fast
+       lie 4 to 12 cells from the synchronizer.
+     - At 8.333 ns, recovery from the core synchronizer keeps +4.59 ns and
+       removal +1.60 ns at the slow corner, +6.57 and +0.62 ns at the fast
        corner.
    * - In the top's shift mode, the removal slack from ``rst_n`` into the
-       core reset synchronizer is +0.011 ns at the fast corner (release 1.3:
+       core reset synchronizer is +0.084 ns at the fast corner in the
+       development build, through three buffers held for it (release 1.3:
        +0.065 ns).
-     - Met against the minimum input delay of the shift constraints. With
-       11 ps left, a tester must release ``rst_n`` in shift no earlier than
-       those constraints allow.
-   * - West of the partitions the top's route guide fills the strip's Metal2
-       to 83% of its tracks at the upper partition boundary, and the
-       corridor's Metal4 to 81% at the middle one, against the sizing rule's
-       80%. The miss stands in ``signoff/pending`` (``corridor_usage``).
+     - Met against the minimum input delay of the shift constraints; a tester
+       must release ``rst_n`` in shift no earlier than those constraints
+       allow.
+   * - West of the partitions the top's route guide fills at most
+       74% of a layer's tracks at any partition boundary (the corridor's
+       Metal4 at the middle one),
+       against the sizing rule's 80%, since the top's cells are placed by
+       their data flow across the rows (specification, section Rows by the
+       data flow).
      - The detailed route and DRC of both grades' sign-off are clean. A change
-       that adds crossings there has little room.
+       that adds crossings at the middle boundary has the least room there.

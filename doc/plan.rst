@@ -432,15 +432,20 @@ which must not be negative.
 
 When the clock tree is built, each SRAM's ``A_CLK`` is kept out of it and
 hung on an early branch from the clock root, a line of ``sg13g2_buf_8``
-repeaters about every 400 um ahead of the register tree. Each bank at the top
-has a branch of its own. The two grid banks of a partition, whose clock pins
+repeaters about every 400 um ahead of the register tree in the partition, and
+of ``sg13g2_buf_16`` every 700 um at the top, whose banks lie up to 1,800 um
+from the clock port. Each bank at the top has a branch of its own. The two grid banks of a partition, whose clock pins
 face each other across the channel, share one. The flow then adds or removes
 delay buffers in front of each branch's last driver until the branch's lead
 is 0.95 ns within 0.05 ns. Both corners are loaded at that step, so the
 registers' early arrival at the slow corner is estimated from their late
 arrival by the ratio of the derates (0.95 / 1.05). This estimate reads 0.03 to
-0.10 ns more lead than the timer's own early arrival, and the aim of 0.95 ns
-keeps the lead inside the window. After detailed routing the leads are taken
+0.15 ns more lead than the timer's own early arrival, and the aim of 0.95 ns
+keeps the lead inside the window. A branch that is already too slow cannot be
+tuned: with the top's cells placed by their rows (section Rows by the data
+flow) the register tree became about 0.1 ns faster, and bank 3's branch of
+``sg13g2_buf_8`` every 400 um then led by only 0.645 ns after the tree, which
+the stronger and sparser repeaters raised to about 0.83 ns. After detailed routing the leads are taken
 again from an extraction, and a branch that is more than 0.05 ns off is
 corrected by whole buffers (about 0.09 ns each) in up to three rounds, with
 the changed nets routed again. Repair leaves the branches as built.
@@ -530,7 +535,9 @@ Test
 Every flip-flop is a scan flip-flop. Each partition has four chains; the top
 has three chains on ``clk`` and one on ``pclk``, twenty in all, and no chain
 changes clock. Chains are stitched by location after the first global
-placement, and no chain ends on a synchronizer's first stage. The scan ports
+placement, and the top's again after its cells are given their rows (section
+Corridor layers), so that its chains follow the final placement; no chain
+ends on a synchronizer's first stage. The scan ports
 stand in the RTL of both levels, with the scan outputs tied low until the
 chains are stitched. ``scan_en`` is distributed by a buffer tree.
 
@@ -861,6 +868,37 @@ global registers beside the bridge moved crossings from one boundary to
 another rather than lowering them (tries 11 and 12). Neither is used. With
 the Metal2 cut taken off, the largest use of any layer at any boundary is
 75% (the corridor's Metal4 at the lower boundary).
+
+Rows by the data flow (release 2.0)
+-----------------------------------
+
+With the read-data registers held beside the banks, the global placement left
+734 nets across the upper boundary, and the strip's Metal2 and the
+corridor's Metal4 above 80% of their tracks. Traced to their ends, the
+crossings that the plan did not count were the top's registers at each
+partition's pins lying in the next row, the read-back and write registers of
+the register bus (150 to 200 nets at each boundary against the 71 of the
+sizing), scan links that the placement had pulled apart after the chains
+were stitched, and the short nets of the cells on either side of each
+boundary. The top therefore places by the data flow across the rows, after
+the global placement and before repair:
+
+* the boundaries lie in the middle of the channels between partitions, and
+  each partition's row reaches from one to the next;
+* the top's registers at each partition's west pins (entry, tone and replay
+  registers, and the register bus's row registers) go to that partition's
+  row, and the banks' read-data registers stay beside their banks;
+* every other cell goes, in passes, to the row where its nets cross the
+  fewest boundaries, while each row's cells fill at most 80% of the strip in
+  that row;
+* every cell then lies at least 40 um from a boundary, so that only long nets
+  cross it;
+* the scan chains are stitched again by the new locations.
+
+Scan pins and nets of more than 40 pins are left out of the count, and cells
+keep their x. The detailed placement legalizes the moved cells, and repair
+and the tree follow as before. ``make usage-chest`` judges the result from
+the global route.
 
 Timing budgets
 ==============

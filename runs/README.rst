@@ -57,6 +57,11 @@ corridor-c1   chest     glob. route n/a     n/a   n/a     n/a       n/a   n/a   
 corridor-c3   chest     glob. route n/a     n/a   n/a     20,724    n/a   n/a       release_2_0.rst
 release-8     area_est  final       +0.401  0     +0.091  n/a       0     424,778   release_2_0.rst
 release-8     chest     final       +0.559  0     +0.011  5,275     0     181,816   release_2_0.rst
+corridor-c7   chest     glob. route n/a     n/a   n/a     n/a       n/a   n/a       release_2_0.rst
+corridor-c9   chest     final       +0.70   n/a   +0.14   3,067     0     n/a       release_2_0.rst
+release-9     area_est  final       +0.401  0     +0.091  n/a       0     424,778   release_2_0.rst
+release-9     chest     final       +0.349  0     -0.016  n/a       0     185,000   release_2_0.rst
+dev-74480aa   chest     final       +0.489  0     +0.084  n/a       0     186,796   release_2_0.rst
 ============= ========= =========== ======= ===== ======= ========= ===== ========= ================
 
 Synthesis slack is the tool's own figure with ideal clocks and no repair;
@@ -87,6 +92,12 @@ reports in ``signoff_*.txt``.
 ``g120-1`` and ``g120-8`` are the first and last tries of release 2.0 at
 8.333 ns, by the flow's own timing of the routed layout. ``corridor-c1`` and
 ``corridor-c3`` are two of the corridor tries, judged at global route by
-``make usage-chest`` (85% and 91% of a layer's tracks). ``release-8`` is
-release 2.0's release build, with the 120 MHz grade's figures; its 104 MHz
-figures and the before-and-after tables are in ``release_2_0.rst``.
+``make usage-chest`` (85% and 91% of a layer's tracks), and ``corridor-c7``
+and ``corridor-c9`` two more (81% and 74%); ``corridor-c9`` was routed in the
+development build, with the flow's own timing at 8.333 ns. ``release-8`` is
+the first release build of release 2.0, whose corridor missed the 80% rule,
+``release-9`` the release build of try c9, whose top missed the shift-mode
+removal from ``rst_n`` at the fast corner, and ``dev-74480aa`` the
+development sign-off of the final layout (``record`` failed, release build
+not yet run), all with the 120 MHz grade's figures; their
+104 MHz figures and the before-and-after tables are in ``release_2_0.rst``.

@@ -135,14 +135,14 @@ Corridor use
 
 ``make usage-chest`` counts, from the top's global route, the nets that cross
 each boundary between partition rows on each vertical layer, west of the
-partitions. With the read-data registers beside the banks, the upper
-boundary is crossed by 734 nets west of the partitions against 650 in
-release 1.3, and the strip's Metal2 carries 119 nets on 143 tracks there
-(83%), against the sizing rule's 80%. The corridor's Metal4 carries 186 of
-231 (81%) at the middle boundary.
+partitions. With the read-data registers held beside the banks (try 4), the
+upper boundary was crossed by 734 nets west of the partitions against 650 in
+release 1.3, and in ``release-8`` the strip's Metal2 carried 119 nets on 143
+tracks there (83%) and the corridor's Metal4 186 of 231 (81%) at the middle
+boundary, against the sizing rule's 80%.
 
 ===== ============================================================ ===========
-try   change (at global route)                                     worst use
+try   change (judged at global route)                              worst use
 ===== ============================================================ ===========
 c1    each area's entry registers held across the corridor from    85%
       its partition's pins, in two columns
@@ -152,39 +152,147 @@ c3    c1, with each area's select logic in a region beside its     91%
       entry registers
 c4    Metal2's pin-access reserve only where the top has cells,    85%
       not in the corridor
+c5    a region for each row during global placement: its area's    not placed
+      registers, the bank selects next to the middle boundary
+      and the read-data gates; rows 1 and 2 needed 93% and 94%
+      of the strip beside the intake's region
+c6    after global placement, the same cells moved into their      not placed
+      rows: the count of crossing nets rose from 438, 602 and 589
+      to 505, 626 and 575, since the registers' tie cells and
+      clock gates stayed behind and a select split across rows
+      costs more than it saves
+c7    the top's scan chains stitched again after global            81%
+      placement, by its locations
+c8    c7, with every cell given the row that its data flow asks    89%
+      for and moved 10 um inside it by 0.3 of its overshoot
+c9    c8, with every cell at least 40 um from a boundary and       74%
+      moved by its whole overshoot
 ===== ============================================================ ===========
 
-Each try moved the excess between layers or regions without lowering it. At
-the upper boundary the vertical layers of the strip and corridor have 801
-tracks and carry 614 nets, 77% on average, so the rule can only be met with
-fewer crossings, not with another balance. None of the tries is kept, and
-the miss stands in ``signoff/pending`` (``corridor_usage``).
+Tries c1 to c4 moved the excess between layers or regions without lowering
+it. The crossings of ``release-8``'s route were then sorted by the
+registers, ports and macro pins at their ends (``scripts/floorplan/
+crossing_classes.py``, on its route guide and global-route DEF). Beside the
+256 bank-data nets that per-area selects need at the middle boundary, the
+register bus crossed each boundary 155 to 202 times against the 71 of the
+outline's sizing, area 0's entry registers lay in row 1 and area 2's partly
+in row 3, and many nets were scan links: the chains were stitched after the
+first, rough placement, and the final placement had pulled their flops apart.
+Counted with and without the scan pins, scan links were 35 to 57 of the
+crossings at each boundary.
+
+Try c5's regions excluded every other cell from the rows' strip and did not
+fit. The estimates of c6 come from the flow's own count of nets with pins on
+both sides of a boundary, on ``release-8``'s placed database in a scratch
+session. Try c7 alone lowered the middle boundary's corridor Metal4 to 77%
+and the strip's Metal2 at the upper boundary to 78%, but the strip's Metal4 at
+the middle boundary rose to 81%. In c8 the estimate fell from 562 to 452 at
+the upper boundary, but the moved cells piled up beside the boundaries and
+their short nets crossed them. c9 clears a 40 um band on either side of each
+boundary of the top's cells (specification, section Rows by the data flow),
+and is kept.
+
+The rows made the top's register tree about 0.1 ns faster (the registers
+around each bank arrive at 1.73 to 1.74 ns after the tree, against 1.86 to
+1.87 ns in ``release-8``), and bank 3's branch, the longest, could not follow:
+``make sram-lead-cts`` read its lead as 0.645 ns after the tree, outside the
+window. With ``sg13g2_buf_16`` repeaters its lead was 0.729 ns, with them
+every 250 um 0.420 ns, and every 700 um 0.833 ns, which the top's branches
+now use (every bank within the window after the tree, by that check, in the
+development build).
+
+Crossing classes at the lower, middle and upper boundary (nets, each counted
+once):
+
+=================================== ===================== =====================
+class                               ``release-8``         ``release-9``
+=================================== ===================== =====================
+bank data into the selects          72, 246, 186          117, 232, 161
+entry registers to partition pins   64, 4, 38             0, 1, 2
+register bus                        179, 155, 202         119, 125, 135
+intake bus                          45, 61, 66            43, 65, 72
+tone and replay control             37, 28, 36            37, 31, 31
+bank control                        37, 17, 4             35, 18, 7
+scan, clock, other                  34, 40, 34            34, 42, 20
+all                                 468, 551, 566         385, 514, 428
+=================================== ===================== =====================
+
+In ``release-9`` the worst layer at any boundary is the corridor's Metal4 at
+the middle boundary, 170 of 231 tracks (74%); the strip's layers carry at
+most 69% (Metal4, middle boundary), and every layer at the upper boundary at
+most 63% (``make usage-chest`` of that build).
 
 Release build
 =============
 
-``release-8`` is commit b94c383 built from a clean clone with an empty
-``HOME`` and an empty build folder: ``make signoff SIGNOFF_FLAGS=--release``
-in 2,246 s, then ``make handoff`` and ``make check-handoff`` in the same
-clone (92 s, both passed). It gave SIGNOFF PASS for ``area_est`` and
-``area_est_120`` (30 checks each) and for ``chest`` and ``chest_120`` (31
-each), the ``record`` check included. Every own check passed but ``make
-usage-chest``, whose miss stands in ``signoff/pending``: the SRAM leads after
-the tree and after routing with the bad case, scan shift, reset X on the
-netlists, hold buffers, outline, the floorplan checks and their bad cases,
-the spare reports, the reset tree, flat timing at both grades, port clocks,
-the cell lists, the hand-off read-back with its bad cases (48 constraint
-files among the views) and ``make compare-pins`` against release 1.3 (421 and
-226 pins, equal). Both final DEFs equal the development build's byte for
-byte, so every figure here and in the README is the same in both builds.
-``make test`` passed through ``.ci/run`` on a clean clone of ff90b74 in
-1,191 s, side by side with the release build; the commits after it change
-only ``make signoff``.
+``release-8`` was commit b94c383, the first release build: SIGNOFF PASS at all
+four configurations, every own check but ``make usage-chest``.
+
+``release-9`` was commit 41e2d35, with the rows by data flow (try c9), built
+from a clean clone with an empty ``HOME`` and an empty build folder. The
+partition's DEF equalled ``release-8``'s byte for byte, ``area_est`` and
+``area_est_120`` passed again, and every own check that ran passed, the
+corridor's use at 74% included. ``chest`` and ``chest_120`` failed one check,
+``slack``: the release of ``rst_n`` into the core reset synchronizer missed
+removal in shift mode at the fast corner by 0.016 ns (+0.011 ns in
+``release-8``), since its clock now arrives 0.165 ns after that of the port
+register that the input delay is taken from. Its other figures (from the
+summary lines of its log, three digits): setup +1.616 and +0.349 ns, workload
+power 40.3 and 42.0 mW at 9.6 and 8.333 ns. Its build folder was not kept.
+The release of ``rst_n`` now reaches the synchronizer through three held
+``sg13g2_buf_1`` (``flow/chest/reset_release.tcl``).
+
+A clean release build of commit 74480aa was started and stopped during the
+partition's sign-off, unfinished, to give the machine to the development
+sign-off runs below; release 2.0 still needs that build. The figures of
+commit 74480aa come from its development build: the build folder of
+``release-8``'s sources, on which the changed stages of the top ran again
+(the partition's stages did not change, and its DEF equals ``release-8``'s
+and ``release-9``'s), and sign-off runs ``chest`` and ``chest_120`` without
+the release bars: each passed 30 checks and failed ``record`` alone, whose
+cell area (186,796 um2 against 181,816) and wire length (2.17 against 2.26 m)
+changed with the layout beyond the record's tolerance; the record was not
+written again. Own checks run on that build, all passed: the corridor's use
+(74%), the SRAM leads after the tree and after routing (0.892 to 0.962 ns at
+the slow corner, 0.340 to 0.382 ns at the fast one), scan shift, hold
+buffers (2.01%), outline, floorplan, spares, cell lists, the core reset tree
+(recovery +4.59 and removal +1.60 ns at the slow corner, +6.57 and +0.62 ns at
+the fast one), port clocks and flat timing at both grades. Not run on it: the hand-off views and their read-back, ``make
+compare-pins`` and ``make compare-slacks``, reset X on the netlists and the
+bad cases that do not depend on the layout. ``make test`` passed through
+``.ci/run`` on a clean clone of 41e2d35 in 1,424 s, beside the release build
+of that commit.
 
 No RTL change was made: the RTL is release 1.3's, and every path at
 8.333 ns closed in placement, the clock tree and repair.
 
-The top (release 1.3's figures are ``chest_eco``'s in ``release-7``; slack,
+The final top in its development build (commit 74480aa; slack, skew and IR
+drop as in the README):
+
+============================== ============ ============
+figure                         2.0, 9.6 ns  2.0, 8.333
+============================== ============ ============
+setup, functional, slow        +1.756       +0.489
+setup, functional, fast        +3.852       +2.585
+setup, shift, slow             +2.075       +0.808
+setup, shift, fast             +6.887       +5.620
+hold, functional, slow         +0.386       +0.386
+hold, functional, fast         +0.122       +0.122
+hold, shift, slow              +0.317       +0.317
+hold, shift, fast              +0.084       +0.084
+clock skew                     0.172        0.172
+port register skew             0.068        0.068
+static IR drop (%)             0.098        0.113
+power, workload (mW)           40.904       42.596
+cell area (um2)                186,796      186,796
+flat setup, slow               +1.754       +0.487
+flat hold, fast                +0.071       +0.071
+flat comb ports, setup         +2.725       +1.458
+hold buffers (% of cell area)  2.01         2.01
+placed cells                   10,367       10,367
+============================== ============ ============
+
+The tables below are ``release-8``'s. The top (release 1.3's figures are ``chest_eco``'s in ``release-7``; slack,
 skew and IR drop as in the README):
 
 ============================== ============ ============ ============
@@ -252,8 +360,8 @@ The top's shift-mode removal slack from ``rst_n`` into the core reset
 synchronizer is +0.011 ns at the fast corner, the smallest slack of the
 release; functional hold is +0.093 ns. Crossings of the partition row
 boundaries west of the partitions (strip and corridor, by the route guide)
-are 463, 557 and 567 from south to north, against 514, 533 and 523 in
-release 1.3.
+were 463, 557 and 567 from south to north in ``release-8``, against 514, 533
+and 523 in release 1.3; the final layout's are in section Corridor use.
 
 Not run: the stricter antenna deck, the Murphi models, ``make
 prove-mutants``, and power or IR drop of release 1.3 at 8.333 ns. The kit's
@@ -261,8 +369,7 @@ extra DRC decks ran inside sign-off's ``drc`` check at both levels.
 
 The sign-off excerpts of ``release-8`` are ``signoff_area_est.txt``,
 ``signoff_area_est_120.txt``, ``signoff_chest.txt`` and
-``signoff_chest_120.txt``. ``pictures/chest_final.png`` and
-``pictures/area_est_final.png`` are its routed layouts, and
-``pictures/chest_congestion.png`` the top's global-route congestion, written
-from the same build by ``flow/congestion_picture.py``, since ``make
-usage-chest`` stops before the picture when the use check fails.
+``signoff_chest_120.txt``, and ``pictures/area_est_final.png`` is its
+routed partition. ``pictures/chest_final.png`` and
+``pictures/chest_congestion.png`` are the final top's routed layout and
+global-route congestion from the development build of commit 74480aa.
