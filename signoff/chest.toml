@@ -17,6 +17,9 @@ name = "area_est"
 lef = "build/area_est/abstract/area_est.lef"
 gds = "build/area_est/final/area_est.gds"
 lib = { slow = "build/area_est/abstract/area_est_slow.lib", typical = "build/area_est/abstract/area_est_typ.lib", fast = "build/area_est/abstract/area_est_fast.lib" }
+# the partition's own sign-off run at this grade, whose workload power
+# counts for each copy
+report = "build/signoff/area_est/report.json"
 
 [[mode]]
 name = "func"
