@@ -31,31 +31,31 @@ area_est_120,timed_endpoints,13923
 area_est_120,wire_length_um,1.05843e+06
 chest,bench_cycles,187538
 chest,bench_tones_per_kcycle,4000
-chest,cell_area_um2,181816
+chest,cell_area_um2,186796
 chest,core_area_um2,6.77321e+06
 chest,die_area_um2,6.82159e+06
 chest,excepted_endpoints,486
 chest,exceptions,22
-chest,hold_slack_ns,0.010983
+chest,hold_slack_ns,0.083743
 chest,max_delays_ns,9.6
 chest,period_ns,9.6
-chest,power_mw,40.2521
-chest,setup_slack_ns,1.82635
+chest,power_mw,37.0172
+chest,setup_slack_ns,1.75613
 chest,synth_cells,4951
 chest,timed_endpoints,9513
-chest,wire_length_um,2.26191e+06
+chest,wire_length_um,2.17205e+06
 chest_120,bench_cycles,187538
 chest_120,bench_tones_per_kcycle,4000
-chest_120,cell_area_um2,181816
+chest_120,cell_area_um2,186796
 chest_120,core_area_um2,6.77321e+06
 chest_120,die_area_um2,6.82159e+06
 chest_120,excepted_endpoints,486
 chest_120,exceptions,22
-chest_120,hold_slack_ns,0.010983
+chest_120,hold_slack_ns,0.083743
 chest_120,max_delays_ns,8.333
 chest_120,period_ns,8.333
-chest_120,power_mw,41.8474
-chest_120,setup_slack_ns,0.559351
+chest_120,power_mw,42.5963
+chest_120,setup_slack_ns,0.489133
 chest_120,synth_cells,4951
 chest_120,timed_endpoints,9513
-chest_120,wire_length_um,2.26191e+06
+chest_120,wire_length_um,2.17205e+06
