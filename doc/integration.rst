@@ -161,8 +161,28 @@ against the clock under test. The ``set_max_delay`` bound of ``rst_n`` and
 ``presetn`` is left out, because a Liberty view cannot carry it, and the view
 times these inputs as recovery checks instead. Setup and hold are read from
 the first index of each table, where clock and data slew are 0. That is a
-point of the characterization, so no interpolation enters, and the largest
-difference measured was 1.6 ps. The clock-to-output tables are indexed by the
+point of the characterization, so no interpolation enters.
+
+The view's writer times each input's setup and hold with every other input
+at the largest slew of the view's constrained-pin axis (2.51 ns). Where a gate
+joins the input with another one, the timer keeps the worse of the two slews
+at the gate's output on the latest paths, so the view's setup arcs come out
+later than with ideal inputs. In release 2.0's release build ``release-10``,
+``apb_penable``'s setup against ``pclk`` was 6.9 ps later in the view than in
+full timing with ideal inputs, since its path shares a ``nand4`` with
+``apb_psel`` and the address; the read-back failed there, by 0.3 ps over its
+tolerance. Timed with the other inputs at that slew, full timing gave the
+view's value within 0.03 ps. The check therefore times each input with the
+other inputs at that slew and compares the view with it, within the
+tolerance below. It also times every input ideal, against which the view may
+be later (pessimistic) but not earlier than the tolerance. In ``release-10``
+the view's setup arcs equal the first reading to 0.05 ps at all three
+corners and lie 0 to 6.9 ps (slow), 5.1 ps (typical) and 3.2 ps (fast)
+above the second; hold is equal in both. ``make check-handoff-bad`` makes the
+setup of ``fft_valid`` 0.25 ns later, and once 0.25 ns earlier, in a copy of
+the slow view, and the check must fail on each.
+
+The clock-to-output tables are indexed by the
 total load, which includes the pin's own capacitance (3.9 fF on
 ``comb0_data[0]``), so the sign-off load of 10 fF is read at about 14 fF,
 between the first two table points of about 4 and 39 fF. The error of linear
@@ -574,9 +594,13 @@ Known weaknesses
        and shows them only as recovery arcs.
      - Chip-level constraints must keep the bound from the functional
        constraints of their grade.
-   * - The Liberty view's arcs differ from full timing by up to 0.11% on the
-       longest arcs (5.0 ps on release 1.2), for a reason not found.
-     - The read-back allows 4 ps plus 0.2% of the arc.
+   * - The Liberty view's clock-to-output arcs differ from full timing by up
+       to 0.11% on the longest arcs (5.1 ps in release 2.0), for a reason
+       not found. Its setup arcs are up to 6.9 ps pessimistic against ideal
+       inputs, since the view's writer times each input with the other
+       inputs slow.
+     - The read-back allows 4 ps plus 0.2% of the arc, and times each input
+       as the writer does.
    * - The hand-off constraints are resolved in the router's timer, which
        times an output's reference register as a capturing clock. Sign-off's
        timer takes its arrival on the data path's side (late for setup, early

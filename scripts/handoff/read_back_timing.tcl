@@ -263,6 +263,54 @@ proc model_table {arcs name} {
   return {}
 }
 
+# The view's writer times each input's arcs with every other input at the
+# largest slew of the view's constrained-pin axis. Where a gate joins that
+# input with another, the timer keeps the worse of their slews at its output
+# on the latest paths, so the view's setup arcs are later than those of
+# ideal inputs (up to 6.9 ps at the top's slow corner in release 2.0). The
+# check times each input in the same way and compares the view with that; it
+# also times every input ideal, against which the view may be pessimistic
+# only.
+set side_slew 0.0
+dict for {template axes} $templates {
+  foreach number {1 2} {
+    if {[dict exists $axes variable_$number] && [dict get $axes variable_$number] eq "constrained_pin_transition"} {
+      foreach value [dict get $axes index_$number] {
+        set side_slew [expr {max($side_slew, $value)}]
+      }
+    }
+  }
+}
+if {$side_slew <= 0.0} {
+  stop "no constrained_pin_transition axis in $::env(READ_BACK_LIBERTY)"
+}
+
+# the worst slack of the paths from one edge of an input; empty when none is
+# constrained
+proc input_slack {port clock delay edge} {
+  set slack ""
+  foreach end [worst -${edge}_from $port -to $clock -path_delay $delay] {
+    set value [get_property $end slack]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+# the view against full timing with ideal inputs: pessimism is allowed, and
+# optimism only within the tolerance
+proc bound {kind label model full tolerance} {
+  global kinds
+  set difference [expr {$model - $full}]
+  lassign [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : {0 0.0 0.0}}] count low high
+  dict set kinds $kind [list [incr count] [expr {min($low, $difference)}] [expr {max($high, $difference)}]]
+  if {$difference < -$tolerance} {
+    fault [format "%s: model %.4f ns, full timing with ideal inputs %.4f ns, optimistic by %.4f ns over the tolerance %.4f ns" \
+      $label $model $full [expr {-$difference}] $tolerance]
+  }
+}
+
 set used {}
 foreach clock [all_clocks] {
   set clock_port [get_full_name [lindex [get_property $clock sources] 0]]
@@ -272,19 +320,23 @@ foreach clock [all_clocks] {
 
   # inputs: the latest arrival before the edge that setup allows, and the
   # earliest after it that hold allows
+  set_input_transition 0 $inputs
+  set ideal {}
+  foreach port $inputs {
+    foreach {check delay} {setup max hold min} {
+      foreach edge {rise fall} {
+        dict set ideal [get_full_name $port],$check,$edge [input_slack $port $clock $delay $edge]
+      }
+    }
+  }
+  set_input_transition $side_slew $inputs
   foreach port $inputs {
     set name [get_full_name $port]
+    set_input_transition 0 $port
     foreach {check delay types} {setup max {setup_rising recovery_rising} hold min {hold_rising removal_rising}} {
       set model [model_arcs $name $clock_port $types ""]
       foreach {edge table_name} {rise rise_constraint fall fall_constraint} {
-        set ends [worst -${edge}_from $port -to $clock -path_delay $delay]
-        set slack ""
-        foreach end $ends {
-          set value [get_property $end slack]
-          if {$slack eq "" || $value < $slack} {
-            set slack $value
-          }
-        }
+        set slack [input_slack $port $clock $delay $edge]
         set arc [model_table $model $table_name]
         set label "$name $check $edge against $clock_port"
         if {$slack eq "" && $arc eq ""} continue
@@ -300,9 +352,18 @@ foreach clock [all_clocks] {
         set full [expr {$check eq "setup" ? $period - $slack : -$slack}]
         set value [lookup [lindex $arc 4] [lindex $arc 5] {related_pin_transition 0.0 constrained_pin_transition 0.0}]
         compare $check $label $value $full [expr {$floor + $relative * abs($value)}]
+        set slack [dict get $ideal $name,$check,$edge]
+        if {$slack eq ""} {
+          fault "$label: constrained with the other inputs slow and not with ideal inputs"
+          continue
+        }
+        set full [expr {$check eq "setup" ? $period - $slack : -$slack}]
+        bound "$check, ideal inputs" $label $value $full [expr {$floor + $relative * abs($value)}]
       }
     }
+    set_input_transition $side_slew $port
   }
+  set_input_transition 0 $inputs
 
   # outputs: clock to output, latest and earliest, at the constraints' load
   foreach port $outputs {
