@@ -189,6 +189,12 @@ check-handoff-bad:
 	@echo "read-back of the slow Liberty with the setup of $(HANDOFF_BAD_ARC) shifted"
 	@$(call checks_must_fail,$(HANDOFF_BAD)/timing.log,$(HANDOFF_BAD_ARC) setup rise against clk: model .* over the tolerance,\
 	  $(call handoff_check_timing,slow,$(HANDOFF_BAD)/chest_slow.lib))
+	@mkdir -p $(HANDOFF_BAD)/optimistic
+	tclsh tests/cases/handoff/make_bad_views.tcl -lef $(CHECK_HANDOFF_LEF) -pin '$(HANDOFF_BAD_PIN)' \
+	  -liberty $(subst CORNER,slow,$(CHECK_HANDOFF_LIBERTY)) -arc '$(HANDOFF_BAD_ARC)' -shift -0.25 -out $(HANDOFF_BAD)/optimistic
+	@echo "read-back of the slow Liberty with the setup of $(HANDOFF_BAD_ARC) made optimistic"
+	@$(call checks_must_fail,$(HANDOFF_BAD)/timing_optimistic.log,$(HANDOFF_BAD_ARC) setup rise against clk: model .* full timing with ideal inputs .* optimistic by .* over the tolerance,\
+	  $(call handoff_check_timing,slow,$(HANDOFF_BAD)/optimistic/chest_slow.lib))
 	tclsh tests/cases/handoff/shift_port_delay.tcl -sdc $(call handoff_sdc_under_test,chest,func,slow,120) \
 	  -port '$(HANDOFF_BAD_DELAY)' -shift 0.25 -out $(HANDOFF_BAD)/chest_func_slow.sdc
 	@echo "read-back of the slow functional constraints with the delay of $(HANDOFF_BAD_DELAY) shifted"
