@@ -415,28 +415,31 @@ once the top is laid out, and the second with its bad case after the sign-off
 runs. The tables go to ``build/checks/sram_lead_cts/`` and
 ``build/checks/sram_lead/``, one ``<level>_<corner>.rpt`` each.
 
-In release 2.0's release build (``release-8``) the leads after routing are,
+In release 2.0's release build (``release-11``) the leads after routing are,
 in ns:
 
 ============ =================================== ======= =======
 level        SRAM                                slow    fast
 ============ =================================== ======= =======
-``chest``    ``u_buffer.u_bank0.u_macro``        0.979   0.396
-``chest``    ``u_buffer.u_bank1.u_macro``        0.997   0.391
-``chest``    ``u_buffer.u_bank2.u_macro``        0.952   0.393
-``chest``    ``u_buffer.u_bank3.u_macro``        0.858   0.357
+``chest``    ``u_buffer.u_bank0.u_macro``        0.962   0.382
+``chest``    ``u_buffer.u_bank1.u_macro``        0.923   0.369
+``chest``    ``u_buffer.u_bank2.u_macro``        0.892   0.340
+``chest``    ``u_buffer.u_bank3.u_macro``        0.909   0.362
 ``area_est`` ``u_grid.g_bank[0].u_sram.u_macro`` 0.971   0.425
 ``area_est`` ``u_grid.g_bank[1].u_sram.u_macro`` 0.970   0.425
 ============ =================================== ======= =======
 
-Every ``A_DOUT`` bit in use drives one register, at most 44.4 um away at the
-top and 18.4 um in the partition. The worst hold slack into ``A_DIN`` is
-+0.093 ns, into bank 2 at the fast corner.
+After the tree they are 0.847 to 0.921 ns at the top and 0.951 ns in the
+partition at the slow corner. Every ``A_DOUT`` bit in use drives one
+register, at most 53.0 um away at the top and 18.4 um in the partition. The
+worst hold slack into ``A_DIN`` is +0.122 ns, into bank 2 at the fast
+corner.
 
 ``make sram-lead-bad`` times the routed top at the slow corner with
 ``tests/cases/sram_lead/late_bank.sdc``, which reads the functional
 constraints and gives every repeater from bank 2's ``A_CLK`` back to the
-clock port a late derate of 2.0. Bank 2's lead falls to 0.198 ns, and the
+clock port a late derate of 2.0. Bank 2's lead falls to 0.130 ns
+(``release-11``), and the
 check must fail with ``lead ... outside`` on that bank.
 
 Not checked: the lead at the typical corner, the shift mode, and the branch

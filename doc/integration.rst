@@ -125,22 +125,22 @@ both grades (Hyrax-CHEST constraints, section Speed grades).
 The layout is the same at both grades, so the clock insertion delay
 (section Insertion delay and skew) and the SRAMs' clock lead (section Clocks)
 inside the views hold at either. Power rises with the clock. In release
-2.0's development build of commit 74480aa (the partition's from
-``release-8``), the sign-off runs of each grade give the power of the
-testbench's workload and the static IR drop; the clock latency and skew
-figures below under Insertion delay and skew are still ``release-8``'s:
+2.0's release build ``release-11``, the sign-off runs of each grade give the
+power of the testbench's workload, with each partition copy counted at its
+own run's figure of the same grade, and the static IR drop:
 
 ============ ========================= ============ ============
 level        figure                    9.6 ns       8.333 ns
 ============ ========================= ============ ============
-``chest``    workload power            40.90 mW     42.60 mW
+``chest``    workload power            37.02 mW     42.60 mW
 ``chest``    static IR drop            0.098%       0.113%
 ``area_est`` workload power            6.40 mW      7.38 mW
 ``area_est`` static IR drop            0.037%       0.042%
 ============ ========================= ============ ============
 
 Every drop is within its level's 1.5% share (section Power). Release 1.3's top
-took 36.96 mW at 9.6 ns.
+took 36.96 mW at 9.6 ns and, run for comparison, 42.52 mW at 8.333 ns
+(run record Release 2.0, section Release build).
 
 Reading the views back
 ======================
@@ -320,18 +320,17 @@ arrival and the credit, so both timers find the router's required time of
 OpenSTA counts this output's setup from 0.134 ns after the mean and the
 router's timer from 0.072 ns before it, and about the reverse for hold.
 
-On release 2.0's development build, whose final DEFs equal those of its
-release build ``release-8``, ``make compare-slacks`` at
+In release 2.0's release build ``release-11``, ``make compare-slacks`` at
 the 120 MHz grade, against the sign-off runs ``chest_120`` and
 ``area_est_120``, gives the ranges below (ps, hand-off less sign-off). The
-shift mode gives the same, and no hand-off slack is more than 0.2 ps above
-sign-off's.
+shift mode gives the same to 0.1 ps, and no hand-off slack is more than
+1.5 ps above sign-off's.
 
 ============ ====== ================= =================
 level        corner setup             hold
 ============ ====== ================= =================
-``chest``    slow   -194.3 to -0.2    -188.8 to +0.2
-``chest``    fast   -88.4 to -0.2     -85.5 to 0.0
+``chest``    slow   -196.1 to -0.3    -189.3 to +1.4
+``chest``    fast   -92.4 to -8.9     -89.7 to -8.9
 ``area_est`` slow   -154.8 to -152.7  -152.1 to -150.6
 ``area_est`` fast   -76.9 to -34.7    -76.7 to -33.8
 ============ ====== ================= =================
@@ -416,7 +415,7 @@ it on a copy of the top's netlist without ``pclk``
 (``tests/cases/port_clocks/no_pclk.sed``), where it must fail.
 
 The figures below were measured by ``make check-port_clocks`` in release
-2.0's release build (``release-8``, run record Release 2.0), on the final
+2.0's release build (``release-11``, run record Release 2.0), on the final
 netlists with their antenna diodes and the parasitics of their sign-off
 extraction. Latency is in ns, and skew is the maximum less the minimum. The
 rows are the check's ``port registers``, ``registers of chest`` and ``all
@@ -425,28 +424,28 @@ registers``.
 =================== ====== ================ ====== ====== ====== ====== ======
 corner              clock  registers        count  min    mean   max    skew
 =================== ====== ================ ====== ====== ====== ====== ======
-``slow_1p08V_125C`` clk    port registers   329    2.132  2.208  2.256  0.124
-``slow_1p08V_125C`` clk    top's own        1514   2.131  2.187  2.265  0.134
-``slow_1p08V_125C`` clk    all              13818  2.131  2.196  2.265  0.134
-``slow_1p08V_125C`` pclk   port registers   78     0.347  0.356  0.361  0.014
-``slow_1p08V_125C`` pclk   all (top's own)  86     0.347  0.355  0.361  0.014
-``typ_1p20V_25C``   clk    port registers   329    1.304  1.383  1.427  0.123
-``typ_1p20V_25C``   clk    top's own        1514   1.304  1.356  1.432  0.128
-``typ_1p20V_25C``   clk    all              13818  1.304  1.392  1.436  0.132
-``typ_1p20V_25C``   pclk   port registers   78     0.216  0.221  0.225  0.009
-``typ_1p20V_25C``   pclk   all (top's own)  86     0.216  0.221  0.225  0.009
-``fast_1p32V_m40C`` clk    port registers   329    0.841  0.914  0.968  0.127
-``fast_1p32V_m40C`` clk    top's own        1514   0.841  0.888  0.957  0.116
-``fast_1p32V_m40C`` clk    all              13818  0.841  0.926  0.971  0.130
-``fast_1p32V_m40C`` pclk   port registers   78     0.144  0.147  0.150  0.006
-``fast_1p32V_m40C`` pclk   all (top's own)  86     0.144  0.147  0.150  0.006
+``slow_1p08V_125C`` clk    port registers   330    2.242  2.326  2.385  0.143
+``slow_1p08V_125C`` clk    top's own        1514   2.262  2.313  2.434  0.172
+``slow_1p08V_125C`` clk    all              13818  2.228  2.307  2.434  0.207
+``slow_1p08V_125C`` pclk   port registers   78     0.375  0.382  0.385  0.011
+``slow_1p08V_125C`` pclk   all (top's own)  86     0.375  0.382  0.385  0.011
+``typ_1p20V_25C``   clk    port registers   330    1.408  1.459  1.515  0.106
+``typ_1p20V_25C``   clk    top's own        1514   1.398  1.442  1.514  0.116
+``typ_1p20V_25C``   clk    all              13818  1.398  1.462  1.524  0.125
+``typ_1p20V_25C``   pclk   port registers   78     0.236  0.240  0.243  0.007
+``typ_1p20V_25C``   pclk   all (top's own)  86     0.236  0.240  0.243  0.007
+``fast_1p32V_m40C`` clk    port registers   330    0.927  0.966  1.027  0.100
+``fast_1p32V_m40C`` clk    top's own        1514   0.913  0.950  0.994  0.081
+``fast_1p32V_m40C`` clk    all              13818  0.913  0.973  1.030  0.117
+``fast_1p32V_m40C`` pclk   port registers   78     0.156  0.159  0.162  0.005
+``fast_1p32V_m40C`` pclk   all (top's own)  86     0.156  0.159  0.162  0.005
 =================== ====== ================ ====== ====== ====== ====== ======
 
-At the slow corner the 76 registers of the FFT link lie at 2.132 to 2.243 ns
+At the slow corner the 76 registers of the FFT link lie at 2.267 to 2.343 ns
 and the 216 output registers of the ``comb*`` ports, which are inside the
-partitions, at 2.177 to 2.256 ns. The top's own registers spread over
-0.134 ns there, which is also sign-off's clock skew of ``chest`` (its port
-skew is 0.062 ns), against 0.258 ns in release 1.3.
+partitions, at 2.261 to 2.385 ns. The top's own registers spread over
+0.172 ns there, which is also sign-off's clock skew of ``chest`` (its port
+skew is 0.068 ns), against 0.258 ns in release 1.3.
 
 Resets
 ======
@@ -581,8 +580,8 @@ Known weaknesses
      - The traffic of those cases.
    * - Flat timing counts the port budgets from the registers of both levels,
        the top's sign-off from its own.
-     - The two means differ by about 0.01 ns at the slow corner (2.196 and
-       2.187 ns, section Insertion delay and skew).
+     - The two means differ by about 0.01 ns at the slow corner (2.307 and
+       2.313 ns, section Insertion delay and skew).
    * - The sign-off limits of 34,000 cells (``area_est``) and 18,000
        (``chest``) are twice the requirements' estimates.
      - The estimates are 17,000 and 9,000.
@@ -606,9 +605,9 @@ Known weaknesses
        timer takes its arrival on the data path's side (late for setup, early
        for hold) without a credit.
      - Each output's hand-off slack is below sign-off's by the reference
-       register's arrival window less the output's credit, at most 194.3 ps
+       register's arrival window less the output's credit, at most 196.1 ps
        in release 2.0 (the top's outputs at the slow corner, section Output
-       slacks against sign-off), and never more than 0.2 ps above it.
+       slacks against sign-off), and never more than 1.5 ps above it.
    * - Neither level is filled with metal or active shapes, and the block's
        density was not checked. The corridor (x 424.96 to 536.16 um, the
        whole core height) has no Activ, GatPoly or Metal1.
@@ -620,14 +619,14 @@ Known weaknesses
        removal +1.60 ns at the slow corner, +6.57 and +0.62 ns at the fast
        corner.
    * - In the top's shift mode, the removal slack from ``rst_n`` into the
-       core reset synchronizer is +0.084 ns at the fast corner in the
-       development build, through three buffers held for it (release 1.3:
+       core reset synchronizer is +0.084 ns at the fast corner in
+       ``release-11``, through three buffers held for it (release 1.3:
        +0.065 ns).
      - Met against the minimum input delay of the shift constraints; a tester
        must release ``rst_n`` in shift no earlier than those constraints
        allow.
    * - West of the partitions the top's route guide fills at most
-       74% of a layer's tracks at any partition boundary (the corridor's
+       73% of a layer's tracks (``release-11``) at any partition boundary (the corridor's
        Metal4 at the middle one),
        against the sizing rule's 80%, since the top's cells are placed by
        their data flow across the rows (specification, section Rows by the

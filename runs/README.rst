@@ -62,6 +62,10 @@ corridor-c9   chest     final       +0.70   n/a   +0.14   3,067     0     n/a   
 release-9     area_est  final       +0.401  0     +0.091  n/a       0     424,778   release_2_0.rst
 release-9     chest     final       +0.349  0     -0.016  n/a       0     185,000   release_2_0.rst
 dev-74480aa   chest     final       +0.489  0     +0.084  n/a       0     186,796   release_2_0.rst
+release-10    area_est  final       +0.401  0     +0.091  n/a       0     424,778   release_2_0.rst
+release-10    chest     final       +0.489  0     +0.084  2,958     0     186,796   release_2_0.rst
+release-11    area_est  final       +0.401  0     +0.091  n/a       0     424,778   release_2_0.rst
+release-11    chest     final       +0.489  0     +0.084  2,958     0     186,796   release_2_0.rst
 ============= ========= =========== ======= ===== ======= ========= ===== ========= ================
 
 Synthesis slack is the tool's own figure with ideal clocks and no repair;
@@ -86,8 +90,10 @@ routes only its own nets and those blocking a spare's pin, so it has no
 overflow figure. ``release-6`` and ``release-7`` are release builds of release
 1.3. ``release-6`` failed at the hand-off of release 1.2's comparison views,
 and ``release-7`` is the release, with release 1.2's levels rebuilt in the
-same run. Sign-off figures are in ``signoff.csv``, and short excerpts of the
-reports in ``signoff_*.txt``.
+same run. Sign-off figures are in ``signoff.csv``, which ``signoff run
+--record`` writes (its ``area_est`` rows at commit c0afe0d and its ``chest`` rows at
+d9c22e7, each on a development build of the layout that the release builds
+reproduce), and short excerpts of the reports in ``signoff_*.txt``.
 
 ``g120-1`` and ``g120-8`` are the first and last tries of release 2.0 at
 8.333 ns, by the flow's own timing of the routed layout. ``corridor-c1`` and
@@ -97,7 +103,9 @@ and ``corridor-c9`` two more (81% and 74%); ``corridor-c9`` was routed in the
 development build, with the flow's own timing at 8.333 ns. ``release-8`` is
 the first release build of release 2.0, whose corridor missed the 80% rule,
 ``release-9`` the release build of try c9, whose top missed the shift-mode
-removal from ``rst_n`` at the fast corner, and ``dev-74480aa`` the
-development sign-off of the final layout (``record`` failed, release build
-not yet run), all with the 120 MHz grade's figures; their
+removal from ``rst_n`` at the fast corner, ``dev-74480aa`` the
+development sign-off of the final layout (``record`` failed before the record
+was written again), ``release-10`` the release build of commit d9c22e7, whose
+Liberty read-back failed on one arc by 0.3 ps, and ``release-11`` the release
+build of release 2.0 (commit 1971197), all with the 120 MHz grade's figures; their
 104 MHz figures and the before-and-after tables are in ``release_2_0.rst``.

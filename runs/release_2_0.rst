@@ -217,10 +217,12 @@ scan, clock, other                  34, 40, 34            34, 42, 20
 all                                 468, 551, 566         385, 514, 428
 =================================== ===================== =====================
 
-In ``release-9`` the worst layer at any boundary is the corridor's Metal4 at
-the middle boundary, 170 of 231 tracks (74%); the strip's layers carry at
+In ``release-9`` the worst layer at any boundary was the corridor's Metal4 at
+the middle boundary, 170 of 231 tracks (74%); the strip's layers carried at
 most 69% (Metal4, middle boundary), and every layer at the upper boundary at
-most 63% (``make usage-chest`` of that build).
+most 63% (``make usage-chest`` of that build). In ``release-11``, the final
+layout, the same layer carries 168 of 231 (73%), the strip's at most 67%
+(Metal2, middle boundary) and every layer at the upper boundary at most 59%.
 
 Release build
 =============
@@ -243,133 +245,158 @@ The release of ``rst_n`` now reaches the synchronizer through three held
 ``sg13g2_buf_1`` (``flow/chest/reset_release.tcl``).
 
 A clean release build of commit 74480aa was started and stopped during the
-partition's sign-off, unfinished, to give the machine to the development
-sign-off runs below; release 2.0 still needs that build. The figures of
-commit 74480aa come from its development build: the build folder of
-``release-8``'s sources, on which the changed stages of the top ran again
-(the partition's stages did not change, and its DEF equals ``release-8``'s
-and ``release-9``'s), and sign-off runs ``chest`` and ``chest_120`` without
-the release bars: each passed 30 checks and failed ``record`` alone, whose
-cell area (186,796 um2 against 181,816) and wire length (2.17 against 2.26 m)
-changed with the layout beyond the record's tolerance; the record was not
-written again. Own checks run on that build, all passed: the corridor's use
-(74%), the SRAM leads after the tree and after routing (0.892 to 0.962 ns at
-the slow corner, 0.340 to 0.382 ns at the fast one), scan shift, hold
-buffers (2.01%), outline, floorplan, spares, cell lists, the core reset tree
-(recovery +4.59 and removal +1.60 ns at the slow corner, +6.57 and +0.62 ns at
-the fast one), port clocks and flat timing at both grades. Not run on it: the hand-off views and their read-back, ``make
-compare-pins`` and ``make compare-slacks``, reset X on the netlists and the
-bad cases that do not depend on the layout. ``make test`` passed through
-``.ci/run`` on a clean clone of 41e2d35 in 1,424 s, beside the release build
-of that commit.
+partition's sign-off, unfinished, to give the machine to development sign-off
+runs of that commit: on the build folder of ``release-8``'s sources, the
+changed stages of the top ran again, and ``chest`` and ``chest_120`` passed
+30 checks each and failed ``record`` alone, whose cell area (186,796 um2
+against 181,816) and wire length (2.17 against 2.26 m) had changed with the
+layout beyond the record's tolerance. The top's configurations then named
+each grade's partition run for the partitions' power (section Power below),
+and ``signoff run --record`` of both top configurations on that layout wrote
+``signoff.csv`` again (commit d9c22e7).
+
+``release-10`` was commit d9c22e7, built by ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone with an empty ``HOME`` and an
+empty build folder, in 43 minutes. All four configurations gave SIGNOFF PASS
+with the release bars, ``record`` included, and every own check passed but
+one: the read-back of the top's slow Liberty view failed on one arc,
+``apb_penable``'s setup against ``pclk``, 6.9 ps later in the view than in
+full timing against a tolerance of 6.6 ps. The view's writer times each
+input with the other inputs at the largest slew of its table, and the path
+shares a ``nand4`` with ``apb_psel`` and the address, whose slower edge the
+timer carries on; timed so, full timing gave the view's value within
+0.03 ps (integration notes, section Reading the views back). The read-back
+now times each input that way and holds the view against ideal inputs as
+pessimistic only (commit 9204a55).
+
+``release-11`` is commit 1971197, built in the same way: the release build
+of release 2.0. Its DEFs equal ``release-10``'s byte for byte, and the
+partition's equals ``release-8``'s and ``release-9``'s. All four
+configurations give SIGNOFF PASS with the release bars, and every own check
+passes: the corridor's use (73%, corridor Metal4 at the middle boundary), the
+SRAM leads after the tree and after routing, scan shift, hold buffers,
+outline, floorplan, spares, cell lists, the core reset tree, port clocks,
+flat timing at both grades, reset X on the final netlists, the hand-off
+views and their read-back with every bad case, and ``make compare-pins``
+against release 1.3 (421 and 226 pins, outlines equal). ``make
+compare-slacks`` ran afterwards on its views and gave the same ranges as on
+``release-10``'s. Every sign-off figure, SRAM lead, flat and port-clock
+table equals ``release-10``'s, and the make run took 38.6 minutes. ``make test`` passed through ``.ci/run`` on a clean clone of
+41e2d35 in 1,424 s, and in CI on commit 0e90d97 in 1,019 s.
 
 No RTL change was made: the RTL is release 1.3's, and every path at
 8.333 ns closed in placement, the clock tree and repair.
 
-The final top in its development build (commit 74480aa; slack, skew and IR
-drop as in the README):
+The top, against release 1.3 (``chest_eco`` of ``release-7``) at both
+periods; slack, skew and IR drop as in the README, figures of 2.0 from
+``release-11``'s sign-off runs and checks:
 
-============================== ============ ============
-figure                         2.0, 9.6 ns  2.0, 8.333
-============================== ============ ============
-setup, functional, slow        +1.756       +0.489
-setup, functional, fast        +3.852       +2.585
-setup, shift, slow             +2.075       +0.808
-setup, shift, fast             +6.887       +5.620
-hold, functional, slow         +0.386       +0.386
-hold, functional, fast         +0.122       +0.122
-hold, shift, slow              +0.317       +0.317
-hold, shift, fast              +0.084       +0.084
-clock skew                     0.172        0.172
-port register skew             0.068        0.068
-static IR drop (%)             0.098        0.113
-power, workload (mW)           40.904       42.596
-cell area (um2)                186,796      186,796
-flat setup, slow               +1.754       +0.487
-flat hold, fast                +0.071       +0.071
-flat comb ports, setup         +2.725       +1.458
-hold buffers (% of cell area)  2.01         2.01
-placed cells                   10,367       10,367
-============================== ============ ============
-
-The tables below are ``release-8``'s. The top (release 1.3's figures are ``chest_eco``'s in ``release-7``; slack,
-skew and IR drop as in the README):
-
-============================== ============ ============ ============
-figure                         1.3, 9.6 ns  2.0, 9.6 ns  2.0, 8.333  
-============================== ============ ============ ============
-setup, functional, slow        +0.428       +1.826       +0.559      
-setup, functional, fast        +3.944       +3.846       +2.579      
-setup, shift, slow             +1.993       +2.570       +1.303      
-setup, shift, fast             +6.698       +6.997       +5.730      
-hold, functional, slow         +0.247       +0.338       +0.338      
-hold, functional, fast         +0.089       +0.093       +0.093      
-hold, shift, slow              +0.247       +0.130       +0.130      
-hold, shift, fast              +0.065       +0.011       +0.011      
-clock skew                     0.258        0.134        0.134       
-port register skew             0.070        0.062        0.062       
-static IR drop (%)             0.103        0.076        0.087       
-power, workload (mW)           36.956       40.252       41.847      
-cell area (um2)                186,727      181,816      181,816     
-flat setup, slow               +0.428       +1.825       +0.558      
-flat hold, fast                +0.088       +0.093       +0.093      
-flat comb ports, setup         +2.879       +2.741       +1.474      
-hold buffers (% of cell area)  3.28         1.54         1.54        
-starting utilization (%)       52.09        52.20        52.20       
-placed cells                   10,429       9,927        9,927       
-============================== ============ ============ ============
+============================== ========== ========== ========== ==========
+figure                         1.3, 9.6   1.3, 8.333 2.0, 9.6   2.0, 8.333
+============================== ========== ========== ========== ==========
+setup, functional, slow        +0.428     -0.839     +1.756     +0.489
+setup, functional, fast        +3.944     +2.677     +3.852     +2.585
+setup, shift, slow             +1.993     not run    +2.075     +0.808
+setup, shift, fast             +6.698     not run    +6.887     +5.620
+hold, functional, slow         +0.247     +0.247     +0.386     +0.386
+hold, functional, fast         +0.089     +0.089     +0.122     +0.122
+hold, shift, slow              +0.247     +0.247     +0.317     +0.317
+hold, shift, fast              +0.065     +0.065     +0.084     +0.084
+clock skew                     0.258      0.258      0.172      0.172
+port register skew             0.070      0.070      0.068      0.068
+static IR drop (%)             0.103      0.119      0.098      0.113
+power, workload (mW)           36.956     42.524     37.017     42.596
+cell area (um2)                186,727    186,727    186,796    186,796
+flat setup, slow               +0.428     -0.839     +1.754     +0.487
+flat hold, fast                +0.088     +0.088     +0.071     +0.071
+flat comb ports, setup         +2.879     not run    +2.725     +1.458
+hold buffers (% of cell area)  3.28       3.28       2.01       2.01
+starting utilization (%)       52.09      52.09      52.20      52.20
+placed cells                   10,429     10,429     10,367     10,367
+============================== ========== ========== ========== ==========
 
 The partition:
 
-============================== ============ ============ ============
-figure                         1.3, 9.6 ns  2.0, 9.6 ns  2.0, 8.333  
-============================== ============ ============ ============
-setup, functional, slow        +1.499       +2.219       +0.952      
-setup, functional, fast        +3.834       +3.774       +2.507      
-setup, shift, slow             +2.288       +1.668       +0.401      
-setup, shift, fast             +6.669       +6.423       +5.156      
-hold, functional, slow         +0.323       +0.317       +0.317      
-hold, functional, fast         +0.078       +0.091       +0.091      
-hold, shift, slow              +0.324       +0.317       +0.317      
-hold, shift, fast              +0.078       +0.091       +0.091      
-clock skew                     0.068        0.073        0.073       
-port register skew             0.043        0.047        0.047       
-static IR drop (%)             0.047        0.037        0.042       
-power, workload (mW)           6.418        6.404        7.375       
-cell area (um2)                426,061      424,778      424,778     
-hold buffers (% of cell area)  0.18         0.22         0.22        
-starting utilization (%)       54.98        54.98        54.98       
-placed cells                   23,932       23,949       23,949      
-============================== ============ ============ ============
+============================== ========== ========== ========== ==========
+figure                         1.3, 9.6   1.3, 8.333 2.0, 9.6   2.0, 8.333
+============================== ========== ========== ========== ==========
+setup, functional, slow        +1.499     +0.232     +2.219     +0.952
+setup, functional, fast        +3.834     +2.567     +3.774     +2.507
+setup, shift, slow             +2.288     not run    +1.668     +0.401
+setup, shift, fast             +6.669     not run    +6.423     +5.156
+hold, functional, slow         +0.323     +0.323     +0.317     +0.317
+hold, functional, fast         +0.078     +0.078     +0.091     +0.091
+hold, shift, slow              +0.324     +0.324     +0.317     +0.317
+hold, shift, fast              +0.078     +0.078     +0.091     +0.091
+clock skew                     0.068      0.068      0.073      0.073
+port register skew             0.043      0.043      0.047      0.047
+static IR drop (%)             0.047      0.054      0.037      0.042
+power, workload (mW)           6.418      7.391      6.404      7.375
+cell area (um2)                426,061    426,061    424,778    424,778
+hold buffers (% of cell area)  0.18       0.18       0.22       0.22
+starting utilization (%)       54.98      54.98      54.98      54.98
+placed cells                   23,932     23,932     23,949     23,949
+============================== ========== ========== ========== ==========
 
-Release 1.3 at 8.333 ns, from its release build's layouts and extraction
-(section Path classes): setup -0.839 ns at the top and +0.232 ns in the
-partition at the slow corner, +2.677 and +2.567 ns at the fast corner; hold
-is the same as at 9.6 ns; flat setup -0.839 ns. Its power and IR drop at
-8.333 ns were not run.
-
-The top's power at 9.6 ns rose from 36.96 to 40.25 mW although its own
-cells' power fell (clock 3.05 to 2.55 mW). Sign-off counts each partition
-with the power of its own sign-off run, and both top runs took the
-120 MHz run's 7.375 mW for each ``area_est``, against 6.42 mW in release
-1.3. With the partition's 104 MHz figure of 6.40 mW the top would read about
-36.4 mW at 9.6 ns. The partitions are counted the same way at 8.333 ns, where
-the figure is right.
+Release 1.3 at 8.333 ns: setup, hold and flat setup come from its release
+build's layouts and extraction, timed with the constraints at 8.333 ns (section
+Path classes), where hold was the same as at 9.6 ns; the figures that do not
+depend on the period are repeated from 9.6 ns. Its power and IR drop at
+8.333 ns come from ``signoff run --only parasitics,power,ir`` of
+``area_est_120`` and ``chest_120`` on a scratch copy of the current sources
+whose build folder held release 1.3's layouts (``release-7``). Since that
+partition run was partial, the top's run counted no partition power by
+itself; it was run again with ``[power] macro_mw.area_est = 7.3913``, the
+partition's figure, in the scratch copy of ``chest_120.toml``, and gave
+42.524 mW (12.959 mW without the partitions). Its shift-mode setup and flat
+comb-port setup at 8.333 ns were not run.
 
 The top's shift-mode removal slack from ``rst_n`` into the core reset
-synchronizer is +0.011 ns at the fast corner, the smallest slack of the
-release; functional hold is +0.093 ns. Crossings of the partition row
-boundaries west of the partitions (strip and corridor, by the route guide)
-were 463, 557 and 567 from south to north in ``release-8``, against 514, 533
-and 523 in release 1.3; the final layout's are in section Corridor use.
+synchronizer is +0.084 ns at the fast corner, the smallest slack of the
+release, through three held buffers; functional hold is +0.122 ns. Crossings
+of the partition row boundaries west of the partitions (strip and corridor,
+by the route guide) were 463, 557 and 567 from south to north in
+``release-8``, against 514, 533 and 523 in release 1.3; the final layout's
+are in section Corridor use.
 
-Not run: the stricter antenna deck, the Murphi models, ``make
-prove-mutants``, and power or IR drop of release 1.3 at 8.333 ns. The kit's
-extra DRC decks ran inside sign-off's ``drc`` check at both levels.
+Power
+=====
 
-The sign-off excerpts of ``release-8`` are ``signoff_area_est.txt``,
+Sign-off counts each partition copy in the top's workload power with the
+power of the partition's own sign-off run. Until commit c5d18cd it took the
+run that it found under ``build/signoff``, which was the 120 MHz run's
+7.375 mW in both top runs, so the top's 104 MHz power read 40.90 mW with
+the final layout (40.25 mW in ``release-8``). The top's configurations now
+name the partition run of their own grade (``report`` under the partition's
+``[[macro]]``), and the top reads 37.02 mW at 9.6 ns with each partition at
+6.40 mW, against 36.96 mW in release 1.3, and 42.60 mW at 8.333 ns.
+
+Other runs
+==========
+
+Run on the development tree of commit d9c22e7, outside the release build:
+
+* ``make model``: the two Murphi models and their two bad variants, 4 of 4
+  passed (the variants fail as they must).
+* ``make prove-mutants``: mutant 97 proved equivalent at the pilot unit's
+  outputs (23.6 s) and the visible change proved different (103.8 s), 169 s
+  in all.
+* The stricter copy of the kit's antenna deck (the specification's closing
+  notes on antennas) on the top's GDS of the development build of 74480aa,
+  whose DEF equals ``release-11``'s: no marker in its 31 rules, in 797 s.
+* The kit's extra DRC rules, which sign-off leaves out of a release run of
+  over 10,000 cells, ran in development sign-off runs of the same layouts
+  (the top's ``--record`` runs of commit d9c22e7's layout, the partition's of
+  ``release-8``'s): 862 rules, no marker at either level.
+
+Not run: the stricter antenna deck on the partition alone, gate-level runs of
+the cases outside sign-off, and a typical-corner timing report outside
+sign-off. Neither level is filled, and density was not checked.
+
+The sign-off excerpts of ``release-11`` are ``signoff_area_est.txt``,
 ``signoff_area_est_120.txt``, ``signoff_chest.txt`` and
-``signoff_chest_120.txt``, and ``pictures/area_est_final.png`` is its
-routed partition. ``pictures/chest_final.png`` and
-``pictures/chest_congestion.png`` are the final top's routed layout and
-global-route congestion from the development build of commit 74480aa.
+``signoff_chest_120.txt``. ``pictures/area_est_final.png``,
+``pictures/chest_final.png`` and ``pictures/chest_congestion.png`` are the
+routed partition, the routed top and the top's global-route congestion as
+``release-11`` draws them (byte for byte the pictures of the earlier builds
+of the same layouts).
