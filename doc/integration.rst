@@ -163,11 +163,12 @@ times these inputs as recovery checks instead. Setup and hold are read from
 the first index of each table, where clock and data slew are 0. That is a
 point of the characterization, so no interpolation enters.
 
-The view's writer times each input's setup and hold with every other input
-at the largest slew of the view's constrained-pin axis (2.51 ns). Where a gate
-joins the input with another one, the timer keeps the worse of the two slews
-at the gate's output on the latest paths, so the view's setup arcs come out
-later than with ideal inputs. In release 2.0's release build ``release-10``,
+The view's setup and hold arcs equal full timing in which every other input
+has the largest slew of the view's constrained-pin axis (2.51 ns), so the
+view's writer evidently times each input that way. Where a gate joins the
+input with another one, the timer keeps the worse of the two slews at the
+gate's output on the latest paths, so the view's setup arcs come out later
+than with ideal inputs. In release 2.0's release build ``release-10``,
 ``apb_penable``'s setup against ``pclk`` was 6.9 ps later in the view than in
 full timing with ideal inputs, since its path shares a ``nand4`` with
 ``apb_psel`` and the address; the read-back failed there, by 0.3 ps over its

@@ -261,13 +261,13 @@ empty build folder, in 43 minutes. All four configurations gave SIGNOFF PASS
 with the release bars, ``record`` included, and every own check passed but
 one: the read-back of the top's slow Liberty view failed on one arc,
 ``apb_penable``'s setup against ``pclk``, 6.9 ps later in the view than in
-full timing against a tolerance of 6.6 ps. The view's writer times each
-input with the other inputs at the largest slew of its table, and the path
-shares a ``nand4`` with ``apb_psel`` and the address, whose slower edge the
-timer carries on; timed so, full timing gave the view's value within
-0.03 ps (integration notes, section Reading the views back). The read-back
-now times each input that way and holds the view against ideal inputs as
-pessimistic only (commit 9204a55).
+full timing against a tolerance of 6.6 ps. The path shares a ``nand4`` with
+``apb_psel`` and the address. With every other input given the largest slew
+of the view's table, full timing gave the view's value within 0.03 ps, since
+the timer then carries the other inputs' slower edge on from that gate; the
+view's writer evidently times each input so (integration notes, section
+Reading the views back). The read-back now times each input that way and
+holds the view against ideal inputs as pessimistic only (commit 9204a55).
 
 ``release-11`` is commit 1971197, built in the same way: the release build
 of release 2.0. Its DEFs equal ``release-10``'s byte for byte, and the
@@ -281,8 +281,9 @@ views and their read-back with every bad case, and ``make compare-pins``
 against release 1.3 (421 and 226 pins, outlines equal). ``make
 compare-slacks`` ran afterwards on its views and gave the same ranges as on
 ``release-10``'s. Every sign-off figure, SRAM lead, flat and port-clock
-table equals ``release-10``'s, and the make run took 38.6 minutes. ``make test`` passed through ``.ci/run`` on a clean clone of
-41e2d35 in 1,424 s, and in CI on commit 0e90d97 in 1,019 s.
+table equals ``release-10``'s, and the make run took 38.6 minutes.
+``make test`` passed through ``.ci/run`` on a clean clone of 41e2d35 in
+1,424 s, and in CI on commit 0e90d97 in 1,019 s.
 
 No RTL change was made: the RTL is release 1.3's, and every path at
 8.333 ns closed in placement, the clock tree and repair.
