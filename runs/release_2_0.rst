@@ -283,7 +283,8 @@ compare-slacks`` ran afterwards on its views and gave the same ranges as on
 ``release-10``'s. Every sign-off figure, SRAM lead, flat and port-clock
 table equals ``release-10``'s, and the make run took 38.6 minutes.
 ``make test`` passed through ``.ci/run`` on a clean clone of 41e2d35 in
-1,424 s, and in CI on commit 0e90d97 in 1,019 s.
+1,424 s and of 060cac0 (release-11's sources with the documents) in 698 s,
+and in CI on commit 0e90d97 in 1,019 s.
 
 No RTL change was made: the RTL is release 1.3's, and every path at
 8.333 ns closed in placement, the clock tree and repair.
