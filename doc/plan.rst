@@ -752,6 +752,50 @@ A later change should plan on the same connections. After release 1.3 the
 NOR gate, so a further change near the global registers would draw on the
 ``crossbar``, ``replay`` and ``grid_north`` groups, whose flip-flops are free.
 
+Partition area
+--------------
+
+Release 2.1 keeps the partition's function, ports, pin order, outline,
+SRAMs, macro placement and both grades, and recovers the area for 20 spare
+groups (section Spare cells), 4,500 um2. Its bounds follow from the 652,866 um2 of
+placeable area:
+
+=================================================== ================ ===========================================
+bound                                               figure           reason
+=================================================== ================ ===========================================
+synthesized cells and spares                        at most          55.0% less 500 um2 kept for a later
+                                                    358,576 um2      change's logic
+synthesized cells, with 4,500 um2 of spares         at most          at least 4,199 um2 below release 2.0's
+                                                    354,076 um2      358,275 um2
+synthesized cells and spares                        at least         53.0%, the tolerance's lower end
+                                                    346,019 um2
+placed cell area (sign-off's ``cell_area_um2``)     at most          release 2.0's 424,778 um2 and the
+                                                    426,078 um2      1,300 um2 by which layouts of one netlist
+                                                                     differ
+worst setup slack, 8.333 ns, slow corner, routed    at least         room for a metal-only fix (below)
+                                                    +0.50 ns
+=================================================== ================ ===========================================
+
+The placed-area bound makes the spares be paid for in placed area, so that
+no area moves from synthesis into repair; what each stage of the layout adds
+is compared by kind with release 2.0's. ``EST_BITS`` stays 10.
+
+The slack floor is about half of release 2.0's +0.952 ns. A metal-only fix
+takes its gates from a group up to 150 um from the logic that it changes,
+and clocks a spare flip-flop through the group's buffer from a net of the
+tree. Release 1.1's change, made in the netlist, cost the partition 0.064 ns
+of setup and clocked its new flip-flops 0.07 ns late. The floor leaves
+several such detours on a worst path, and it lies above the 0.4 ns by which
+the synthesized slack moves with unrelated changes, so that a recovery is
+judged on the laid-out partition and not on synthesis.
+
+An RTL change for area names the report that calls for it, keeps every
+port's cycle timing, full scan, clock gating and every reset that this
+specification requires, and is proved equal to release 2.0's RTL at the
+changed unit's outputs, sequentially where registers change. A change whose
+proof does not finish is not taken, since the bench cannot see every one (a
+power sum cut from 32 to 30 bits passes every case).
+
 Top placement
 -------------
 
