@@ -104,7 +104,7 @@ check-outline:
 	@mkdir -p $(CHECKS_DIR)/outline
 	@failed=0; \
 	timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/outline.tcl -def $(OUTLINE_DEF_AREA_EST) -lefs "$(CHECKS_LEFS)" \
-	  -utilization 54 -synthesized $(OUTLINE_SYNTH_AREA_EST) -halo "$(call checks_setting,area_est,MACRO_HALO)" \
+	  -utilization 54 -margin 500 -synthesized $(OUTLINE_SYNTH_AREA_EST) -halo "$(call checks_setting,area_est,MACRO_HALO)" \
 	  > $(CHECKS_DIR)/outline/area_est.log 2>&1 || failed=1; \
 	cat $(CHECKS_DIR)/outline/area_est.log; \
 	timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/outline.tcl -def $(OUTLINE_DEF_CHEST) \
@@ -251,6 +251,9 @@ check-cases: $(CHECKS_LIBERTY)
 	@echo "outline, tests/cases/outline/spares.def"
 	@$(call checks_must_fail,$(CHECKS_CASES)/outline_spares.log,utilization  FAIL 53.7,\
 	  $(call checks_outline_case,spares) -synthesized tests/cases/outline/spares_count.txt)
+	@echo "outline, tests/cases/outline/good.def with a margin that it leaves no room for"
+	@$(call checks_must_fail,$(CHECKS_CASES)/outline_margin.log,utilization  FAIL,\
+	  $(call checks_outline_case,good) -margin 100000)
 	@echo "spares, tests/cases/spares/good.def"
 	@$(call checks_run,$(CHECKS_CASES)/spares_good.log,spares: good.def passed,$(call checks_spares,tests/cases/spares/good.def))
 	@echo "spares, tests/cases/spares/bad.def"

@@ -171,6 +171,19 @@ place-area_est: $(call flow_results,area_est)/1_2_yosys.v
 $(call flow_results,area_est)/3_place.odb: $(call flow_results,area_est)/1_2_yosys.v
 	$(MAKE) --no-print-directory place-area_est
 
+# worst setup slack into each unit of the partition, placed (ideal clocks,
+# placement parasitics) and routed (extracted), slow corner
+unit_slack = REPORT_LIBS="$(PNR_SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) scripts/area/unit_slack.tcl
+.PHONY: unit-slack
+unit-slack:
+	@mkdir -p build/area_est/reports
+	REPORT_DB=$(call flow_results,area_est)/3_place.odb REPORT_SDC=$(call flow_results,area_est)/3_place.sdc \
+	  $(unit_slack) > build/area_est/reports/unit_slack_3_place.rpt
+	REPORT_DB=$(call flow_results,area_est)/6_final.odb REPORT_SPEF=$(call flow_results,area_est)/6_final.spef \
+	  REPORT_SDC=constraints/area_est.sdc $(unit_slack) > build/area_est/reports/unit_slack_6_final.rpt
+	@for stage in 3_place 6_final; do echo $$stage; sed -n '/^unit /,$$p' build/area_est/reports/unit_slack_$$stage.rpt; done
+
 check-area_est:
 	$(call flow_check,area_est,build/area_est/3_place.def,,flow/area_est/config.mk)
 

@@ -34,7 +34,7 @@ if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
 
-synthesize -stages $out/stages
+synthesize -stages $out/stages -effort [dict get $arg effort]
 
 report_results > $out/results.rpt
 report_estimate -path_count 4 > $out/estimate.rpt
