@@ -69,6 +69,20 @@ test: kit
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory cell-list
 
+# the partition's cell area by unit and kind, and what each stage of the
+# layout adds, from the synthesized and stage netlists of the build
+AREA_BUILD ?= build/area_est
+AREA_STAGES := floorplan=2_floorplan placement=3_place clock_tree=4_cts global_route=5_1_grt routing=6_final
+.PHONY: area-report
+area-report: kit
+	@mkdir -p $(AREA_BUILD)/reports
+	$(PYTHON_EXE) scripts/area/report.py --liberty build/kit/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+	  --synth $(AREA_BUILD)/synth/synth.v --units \
+	  $(foreach stage,$(AREA_STAGES),--stage $(firstword $(subst =, ,$(stage)))=$(AREA_BUILD)/$(lastword $(subst =, ,$(stage))).v) \
+	  > $(AREA_BUILD)/reports/area.txt
+	@cat $(AREA_BUILD)/reports/area.txt
+
 # cell-list reports of every netlist the flow writes, at both levels
 CELL_LIST_NETLISTS = $(wildcard build/area_est/synth/synth.v build/area_est/[0-9]_*.v build/area_est/final/area_est.v \
   build/chest/synth/synth.v build/chest/[0-9]_*.v build/chest/final/chest.v)

@@ -9,6 +9,13 @@ gds = "build/area_est/final/area_est.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
 
+# Placed cell area with the 20 spare groups of release 2.1: release 2.0's
+# 424,778 um2 and the 1,300 um2 by which layouts of one netlist differ, so
+# that the spares are paid for in placed area and not in repair
+[[goal]]
+figure = "cell_area_um2"
+max = 426078
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env tclsh
 # usage: tclsh scripts/checks/outline.tcl -def FILE -lefs {FILE ...} -utilization PERCENT [-synthesized CELL_COUNT]
-#          [-halo {X Y}] [-ratio HEIGHT_OVER_WIDTH] [-partition CELL -channel UM] [-corridor {X1 X2}]
+#          [-margin UM2] [-halo {X Y}] [-ratio HEIGHT_OVER_WIDTH] [-partition CELL -channel UM] [-corridor {X1 X2}]
 # Exits 1 on any miss, and on anything it cannot read.
 
 proc fail {message} {
@@ -18,7 +18,7 @@ proc read_lines {path} {
   return $lines
 }
 
-set options {-def "" -lefs "" -utilization "" -synthesized "" -halo {0 0} -ratio "" -partition "" -channel "" -corridor ""}
+set options {-def "" -lefs "" -utilization "" -synthesized "" -margin 0 -halo {0 0} -ratio "" -partition "" -channel "" -corridor ""}
 if {[llength $argv] % 2} {
   fail "arguments come in pairs: [join [dict keys $options] { }]"
 }
@@ -356,11 +356,17 @@ if {$synthesized ne ""} {
     fail "no standard-cell area in $synthesized"
   }
 }
+# The margin is kept free below the upper bound, for a later change's logic.
+set margin [dict get $options -margin]
+if {![string is double -strict $margin] || $margin < 0} {
+  fail "-margin $margin is no area"
+}
 set utilization [expr {100.0 * ($start_area + $spare_area) / $free}]
 set target [dict get $options -utilization]
-result utilization [expr {abs($utilization - $target) <= 1.0}] \
-  [format "%.2f %% (%.0f um2 of cells and %.0f um2 of %d spare cells in %.0f um2), target %s +- 1 %%; %.1f %% with the DEF's cells" \
-    $utilization $start_area $spare_area $spares $free $target $placed_utilization]
+set ceiling [expr {($target + 1.0) * $free / 100.0 - $margin}]
+result utilization [expr {$utilization >= $target - 1.0 && $start_area + $spare_area <= $ceiling}] \
+  [format "%.2f %% (%.0f um2 of cells and %.0f um2 of %d spare cells in %.0f um2), target %s +- 1 %% with %.0f um2 kept below the top, at most %.0f um2; %.1f %% with the DEF's cells" \
+    $utilization $start_area $spare_area $spares $free $target $margin $ceiling $placed_utilization]
 
 if {$failures} {
   puts "outline: [file tail [dict get $options -def]] FAILED ($failures)"
