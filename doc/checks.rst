@@ -178,14 +178,16 @@ partitions of the column over the width they share.
 item         level     limit
 ============ ========= ========================================================
 ratio        chest     die height over width 1.6, within 1 %
-utilization  area_est  54 % within 1 point
+utilization  area_est  54 % within 1 point, and 500 um2 free below 55 %
 utilization  chest     52 % within 1 point
 channels     chest     every channel between partitions at most 30 um
 corridor     chest     no cell overlaps the corridor, and every cell is placed
 ============ ========= ========================================================
 
 The ratio, the starting utilizations and the channel width are the
-requirements' targets. The partition's outline follows from the top's and has
+requirements' targets. The partition's 500 um2 (``-margin``) is kept below
+the upper bound for a later change's logic (specification, section Partition
+area). The partition's outline follows from the top's and has
 no ratio of its own.
 
 ``tests/cases/outline/good.def`` is a small top-level layout with three
@@ -197,7 +199,9 @@ fail on utilization (56.5 %), which it passes only if the hard blockage is
 not counted. ``spares.def`` adds two fixed spare cells (74 um2) to
 ``good.def`` and is checked with ``spares_count.txt``, which gives the area of
 ``good.def``'s cells as the synthesized area. It must fail on utilization
-(53.7 %), which it passes only if the spares are not counted.
+(53.7 %), which it passes only if the spares are not counted. ``good.def``
+checked with ``-margin 100000`` must fail on utilization, since the margin
+is more than the room that it leaves.
 
 Not checked: pin sides, keep-outs inside the halos, macro orientation, chains
 and routing layers, which the floorplan check covers, and the width of the

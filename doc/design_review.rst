@@ -15,7 +15,11 @@ floorplan (spare cells, top placement, core reset tree, corridor layers),
 made on the requirements and the changed floorplan section before the
 release's layout. R47 concerns release 1.3's flag ``off``. R48 to R50 come
 from a review of the 120 MHz grade's plan made in the same way, on the
-requirements, the rest of the plan and the SRAM's timing views.
+requirements, the rest of the plan and the SRAM's timing views. R51 to R55
+come from a review of release 2.1's partition area recovery, made on the
+requirements, the rest of the plan, the specification's figures and the
+kit's cell sizes, which recomputed the placeable area, the 55% and 53%
+bounds, a spare group's 225 um2 and the spare mix.
 
 .. list-table::
    :header-rows: 1
@@ -508,3 +512,63 @@ requirements, the rest of the plan and the SRAM's timing views.
        (``make sram-lead-cts``) and after routing (``make sram-lead``), its
        bad case ``make sram-lead-bad``, and the hold-buffer check at each
        level.
+   * - R51
+     - Fourteen spare groups were counted with their tie cells: 238 cells, of
+       which 70 are ties, so they hold 14 flip-flops and 154 gates against
+       release 1.1's change of 16 and 236, and over seven places only about
+       two groups lie by the pilot unit.
+     - high
+     - The 1% is counted in flip-flops and gates: 20 groups (20 flip-flops,
+       220 gates), the pilot unit with the most (seven). A change of release
+       1.1's full size stays a functional ECO, since only part of the spares
+       lies within reach of one unit.
+     - The spare report by group and place (``make spares``) and the
+       groups' distances to their units' registers in the run record.
+   * - R52
+     - The minimum recovery met neither bound. From 358,270 um2, recovering
+       2,345 um2 and adding 3,150 um2 of spares gives 359,080 um2 (55.0005%),
+       and the placed area 130 um2 over its ceiling. Synthesis moves by about
+       500 um2 on small changes.
+     - medium
+     - 20 groups and a margin of 500 um2 below 55.0%, so at least 4,199 um2
+       is recovered (synthesized area at most 354,076 um2).
+     - The outline check of release 2.1's synthesis with ``-margin 500``
+       (``make check-outline``), and its bad case with a margin that the
+       layout leaves no room for.
+   * - R53
+     - The placed-area ceiling was tighter than the layout's own spread. One
+       netlist gained 67,111 um2 in release 1.2's layout and 65,828 um2 in
+       release 2.0's, so an honest recovery could miss a ceiling of
+       424,778 um2 by 1,283 um2 with nothing moved into repair.
+     - high
+     - The ceiling is release 2.0's placed area plus 1,300 um2, 426,078 um2.
+       A move into repair is judged from the layout's additions by stage and
+       kind against release 2.0's.
+     - The ``cell_area_um2`` goal in ``signoff/area_est.toml`` and
+       ``signoff/area_est_120.toml``, and the stage table of ``make
+       area-report`` in the run record.
+   * - R54
+     - An area change could escape both proof and bench. Cutting the pilot
+       unit's 32-bit power and noise sums to 30 bits saves 12 flip-flops and
+       breaks the specification once a subframe's sum passes 2^30, but no
+       bench case goes beyond 0.78 x 2^30.
+     - medium
+     - Every area change is proved equal to release 2.0's RTL at the changed
+       unit's outputs, sequentially where registers change, and a change
+       whose proof does not finish is not taken.
+     - Release 2.1 changes no RTL. Its one recovery, the mapping effort, is
+       proved by the equivalence of the netlist with the unchanged RTL
+       (``make equivalence-area_est``, in the test target on the placed
+       netlist).
+   * - R55
+     - A step's slack cost from synthesis is noise. The partition's
+       synthesized slack moves by up to 0.4 ns with unrelated register
+       changes, 42% of release 2.0's +0.952 ns at 8.333 ns.
+     - low
+     - Each step's cost is read on the paths through the logic that it
+       changes, and the worst slack at 8.333 ns is judged on the laid-out
+       partition against a floor that the specification states (+0.50 ns,
+       section Partition area).
+     - The unit slack table at placement and after routing (``make
+       unit-slack``) in the run record, and the partition's
+       sign-off at 8.333 ns.

@@ -483,7 +483,7 @@ the west edge and ``scan_out`` leaves the east edge, with the same index for
 each chain. Chains 0 to 15 are the four chains of each partition copy, chain
 ``4a + k`` being chain ``k`` of ``u_area<a>``, and every copy has the same
 lengths. The spare flip-flops are in no chain until a change uses them. No
-spare is used in release 2.0, and no spare flip-flop is in a chain.
+spare is used in release 2.1, and no spare flip-flop is in a chain.
 
 ============== ================== ============ ============ ============ ============ ============ =====
 index          flops of           length, 1.0  length, 1.1  length, 1.2  length, 1.3  length, 2.0  clock
@@ -548,12 +548,16 @@ Known weaknesses
      - Release 1.1 commits every ended burst in order at any spacing. With
        release 1.0, bursts must start at least 5,000 ``clk`` cycles apart, as
        the FFT keeps them.
-   * - Release 2.0 places release 1.2's spare groups again: three groups of
-       51 cells in all in the partition and six groups of 102 cells at the top
-       (``spares.rpt``), none of them used. An unused spare flip-flop's clock,
-       reset, data, scan enable and scan input are tied low.
-     - A metal-only fix in the partition is limited to one flip-flop and eleven
-       gates at each of three places. A fix that uses a spare flip-flop must
+   * - Release 2.1 places 20 spare groups of 340 cells in the partition and
+       release 1.2's six groups of 102 cells at the top (``spares.rpt``), none
+       of them used. An unused spare flip-flop's clock, reset, data, scan
+       enable and scan input are tied low.
+     - A metal-only fix in the partition can use one flip-flop and eleven
+       gates from each group within reach: seven groups beside the pilot
+       unit, four beside the equalizer, three beside the area registers, two
+       beside the Gold generator and two beside each grid bank's control
+       (specification, section Spare cells). A change of release 1.1's size
+       (16 flip-flops, 236 gates) stays a functional ECO. A fix that uses a spare flip-flop must
        splice it into a chain and take its clock from the branch of the logic
        that it joins, through the group's buffer, since every leaf of the
        top's clock drives eight registers (specification, section Spare

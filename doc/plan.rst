@@ -700,21 +700,47 @@ placement and held ``dont_touch``, so repair never uses, sizes or moves them,
 and they stay out of the scan chains until a change uses them.
 
 Starting utilization is counted with the spares. In the partition the 54%
-target with its 1-point tolerance allows 55.0%, which leaves 801 um2 beside
-release 1.1's 358,275 um2 of synthesized cells in 652,866 um2. Only three
-groups fit (675 um2, 54.98%, with 126 um2 left), 51 cells or 0.2% of the
-partition, one beside each of the pilot unit, the equalizer and the area
-registers, and none on a grid. The outline is kept, so a metal-only fix in
-the partition is limited to one flip-flop and eleven gates at each of these
-three places, far less than release 1.1's change. The top has the room for
-its 1%:
+target with its 1-point tolerance allows 55.0% of 652,866 um2, or
+359,076 um2. Up to release 2.0 the partition held release 1.1's 358,275 um2
+of synthesized cells, so only three groups fit (675 um2, 54.98%), 51 cells or
+0.2% of the partition. Release 2.1 recovers 6,204 um2 in synthesis (section
+Partition area) and holds 20 groups of 340 cells and 4,500 um2, with 20
+flip-flops and 220 gates, about 1% of the partition's placed cells without
+its ties. Its starting utilization is then 54.62%, and 2,004 um2 stay free
+below the 55.0% bound less the 500 um2 kept for a later change's logic.
+
+The partition's groups lie beside the logic that a fix is likeliest to touch.
+The pilot unit has the most, since release 1.1's change lay there:
+
+=========================== ====== ================================================
+logic                       groups register names of the logic
+=========================== ====== ================================================
+pilot unit                  7      ``u_pilot.*`` without the Gold generator
+equalizer                   4      ``u_equalizer.*``
+area registers              3      ``u_registers.*``
+Gold generator              2      ``u_pilot.u_gold.*``
+grid bank 0 control         2      ``u_grid.bank_address``, ``bank_select`` and
+                                   ``bank_write`` of bank 0
+grid bank 1 control         2      the same of bank 1
+=========================== ====== ================================================
+
+Each unit's registers in a placed partition are split into as many clusters
+as it has groups (k-means), and a group is centred on each cluster
+(``flow/area_est/spare_plan.txt``, written into ``flow/area_est/spares.tcl``
+by ``scripts/spares/centres.py``). The centres come from a layout of release
+2.1's netlist, because the logic moves with the netlist: at release 2.0's
+places the Gold generator's groups ended about 430 um from its registers.
+In release 2.1's final layout every group's flip-flop lies within 20 um of a
+register of its unit, with 14 to 247 of that unit's registers within 150 um
+(run record of release 2.1). Seven groups near the pilot unit hold 7
+flip-flops and 77 gates, so a change of release 1.1's full size (16 and 236)
+stays a functional ECO.
+
+The top has the room for its 1%:
 
 ========== ============ ====================== ==========================================
 level      group        centre (um)            beside
 ========== ============ ====================== ==========================================
-area_est   pilot        1,004, 287             pilot unit, east of the banks
-area_est   equalizer    1,292, 567             equalizer
-area_est   registers    518, 397               area registers, in the bank channel
 chest      intake       378, 1,236             intake, in its region
 chest      replay       390, 1,650             replay control, west of its region
 chest      crossbar     390, 2,065             area 2's crossbar outputs
@@ -756,8 +782,8 @@ Partition area
 --------------
 
 Release 2.1 keeps the partition's function, ports, pin order, outline,
-SRAMs, macro placement and both grades, and recovers the area for 20 spare
-groups (section Spare cells), 4,500 um2. Its bounds follow from the 652,866 um2 of
+SRAMs, macro placement and both grades, and recovers the area for its spare
+groups (section Spare cells). Its bounds follow from the 652,866 um2 of
 placeable area:
 
 =================================================== ================ ===========================================
@@ -795,6 +821,13 @@ specification requires, and is proved equal to release 2.0's RTL at the
 changed unit's outputs, sequentially where registers change. A change whose
 proof does not finish is not taken, since the bench cannot see every one (a
 power sum cut from 32 to 30 bits passes every case).
+
+Release 2.1 changes no RTL. Synthesis maps the partition at its longest
+search, which builds at three efforts and keeps the best by its estimate.
+That gives 352,072 um2, 6,204 um2 (1.7%) below release 2.0, all in the
+mapped gates: the flip-flops stay 3,076. The netlist is proved equal to the
+unchanged RTL as every netlist is. The top is mapped as before, so its
+netlist stays release 2.0's.
 
 Top placement
 -------------
