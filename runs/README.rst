@@ -66,6 +66,12 @@ release-10    area_est  final       +0.401  0     +0.091  n/a       0     424,77
 release-10    chest     final       +0.489  0     +0.084  2,958     0     186,796   release_2_0.rst
 release-11    area_est  final       +0.401  0     +0.091  n/a       0     424,778   release_2_0.rst
 release-11    chest     final       +0.489  0     +0.084  2,958     0     186,796   release_2_0.rst
+area-s1       area_est  synthesis   +0.525  0     n/a     n/a       n/a   352,072   release_2_1.rst
+dev-1c2e502   area_est  final       +0.854  0     +0.103  n/a       0     422,980   release_2_1.rst
+dev-1c2e502   chest     final       +0.621  0     +0.084  n/a       0     188,828   release_2_1.rst
+dev-c9432bd   chest     final       +0.619  0     +0.084  2,590     0     188,828   release_2_1.rst
+release-12    area_est  final       +0.854  0     +0.103  n/a       0     422,980   release_2_1.rst
+release-12    chest     final       +0.619  0     +0.084  2,590     0     188,828   release_2_1.rst
 ============= ========= =========== ======= ===== ======= ========= ===== ========= ================
 
 Synthesis slack is the tool's own figure with ideal clocks and no repair;
@@ -91,9 +97,8 @@ overflow figure. ``release-6`` and ``release-7`` are release builds of release
 1.3. ``release-6`` failed at the hand-off of release 1.2's comparison views,
 and ``release-7`` is the release, with release 1.2's levels rebuilt in the
 same run. Sign-off figures are in ``signoff.csv``, which ``signoff run
---record`` writes (its ``area_est`` rows at commit c0afe0d and its ``chest`` rows at
-d9c22e7, each on a development build of the layout that the release builds
-reproduce), and short excerpts of the reports in ``signoff_*.txt``.
+--record`` writes (all four configurations' rows at commit c9432bd, on a
+development build of the layouts that ``release-12`` reproduces), and short excerpts of the reports in ``signoff_*.txt``.
 
 ``g120-1`` and ``g120-8`` are the first and last tries of release 2.0 at
 8.333 ns, by the flow's own timing of the routed layout. ``corridor-c1`` and
@@ -109,3 +114,13 @@ was written again), ``release-10`` the release build of commit d9c22e7, whose
 Liberty read-back failed on one arc by 0.3 ps, and ``release-11`` the release
 build of release 2.0 (commit 1971197), all with the 120 MHz grade's figures; their
 104 MHz figures and the before-and-after tables are in ``release_2_0.rst``.
+
+``area-s1`` is the partition's synthesis at the longest search, whose slack is
+the tool's own at 9.6 ns. ``dev-1c2e502`` is the development build of
+1c2e502's sources: release 2.1's partition with its 20 spare groups and the
+first top on its views, which failed sign-off's antenna check on one net;
+``dev-c9432bd`` is the top laid out again with the router's abstract copy,
+whose sign-off runs and the partition's of ``dev-1c2e502`` wrote
+``signoff.csv`` for release 2.1. ``release-12`` is the release build of
+release 2.1 (commit c9432bd); its 104 MHz figures and the before-and-after
+tables are in ``release_2_1.rst``.
