@@ -13,9 +13,11 @@ Views
 
 ``make signoff`` rebuilds every view from the repository, and ``make handoff``
 collects them into ``build/handoff/chest/`` and ``build/handoff/area_est/``.
-Only the east pin order is committed. The views are those of release 2.0, for
-which both levels were laid out again from release 1.3's RTL and closed at 120
-MHz, with release 1.3's outlines, pins and pin order. ``make compare-pins
+Only the east pin order is committed. The views are those of release 2.1,
+whose partition holds 20 spare groups in the area that its synthesis
+recovered, with release 2.0's RTL, outlines, pins and pin order; release 2.0
+laid both levels out again from release 1.3's RTL and closed them at
+120 MHz, with release 1.3's outlines, pins and pin order. ``make compare-pins
 PINS_PREVIOUS=runs/views_1_3`` shows both LEF views equal to release 1.3's in
 outline and pins (421 pins of ``chest`` and 226 of ``area_est``, supply pins
 included). Release 1.3 and the earlier releases are rebuilt from their release
@@ -125,22 +127,23 @@ both grades (Hyrax-CHEST constraints, section Speed grades).
 The layout is the same at both grades, so the clock insertion delay
 (section Insertion delay and skew) and the SRAMs' clock lead (section Clocks)
 inside the views hold at either. Power rises with the clock. In release
-2.0's release build ``release-11``, the sign-off runs of each grade give the
+2.1's release build ``release-12``, the sign-off runs of each grade give the
 power of the testbench's workload, with each partition copy counted at its
 own run's figure of the same grade, and the static IR drop:
 
 ============ ========================= ============ ============
 level        figure                    9.6 ns       8.333 ns
 ============ ========================= ============ ============
-``chest``    workload power            37.02 mW     42.60 mW
-``chest``    static IR drop            0.098%       0.113%
-``area_est`` workload power            6.40 mW      7.38 mW
-``area_est`` static IR drop            0.037%       0.042%
+``chest``    workload power            36.44 mW     41.93 mW
+``chest``    static IR drop            0.078%       0.090%
+``area_est`` workload power            6.28 mW      7.23 mW
+``area_est`` static IR drop            0.028%       0.032%
 ============ ========================= ============ ============
 
-Every drop is within its level's 1.5% share (section Power). Release 1.3's top
-took 36.96 mW at 9.6 ns and, run for comparison, 42.52 mW at 8.333 ns
-(run record Release 2.0, section Release build).
+Every drop is within its level's 1.5% share (section Power). Release 2.0's
+top took 37.02 mW at 9.6 ns and 42.60 mW at 8.333 ns, and release 1.3's
+36.96 mW and, run for comparison, 42.52 mW (run records Release 2.0 and
+Release 2.1).
 
 Reading the views back
 ======================
@@ -179,7 +182,8 @@ tolerance below. It also times every input ideal, against which the view may
 be later (pessimistic) but not earlier than the tolerance. In ``release-10``
 the view's setup arcs equal the first reading to 0.05 ps at all three
 corners and lie 0 to 6.9 ps (slow), 5.1 ps (typical) and 3.2 ps (fast)
-above the second; hold is equal in both. ``make check-handoff-bad`` makes the
+above the second; hold is equal in both. In release 2.1's ``release-12``
+they lie 0 to 4.2, 3.9 and 2.9 ps above it. ``make check-handoff-bad`` makes the
 setup of ``fft_valid`` 0.25 ns later, and once 0.25 ns earlier, in a copy of
 the slow view, and the check must fail on each.
 
@@ -321,19 +325,19 @@ arrival and the credit, so both timers find the router's required time of
 OpenSTA counts this output's setup from 0.134 ns after the mean and the
 router's timer from 0.072 ns before it, and about the reverse for hold.
 
-In release 2.0's release build ``release-11``, ``make compare-slacks`` at
+In release 2.1's release build ``release-12``, ``make compare-slacks`` at
 the 120 MHz grade, against the sign-off runs ``chest_120`` and
 ``area_est_120``, gives the ranges below (ps, hand-off less sign-off). The
-shift mode gives the same to 0.1 ps, and no hand-off slack is more than
-1.5 ps above sign-off's.
+shift mode gives the same to 0.1 ps, and no hand-off slack is above
+sign-off's (in release 2.0 up to 1.4 ps was, for hold at the slow corner).
 
 ============ ====== ================= =================
 level        corner setup             hold
 ============ ====== ================= =================
-``chest``    slow   -196.1 to -0.3    -189.3 to +1.4
-``chest``    fast   -92.4 to -8.9     -89.7 to -8.9
-``area_est`` slow   -154.8 to -152.7  -152.1 to -150.6
-``area_est`` fast   -76.9 to -34.7    -76.7 to -33.8
+``chest``    slow   -199.4 to -21.0   -192.9 to -20.9
+``chest``    fast   -98.3 to -0.2     -95.6 to -0.1
+``area_est`` slow   -152.9 to -60.9   -150.9 to -59.5
+``area_est`` fast   -67.8 to -35.7    -67.2 to -35.3
 ============ ====== ================= =================
 
 The hand-off constraints are kept as the router resolves them. They are the
@@ -391,10 +395,10 @@ branch of its own, because the banks' input hold time would otherwise need
 hundreds of hold buffers and at 120 MHz the read would not fit the period.
 This lead, the registers' mean early clock arrival less the late arrival at
 the SRAM's ``A_CLK``, must lie between 0.75 and 1.25 ns at the slow corner
-(Hyrax-CHEST specification, section SRAM clock lead). In release 2.0's
+(Hyrax-CHEST specification, section SRAM clock lead). In release 2.1's
 release build, by the timer's early arrival (``make sram-lead``), the twelve
-SRAMs lead by 0.86 to 1.00 ns on the routed top (the four banks) and by
-0.97 ns in the partition (its two grid banks). These branches must not be rebalanced at chip level.
+SRAMs lead by 0.88 to 0.97 ns on the routed top (the four banks) and by
+0.89 ns in the partition (its two grid banks). These branches must not be rebalanced at chip level.
 
 Insertion delay and skew
 ------------------------
@@ -416,7 +420,7 @@ it on a copy of the top's netlist without ``pclk``
 (``tests/cases/port_clocks/no_pclk.sed``), where it must fail.
 
 The figures below were measured by ``make check-port_clocks`` in release
-2.0's release build (``release-11``, run record Release 2.0), on the final
+2.1's release build (``release-12``, run record Release 2.1), on the final
 netlists with their antenna diodes and the parasitics of their sign-off
 extraction. Latency is in ns, and skew is the maximum less the minimum. The
 rows are the check's ``port registers``, ``registers of chest`` and ``all
@@ -425,28 +429,29 @@ registers``.
 =================== ====== ================ ====== ====== ====== ====== ======
 corner              clock  registers        count  min    mean   max    skew
 =================== ====== ================ ====== ====== ====== ====== ======
-``slow_1p08V_125C`` clk    port registers   330    2.242  2.326  2.385  0.143
-``slow_1p08V_125C`` clk    top's own        1514   2.262  2.313  2.434  0.172
-``slow_1p08V_125C`` clk    all              13818  2.228  2.307  2.434  0.207
-``slow_1p08V_125C`` pclk   port registers   78     0.375  0.382  0.385  0.011
-``slow_1p08V_125C`` pclk   all (top's own)  86     0.375  0.382  0.385  0.011
-``typ_1p20V_25C``   clk    port registers   330    1.408  1.459  1.515  0.106
-``typ_1p20V_25C``   clk    top's own        1514   1.398  1.442  1.514  0.116
-``typ_1p20V_25C``   clk    all              13818  1.398  1.462  1.524  0.125
-``typ_1p20V_25C``   pclk   port registers   78     0.236  0.240  0.243  0.007
-``typ_1p20V_25C``   pclk   all (top's own)  86     0.236  0.240  0.243  0.007
-``fast_1p32V_m40C`` clk    port registers   330    0.927  0.966  1.027  0.100
-``fast_1p32V_m40C`` clk    top's own        1514   0.913  0.950  0.994  0.081
-``fast_1p32V_m40C`` clk    all              13818  0.913  0.973  1.030  0.117
-``fast_1p32V_m40C`` pclk   port registers   78     0.156  0.159  0.162  0.005
-``fast_1p32V_m40C`` pclk   all (top's own)  86     0.156  0.159  0.162  0.005
+``slow_1p08V_125C`` clk    port registers   330    2.212  2.279  2.371  0.160
+``slow_1p08V_125C`` clk    top's own        1514   2.210  2.263  2.381  0.171
+``slow_1p08V_125C`` clk    all              13818  2.210  2.271  2.381  0.171
+``slow_1p08V_125C`` pclk   port registers   78     0.372  0.378  0.383  0.010
+``slow_1p08V_125C`` pclk   all (top's own)  86     0.372  0.378  0.383  0.010
+``typ_1p20V_25C``   clk    port registers   330    1.391  1.446  1.497  0.106
+``typ_1p20V_25C``   clk    top's own        1514   1.385  1.421  1.505  0.120
+``typ_1p20V_25C``   clk    all              13818  1.385  1.449  1.505  0.120
+``typ_1p20V_25C``   pclk   port registers   78     0.234  0.237  0.241  0.006
+``typ_1p20V_25C``   pclk   all (top's own)  86     0.234  0.238  0.241  0.006
+``fast_1p32V_m40C`` clk    port registers   330    0.915  0.965  1.017  0.102
+``fast_1p32V_m40C`` clk    top's own        1514   0.904  0.937  1.001  0.097
+``fast_1p32V_m40C`` clk    all              13818  0.904  0.971  1.022  0.118
+``fast_1p32V_m40C`` pclk   port registers   78     0.156  0.158  0.160  0.004
+``fast_1p32V_m40C`` pclk   all (top's own)  86     0.156  0.158  0.160  0.004
 =================== ====== ================ ====== ====== ====== ====== ======
 
-At the slow corner the 76 registers of the FFT link lie at 2.267 to 2.343 ns
+At the slow corner the 76 registers of the FFT link lie at 2.212 to 2.318 ns
 and the 216 output registers of the ``comb*`` ports, which are inside the
-partitions, at 2.261 to 2.385 ns. The top's own registers spread over
-0.172 ns there, which is also sign-off's clock skew of ``chest`` (its port
-skew is 0.068 ns), against 0.258 ns in release 1.3.
+partitions, at 2.259 to 2.304 ns. The top's own registers spread over
+0.171 ns there, which is also sign-off's clock skew of ``chest`` (its port
+skew is 0.108 ns, against 0.068 ns in release 2.0), against 0.258 ns in
+release 1.3.
 
 Resets
 ======
@@ -485,18 +490,18 @@ each chain. Chains 0 to 15 are the four chains of each partition copy, chain
 lengths. The spare flip-flops are in no chain until a change uses them. No
 spare is used in release 2.1, and no spare flip-flop is in a chain.
 
-============== ================== ============ ============ ============ ============ ============ =====
-index          flops of           length, 1.0  length, 1.1  length, 1.2  length, 1.3  length, 2.0  clock
-============== ================== ============ ============ ============ ============ ============ =====
-``4a``         ``u_area<a>``      769          769          769          769          768          clk
-``4a + 1``     ``u_area<a>``      768          770          769          769          769          clk
-``4a + 2``     ``u_area<a>``      768          768          769          769          769          clk
-``4a + 3``     ``u_area<a>``      769          769          769          769          770          clk
-16             ``chest``          506          506          506          507          505          clk
-17             ``chest``          503          503          503          503          505          clk
-18             ``chest``          503          503          503          504          504          clk
-19             ``chest``          86           86           86           86           86           pclk
-============== ================== ============ ============ ============ ============ ============ =====
+============== ================== ============ ============ ============ ============ ============ ============ =====
+index          flops of           length, 1.0  length, 1.1  length, 1.2  length, 1.3  length, 2.0  length, 2.1  clock
+============== ================== ============ ============ ============ ============ ============ ============ =====
+``4a``         ``u_area<a>``      769          769          769          769          768          769          clk
+``4a + 1``     ``u_area<a>``      768          770          769          769          769          769          clk
+``4a + 2``     ``u_area<a>``      768          768          769          769          769          769          clk
+``4a + 3``     ``u_area<a>``      769          769          769          769          770          769          clk
+16             ``chest``          506          506          506          507          505          503          clk
+17             ``chest``          503          503          503          503          505          506          clk
+18             ``chest``          503          503          503          504          504          505          clk
+19             ``chest``          86           86           86           86           86           86           pclk
+============== ================== ============ ============ ============ ============ ============ ============ =====
 
 The order of the flops in each chain, from its scan input, is in the chain
 list that the layout flow writes beside each level's results
@@ -599,8 +604,9 @@ Known weaknesses
      - Chip-level constraints must keep the bound from the functional
        constraints of their grade.
    * - The Liberty view's clock-to-output arcs differ from full timing by up
-       to 0.11% on the longest arcs (5.1 ps in release 2.0), for a reason
-       not found. Its setup arcs are up to 6.9 ps pessimistic against ideal
+       to 0.11% on the longest arcs (5.2 ps in release 2.1, 5.1 ps in
+       release 2.0), for a reason not found. Its setup arcs are up to 4.2 ps
+       (6.9 ps in release 2.0) pessimistic against ideal
        inputs, since the view's writer times each input with the other
        inputs slow.
      - The read-back allows 4 ps plus 0.2% of the arc, and times each input
