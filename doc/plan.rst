@@ -709,20 +709,38 @@ flip-flops and 220 gates, about 1% of the partition's placed cells without
 its ties. Its starting utilization is then 54.62%, and 2,004 um2 stay free
 below the 55.0% bound less the 500 um2 kept for a later change's logic.
 
-The partition's groups lie beside the logic that a fix is likeliest to touch.
-The pilot unit has the most, since release 1.1's change lay there:
+The partition's groups lie beside the logic that a fix is likeliest to touch:
 
-=========================== ====== ================================================
-logic                       groups register names of the logic
-=========================== ====== ================================================
-pilot unit                  7      ``u_pilot.*`` without the Gold generator
-equalizer                   4      ``u_equalizer.*``
-area registers              3      ``u_registers.*``
-Gold generator              2      ``u_pilot.u_gold.*``
-grid bank 0 control         2      ``u_grid.bank_address``, ``bank_select`` and
-                                   ``bank_write`` of bank 0
-grid bank 1 control         2      the same of bank 1
-=========================== ====== ================================================
+=================== ====== ====================================== ==========================================
+logic               groups register names of the logic            reason
+=================== ====== ====================================== ==========================================
+pilot unit          7      ``u_pilot.*`` without the Gold         release 1.1's change lay there, in its
+                           generator                              burst and snapshot control
+equalizer           4      ``u_equalizer.*``                      the largest unit, with the marker and
+                                                                  replay handling
+area registers      3      ``u_registers.*``                      the register map, where a new field or
+                                                                  flag lands, as release 1.3's did at the top
+Gold generator      2      ``u_pilot.u_gold.*``                   the sequence's start and jump for each
+                                                                  subframe and area
+grid bank 0 control 2      ``u_grid.bank_address``,               the SRAM's select, write and address
+                           ``bank_select`` and ``bank_write`` of  sequencing
+                           bank 0
+grid bank 1 control 2      the same of bank 1                     the same
+=================== ====== ====================================== ==========================================
+
+The groups' centres (um) and the logic beside them:
+
+============ ============ ============ ============ ============ ============
+group        centre       group        centre       group        centre
+============ ============ ============ ============ ============ ============
+pilot0       834, 456     equalizer0   311, 400     gold0        858, 593
+pilot1       863, 181     equalizer1   1,028, 561   gold1        868, 711
+pilot2       944, 77      equalizer2   1,335, 691   bank0_0      557, 435
+pilot3       1,043, 325   equalizer3   1,383, 355   bank0_1      588, 437
+pilot4       1,138, 118   registers0   696, 386     bank1_0      520, 363
+pilot5       1,206, 313   registers1   811, 419     bank1_1      542, 369
+pilot6       1,314, 92    registers2   838, 307
+============ ============ ============ ============ ============ ============
 
 Each unit's registers in a placed partition are split into as many clusters
 as it has groups (k-means), and a group is centred on each cluster
@@ -730,7 +748,7 @@ as it has groups (k-means), and a group is centred on each cluster
 by ``scripts/spares/centres.py``). The centres come from a layout of release
 2.1's netlist, because the logic moves with the netlist: at release 2.0's
 places the Gold generator's groups ended about 430 um from its registers.
-In release 2.1's final layout every group's flip-flop lies within 20 um of a
+In release 2.1's final layout every group's flip-flop lies within 22 um of a
 register of its unit, with 14 to 247 of that unit's registers within 150 um
 (run record of release 2.1). Seven groups near the pilot unit hold 7
 flip-flops and 77 gates, so a change of release 1.1's full size (16 and 236)
