@@ -334,13 +334,16 @@ in the development build), two of the top (before and after the router's
 abstract copy), the development sign-off of all four configurations with
 ``--record``, the release build, ``make compare-slacks``, ``make
 area-report`` and ``make unit-slack`` on both releases' builds, and ``make
-test`` through ``.ci/run`` on a clean clone (section below). The kit's
-extra DRC rules ran in the development sign-off runs of the same layouts
-(862 rules, no marker at either level).
+test`` through ``.ci/run`` on a clean clone of c9432bd with an empty
+``HOME`` (passed, 924 s). The kit's extra DRC rules ran in the development
+sign-off runs of the same layouts (862 rules, no marker at either level).
+The stricter copy of the kit's antenna deck (the specification's closing
+notes on antennas) ran on ``release-12``'s top GDS, with the partitions
+merged in: no marker, in 691 s.
 
-Not run for release 2.1: the stricter antenna deck, the Murphi models and
-``make prove-mutants`` (the RTL and the bench are release 2.0's, where they
-passed), and gate-level runs of the cases outside sign-off. Neither level is
+Not run for release 2.1: the Murphi models and ``make prove-mutants`` (the
+RTL and the bench are release 2.0's, where they passed), and gate-level
+runs of the cases outside sign-off. Neither level is
 filled, and density was not checked. No RTL change was made, so no
 sequential proof of a unit was needed; the netlist is proved equal to the
 unchanged RTL.
