@@ -70,25 +70,32 @@ so the first step was the mapping's own search, with the RTL unchanged. Each ste
 on synthesis first (scratch copies of the synthesis script, the same
 constraints and libraries):
 
-==== ==================================== ============ ========== ================== =======
-step mechanism                            synthesized  recovered  source             kept
-                                          (um2)        (um2)
-==== ==================================== ============ ========== ================== =======
-s1   mapping at the longest search, which 352,072      6,204      gates of the       kept
-     builds at three efforts and keeps                            equalizer and the
-     the best by the estimate                                     pilot unit
-s2   mapping at the second effort         353,525      4,750      the same           dropped
-s3   mapping for area at the default      358,275      0          none: the          dropped
-     effort                                                       balanced build
-                                                                  stands
-s4   registers merged where constant or   360,371      -2,096     12 flip-flops      dropped
-     equal from reset on
-==== ==================================== ============ ========== ================== =======
+==== ==================================== ============ ========== ========== ================== =======
+step mechanism                            synthesized  recovered  slack,     source             kept
+                                          (um2)        (um2)      estimate
+==== ==================================== ============ ========== ========== ================== =======
+s0   release 2.0's mapping                358,275      0          +0.837,    none               base
+                                                                  +0.09
+s1   mapping at the longest search, which 352,072      6,204      +0.525,    gates of the       kept
+     builds at three efforts and keeps                            +0.006     equalizer and the
+     the best by the estimate                                                pilot unit
+s2   mapping at the second effort         353,525      4,750      +0.395,    the same           dropped
+                                                                  +0.38
+s3   mapping for area at the default      358,275      0          +0.837,    none: the          dropped
+     effort                                                       +0.09      balanced build
+                                                                             stands
+s4   registers merged where constant or   360,371      -2,096     +0.725,    12 flip-flops      dropped
+     equal from reset on                                          +0.09
+==== ==================================== ============ ========== ========== ================== =======
 
-Step s2 leaves 551 um2 under the bound of 354,076 um2, about what synthesis
+Slack is synthesis' worst slack at 9.6 ns without wires and its estimate
+of the layout. Step s2
+leaves 551 um2 under the bound of 354,076 um2, about what synthesis
 moves on a small change. Step s4 removes 12 flip-flops but draws the gates
 anew and ends larger; sign-off's ``rtl`` check pairs registers by name and
-could not follow the merged ones in any case. No RTL change was made, so no
+could not follow the merged ones in any case. The dropped steps were not
+laid out, so they have no layout slack or power figure, and their netlists
+were not proved. No RTL change was made, so no
 unit's proof was needed beyond the equivalence of the netlist with the
 unchanged RTL, which passed on the synthesized and the placed netlist
 (``make equivalence-area_est``, both jobs, 9 s).
@@ -264,12 +271,16 @@ slack, skew and IR drop as in the README:
 figure                         2.0, 9.6   2.0, 8.333 2.1, 9.6   2.1, 8.333
 ============================== ========== ========== ========== ==========
 setup, functional, slow        +2.219     +0.952     +2.121     +0.854
+setup, functional, typical     +3.484     +2.217     +3.480     +2.213
 setup, functional, fast        +3.774     +2.507     +3.756     +2.489
 setup, shift, slow             +1.668     +0.401     +3.027     +1.760
+setup, shift, typical          +4.665     +3.398     +5.518     +4.251
 setup, shift, fast             +6.423     +5.156     +6.951     +5.684
 hold, functional, slow         +0.317     +0.317     +0.332     +0.332
+hold, functional, typical      +0.185     +0.185     +0.194     +0.194
 hold, functional, fast         +0.091     +0.091     +0.103     +0.103
 hold, shift, slow              +0.317     +0.317     +0.332     +0.332
+hold, shift, typical           +0.185     +0.185     +0.193     +0.193
 hold, shift, fast              +0.091     +0.091     +0.103     +0.103
 clock skew                     0.073      0.073      0.046      0.046
 port register skew             0.047      0.047      0.022      0.022
@@ -295,12 +306,16 @@ The top, against release 2.0 at both periods:
 figure                         2.0, 9.6   2.0, 8.333 2.1, 9.6   2.1, 8.333
 ============================== ========== ========== ========== ==========
 setup, functional, slow        +1.756     +0.489     +1.886     +0.619
+setup, functional, typical     +3.409     +2.297     +3.551     +2.362
 setup, functional, fast        +3.852     +2.585     +3.889     +2.622
 setup, shift, slow             +2.075     +0.808     +2.524     +1.257
+setup, shift, typical          +5.203     +3.936     +5.391     +4.124
 setup, shift, fast             +6.887     +5.620     +6.934     +5.667
 hold, functional, slow         +0.386     +0.386     +0.413     +0.413
+hold, functional, typical      +0.235     +0.235     +0.251     +0.251
 hold, functional, fast         +0.122     +0.122     +0.121     +0.121
 hold, shift, slow              +0.317     +0.317     +0.318     +0.318
+hold, shift, typical           +0.166     +0.166     +0.163     +0.163
 hold, shift, fast              +0.084     +0.084     +0.084     +0.084
 clock skew                     0.172      0.172      0.171      0.171
 port register skew             0.068      0.068      0.108      0.108
