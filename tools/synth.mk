@@ -50,9 +50,8 @@ synth-chest: $(SYNTH_CHEST_DIR)/synth.v
 equivalence-area_est: $(EQCHECK_AREA_EST_WORK)/passed
 equivalence-chest: $(EQCHECK_CHEST_WORK)/passed
 
-# Synthesis maps against the 104 MHz constraints at both grades, so that the
-# netlists stay release 1.3's. The partition has about 130 um2 left under its
-# utilization limit, and the 120 MHz grade is closed in placement and repair.
+# Synthesis maps against the 104 MHz constraints at both grades, and the
+# 120 MHz grade is closed in placement and repair.
 SYNTH_GRADE := 104
 
 # Mapping effort. The partition is mapped at the longest search (max), which
