@@ -262,7 +262,9 @@ compare-pins`` against release 1.3's views, which release 2.0's equal (421
 and 226 pins, outlines equal). Both DEFs equal those of the development
 build whose sign-off runs wrote ``signoff.csv`` (commit c9432bd) byte for
 byte. ``make compare-slacks`` ran afterwards on its views (integration
-notes, section Output slacks).
+notes, section Output slacks). The commits after c9432bd change documents,
+and one comment in the synthesis settings, after which both levels'
+netlists were synthesized again and equal ``release-12``'s byte for byte.
 
 The partition, against release 2.0 (``release-11``) at both periods;
 slack, skew and IR drop as in the README:
