@@ -358,9 +358,13 @@ The stricter copy of the kit's antenna deck (the specification's closing
 notes on antennas) ran on ``release-12``'s top GDS, with the partitions
 merged in: no marker, in 691 s.
 
-Not run for release 2.1: the Murphi models and ``make prove-mutants`` (the
-RTL and the bench are release 2.0's, where they passed), and gate-level
-runs of the cases outside sign-off. Neither level is
+On the development tree of commit 0027067, outside the release build:
+``make prove-mutants`` (mutant 97 proved equivalent at the pilot unit's
+outputs in 15.1 s, the visible change proved different in 115.6 s, 153 s
+in all) and ``make model`` (the two Murphi models and their two bad
+variants, 4 of 4 passed, 48 s).
+
+Not run for release 2.1: gate-level runs of the cases outside sign-off. Neither level is
 filled, and density was not checked. No RTL change was made, so no
 sequential proof of a unit was needed; the netlist is proved equal to the
 unchanged RTL.
