@@ -1081,11 +1081,12 @@ The ports keep their cycle timing. The first combined tone of area ``a``
 still leaves in cycle ``B + 35 + a``, and the read-to-port latency stays
 8 cycles (section Pipeline and latency).
 
-Synthesis maps both levels against the 104 MHz constraints, so that the
-netlists stay those of release 1.3. The partition's starting utilization is
-54.98%, 126 um2 below the 55% that its tolerance allows (section Spare
-cells), which leaves no room for a larger netlist. The 120 MHz grade is
-therefore closed in placement, the clock tree and repair.
+Synthesis maps both levels against the 104 MHz constraints. In release 2.0
+the partition's starting utilization was 54.98%, 126 um2 below the 55% that
+its tolerance allows, which left no room for a larger netlist, so the
+120 MHz grade is closed in placement, the clock tree and repair. Release 2.1
+maps the partition at synthesis' longest search, still against the 104 MHz
+constraints, to make room for its spare groups (section Partition area).
 
 Size
 ====
