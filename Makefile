@@ -184,3 +184,31 @@ handoff: kit
 	$(MAKE) --no-print-directory handoff-top-views
 	tclsh scripts/handoff/manifest.tcl $(HANDOFF) $(HANDOFF)/logs/sources.txt \
 	  "$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo ' dirty')"
+
+# workload power of one sign-off configuration by group and by unit, with the
+# SRAM accesses; a top configuration reads its partition's run beside it
+POWER_CONFIG ?= area_est
+POWER_LEVEL = $(patsubst %_120,%,$(POWER_CONFIG))
+POWER_SIGNOFF ?= build/signoff/$(POWER_CONFIG)
+POWER_NETLIST ?= build/$(POWER_LEVEL)/final/$(POWER_LEVEL).v
+POWER_PARTITION_REPORT ?= $(if $(filter chest,$(POWER_LEVEL)),$(dir $(patsubst %/,%,$(POWER_SIGNOFF)))$(subst chest,area_est,$(POWER_CONFIG))/report.json)
+POWER_DIR ?= build/power
+power_report = $(PYTHON_EXE) scripts/power/report.py --signoff $(1) --netlist $(POWER_NETLIST) \
+  --liberty build/kit/sg13g2_stdcell_typ_1p20V_25C.lib $(if $(POWER_PARTITION_REPORT),--partition-report $(POWER_PARTITION_REPORT))
+
+.PHONY: power-report power-report-bad
+power-report: kit
+	@mkdir -p $(POWER_DIR)
+	$(call power_report,$(POWER_SIGNOFF)) > $(POWER_DIR)/$(POWER_CONFIG).txt
+	@cat $(POWER_DIR)/$(POWER_CONFIG).txt
+
+# the same run with its instances.tsv cut short must fail
+power-report-bad: kit
+	@rm -rf $(POWER_DIR)/bad && mkdir -p $(POWER_DIR)/bad/power $(POWER_DIR)/bad/activity
+	@ln -s $(abspath $(POWER_SIGNOFF))/report.json $(POWER_DIR)/bad/report.json
+	@ln -s $(abspath $(POWER_SIGNOFF))/activity/activity.tcl $(POWER_DIR)/bad/activity/activity.tcl
+	@for file in $(abspath $(POWER_SIGNOFF))/power/power.tcl $(abspath $(POWER_SIGNOFF))/power/macro*.lib; do \
+	  ln -s $$file $(POWER_DIR)/bad/power/; done
+	@sed -f tests/cases/power_report/truncated.sed $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_DIR)/bad/power/instances.tsv
+	@$(call checks_must_fail,$(POWER_DIR)/bad.log,instances.tsv and .* differ: [0-9]* instances missing,\
+	  $(call power_report,$(POWER_DIR)/bad))
