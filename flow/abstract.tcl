@@ -33,5 +33,8 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(ABSTRACT_NAME)_$::env(ABSTRACT_CORNER) \
   $::env(ABSTRACT_OUT)/$::env(ABSTRACT_NAME)_$::env(ABSTRACT_CORNER).lib
 if {$::env(ABSTRACT_CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_OUT)/$::env(ABSTRACT_NAME).lef
+  set lef $::env(ABSTRACT_OUT)/$::env(ABSTRACT_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  source [file join [file dirname [info script]] gate_areas.tcl]
+  puts "abstract: [spread_gate_areas $lef] pins with a gate area on every layer"
 }

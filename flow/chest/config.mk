@@ -8,9 +8,7 @@ export SCAN_CHAINS_FILE = $(BUILD)/chest/scan_chains.txt
 
 # hardened partition, from its routed database; its GDS is merged into the top's
 ABSTRACT := $(BUILD)/area_est/abstract
-# the partition's abstract with its gate areas from each pin's own layer
-# (flow/chest/router_lef.py), so that the route's antenna repair sees them
-export ADDITIONAL_LEFS += $(ABSTRACT)/area_est_router.lef
+export ADDITIONAL_LEFS += $(ABSTRACT)/area_est.lef
 export ADDITIONAL_GDS += $(BUILD)/area_est/final/area_est.gds
 export SLOW_LIB_FILES += $(ABSTRACT)/area_est_slow.lib
 export FAST_LIB_FILES += $(ABSTRACT)/area_est_fast.lib

@@ -84,9 +84,12 @@ foreach line $lines {
   }
 }
 close $output
+source [file join [file dirname [info script]] .. gate_areas.tcl]
+set spread [spread_gate_areas $::env(LEF_OUT)]
 
 set count 0
 dict for {name shapes} $extra {
   incr count [llength $shapes]
 }
+puts "lef: $spread pins with a gate area on every layer"
 puts "lef: full-block obstructions on [join $obstructed {, }]; on [join [lmap layer $free {$layer getName}] {, }] $count shapes outside the pins"
