@@ -14,8 +14,7 @@ PNR_SLOW_LIBS := build/kit/sg13g2_stdcell_slow_1p08V_125C.lib $(PNR_SRAM)/lib/$(
 PNR_FAST_LIBS := build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib $(PNR_SRAM)/lib/$(PNR_SRAM_CELL)_fast_1p32V_m55C.lib
 PNR_TYP_LIBS := build/kit/sg13g2_stdcell_typ_1p20V_25C.lib $(PNR_SRAM)/lib/$(PNR_SRAM_CELL)_typ_1p20V_25C.lib
 ABSTRACT_DIR := build/area_est/abstract
-ABSTRACT_VIEWS := $(ABSTRACT_DIR)/area_est.lef $(ABSTRACT_DIR)/area_est_slow.lib $(ABSTRACT_DIR)/area_est_typ.lib $(ABSTRACT_DIR)/area_est_fast.lib \
-  $(ABSTRACT_DIR)/area_est_router.lef
+ABSTRACT_VIEWS := $(ABSTRACT_DIR)/area_est.lef $(ABSTRACT_DIR)/area_est_slow.lib $(ABSTRACT_DIR)/area_est_typ.lib $(ABSTRACT_DIR)/area_est_fast.lib
 
 # $(1) level
 flow_results = build/$(1)/results/ihp-sg13g2/$(1)/base
@@ -195,12 +194,11 @@ flow_abstract = ABSTRACT_LIBS="$(2)" ABSTRACT_CORNER=$(1) ABSTRACT_DB=$(call flo
   ABSTRACT_OUT=$(ABSTRACT_DIR) ABSTRACT_NAME=area_est PLATFORM_DIR=$(PLATFORM_DIR) \
   $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/abstract.tcl > $(ABSTRACT_DIR)/$(1).log
 
-$(ABSTRACT_VIEWS) &: $(call flow_results,area_est)/6_final.odb flow/abstract.tcl constraints/area_est.sdc flow/chest/router_lef.py
+$(ABSTRACT_VIEWS) &: $(call flow_results,area_est)/6_final.odb flow/abstract.tcl flow/gate_areas.tcl constraints/area_est.sdc
 	mkdir -p $(ABSTRACT_DIR)
 	$(call flow_abstract,slow,$(PNR_SLOW_LIBS))
 	$(call flow_abstract,fast,$(PNR_FAST_LIBS))
 	$(call flow_abstract,typ,$(PNR_TYP_LIBS))
-	python3 flow/chest/router_lef.py $(ABSTRACT_DIR)/area_est.lef $(ABSTRACT_DIR)/area_est_router.lef
 
 abstract-area_est: $(ABSTRACT_VIEWS)
 

@@ -35,7 +35,7 @@ handoff-top-views:
 	mkdir -p $(HANDOFF)/chest $(HANDOFF)/logs
 	LEF_DB=$(HANDOFF_TOP_DB) LEF_OUT=$(HANDOFF)/chest/chest.lef LEF_OBS_LAYERS="$(HANDOFF_OBS_LAYERS)" \
 	  $(handoff_router) flow/handoff/lef.tcl > $(HANDOFF)/logs/lef.log 2>&1
-	@tail -n 1 $(HANDOFF)/logs/lef.log
+	@tail -n 2 $(HANDOFF)/logs/lef.log
 	echo "chest/chest.lef $(HANDOFF_TOP_DB)" >> $(HANDOFF)/logs/sources.txt
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty,$(corner)) &&) true
 
