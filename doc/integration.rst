@@ -84,6 +84,30 @@ Each partition copy is read with the partition's SPEF under its instance name
 (``read_spef -path u_area0``). The SPEF files include the antenna diodes, and
 so do the hand-off netlists, which are written from the routed databases.
 
+Both LEF views give the gate area behind each input once and without a
+layer, so that a router counts it under a wire on any layer that reaches the
+pin, as sign-off's antenna check does. The abstract writer states the area
+only on the layer at which the block's own wiring reaches the gate, and a
+router that reads it that way counts no gate under a wire on a lower layer.
+Most pins were affected:
+
+============ ============= ===================================================
+view         gated inputs  layer of the written gate area
+============ ============= ===================================================
+``area_est`` 112 of 134    Metal5 (79), Metal3 (31), Metal4 (4)
+``chest``    146 of 148    TopMetal1 (89), Metal4 (33), Metal5 (17), Metal3
+                           (4), Metal2 (3)
+============ ============= ===================================================
+
+``scan_en`` and ``clk`` of ``area_est`` have two written areas, of which the
+smaller is kept, since it is the gate reached from the lower layer. The
+inputs without a gate area reach no gate (``reg_wdata[10]`` to
+``reg_wdata[31]`` of ``area_est``, ``apb_paddr[0]`` and ``apb_paddr[1]`` of
+``chest``). The top's router reads the partition abstract as it is handed
+off. Release 2.1's first top layout was routed with the areas as written and
+failed sign-off's antenna check on one net into a partition pin, with a ratio
+of 279.78 against 200.
+
 The committed constraints source ``/opt/signoff/sdc.tcl`` of the sign-off tool
 and count every port delay from the clock's arrival at one register, the one
 nearest the mean arrival of its clock (``at_mean_arrival``). That register and

@@ -1,7 +1,5 @@
-# The partition's abstract gives its inputs' gates only from the layer at
-# which its own wiring reaches them. Each top net into a partition input gets
-# a diode beside that pin, and each gate that a partition output drives gets
-# one beside it.
+# Each top net into a partition input gets a diode beside that pin, and each
+# gate that a partition output drives gets one beside it.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
