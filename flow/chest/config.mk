@@ -73,10 +73,11 @@ export CTS_EARLY_PINS = $(SRAM_CELL)/A_CLK
 export CTS_BRANCH_BUFFER = sg13g2_buf_16
 export CTS_BRANCH_SPAN = 700
 
-# The intake beside bank 1 leaves its write data short paths into the bank,
-# and the banks' early branches are tuned again after routing, which took
-# 0.13 ns of hold from them at the slow corner with the common margin.
-export HOLD_SLACK_MARGIN = 0.15
+# Hold keeps the common margin. The banks' early branches are tuned again
+# after routing, which can take hold from the intake's short write-data paths
+# into bank 1, and the repair on the extracted routes below restores it. A
+# margin of 0.15 ns here buffered every port and scan path that sign-off
+# passes by less than that.
 
 # partition pins get antenna diodes before the route
 export PRE_ROUTE_LEVEL_TCL = $(ROOT)/flow/chest/antenna_guard.tcl
