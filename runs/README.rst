@@ -72,6 +72,8 @@ dev-1c2e502   chest     final       +0.621  0     +0.084  n/a       0     188,82
 dev-c9432bd   chest     final       +0.619  0     +0.084  2,590     0     188,828   release_2_1.rst
 release-12    area_est  final       +0.854  0     +0.103  n/a       0     422,980   release_2_1.rst
 release-12    chest     final       +0.619  0     +0.084  2,590     0     188,828   release_2_1.rst
+abstract-1    chest     final       +0.619  0     +0.084  2,590     0     188,828   hold_trace_2_1.rst
+margin-1      chest     final       +0.543  0     +0.079  2,514     0     186,530   hold_trace_2_1.rst
 ============= ========= =========== ======= ===== ======= ========= ===== ========= ================
 
 Synthesis slack is the tool's own figure with ideal clocks and no repair;
@@ -124,3 +126,9 @@ whose sign-off runs and the partition's of ``dev-1c2e502`` wrote
 ``signoff.csv`` for release 2.1. ``release-12`` is the release build of
 release 2.1 (commit c9432bd); its 104 MHz figures and the before-and-after
 tables are in ``release_2_1.rst``.
+
+``abstract-1`` is the top laid out from the partition abstract with its gate
+areas on every layer, which equals ``release-12`` in DEF and netlist.
+``margin-1`` is the top with the common hold margin of 0.1 ns, timed by
+sign-off with ``--only slack,clocks,electrical`` and checked with ``--only
+antenna,placement``; its overflow and DRC count are the router's own.
