@@ -47,6 +47,32 @@ prove-mutants:
 	scripts/formal/prove_mutant.sh area_pilot tests/cases/mutants/commit_late.patch different $(PROVE_SECONDS) || status=1; \
 	exit $$status
 
+# release 2.2's power changes proved equal to release 2.1's RTL, each at its
+# boundary, with the SRAMs by the kit's behaviour; each bad case must differ
+RELEASE_2_1 := c9432bd
+CHANGE_SECONDS ?= 1800
+POWER_PROOFS := tests/cases/power_proofs
+prove_change = scripts/formal/prove_change.py --release $(RELEASE_2_1) --seconds $(CHANGE_SECONDS) \
+  --top $(1)_boundary --gold-boundary $(POWER_PROOFS)/$(1)_2_1.sv --gate-boundary $(POWER_PROOFS)/$(1)_2_2.sv
+GRID_READ_RULE := --expose read_request --constrain 'write_request=~(|gold_read_request)'
+.PHONY: prove-changes prove-registers prove-grid-read prove-equalizer prove-changes-bad
+prove-registers:
+	$(call prove_change,registers) --name registers --expect equivalent
+prove-grid-read:
+	$(call prove_change,grid_read) $(GRID_READ_RULE) --name grid_read --expect equivalent
+prove-equalizer:
+	$(call prove_change,equalizer) --name equalizer --expect equivalent
+prove-changes-bad:
+	@status=0; \
+	$(call prove_change,registers) --name registers_bad --patch $(POWER_PROOFS)/no_read_last.patch --expect different || status=1; \
+	$(call prove_change,grid_read) $(GRID_READ_RULE) --name grid_read_bad --patch $(POWER_PROOFS)/no_first_tone.patch --expect different || status=1; \
+	$(call prove_change,equalizer) --name equalizer_bad --patch $(POWER_PROOFS)/output_window_short.patch --expect different || status=1; \
+	exit $$status
+prove-changes:
+	@status=0; for target in prove-registers prove-grid-read prove-equalizer prove-changes-bad; do \
+	  start=$$(date +%s); $(MAKE) --no-print-directory $$target || status=1; \
+	  echo "$$target: $$(( $$(date +%s) - start )) s"; done; exit $$status
+
 # constraints against the limits of both grades before routing
 .PHONY: early-area_est_120 early-chest_120
 early-area_est early-area_est_120: early-%:

@@ -15,6 +15,7 @@ import sys
 SRAM = "sram_1024x64"
 CELL_MODEL = "scripts/formal/models/clock_gate_cell.v"
 SRAM_STUB = "scripts/formal/models/sram_stub.sv"
+CLOCK_START = "scripts/formal/models/clock_start.v"
 
 
 def fail(message):
@@ -41,11 +42,11 @@ def sources(root):
     return files
 
 
-def build_side(side, root, exposed):
+def build_side(side, root, exposed, boundary):
     everted = " ".join(f"t:{module}" for module in args.cut + [SRAM])
     script = [
         f"read_verilog -formal {CELL_MODEL}",
-        f"read_slang {SRAM_STUB} {' '.join(sources(root))} --top {args.top}"
+        f"read_slang {SRAM_STUB} {' '.join(sources(root) + boundary)} --top {args.top}"
         + "".join(f" --blackboxed-module {module}" for module in args.cut),
         f"hierarchy -top {args.top}",
         "proc",
@@ -77,8 +78,8 @@ def harness(gold, gate):
     qualifiers = dict(item.split("=", 1) for item in args.qualify)
     constraints = dict(item.split("=", 1) for item in args.constrain)
     srams = sorted({name.rsplit(".", 1)[0] for name in gate if name.rsplit(".", 1)[0].endswith("u_sram")})
-    lines = ["module harness (", "  input logic clk,"]
-    body = []
+    lines = ["module harness (", "  input logic free_clk,"]
+    body = ["  logic clk;", "  clock_start u_clock_start (.clk(free_clk), .design_clk(clk));"]
     late = []
     links = {"gold": [], "gate": []}
     compares = []
@@ -186,6 +187,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--name", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--release", required=True)
+parser.add_argument("--gold-boundary", action="append", default=[])
+parser.add_argument("--gate-boundary", action="append", default=[])
 parser.add_argument("--cut", action="append", default=[])
 parser.add_argument("--expose", action="append", default=[])
 parser.add_argument("--constrain", action="append", default=[])
@@ -219,14 +222,15 @@ if args.patch:
     if subprocess.run(["patch", "-s", "-p1", "-d", gate_root, "-i", os.path.abspath(args.patch)]).returncode:
         fail(f"{args.patch} does not apply")
 
-gold = build_side("gold", f"{folder}/gold", args.expose)
-gate = build_side("gate", gate_root, [])
+gold = build_side("gold", f"{folder}/gold", args.expose, args.gold_boundary)
+gate = build_side("gate", gate_root, [], args.gate_boundary)
 open(f"{folder}/harness.sv", "w").write(harness(gold, gate))
 
 # every clock and latch sampled on one global clock
 miter = [
     f"read_rtlil {folder}/gold.il",
     f"read_rtlil {folder}/gate.il",
+    f"read_verilog -formal {CLOCK_START}",
     f"read_slang {folder}/harness.sv --top harness",
     "hierarchy -top harness",
     "proc",

@@ -1,0 +1,26 @@
+module registers_boundary (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        reg_sel,
+  input  logic        reg_write,
+  input  logic [4:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+  input  logic        tone_frame,
+  input  logic [3:0]  tone_subframe,
+  input  logic        commit,
+  input  logic        snapshot,
+  input  logic [31:0] snapshot_power,
+  input  logic [31:0] snapshot_noise,
+  input  logic [3:0]  snapshot_subframe,
+  input  logic [1:0]  snapshot_count,
+  input  logic [3:0]  snapshot_number,
+  input  logic        symbol_sent,
+  output logic        area_enable,
+  output logic [7:0]  area_id,
+  output logic        area_send
+);
+
+  area_registers u_registers (.*);
+
+endmodule
