@@ -299,7 +299,7 @@ def read_report(folder):
     try:
         report = json.loads(read_text(path))
         figures = report["figures"]
-        for key in ("power_mw", "workload_ns", "period_ns"):
+        for key in ("power_mw", "workload_ns"):
             float(figures[key])
     except (ValueError, KeyError, TypeError) as error:
         fail(f"{path}: cannot read the power figures ({error})")
@@ -544,6 +544,11 @@ def main():
     if missing or extra:
         fail(f"instances.tsv and {args.netlist} differ: {len(missing)} instances missing "
              f"(first {missing[:1]}), {len(extra)} unknown (first {extra[:1]})")
+    # a run of the power check alone gives no period: the clock's activity does
+    if "period_ns" not in figures:
+        if "clk" not in activity or activity["clk"][0] <= 0:
+            fail("report.json has no period_ns and the activity has no clock")
+        figures["period_ns"] = round(2e9 / activity["clk"][0], 3)
     period_s = figures["period_ns"] * 1e-9
     workload_s = figures["workload_ns"] * 1e-9
     cycles = workload_s / period_s
