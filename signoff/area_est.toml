@@ -16,6 +16,12 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "buil
 figure = "cell_area_um2"
 max = 426078
 
+# workload power at least 15% below release 2.1's 6.279 mW at 9.6 ns
+# (specification, section Workload power)
+[[goal]]
+figure = "power_mw"
+max = 5.336
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

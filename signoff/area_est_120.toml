@@ -16,6 +16,12 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "buil
 figure = "cell_area_um2"
 max = 426078
 
+# workload power at least 15% below release 2.1's 7.232 mW at 8.333 ns
+# (specification, section Workload power)
+[[goal]]
+figure = "power_mw"
+max = 6.146
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

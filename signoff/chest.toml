@@ -9,6 +9,12 @@ gds = "build/chest/final/chest.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
 
+# workload power at least 10% below release 2.1's 36.442 mW at 9.6 ns, each
+# partition counted by its own run (specification, section Workload power)
+[[goal]]
+figure = "power_mw"
+max = 32.797
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
