@@ -256,9 +256,9 @@ run(["yosys", "-q", "-p", "; ".join(miter)], f"{folder}/miter.log")
 
 # register correspondence, induction and interpolation
 command = ["timeout", str(args.seconds), "yosys-abc", "-c",
-           f"read_aiger {folder}/miter.aig; fold; strash; print_stats; dprove -v"]
+           "read_aiger miter.aig; fold; strash; print_stats; dprove -v"]
 with open(f"{folder}/prove.log", "w") as out:
-    status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
+    status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, cwd=folder).returncode
 log = open(f"{folder}/prove.log").read()
 verdict = "undecided"
 if "Networks are equivalent" in log:
