@@ -52,10 +52,15 @@ prove-mutants:
 RELEASE_2_1 := c9432bd
 CHANGE_SECONDS ?= 1800
 POWER_PROOFS := tests/cases/power_proofs
-prove_change = scripts/formal/prove_change.py --release $(RELEASE_2_1) --seconds $(CHANGE_SECONDS) \
+prove_change = scripts/formal/prove_change.py --release $(RELEASE_2_1) --release-patch $(POWER_PROOFS)/release_2_1.patch \
+  --seconds $(CHANGE_SECONDS) \
   --top $(1)_boundary --gold-boundary $(POWER_PROOFS)/$(1)_2_1.sv --gate-boundary $(POWER_PROOFS)/$(1)_2_2.sv
 GRID_READ_RULE := --expose read_request --constrain 'write_request=~(|gold_read_request)'
-.PHONY: prove-changes prove-registers prove-grid-read prove-equalizer prove-changes-bad
+.PHONY: prove-changes prove-registers prove-grid-read prove-equalizer prove-changes-bad release-2-1-patch
+# written from the history: release 2.1's RTL as a patch on this tree's
+release-2-1-patch:
+	{ echo "Release 2.1's RTL ($(RELEASE_2_1)) as a patch on this tree's, written by make release-2-1-patch."; \
+	  git diff -R $(RELEASE_2_1) -- rtl; } > $(POWER_PROOFS)/release_2_1.patch
 prove-registers:
 	$(call prove_change,registers) --name registers --expect equivalent
 prove-grid-read:
@@ -94,6 +99,7 @@ test: kit
 	$(MAKE) --no-print-directory early-chest early-chest_120
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory cell-list
+	$(MAKE) --no-print-directory prove-changes
 
 # the partition's cell area by unit and kind, and what each stage of the
 # layout adds, from the synthesized and stage netlists of the build

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""usage: prove_change.py --name NAME --top MODULE --release COMMIT [--cut MODULE ..]
+"""usage: prove_change.py --name NAME --top MODULE --release COMMIT --release-patch FILE
+       [--gold-boundary FILE ..] [--gate-boundary FILE ..] [--cut MODULE ..]
        [--expose WIRE ..] [--constrain PORT=EXPRESSION ..] [--qualify PORT=QUALIFIER ..]
        [--patch FILE] --expect equivalent|different --seconds N
 """
@@ -187,6 +188,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--name", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--release", required=True)
+parser.add_argument("--release-patch", required=True)
 parser.add_argument("--gold-boundary", action="append", default=[])
 parser.add_argument("--gate-boundary", action="append", default=[])
 parser.add_argument("--cut", action="append", default=[])
@@ -202,14 +204,25 @@ folder = f"build/formal/{args.name}"
 shutil.rmtree(folder, ignore_errors=True)
 os.makedirs(f"{folder}/gold", exist_ok=True)
 
-# the release's RTL from its commit, the unchanged units equal to it
-listing = subprocess.run(["git", "ls-tree", "-r", "--name-only", args.release, "rtl"], capture_output=True, text=True)
-if listing.returncode or not listing.stdout.strip():
-    fail(f"commit {args.release} or its rtl/ is not in this checkout's history")
-for path in listing.stdout.split():
-    os.makedirs(os.path.dirname(f"{folder}/gold/{path}"), exist_ok=True)
-    with open(f"{folder}/gold/{path}", "w") as out:
-        subprocess.run(["git", "show", f"{args.release}:{path}"], stdout=out, check=True)
+# the release's RTL: this tree's with the release patch taken back, checked
+# against the release commit where the history holds it
+shutil.copytree("rtl", f"{folder}/gold/rtl")
+if subprocess.run(["patch", "-s", "-p1", "-d", f"{folder}/gold", "-i", os.path.abspath(args.release_patch)]).returncode:
+    fail(f"{args.release_patch} does not apply to this tree's rtl/")
+if subprocess.run(["git", "cat-file", "-e", f"{args.release}^{{commit}}"], capture_output=True).returncode == 0:
+    listing = subprocess.run(["git", "ls-tree", "-r", "--name-only", args.release, "rtl"],
+                             capture_output=True, text=True, check=True).stdout.split()
+    here = sorted(os.path.relpath(os.path.join(root, name), f"{folder}/gold")
+                  for root, _, names in os.walk(f"{folder}/gold/rtl") for name in names)
+    if sorted(listing) != here:
+        fail(f"the patched tree's files differ from {args.release}'s")
+    for path in listing:
+        text = subprocess.run(["git", "show", f"{args.release}:{path}"], capture_output=True, check=True).stdout
+        if open(f"{folder}/gold/{path}", "rb").read() != text:
+            fail(f"{path} with {args.release_patch} taken back differs from {args.release}'s")
+    print(f"{args.name}: release RTL equal to {args.release}'s")
+else:
+    print(f"{args.name}: commit {args.release} is not in this checkout; release RTL from {args.release_patch} alone")
 for module in args.cut:
     path = subprocess.run(["grep", "-rl", f"^module {module}\\b", "rtl"], capture_output=True, text=True).stdout.split()
     if len(path) != 1 or subprocess.run(["cmp", "-s", path[0], f"{folder}/gold/{path[0]}"]).returncode:
