@@ -19,7 +19,11 @@ requirements, the rest of the plan and the SRAM's timing views. R51 to R55
 come from a review of release 2.1's partition area recovery, made on the
 requirements, the rest of the plan, the specification's figures and the
 kit's cell sizes, which recomputed the placeable area, the 55% and 53%
-bounds, a spare group's 225 um2 and the spare mix.
+bounds, a spare group's 225 um2 and the spare mix. R56 to R59 come from a
+review of release 2.2's workload power recovery, made on the requirements,
+the rest of the plan, the specification, the grid read logic, the bench's
+workload and the SRAM's views, which recomputed the SRAM energies, the
+workload's access counts and the saving of reading each grid word once.
 
 .. list-table::
    :header-rows: 1
@@ -572,3 +576,59 @@ bounds, a spare group's 225 um2 and the spare mix.
      - The unit slack table at placement and after routing (``make
        unit-slack``) in the run record, and the partition's
        sign-off at 8.333 ns.
+   * - R56
+     - The proof rule rejected the main change. Reading each grid word once
+       changes the equalizer's read request and address in half of the
+       replay cycles, so they differ at the unit's outputs, and with the grid
+       and equalizer proved together and the SRAM reduced to "a read returns
+       the last word written", ``A_DOUT`` is free at tone 2 and ``F(2)``
+       differs at ``comb_data``. A hold multiplexer at ``A_DOUT`` would load
+       the SRAM output twice and cost 0.2 to 0.33 ns against +0.854 ns.
+     - high
+     - The proof takes the grid and the equalizer together with the kit's
+       behaviour in each SRAM's place, whose output holds while ``A_MEN`` is
+       low. The read-data register keeps loading ``A_DOUT`` in every cycle of
+       the window, and nothing is added on ``A_DOUT``.
+     - ``make prove-grid-read``, which compares the grid's read data and the
+       equalizer's control outputs in every cycle, with ``make
+       prove-equalizer`` from the read data to the ports, and its bad case
+       without the first tone's read. The SRAM lead and read placement after
+       the tree and after routing (``make sram-lead-cts``, ``make
+       sram-lead``) in the release build.
+   * - R57
+     - The equalizer's window closes before its last tone leaves. It ends
+       with the sum stage, so after tone 1,199 of symbol 5 the gate closes
+       for the edge that loads the output register and the one that clears
+       it. With the output and valid registers on that clock the last tone is
+       held until the next replay and then sent stale, and an abort in those
+       cycles clears nothing.
+     - medium
+     - Every register moved onto a gated clock sees each edge on which it
+       changed before, clears included. The valid and scaling registers stay
+       where they were. The output register has a gate of its own, open while
+       the scaling register holds a valid tone or ``comb_valid`` is high, and
+       the area registers' gate is open in the cycle after a read, which
+       returns ``reg_rdata`` to zero.
+     - ``make prove-equalizer`` and ``make prove-registers`` at the ports in
+       every cycle, with bad cases that close the output gate with the
+       scaling register and drop the cycle after a read. The bench's abort
+       and back-to-back runs.
+   * - R58
+     - Equality in every cycle ruled out data gating. Holding the crossbar's
+       ``tone_data`` or the grid write data while its qualifier is low
+       changes those outputs in idle cycles, to values that nothing reads, so
+       an every-cycle proof fails and the change is dropped.
+     - medium
+     - Ports are compared in every cycle. A value passed between units is
+       compared under the qualifier that the specification states for it
+       (section Workload power), and each proof names its boundary.
+     - The proofs of the run record, each with its boundary and what it
+       compares.
+   * - R59
+     - One target was rounded up. 85% of the partition's 7.2316 mW at
+       8.333 ns is 6.1469 mW, so a bound of 6.147 mW accepts a cut of
+       14.996%.
+     - low
+     - 6.146 mW, and 5.336 mW at 9.6 ns by the same rule.
+     - The ``power_mw`` goals of ``signoff/area_est.toml`` and
+       ``signoff/area_est_120.toml`` at sign-off.

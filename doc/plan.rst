@@ -286,6 +286,15 @@ pilot itself on a pilot tone. A tone outside the outermost pilots (tone 1,199 in
 the even pattern, tone 0 in the odd one) takes the edge pilot's estimate, and no
 address outside 0 to 599 is ever read.
 
+A word serves two tones in a row, so each bank is read at tone 0 of a symbol and
+at every tone whose word differs from the one before it: even tones in the odd
+pattern, and odd tones but 1,199 in the even pattern. At the other tones the
+SRAM is not enabled and its output holds the word that it read last, which the
+read-data register takes as before. A replayed symbol therefore reads each of
+the 600 words of a bank once. No pilot write reaches a bank between two reads of
+one symbol, since grid writes and replay reads never meet (section Pipeline and
+latency), and every symbol starts with a read.
+
 Time interpolation and combining
 --------------------------------
 
@@ -403,8 +412,29 @@ registers run during pilot bursts and replays. The equalizer runs from its
 first ``replay_start`` until its last tone has left the output register, and
 the pilot unit from ``tone_sop`` of a pilot until its last grid write, its
 commit and every snapshot that is due (at most ``e + 15``), and in the cycle of
-every snapshot, also one that ``tone_frame`` takes between bursts. Valid bits and the east output registers are on the ungated clock.
-``scan_en`` opens every gate.
+every snapshot, also one that ``tone_frame`` takes between bursts. Valid bits
+are on the ungated clock. Since release 2.2 three more gates in the partition
+stop registers that load in few cycles:
+
+==================== ========================================= ==============================================
+gate                 registers                                 open in a cycle with
+==================== ========================================= ==============================================
+``u_registers_gate`` the area registers but the request and    ``reg_sel``, the registered request, the cycle
+                     ``read_last`` registers (203 flip-flops)  after a read, ``tone_frame``, a snapshot, a
+                                                               commit or a sent symbol (``comb_sop``)
+``u_grid_gate``      the grid's address and write-data         a grid write or read request
+                     registers (60 flip-flops)
+``u_output_gate``    the east output register (54 flip-flops)  a valid tone in the scaling register, or
+                                                               ``comb_valid``
+==================== ========================================= ==============================================
+
+Each gate is open for every edge on which the register would change on the
+free clock, clears included. The output register holds zero while
+``comb_valid`` is low, so it needs the clock only to load a tone or to clear
+the last one, and ``reg_rdata`` returns to zero on the edge after its read
+cycle, which ``read_last`` keeps open. ``scan_en`` opens every gate, and in
+``test_mode`` capture each gate follows its functional enable, whose
+registers are on the scan chains.
 
 SRAM clock lead
 ---------------
@@ -846,6 +876,53 @@ That gives 352,072 um2, 6,204 um2 (1.7%) below release 2.0, all in the
 mapped gates: the flip-flops stay 3,076. The netlist is proved equal to the
 unchanged RTL as every netlist is. The top is mapped as before, so its
 netlist stays release 2.0's.
+
+Workload power
+--------------
+
+Release 2.2 keeps release 2.1's function, ports, pin order, outline, SRAMs,
+macro placement, spare groups and both grades, and lowers the power of the
+locked bench's workload. The figure is sign-off's ``power_mw``, on the final
+netlist with its extracted parasitics at the signed-off period, and the top
+counts each partition by the partition's own run at the same grade.
+
+=========================== ==================== ============== ===========================================
+configuration               release 2.1 (mW)     bound (mW)     reason
+=========================== ==================== ============== ===========================================
+``area_est``, 9.6 ns        6.279                at most 5.336  15% of the partition's power
+``area_est_120``, 8.333 ns  7.232                at most 6.146  the same; 6.147 would accept a cut of 14.996%
+``chest``, 9.6 ns           36.442               at most 32.797 10% of the top's power
+``chest_120``, 8.333 ns     41.934               at most 37.740 the same
+=========================== ==================== ============== ===========================================
+
+The area bounds of release 2.1 hold (section Partition area), and the slack
+floor of +0.50 ns at 8.333 ns stays.
+
+The timer weighs an SRAM access by the ``when`` condition of the macro's
+clock power, with the probabilities of ``A_MEN``, ``A_WEN`` and ``A_REN``
+taken as independent. In this design a read or write enable implies
+``A_MEN``, so sign-off's figure credits each access with the select's duty
+(0.13 to 0.17) of its energy: 0.33 mW for release 2.1's grid reads, whose
+46,800 accesses of 91.8 pJ take 2.39 mW. ``make power-report`` prints both
+figures beside the accesses that the function needs.
+
+A power change names the line of that report which calls for it, keeps every
+port's cycle timing, the latency, full scan, every reset and the ordering
+rules of the interface, and is proved equal to release 2.1's RTL,
+sequentially where registers change, at a boundary that the proof names.
+Ports are compared in every cycle (``comb_*`` zero while not valid,
+``reg_rdata`` zero outside its read cycle). A value passed between units is
+compared only under its qualifier:
+
+======================================== ==========================================
+value                                    defined while
+======================================== ==========================================
+``tone_data`` and the tone's fields      ``tone_valid``
+``reg_addr``                             ``reg_sel``
+``reg_wdata``                            ``reg_sel`` and ``reg_write``
+grid write address and data              the grid write request
+grid read address                        the grid read request of its bank
+======================================== ==========================================
 
 Top placement
 -------------
