@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Workload power of one sign-off run by group and by unit, and the SRAM accesses.
-
-usage: report.py --signoff DIR --netlist NETLIST --liberty LIB
-                 [--partition-report REPORT_JSON]
-
-DIR is a sign-off folder (report.json, power/ and activity/); NETLIST is the
-final netlist that its power check read, and LIB the standard-cell Liberty.
-At the top, each partition counts with the figure of its own run, taken from
---partition-report where given and else from the note in report.json.
-"""
+"""usage: report.py --signoff DIR --netlist NETLIST --liberty LIB [--partition-report REPORT_JSON]"""
 
 import argparse
 import glob
