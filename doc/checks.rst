@@ -567,3 +567,65 @@ register's arrival window less each output's credit, as the integration
 notes derive in section Output slacks against sign-off. A hand-off slack
 more than a few picoseconds above sign-off's therefore points to a fault in
 the hand-off constraints.
+
+Workload power report
+=====================
+
+``make power-report POWER_CONFIG=<configuration>`` is a report, not a check
+with a bar. It reads a sign-off run's power folder (``POWER_SIGNOFF``,
+``build/signoff/<configuration>`` unless given), its activity and the level's
+final netlist, and prints the workload power by group (SRAM reads, writes and
+idle, the clock network up to the gates and after them, registers,
+combinational logic, leakage, and at the top the partitions) and by unit,
+with each unit's registers split by a free or gated clock. A gate counts in
+the unit of the registers that it feeds, and a clock buffer in the units of
+the sinks that it drives, in proportion. Each SRAM's power is recomputed from
+the activity and the macro's Liberty as the timer weighs it, and its reads
+and writes from the enable duties are printed beside the accesses that the
+function needs and the energy that they take at the Liberty's figures.
+
+It fails when the groups do not add up to sign-off's ``power_mw`` within
+0.1%, when an instance of the netlist has no line of power or the reverse, and
+when a file is missing or a line cannot be read. ``make power-report-bad``
+must see it fail on ``instances.tsv`` cut after 20,000 lines.
+
+Proofs of the power changes
+===========================
+
+``make prove-changes`` proves each of release 2.2's RTL changes equal to
+release 2.1's RTL, in every cycle at the outputs of a named boundary, and
+runs three bad cases that must differ. Release 2.1's RTL is this tree's with
+``tests/cases/power_proofs/release_2_1.patch`` taken back, and equals commit
+c9432bd's file by file where the checkout's history holds it (``make
+release-2-1-patch`` writes the patch from the history). Both sides are read
+from the RTL, each clock gate by its latch and each SRAM by the kit's
+behaviour: its output changes only on a read, a read of the address read
+last with no write to it since returns the word held, and the two sides read
+one word from one address in one cycle, while their writes are compared in
+every cycle. Every clock and latch is sampled on one global clock from a
+state of zeros, with the clock low at the start, and the miter is proved by
+register correspondence, induction and interpolation within
+``CHANGE_SECONDS`` (1,800 s). An undecided proof fails.
+
+======================= ================================================ ============================================
+target                  boundary                                         compared in every cycle
+======================= ================================================ ============================================
+``prove-registers``     the area registers with their clock gate         ``reg_rdata``, ``area_enable``,
+                                                                         ``area_id``, ``area_send``
+``prove-grid-read``     the grid and the equalizer with their gates,     the grid's read data, ``comb_valid``,
+                        grid writes kept off release 2.1's read          ``comb_sop``, ``comb_symbol``
+                        requests (the interface's ordering rule)
+``prove-equalizer``     the equalizer with its gates, the grid's read    ``comb_valid``, ``comb_sop``,
+                        data an input                                    ``comb_symbol``, ``comb_data``
+``prove-changes-bad``   each boundary above with a patch from            must differ: ``reg_rdata`` not cleared
+                        ``tests/cases/power_proofs``                     after a read, the first tone not read, the
+                                                                         output register's gate closed with the
+                                                                         scaling register
+======================= ================================================ ============================================
+
+The grid read proof leaves ``comb_data`` out, so that the multipliers drop
+from the miter, and the equalizer proof takes the read data as an input. The
+two make one proof of the grid and equalizer together, since the equalizer's
+inputs are the same on both sides whenever the grid's read data is. Scan is
+held off (``scan_en`` low), and the pilot unit, tone input and Gold generator,
+whose RTL is unchanged, are outside every boundary.
