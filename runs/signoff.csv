@@ -1,61 +1,61 @@
 name,figure,value
 area_est,bench_cycles,187538
 area_est,bench_tones_per_kcycle,4000
-area_est,cell_area_um2,422980
+area_est,cell_area_um2,423844
 area_est,core_area_um2,1.19413e+06
 area_est,die_area_um2,1.20858e+06
-area_est,excepted_endpoints,1232
+area_est,excepted_endpoints,1234
 area_est,exceptions,8
-area_est,hold_slack_ns,0.102521
+area_est,hold_slack_ns,0.09997
 area_est,max_delays_ns,9.6
 area_est,period_ns,9.6
-area_est,power_mw,6.27891
-area_est,setup_slack_ns,2.12071
-area_est,synth_cells,20361
-area_est,timed_endpoints,13923
-area_est,wire_length_um,1.001e+06
+area_est,power_mw,4.45936
+area_est,setup_slack_ns,2.02964
+area_est,synth_cells,20360
+area_est,timed_endpoints,13935
+area_est,wire_length_um,1.00563e+06
 area_est_120,bench_cycles,187538
 area_est_120,bench_tones_per_kcycle,4000
-area_est_120,cell_area_um2,422980
+area_est_120,cell_area_um2,423844
 area_est_120,core_area_um2,1.19413e+06
 area_est_120,die_area_um2,1.20858e+06
-area_est_120,excepted_endpoints,1232
+area_est_120,excepted_endpoints,1234
 area_est_120,exceptions,8
-area_est_120,hold_slack_ns,0.102521
+area_est_120,hold_slack_ns,0.09997
 area_est_120,max_delays_ns,8.333
 area_est_120,period_ns,8.333
-area_est_120,power_mw,7.23161
-area_est_120,setup_slack_ns,0.853714
-area_est_120,synth_cells,20361
-area_est_120,timed_endpoints,13923
-area_est_120,wire_length_um,1.001e+06
+area_est_120,power_mw,5.13565
+area_est_120,setup_slack_ns,0.762637
+area_est_120,synth_cells,20360
+area_est_120,timed_endpoints,13935
+area_est_120,wire_length_um,1.00563e+06
 chest,bench_cycles,187538
 chest,bench_tones_per_kcycle,4000
-chest,cell_area_um2,188828
+chest,cell_area_um2,183514
 chest,core_area_um2,6.77321e+06
 chest,die_area_um2,6.82159e+06
-chest,excepted_endpoints,488
+chest,excepted_endpoints,486
 chest,exceptions,22
-chest,hold_slack_ns,0.084422
+chest,hold_slack_ns,0.082411
 chest,max_delays_ns,9.6
 chest,period_ns,9.6
-chest,power_mw,36.4424
-chest,setup_slack_ns,1.88602
+chest,power_mw,28.7718
+chest,setup_slack_ns,1.82073
 chest,synth_cells,4951
-chest,timed_endpoints,9514
-chest,wire_length_um,2.19476e+06
+chest,timed_endpoints,9513
+chest,wire_length_um,2.13899e+06
 chest_120,bench_cycles,187538
 chest_120,bench_tones_per_kcycle,4000
-chest_120,cell_area_um2,188828
+chest_120,cell_area_um2,183514
 chest_120,core_area_um2,6.77321e+06
 chest_120,die_area_um2,6.82159e+06
-chest_120,excepted_endpoints,488
+chest_120,excepted_endpoints,486
 chest_120,exceptions,22
-chest_120,hold_slack_ns,0.084422
+chest_120,hold_slack_ns,0.082411
 chest_120,max_delays_ns,8.333
 chest_120,period_ns,8.333
-chest_120,power_mw,41.9344
-chest_120,setup_slack_ns,0.619018
+chest_120,power_mw,33.0987
+chest_120,setup_slack_ns,0.553726
 chest_120,synth_cells,4951
-chest_120,timed_endpoints,9514
-chest_120,wire_length_um,2.19476e+06
+chest_120,timed_endpoints,9513
+chest_120,wire_length_um,2.13899e+06
