@@ -74,6 +74,10 @@ release-12    area_est  final       +0.854  0     +0.103  n/a       0     422,98
 release-12    chest     final       +0.619  0     +0.084  2,590     0     188,828   release_2_1.rst
 abstract-1    chest     final       +0.619  0     +0.084  2,590     0     188,828   hold_trace_2_1.rst
 margin-1      chest     final       +0.543  0     +0.079  2,514     0     186,530   hold_trace_2_1.rst
+power-1       area_est  final       +0.763  0     +0.100  n/a       0     423,844   release_2_2.rst
+dev-08a73c4   chest     final       +0.554  0     +0.082  3,106     0     183,514   release_2_2.rst
+release-13    area_est  final       +0.763  0     +0.100  n/a       0     423,844   release_2_2.rst
+release-13    chest     final       +0.554  0     +0.082  3,106     0     183,514   release_2_2.rst
 ============= ========= =========== ======= ===== ======= ========= ===== ========= ================
 
 Synthesis slack is the tool's own figure with ideal clocks and no repair;
@@ -99,8 +103,8 @@ overflow figure. ``release-6`` and ``release-7`` are release builds of release
 1.3. ``release-6`` failed at the hand-off of release 1.2's comparison views,
 and ``release-7`` is the release, with release 1.2's levels rebuilt in the
 same run. Sign-off figures are in ``signoff.csv``, which ``signoff run
---record`` writes (all four configurations' rows at commit c9432bd, on a
-development build of the layouts that ``release-12`` reproduces), and short excerpts of the reports in ``signoff_*.txt``.
+--record`` writes (all four configurations' rows of the development build of 08a73c4,
+whose layouts ``release-13`` reproduces), and short excerpts of the reports in ``signoff_*.txt``.
 
 ``g120-1`` and ``g120-8`` are the first and last tries of release 2.0 at
 8.333 ns, by the flow's own timing of the routed layout. ``corridor-c1`` and
@@ -132,3 +136,13 @@ areas on every layer, which equals ``release-12`` in DEF and netlist.
 ``margin-1`` is the top with the common hold margin of 0.1 ns, timed by
 sign-off with ``--only slack,clocks,electrical`` and checked with ``--only
 antenna,placement``; its overflow and DRC count are the router's own.
+
+``power-1`` is release 2.2's partition, laid out once from its RTL and
+judged by sign-off's power check alone before the development sign-off of
+commit 08a73c4 (``dev-08a73c4``), whose runs at all four configurations
+wrote ``signoff.csv`` for release 2.2 and whose partition is ``power-1``
+again. The commits from 08a73c4 to 889936a change the Makefile's proof
+targets, scripts, documents, the record and the pending list, and no input
+of a layout. ``release-13`` is the release build of release 2.2 (commit 889936a);
+its 104 MHz figures and the before-and-after tables are in
+``release_2_2.rst``.
