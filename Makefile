@@ -24,6 +24,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/changes.mk
 
 # synthesis reads the restricted views
 $(SYNTH_STAMPS)/$(SYNTH_AREA_EST_NAME).stamp $(SYNTH_STAMPS)/chest.stamp: $(KIT_VIEWS)
@@ -100,6 +101,7 @@ test: kit
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory cell-list
 	$(MAKE) --no-print-directory prove-changes
+	$(MAKE) --no-print-directory equivalence-changes
 
 # the partition's cell area by unit and kind, and what each stage of the
 # layout adds, from the synthesized and stage netlists of the build

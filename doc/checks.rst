@@ -629,3 +629,11 @@ two make one proof of the grid and equalizer together, since the equalizer's
 inputs are the same on both sides whenever the grid's read data is. Scan is
 held off (``scan_en`` low), and the pilot unit, tone input and Gold generator,
 whose RTL is unchanged, are outside every boundary.
+
+The change to the area registers is also proved by the equivalence checker
+from reset, against release 2.1's boundary (``make equivalence-changes``,
+with its bad case, in ``make test``; tools README, section Equivalence of
+release 2.2's changes). The checker compares the SRAMs at their pins, where
+reading each word once differs by design, and found no relation for the
+equalizer's boundary within its budget, so those two rest on the proofs
+above.
