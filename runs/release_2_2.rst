@@ -246,10 +246,91 @@ release 1.3's views, which release 2.1's equal.
 Release build
 =============
 
-See the table below and the README's. The before-and-after figures against
-release 2.1 (``release-12``), slack, skew and IR drop as in the README:
+``release-13`` is commit 889936a, built by ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone with an empty ``HOME`` and an
+empty build folder, in 49.9 minutes: the release build of release 2.2. All
+four configurations give SIGNOFF PASS with the release bars, ``record`` and
+the ``power_mw`` goals included, and every own check passes: the outline with
+the 500 um2 margin (54.64% and 52.20%), the spare reports (20 and 6 groups,
+none used), the corridor's use (69%, corridor Metal2 at the middle
+boundary), the SRAM leads after the tree and after routing, scan shift, hold
+buffers, floorplan, cell lists, the core reset tree, port clocks, flat timing
+at both grades, reset X on the final netlists, the hand-off views and their
+read-back with every bad case, and ``make compare-pins`` against release
+1.3's views, which release 2.1's equal (421 and 226 pins, outlines equal).
+Both DEFs equal those of the development build of 08a73c4 byte for byte,
+and every figure below is the same in both. The commits after 889936a change
+documents, report excerpts, pictures, the equivalence check of the area
+registers' change and the test target, and no input of a layout.
 
-.. figures of release-13 are entered when its run has ended
+The partition, against release 2.1 (``release-12``) at both periods; slack,
+skew and IR drop as in the README:
+
+============================== ========== ========== ========== ==========
+figure                         2.1, 9.6   2.1, 8.333 2.2, 9.6   2.2, 8.333
+============================== ========== ========== ========== ==========
+setup, functional, slow        +2.121     +0.854     +2.030     +0.763
+setup, functional, typical     +3.480     +2.213     +3.567     +2.300
+setup, functional, fast        +3.756     +2.489     +3.818     +2.551
+setup, shift, slow             +3.027     +1.760     +3.494     +2.227
+setup, shift, typical          +5.518     +4.251     +5.812     +4.545
+setup, shift, fast             +6.951     +5.684     +7.142     +5.875
+hold, functional, slow         +0.332     +0.332     +0.330     +0.330
+hold, functional, typical      +0.194     +0.194     +0.189     +0.189
+hold, functional, fast         +0.103     +0.103     +0.100     +0.100
+hold, shift, slow              +0.332     +0.332     +0.330     +0.330
+hold, shift, typical           +0.193     +0.193     +0.189     +0.189
+hold, shift, fast              +0.103     +0.103     +0.100     +0.100
+clock skew                     0.046      0.046      0.068      0.068
+port register skew             0.022      0.022      0.037      0.037
+static IR drop (%)             0.028      0.032      0.020      0.023
+power, workload (mW)           6.279      7.232      4.459      5.136
+synthesized cell area (um2)    352,072    352,072    352,230    352,230
+placed cell area (um2)         422,980    422,980    423,844    423,844
+starting utilization (%)       54.62      54.62      54.64      54.64
+placed cells                   23,367     23,367     23,452     23,452
+clock gates                    3          3          6          6
+hold buffers (% of cell area)  0.14       0.14       0.20       0.20
+============================== ========== ========== ========== ==========
+
+The top, against release 2.1 at both periods:
+
+============================== ========== ========== ========== ==========
+figure                         2.1, 9.6   2.1, 8.333 2.2, 9.6   2.2, 8.333
+============================== ========== ========== ========== ==========
+setup, functional, slow        +1.886     +0.619     +1.821     +0.554
+setup, functional, typical     +3.551     +2.362     +3.449     +2.389
+setup, functional, fast        +3.889     +2.622     +3.893     +2.626
+setup, shift, slow             +2.524     +1.257     +2.277     +1.010
+setup, shift, typical          +5.391     +4.124     +5.148     +3.881
+setup, shift, fast             +6.934     +5.667     +6.736     +5.469
+hold, functional, slow         +0.413     +0.413     +0.325     +0.325
+hold, functional, typical      +0.251     +0.251     +0.191     +0.191
+hold, functional, fast         +0.121     +0.121     +0.091     +0.091
+hold, shift, slow              +0.318     +0.318     +0.301     +0.301
+hold, shift, typical           +0.163     +0.163     +0.160     +0.160
+hold, shift, fast              +0.084     +0.084     +0.082     +0.082
+clock skew                     0.171      0.171      0.141      0.141
+port register skew             0.108      0.108      0.060      0.060
+static IR drop (%)             0.078      0.090      0.077      0.088
+power, workload (mW)           36.442     41.934     28.772     33.099
+cell area (um2)                188,828    188,828    183,514    183,514
+flat setup, slow               +1.886     +0.619     +1.820     +0.553
+flat hold, fast                +0.079     +0.079     +0.041     +0.041
+flat comb ports, setup         +2.880     +1.613     +2.977     +1.710
+hold buffers (% of cell area)  2.68       2.68       1.03       1.03
+starting utilization (%)       52.20      52.20      52.20      52.20
+placed cells                   10,555     10,555     10,061     10,061
+clock gates                    8          8          8          8
+corridor use, worst layer (%)  75         75         69         69
+============================== ========== ========== ========== ==========
+
+The top's hold slack is smaller with the lower margin, and stays positive at
+every corner and mode. The worst flat hold path is the top's own
+``fft_ready`` output register to its port (+0.041 ns), which the partitions
+do not touch. The worst shift-mode hold at the fast corner is the removal
+from ``presetn`` into the APB reset synchronizer, +0.082 ns; the removal
+from ``rst_n`` keeps +0.130 ns.
 
 What was run and what was not
 =============================
@@ -261,7 +342,9 @@ that layout at both grades, the development sign-off of all four
 configurations with ``--record`` (46 minutes, every project check passing,
 the hand-off written and read back), ``make prove-changes`` and its bad
 cases, ``make unit-slack`` and ``make area-report`` on the development
-build, and the release build.
+build, the release build, the stricter antenna deck on ``release-13``'s top
+GDS (section Hand-off), and ``make test`` through ``.ci/run`` on a clean
+clone (section Hand-off).
 
 Not run: a watcher for the three new gates, since the watchers stand in the
 locked bench (the proofs cover the gates' windows instead); the stricter
