@@ -341,12 +341,21 @@ the partition's layout (one layout, 54 s), sign-off's power check alone on
 that layout at both grades, the development sign-off of all four
 configurations with ``--record`` (46 minutes, every project check passing,
 the hand-off written and read back), ``make prove-changes`` and its bad
-cases, ``make unit-slack`` and ``make area-report`` on the development
-build, the release build, the stricter antenna deck on ``release-13``'s top
-GDS (section Hand-off), and ``make test`` through ``.ci/run`` on a clean
-clone (section Hand-off).
+cases, the equivalence check of the area registers' change and the two
+boundaries that the checker could not take (tools README), ``make
+unit-slack`` and ``make area-report`` on the development build, and the
+release build.
+
+After the release build: the stricter copy of the kit's antenna deck (the
+specification's closing notes on antennas) on ``release-13``'s top GDS with
+the partitions merged in, no marker, in 641 s; ``make test`` through
+``.ci/run`` on a clean clone of commit 37304d5 with an empty ``HOME``,
+passed in 1,084 s, with the proofs and the equivalence check of the changes
+and their bad cases; ``make prove-mutants`` (mutant 97 equivalent in 13 s,
+the visible change different in 86 s, 120 s in all) and ``make model`` (4 of
+4, 44 s) on the development tree.
 
 Not run: a watcher for the three new gates, since the watchers stand in the
-locked bench (the proofs cover the gates' windows instead); the stricter
-antenna deck and the kit's density check; ``make prove-mutants`` and ``make
-model``; gate-level runs of the cases outside sign-off.
+locked bench (the proofs cover the gates' windows instead); the kit's
+density check; ``make compare-slacks``; gate-level runs of the cases outside
+sign-off; any change to the top's RTL.
