@@ -27,7 +27,7 @@ include tools/handoff.mk
 include tools/changes.mk
 
 # synthesis reads the restricted views
-$(SYNTH_STAMPS)/$(SYNTH_AREA_EST_NAME).stamp $(SYNTH_STAMPS)/chest.stamp: $(KIT_VIEWS)
+$(SYNTH_STAMPS)/$(SYNTH_AREA_EST_NAME).stamp $(SYNTH_STAMPS)/chest.stamp $(SYNTH_STAMPS)/chest2a.stamp: $(KIT_VIEWS)
 
 model:
 	model/murphi/run.sh
