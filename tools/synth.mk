@@ -11,6 +11,10 @@ SYNTH_LIBERTY := $(SYNTH_KIT)/sg13g2_stdcell_slow_1p08V_125C.lib \
 SYNTH_LEF := $(SYNTH_PDK_VIEWS)/sg13g2_stdcell/lef/sg13g2_tech.lef \
   $(SYNTH_KIT)/sg13g2_stdcell.lef \
   $(SYNTH_PDK_VIEWS)/sg13g2_sram/lef/$(SYNTH_SRAM).lef
+# the derivative's symbol buffer
+SYNTH_SRAM_2048 := RM_IHPSG13_1P_2048x64_c2_bm_bist
+SYNTH_CHEST2A_LIBERTY := $(SYNTH_LIBERTY) $(SYNTH_PDK_VIEWS)/sg13g2_sram/lib/$(SYNTH_SRAM_2048)_slow_1p08V_125C.lib
+SYNTH_CHEST2A_LEF := $(SYNTH_LEF) $(SYNTH_PDK_VIEWS)/sg13g2_sram/lef/$(SYNTH_SRAM_2048).lef
 
 # The constraints source the sign-off helper from its own folder.
 SYNTH_SDC_DIR := /opt/signoff
@@ -20,6 +24,7 @@ synth_sources = $(sort $(wildcard $(1)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $
 SYNTH_COMMON_SOURCES := $(call synth_sources,rtl/common)
 SYNTH_AREA_EST_SOURCES := $(SYNTH_COMMON_SOURCES) $(call synth_sources,rtl/area_est)
 SYNTH_CHEST_SOURCES := $(SYNTH_COMMON_SOURCES) $(call synth_sources,rtl/chest) rtl/area_est/area_est.sv
+SYNTH_CHEST2A_SOURCES := $(SYNTH_COMMON_SOURCES) $(call synth_sources,rtl/chest) $(call synth_sources,rtl/chest2a) rtl/area_est/area_est.sv
 
 # EST_BITS overrides the RTL default of area_est. Such a study never replaces
 # the partition's netlist, so its results go to a scratch folder.
@@ -28,6 +33,7 @@ SYNTH_AREA_EST_NAME := area_est$(if $(EST_BITS),_est_bits_$(EST_BITS))
 SYNTH_AREA_EST_DIR := $(if $(EST_BITS),$(SYNTH_WORK)/$(SYNTH_AREA_EST_NAME),build/area_est/synth)
 SYNTH_AREA_EST_PARAMETERS := $(if $(EST_BITS),EST_BITS=$(EST_BITS))
 SYNTH_CHEST_DIR := build/chest/synth
+SYNTH_CHEST2A_DIR := build/chest2a/synth
 
 # netlist that equivalence-area_est proves against the RTL
 EQUIVALENCE_AREA_EST_NETLIST ?= $(SYNTH_AREA_EST_DIR)/synth.v
@@ -42,11 +48,12 @@ synth_comma := ,
 synth_space := $(subst ,, )
 EQCHECK_LIBERTY = $(subst $(synth_space),$(synth_comma) ,$(foreach library,$(SYNTH_LIBERTY),'$(realpath $(library))'))
 
-.PHONY: synth-area_est synth-chest equivalence-area_est equivalence-chest FORCE
+.PHONY: synth-area_est synth-chest synth-chest2a equivalence-area_est equivalence-chest FORCE
 FORCE:
 
 synth-area_est: $(SYNTH_AREA_EST_DIR)/synth.v
 synth-chest: $(SYNTH_CHEST_DIR)/synth.v
+synth-chest2a: $(SYNTH_CHEST2A_DIR)/synth.v
 equivalence-area_est: $(EQCHECK_AREA_EST_WORK)/passed
 equivalence-chest: $(EQCHECK_CHEST_WORK)/passed
 
@@ -61,6 +68,7 @@ SYNTH_GRADE := 104
 # medium, so that its netlist stays release 2.0's.
 SYNTH_AREA_EST_EFFORT ?= max
 SYNTH_CHEST_EFFORT := medium
+SYNTH_CHEST2A_EFFORT := medium
 
 # content stamps
 # The settings file holds what is not in a file (tool versions and make
@@ -81,6 +89,12 @@ $(SYNTH_STAMPS)/chest.stamp: FORCE
 	  tools/synth.tcl tools/synth.mk scripts/cell_count.tcl constraints/chest.sdc constraints/grade.tcl \
 	  $(SYNTH_CHEST_SOURCES) $(SYNTH_LIBERTY) $(SYNTH_LEF)
 
+$(SYNTH_STAMPS)/chest2a.stamp: FORCE
+	@$(call synth_settings,"threads $(SYNTH_THREADS)" "grade $(SYNTH_GRADE)" "effort $(SYNTH_CHEST2A_EFFORT)",chest2a,gatesyn)
+	@scripts/content_stamp.sh $@ $(SYNTH_STAMPS)/chest2a.settings \
+	  tools/synth.tcl tools/synth.mk scripts/cell_count.tcl constraints/chest2a.sdc constraints/grade.tcl \
+	  $(SYNTH_CHEST2A_SOURCES) $(SYNTH_CHEST2A_LIBERTY) $(SYNTH_CHEST2A_LEF)
+
 $(SYNTH_STAMPS)/eqcheck_$(SYNTH_AREA_EST_NAME).stamp: FORCE $(SYNTH_AREA_EST_DIR)/synth.v $(EQUIVALENCE_AREA_EST_NETLIST)
 	@$(call synth_settings,"parameters $(SYNTH_AREA_EST_PARAMETERS)" "threads $(SYNTH_THREADS)",eqcheck_$(SYNTH_AREA_EST_NAME),gatesyn eqcheck)
 	@scripts/content_stamp.sh $@ $(SYNTH_STAMPS)/eqcheck_$(SYNTH_AREA_EST_NAME).settings \
@@ -100,14 +114,15 @@ synth_lock = mkdir -p $(SYNTH_WORK)/locks && exec 9> $(SYNTH_WORK)/locks/$(subst
 
 # synthesis
 # run: gatesyn with tools/synth.tcl, then the cell count
-# $(1) top, $(2) output folder, $(3) parameters, $(4) black boxes, $(5) sources, $(6) constraints, $(7) effort
+# $(1) top, $(2) output folder, $(3) parameters, $(4) black boxes, $(5) sources, $(6) constraints, $(7) effort,
+# $(8) libraries and $(9) LEF files where not the common ones
 synth_run = $(call synth_lock,$(2)) && rm -rf $(2)/stages $(2)/synth.v && mkdir -p $(2) && start=$$(date +%s) && \
   if ! GRADE=$(SYNTH_GRADE) gatesyn tools/synth.tcl out $(2) threads $(SYNTH_THREADS) effort $(7) top $(1) parameters "$(3)" \
-    blackboxes "$(4)" liberty "$(SYNTH_LIBERTY)" lef "$(SYNTH_LEF)" sources "$(5)" \
+    blackboxes "$(4)" liberty "$(or $(8),$(SYNTH_LIBERTY))" lef "$(or $(9),$(SYNTH_LEF))" sources "$(5)" \
     sdc $(6) sdc_dir $(SYNTH_SDC_DIR) 2> $(2)/synth.log; then \
     tail -n 20 $(2)/synth.log; echo "synthesis of $(1) failed, see $(2)/synth.log"; exit 1; fi && \
   echo "$$(( $$(date +%s) - start )) s" > $(2)/run_time.txt && \
-  tclsh scripts/cell_count.tcl $(foreach library,$(SYNTH_LIBERTY),-liberty $(library)) \
+  tclsh scripts/cell_count.tcl $(foreach library,$(or $(8),$(SYNTH_LIBERTY)),-liberty $(library)) \
     $(foreach module,$(4),-blackbox $(module)) -top $(1) -o $(2)/cell_count.txt $(2)/synth.v && \
   grep -h 'FLOW-040' $(2)/synth.log && cat $(2)/cell_count.txt
 
@@ -117,6 +132,9 @@ $(SYNTH_AREA_EST_DIR)/synth.v: $(SYNTH_STAMPS)/$(SYNTH_AREA_EST_NAME).stamp
 # The partition is hardened, so the top instantiates it as a black box.
 $(SYNTH_CHEST_DIR)/synth.v: $(SYNTH_STAMPS)/chest.stamp
 	@$(call synth_run,chest,$(SYNTH_CHEST_DIR),,area_est,$(SYNTH_CHEST_SOURCES),constraints/chest.sdc,$(SYNTH_CHEST_EFFORT))
+
+$(SYNTH_CHEST2A_DIR)/synth.v: $(SYNTH_STAMPS)/chest2a.stamp
+	@$(call synth_run,chest2a,$(SYNTH_CHEST2A_DIR),,area_est,$(SYNTH_CHEST2A_SOURCES),constraints/chest2a.sdc,$(SYNTH_CHEST2A_EFFORT),$(SYNTH_CHEST2A_LIBERTY),$(SYNTH_CHEST2A_LEF))
 
 # equivalence
 # eqcheck refuses paths through the build link and inputs in its own folder,
