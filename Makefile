@@ -90,6 +90,7 @@ early-chest early-chest_120: early-%: synth-chest abstract-area_est
 test: kit
 	$(MAKE) --no-print-directory function-area_est
 	$(MAKE) --no-print-directory function-chest
+	$(MAKE) --no-print-directory compare-netlist-chest compare-netlist-chest-bad
 	$(MAKE) --no-print-directory cases-bad
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory bench-watch
@@ -151,7 +152,7 @@ signoff: kit
 	$(MAKE) -k --no-print-directory usage-chest reset-chest sram-lead-cts || status=1; \
 	$(call signoff_grades,chest chest_120); \
 	$(MAKE) -k --no-print-directory cell-list checks spares check-flat_timing check-port_clocks check-area_est check-chest \
-	  check-floorplan-bad-chest sram-lead sram-lead-bad || status=1; \
+	  check-floorplan-bad-chest sram-lead sram-lead-bad compare-netlist-chest compare-netlist-chest-bad || status=1; \
 	$(MAKE) --no-print-directory check-flat_timing GRADE=104 CHECKS_DIR=build/checks/grade_104 || status=1; \
 	$(MAKE) --no-print-directory check-reset_x \
 	  RESET_X_NETLIST="build/chest/final/chest.v build/area_est/final/area_est.v" || status=1; \
@@ -246,3 +247,33 @@ power-report-bad: kit
 	@sed -f tests/cases/power_report/truncated.sed $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_DIR)/bad/power/instances.tsv
 	@$(call checks_must_fail,$(POWER_DIR)/bad.log,instances.tsv and .* differ: [0-9]* instances missing,\
 	  $(call power_report,$(POWER_DIR)/bad))
+
+# chest's synthesized netlist against release 2.2's, cell for cell with
+# instance and net names; release 2.2's is built from its release commit by
+# its own scripts, in a folder of its own
+RELEASE_2_2 := 889936a
+RELEASE_2_2_DIR := build/release_2_2
+NETLIST_COMPARE_DIR := build/checks/compare_netlist
+.PHONY: compare-netlist-chest compare-netlist-chest-bad
+$(RELEASE_2_2_DIR)/stamp:
+	rm -rf $(RELEASE_2_2_DIR) && mkdir -p $(RELEASE_2_2_DIR)/source
+	git archive $(RELEASE_2_2) | tar -x -C $(RELEASE_2_2_DIR)/source
+	$(MAKE) --no-print-directory -C $(RELEASE_2_2_DIR)/source synth-chest > $(RELEASE_2_2_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(RELEASE_2_2_DIR)/synth.log; exit 1; }
+	git rev-parse $(RELEASE_2_2) > $@
+
+compare-netlist-chest: $(RELEASE_2_2_DIR)/stamp synth-chest
+	@mkdir -p $(NETLIST_COMPARE_DIR)
+	$(PYTHON_EXE) scripts/checks/compare_netlists.py $(RELEASE_2_2_DIR)/source/build/chest/synth/synth.v \
+	  build/chest/synth/synth.v | tee $(NETLIST_COMPARE_DIR)/chest.rpt
+
+# a renamed bank and one moved reset pin must each fail
+compare-netlist-chest-bad: $(RELEASE_2_2_DIR)/stamp
+	@mkdir -p $(NETLIST_COMPARE_DIR)
+	@for case in renamed_bank moved_pin; do \
+	  sed -f tests/cases/compare_netlist/$$case.sed $(RELEASE_2_2_DIR)/source/build/chest/synth/synth.v \
+	    > $(NETLIST_COMPARE_DIR)/$$case.v || exit 1; \
+	  $(call checks_must_fail,$(NETLIST_COMPARE_DIR)/$$case.log,compare_netlists: FAILED,\
+	    $(PYTHON_EXE) scripts/checks/compare_netlists.py $(RELEASE_2_2_DIR)/source/build/chest/synth/synth.v \
+	    $(NETLIST_COMPARE_DIR)/$$case.v); \
+	done

@@ -1,0 +1,1 @@
+0,/\.RESET_B(rst_n)/s/\.RESET_B(rst_n)/.RESET_B(presetn)/
