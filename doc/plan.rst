@@ -16,6 +16,8 @@ four 1024x64 SRAMs, the replay crossbar, the APB bridge with the global
 registers, and the reset and test logic. The hardened partition ``area_est`` is
 placed four times (``u_area0`` to ``u_area3``). Each copy holds the pilot unit,
 a channel grid of two 1024x64 SRAMs, the equalizer and the area registers.
+Release 3.0 adds a second product from the same sources, the two-area top
+level ``chest2a`` (section Two-area derivative).
 
 The ports and registers are listed in the interface description (Hyrax-CHEST
 interface, all sections). This document gives the behaviour, the arithmetic,
@@ -443,7 +445,9 @@ The lead of a SRAM is the mean early clock arrival at the registers wired to
 its pins less the late clock arrival at its ``A_CLK``, both at the slow
 corner, so it is the time that the read path gains after the derates. Every
 SRAM, the four banks at the top and the two grid banks of each partition (12
-in all), must have a lead of 0.75 to 1.25 ns at the slow corner.
+in all), must have a lead of 0.75 to 1.25 ns at the slow corner. The
+2048x64 banks of ``chest2a`` have a window of their own (section Bank read
+and clock lead).
 
 The read needs a lead of at least 0.4 ns at 120 MHz (section Timing budgets).
 The lower end of the window is set by input hold instead. The SRAM's inputs
@@ -1221,3 +1225,320 @@ place, the new registers hang on the existing clock tree, and the changed nets
 are routed again. The partition's outline, pins and pin order stay those of
 release 1.0. The top's own layout stays as released: it takes the new
 partition's GDS, netlist and abstract, and is timed and merged again.
+
+Two-area derivative
+===================
+
+Release 3.0 adds a second product for receivers that monitor at most two
+MBSFN areas. Its top level ``chest2a`` holds two copies of release 2.2's
+partition, ``u_area0`` in the south and ``u_area1`` in the north, both R0, a
+symbol buffer of two 2048x64 SRAMs, and the intake, crossbar, APB bridge,
+global registers and reset and test logic of ``chest``. The partition is
+placed as it was signed off in release 2.2, with the same build, views and
+GDS. The derivative is offered at 104 MHz only, and ``chest`` and
+``area_est`` are not changed by it.
+
+The requirements describe the four-area product alone, so the derivative is
+the project's own decision. A receiver that monitors two areas needs half the
+partitions and half the read ports of the symbol buffer. The partition's
+abstract and timing views were written so that it can be placed as a hard
+block, and one 2048x64 SRAM (491,634 um2) takes less area than the two
+1024x64 SRAMs that hold the same words (527,892 um2). The targets of the
+requirements bind ``chest`` and ``area_est`` alone. ``chest2a`` is judged
+against limits of its own, which are those of ``chest`` at 104 MHz wherever
+they apply (section Targets of the derivative), and no aspect ratio is
+required of it.
+
+Function
+--------
+
+Areas 0 and 1 behave as in ``chest``. For the same west traffic, APB accesses
+and area registers, ``comb0_*`` and ``comb1_*`` carry the same values in the
+same cycles as ``chest``'s, and every register reads as in ``chest`` but
+``ID`` and the blocks of areas 2 and 3. The subframe and symbol rules, the
+intake rules, the replay schedule, the flags and counters, the area
+configuration and every rule of the interface where requests meet stay as
+given in the sections above.
+
+Ports
+-----
+
+========== ===== ============================================================
+edge       pins  ports
+========== ===== ============================================================
+west       92    ``clk``, ``rst_n``, the FFT link (76), ``scan_en``,
+                 ``test_mode`` and ``scan_in[11:0]``
+east       120   ``comb0_valid``, ``comb0_sop``, ``comb0_symbol[3:0]``,
+                 ``comb0_data[47:0]``, the same four of ``comb1_``, and
+                 ``scan_out[11:0]``
+north      83    ``pclk``, ``presetn`` and the APB port
+========== ===== ============================================================
+
+The west and north ports, and each of the two combined ports, are those of
+``chest`` with the same timing and meaning (Hyrax-CHEST interface, section
+Top level ``chest2a``).
+
+Registers
+---------
+
+The register map is ``chest``'s. Area ``a`` occupies 0x100 bytes from
+``0x100 (a + 1)`` for areas 0 and 1. The blocks of areas 2 and 3 (0x300 to
+0x4FF) hold no register. They read zero and ignore writes, as every address
+without a register does, and an access there ends without ``apb_pslverr``.
+``ID`` reads 0x4348_2001.
+
+Symbol buffer and crossbar
+--------------------------
+
+Tone ``k`` of buffer slot ``s`` is held in bank ``k mod 2`` at address
+``600 s + floor(k / 2)``, so the three slots take 1,800 of the 2,048 words of
+each bank. During a replay area ``a`` reads its global tone ``g = t - a``
+from bank ``g mod 2`` at address ``floor(g / 2)``. At replay cycle ``t`` the
+two areas read tones ``t`` and ``t - 1``, which lie in different banks, and
+an intake write never meets a replay read, as in ``chest``.
+
+The crossbar is ``chest``'s for two areas and two banks. A data register at
+each bank's pins takes the word read, and each partition's entry register at
+its west edge takes, through a 3-to-1 select, the word of either bank or the
+live pilot stream of the intake bus.
+
+Replays
+-------
+
+The replay controller counts a replay's cycles from its first marker. A
+replay of ``n`` symbols issues area 0's reads at counts 6 to
+``1200 n + 5`` and area ``a``'s ``a`` counts after them. It ends at count
+``1200 n + 9`` (3,609 or 1,209), three counts after area 0's last read,
+whatever the number of areas. In ``chest`` area 3's last read comes one
+count before that end. Derived from two areas the trail would be one count,
+and the replay would end two counts earlier.
+
+``chest2a`` keeps the trail of three counts. A burst that starts in the last
+two counts of ``chest``'s window, as one can after an FFT restart, abandons ``chest``'s replay, so the last tones of areas 0 and 1 are not sent
+and flag ``abandon`` is set. With the shorter trail ``chest2a`` would send
+those tones and count a completed replay. With the trail kept, a burst
+abandons a replay of ``chest2a`` in exactly the cycles in which it abandons
+one of ``chest``, and the ports, ``STATUS`` and ``REPLAYS`` agree.
+
+Latency and throughput
+----------------------
+
+The pipeline is ``chest``'s (section Pipeline and latency). The latency from
+a bank read to the combined tone at the east port is 8 cycles for both
+areas, and the first combined tone of area ``a`` leaves in cycle
+``B + 35 + a``. While a replay runs each area sends one combined tone a
+cycle, so ``FIGURE tones_per_kcycle`` of the workload run, summed over the
+two areas, is at least 2,000.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop, and the rules of section Test apply.
+Each partition keeps its four chains, and the top has three chains on
+``clk`` and one on ``pclk``, twelve in all. Chain ``4a + k`` is chain ``k``
+of ``u_area<a>`` (chains 0 to 7), chains 8 to 10 are the top's ``clk``
+chains and chain 11 its ``pclk`` chain. ``scan_in`` enters the west edge and
+``scan_out`` leaves the east edge, with the same index for each chain.
+
+Bank read and clock lead
+------------------------
+
+The 2048x64 reads about 1.7 ns later than the 1024x64. Its Liberty views
+give, at ``A_CLK``'s rising edge:
+
+==================================================== ==================
+figure, ns                                           2048x64
+==================================================== ==================
+clock-to-output, slow corner, whole table            8.88 to 9.29
+the same at clock slews up to 0.35 ns and loads up   8.88 to 9.13
+to 0.01 pF
+the same with the 5% late derate                     9.33 to 9.58
+clock-to-output, fast corner, whole table            3.29 to 3.45
+setup at the slow corner, ``A_MEN`` and ``A_WEN``    up to 0.97
+hold at the slow corner, clock slews up to 0.35 ns   up to 1.16
+(``A_ADDR``, ``A_DIN``, ``A_BM``)
+hold at the fast corner, ``A_DIN`` and ``A_BM``      up to 0.48
+==================================================== ==================
+
+The input tables are the 1024x64's to within 0.02 ns. The bank's data
+register is a ``sg13g2_sdfrbpq_1``, whose setup at the slow corner is 0.34
+to 0.36 ns for the 0.07 ns slew of ``A_DOUT`` at that load. With the lead as
+defined in section SRAM clock lead, the read needs a lead of at least the
+derated clock-to-output, plus the setup and the 0.3 ns uncertainty, less
+the period:
+
+================================== ===================================== ========
+clock slew at ``A_CLK``            arithmetic                            lead, ns
+================================== ===================================== ========
+0.11 ns                            9.50 + 0.36 + 0.3 - 9.6               0.56
+0.35 ns                            9.58 + 0.36 + 0.3 - 9.6               0.64
+0.35 ns, at 8.333 ns               9.58 + 0.36 + 0.3 - 8.333             1.91
+================================== ===================================== ========
+
+The 2048x64's window is 1.0 to 1.5 ns at the slow corner after the derates,
+and each bank's early branch is tuned to 1.25 ns within 0.05 ns. At the lower
+end the read keeps 0.36 to 0.44 ns. That margin covers the registers that
+are clocked before the mean, the wire from ``A_DOUT`` and the 0.03 to
+0.15 ns by which the tuning estimate reads above the timer. The upper end is
+set by the inputs. At a lead of 1.5 ns the driving register and its wire keep
+9.6 - 1.5 - 0.97 - 0.3 = 6.83 ns, more than the 1.25 ns end of the 1024x64's
+window leaves at 8.333 ns (5.93 ns), and enough for the intake bus and the
+read addresses that run to the far bank. Input hold gains from the lead. At
+1.0 ns the hold of up to 1.16 ns and the 0.05 ns uncertainty leave 0.21 ns
+of minimum path, which a driving register's own clock-to-output (about
+0.27 ns at the slow corner) covers. The fast corner is held by the hold
+slack into every SRAM input, as for every SRAM. The data register's hold at
+the fast corner is covered by the bank's clock-to-output of at least
+3.29 ns, far above any lead.
+
+The SRAM lead check takes the window of each SRAM's kind: 0.75 to 1.25 ns for
+the 1024x64 (``chest``'s banks and every grid bank) and 1.0 to 1.5 ns for
+the 2048x64. It expects two SRAMs at the top of ``chest2a``. The lead that a
+120 MHz grade would need, 1.91 ns, is not offered in this release.
+
+Outline
+-------
+
+The outline is derived as ``chest``'s, from the partition's outline, the
+2048x64's size (784.48 by 626.70 um), the top's synthesized cells at 52%,
+and the nets that cross between the two partition rows. It is the smallest
+rectangle that holds the bank column, the strip, the corridor, the
+partition column with its channel and the pin edges, with the top at 52%
+within one point. ``<outline script>`` derives every size below. Sizes in
+angle brackets are fixed by the first layout.
+
+============================ =================================================
+region                        size
+============================ =================================================
+west bank column              626.70 um wide and a 15 um halo (banks rotated
+                              R90, pins east), bank ``b`` beside partition row
+                              ``b``, the gap between the banks blocked
+west cell strip               ``<strip width>`` (x ``<strip west>`` to
+                              ``<strip east>``)
+routing corridor              ``<corridor width>`` (x ``<corridor west>`` to
+                              ``<corridor east>``), no cells and no rows
+partition column              1,508.16 um wide, two rows of 801.36 um with
+                              one 30 um plain channel
+east strip                    ``<east strip width>``, one buffer for each
+                              east port
+die                           ``<die width>`` by ``<die height>`` um,
+                              ``<die area>`` mm2
+============================ =================================================
+
+The column is 2 x 801.36 + 30 = 1,632.72 um. It sets the core height in whole
+rows of 3.78 um (``<core rows>`` rows, ``<core height>`` um), and with the
+core margins the die height. The strip is the only area open to the top's
+cells, as in ``chest``. The first synthesis of ``chest2a`` gives 2,828 cells
+and 75,753 um2 of the top's own, and with the spare groups (section Spare
+cells of the derivative) the strip is ``<strip width>`` wide at 52%.
+
+The one row boundary lies in the middle of the channel. The nets that cross
+it are estimated from ``chest``'s measured classes:
+
+=============================================== =========
+class                                           nets
+=============================================== =========
+bank data to the other row's entry register     128
+register bus and returned data                  71
+intake bus                                      65
+tone and replay control                         30
+bank control                                    15
+scan, clock, reset and test                     35
+=============================================== =========
+
+The corridor is sized for about 345 nets on Metal2 and Metal4 alone, at no
+more than 80% of their tracks there (about 432 tracks). The partitions block
+every layer up to TopMetal1 and the banks Metal1 to Metal4, so the nets have
+Metal2 and Metal4 in the corridor, in the banks' halo and over half of the
+strip, where the via stacks under the grid's TopMetal1 straps take 8 of the
+52 lower tracks in each 25 um. TopMetal1 over the banks is not counted,
+since ``chest``'s route put only 21 of its 612 crossing nets on it (section
+Corridor layers). That gives ``<tracks>`` tracks and a corridor of
+``<corridor width>``, and the bank column, strip, corridor, partition
+column, east strip and margins give the die width.
+
+The west pins, the intake and the replay control lie inside partition row
+``<row of the west pins>``, clear of the 40 um band at the boundary that no
+top cell enters (section Rows by the data flow). In ``chest``'s first layout
+the intake lay at the middle boundary, where 658 nets crossed and the global
+route overflowed on 8,554 edges (run record Outline, try 1). The east pins of
+``comb<a>_*`` and the scan outputs of ``u_area<a>`` lie beside row ``a``, and
+the APB pins on the north edge between the bank column and the corridor's
+east side, as in ``chest``. The die area, ``<die-area goal>`` um2 at most,
+is a goal of ``chest2a``'s sign-off configuration from the first layout on.
+
+Spare cells of the derivative
+-----------------------------
+
+The top holds about 1% of its placed cells as spares, counted in flip-flops
+and gates. About 7,300 placed cells are expected, so the top has six groups
+of section Spare cells (6 flip-flops and 66 gates, 102 cells with their
+ties, 1,350 um2). They are placed before the first global placement beside
+the intake, the replay control, the crossbar outputs of each area and the
+APB bridge, with their centres taken from the first placement. Starting
+utilization is counted with them.
+
+Targets of the derivative
+-------------------------
+
+The limits of ``chest2a`` are ``chest``'s at 104 MHz wherever they apply.
+Sign-off measures the rows down to the die area, and the project's own
+checks measure the rest.
+
+=============================== ============================================== ==============================
+target                          ``chest2a``                                    measured by
+=============================== ============================================== ==============================
+``clk``                         9.6 ns, setup uncertainty 0.3 ns, hold         sign-off, setup at the slow
+                                0.05 ns, 5% derates                            corner, hold at slow and fast
+``pclk``, scan shift            20 ns, and 40 ns on both clocks in shift       sign-off
+port budgets                    ``fft_*`` 3.8 ns in and on ``fft_ready``,      sign-off
+                                ``comb*`` 4.8 ns, ``apb_*`` 9 ns on ``pclk``
+crossings                       ``set_max_delay`` 9.6 ns, hold check removed   sign-off
+static IR drop                  1.5% per rail at the top                       sign-off
+layers                          signals up to TopMetal1, supply on TopMetal2   sign-off
+cells                           13,000, against which sign-off judges the      sign-off
+                                synthesized cells
+throughput                      at least 2,000 tones per 1,000 cycles          sign-off, from the bench
+die area                        ``<die-area goal>`` um2 at most                sign-off goal
+starting utilization            52% within one point, spares included          outline check
+channel between partitions      at most 30 um                                  outline check
+corridor use                    at most 80% of the tracks at the boundary, on  corridor use check on the
+                                every layer of the strip and the corridor and  top's global route
+                                on TopMetal1 over the banks
+bank clock lead                 1.0 to 1.5 ns at the slow corner, no           SRAM lead check after the tree
+                                negative slack at a bank, each data register   and after routing
+                                within about 100 um, alone on ``A_DOUT``
+read-to-port latency            8 cycles, equal for both areas (limit 10)      bench assertion
+hold buffers                    under 8% of cell area                          hold-buffer check
+cell list                       zero off-list instances                        cell-list report
+spare cells                     six groups, none partly connected, every       spare report
+                                spare fixed
+flat timing                     no negative slack across ``chest2a`` and its   flat timing check
+                                two partitions
+reset                           no control output unknown after reset          four-state reset simulation
+scan                            every chain of the twelve shifts its pattern   scan shift simulation
+core reset tree                 a root beside the test-mode multiplexer and    reset tree report
+                                one tap for each of the two partition rows
+port clocks                     clock arrivals at the port registers reported  port clock check
+hand-off                        every view written and read back               hand-off check
+=============================== ============================================== ==============================
+
+Shared sources
+--------------
+
+``chest2a`` is built from ``chest``'s sources. The top units ``crossbar``,
+``replay_control``, ``intake`` and ``register_bus`` take the number of areas
+(``AREAS``), the number of banks (``BANKS``) and the bank address width
+(``ADDRESS_BITS``) as parameters, and ``global_registers`` takes ``CHIP_ID``.
+Each default is ``chest``'s value (4, 4, 10 and 0x4348_0002), and
+``chest2a`` sets 2, 2, 11 and 0x4348_2001. The symbol buffer is not shared.
+``chest2a``'s is a unit of its own, ``symbol_buffer_2048``, behind the
+wrapper ``sram_2048x64``, so that ``chest``'s ``symbol_buffer`` keeps its four
+named banks.
+
+``make signoff`` rebuilds ``chest`` from the shared sources, so its
+synthesized netlist must stay release 2.2's byte for byte, and the release
+build compares the two (``make compare-netlist-chest``). If they differ,
+``chest`` is a changed product. Its top RTL is then proved equal to release
+2.2's with the partitions cut out, and it is laid out and signed off again at
+both grades, with its figures recorded against release 2.2's.
