@@ -23,7 +23,11 @@ bounds, a spare group's 225 um2 and the spare mix. R56 to R59 come from a
 review of release 2.2's workload power recovery, made on the requirements,
 the rest of the plan, the specification, the grid read logic, the bench's
 workload and the SRAM's views, which recomputed the SRAM energies, the
-workload's access counts and the saving of reading each grid word once.
+workload's access counts and the saving of reading each grid word once. R60
+to R63 come from a review of release 3.0's two-area derivative ``chest2a``,
+made on the requirements and the derivative's plan, with the specification,
+the top's RTL and flow settings, release 2.2's run record and the 2048x64's
+views for facts.
 
 .. list-table::
    :header-rows: 1
@@ -632,3 +636,66 @@ workload's access counts and the saving of reading each grid word once.
      - 6.146 mW, and 5.336 mW at 9.6 ns by the same rule.
      - The ``power_mw`` goals of ``signoff/area_est.toml`` and
        ``signoff/area_est_120.toml`` at sign-off.
+   * - R60
+     - The corridor was sized on capacity that ``chest``'s route never used.
+       Without a corridor the die is about 2,275 um wide, so a die of about
+       2,300 um left a corridor of about 25 um, which passed only with
+       TopMetal1 over the banks counted, where ``chest``'s route put 21 of
+       612 crossing nets. About 345 nets cross the one row boundary against
+       about 333 tracks of Metal2 and Metal4 there (104% against the 80%
+       bar). The intake and replay control at mid-height sat on that
+       boundary, as in ``chest``'s first layout (658 crossing nets, 8,554
+       overflowing edges).
+     - high
+     - The west pins, the intake and the replay control lie inside one
+       partition row, clear of the 40 um band at the boundary. The corridor
+       is sized on Metal2 and Metal4 alone at 80% of their tracks, about
+       45 um, for a die of about 2,320 by 1,640 um. The outline is derived
+       in the specification and is a die-area goal of ``chest2a`` from the
+       first layout on.
+     - The corridor use check and the global route's overflow on
+       ``chest2a``'s first placement, in its run record, and the outline
+       check (``make check-outline``).
+   * - R61
+     - A replay ends three cycles after area 0's last read (count 3,609 for
+       three symbols). Derived from two areas the trail is one cycle, so a
+       burst that starts in either of the last two cycles of ``chest``'s
+       window, as after an FFT restart, abandons ``chest``'s replay, drops
+       the last tones of areas 0 and 1 and sets flag ``abandon``, while
+       ``chest2a`` sends them and counts a completed replay.
+     - medium
+     - ``chest2a`` keeps the trail of three cycles, so a burst abandons its
+       replays in exactly the cycles in which it abandons ``chest``'s.
+     - Bench run ``abandon`` on ``chest`` and on ``chest2a``, whose case has
+       an ``fft_sop`` in each of the last two cycles of the window, for a
+       replay of three symbols and for one of one symbol.
+   * - R62
+     - Giving ``symbol_buffer``, ``crossbar``, ``replay_control``,
+       ``intake`` and ``register_bus`` the number of areas and the bank
+       geometry changes their sources, and ``make signoff`` rebuilds
+       ``chest`` from them. A proof of equal function does not give an equal
+       netlist, and a new placement must close again at 8.333 ns, where
+       release 2.2 has +0.554 ns of setup and +0.082 ns of hold, while the
+       records still describe release 2.2's layout.
+     - high
+     - ``chest``'s symbol buffer keeps its source, and ``chest2a`` has
+       ``symbol_buffer_2048`` of its own. The release build compares
+       ``chest``'s synthesized netlist with release 2.2's, cell for cell
+       with their names. If the two differ, ``chest`` is a changed product.
+       Its top RTL is then proved equal to release 2.2's with the partitions
+       cut out, and it is laid out and signed off again at both grades, with
+       its figures against release 2.2's.
+     - ``make compare-netlist-chest`` in the release build, or else the
+       proof and the sign-off of ``chest`` and ``chest_120``.
+   * - R63
+     - The requirements describe one four-area product with a 1:1.6
+       outline. A two-area product of about 1.41:1 at 104 MHz could be read
+       as a relaxed version of it.
+     - low
+     - The specification records the derivative as the project's own
+       decision with its reason, keeps every target of the requirements on
+       ``chest`` and ``area_est``, and judges ``chest2a`` against
+       ``chest``'s limits at 104 MHz wherever they apply.
+     - The specification's section Two-area derivative and the README,
+       which give the decision and the derivative's targets apart from the
+       product's.
