@@ -163,6 +163,32 @@ offset name       bits   access    function
 Reading AREA_ID, AREA_CTRL or SF_MASK returns the shadow value. STATE shows the
 active one.
 
+Top level ``chest2a``
+=====================
+
+``chest2a`` is the two-area derivative (Hyrax-CHEST specification, section
+Two-area derivative). Its ports, registers and sequences are ``chest``'s,
+with the differences below, and every outcome in the section Where requests
+meet holds for it too. For the same traffic and accesses, ``comb0_*`` and
+``comb1_*`` carry the same values in the same cycles as on ``chest``, and
+area 1 trails area 0 by one cycle.
+
+============================ ================================================
+item                         ``chest2a``
+============================ ================================================
+east edge                    ``comb0_*`` and ``comb1_*``, each as
+                             ``comb<a>_*`` of ``chest``
+``scan_in``, ``scan_out``    12 bits each: 0 to 7 the partitions (four each,
+                             area 0 first), 8 to 10 the top's ``clk``
+                             chains, 11 its ``pclk`` chain
+``ID``                       0x4348_2001
+area registers               area 0 at 0x100 and area 1 at 0x200, as in
+                             ``chest``
+0x300 to 0x4FF               no register: reads return zero, writes are
+                             ignored, and the access ends without
+                             ``apb_pslverr``
+============================ ================================================
+
 Partition ``area_est``
 ======================
 
