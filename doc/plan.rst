@@ -1450,8 +1450,8 @@ The corridor is sized for about 345 nets on Metal2 and Metal4 alone, at no
 more than 80% of their tracks there (about 432 tracks). The partitions block
 every layer up to TopMetal1 and the banks Metal1 to Metal4, so the nets have
 Metal2 and Metal4 in the corridor, in the banks' halo and over half of the
-strip, where the via stacks under the grid's TopMetal1 straps take 8 of the
-52 lower tracks in each 25 um. TopMetal1 over the banks is not counted,
+strip, less the tracks under the grid's TopMetal1 straps where there are rows
+(section Top level). TopMetal1 over the banks is not counted,
 since ``chest``'s route put only 21 of its 612 crossing nets on it (section
 Corridor layers). That gives ``<tracks>`` tracks and a corridor of
 ``<corridor width>``, and the bank column, strip, corridor, partition
