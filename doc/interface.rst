@@ -184,8 +184,8 @@ east edge                    ``comb0_*`` and ``comb1_*``, each as
 ``ID``                       0x4348_2001
 area registers               area 0 at 0x100 and area 1 at 0x200, as in
                              ``chest``
-0x300 to 0x4FF               no register: reads return zero, writes are
-                             ignored, and the access ends without
+0x300 to 0x4FF               hold no register. Reads return zero, writes
+                             are ignored, and the access ends without
                              ``apb_pslverr``
 ============================ ================================================
 
