@@ -647,15 +647,16 @@ views for facts.
        boundary, as in ``chest``'s first layout (658 crossing nets, 8,554
        overflowing edges).
      - high
-     - The west pins, the intake and the replay control lie inside one
-       partition row, clear of the 40 um band at the boundary. The corridor
-       is sized on Metal2 and Metal4 alone at 80% of their tracks, about
-       45 um, for a die of about 2,320 by 1,640 um. The outline is derived
-       in the specification and is a die-area goal of ``chest2a`` from the
-       first layout on.
-     - The corridor use check and the global route's overflow on
-       ``chest2a``'s first placement, in its run record, and the outline
-       check (``make check-outline``).
+     - The west pins, the intake and the replay control lie inside
+       partition row 1, clear of the 40 um band at the boundary. The
+       corridor is sized on Metal2 and Metal4 alone at 80% of their tracks,
+       52.56 um, for a die of 2,317.92 by 1,640.52 um. The outline is
+       derived in the specification and is a die-area goal of ``chest2a``
+       from the first layout on.
+     - The corridor use check (``make usage-chest2a``) and the global
+       route's overflow on ``chest2a``'s first placement, in its run
+       record, the floorplan check (``make check-chest2a``) and the outline
+       check on ``chest2a``'s placed layout.
    * - R61
      - A replay ends three cycles after area 0's last read (count 3,609 for
        three symbols). Derived from two areas the trail is one cycle, so a

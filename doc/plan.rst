@@ -1376,7 +1376,7 @@ clock slew at ``A_CLK``            arithmetic                            lead, n
 ================================== ===================================== ========
 
 The 2048x64's window is 1.0 to 1.5 ns at the slow corner after the derates,
-and each bank's early branch is tuned to 1.25 ns within 0.05 ns. At the lower
+and each bank's early branch is tuned to 1.20 ns within 0.05 ns. At the lower
 end the read keeps 0.36 to 0.44 ns. That margin covers the registers that
 are clocked before the mean, the wire from ``A_DOUT`` and the 0.03 to
 0.15 ns by which the tuning estimate reads above the timer. The upper end is
@@ -1400,37 +1400,36 @@ Outline
 -------
 
 The outline is derived as ``chest``'s, from the partition's outline, the
-2048x64's size (784.48 by 626.70 um), the top's synthesized cells at 52%,
-and the nets that cross between the two partition rows. It is the smallest
-rectangle that holds the bank column, the strip, the corridor, the
+2048x64's size (784.48 by 626.70 um), the top's synthesized cells and spares
+at 52%, and the nets that cross between the two partition rows. It is the
+smallest rectangle that holds the bank column, the strip, the corridor, the
 partition column with its channel and the pin edges, with the top at 52%
-within one point. ``<outline script>`` derives every size below. Sizes in
-angle brackets are fixed by the first layout.
+within one point. ``scripts/floorplan/outline_two_area.py`` derives every
+size below.
 
 ============================ =================================================
 region                        size
 ============================ =================================================
-west bank column              626.70 um wide and a 15 um halo (banks rotated
-                              R90, pins east), bank ``b`` beside partition row
-                              ``b``, the gap between the banks blocked
-west cell strip               ``<strip width>`` (x ``<strip west>`` to
-                              ``<strip east>``)
-routing corridor              ``<corridor width>`` (x ``<corridor west>`` to
-                              ``<corridor east>``), no cells and no rows
-partition column              1,508.16 um wide, two rows of 801.36 um with
-                              one 30 um plain channel
-east strip                    ``<east strip width>``, one buffer for each
-                              east port
-die                           ``<die width>`` by ``<die height>`` um,
-                              ``<die area>`` mm2
+west bank column              626.70 um wide and a 15 um halo (x 4.80 to
+                              646.50 um), banks rotated R90 with their pins
+                              east, bank ``b`` beside partition row ``b``,
+                              the gap between the banks blocked
+west cell strip               90.54 um (x 646.50 to 737.04 um)
+routing corridor              52.56 um (x 737.04 to 789.60 um), no cells and
+                              no rows
+partition column              1,508.16 um wide (x 789.60 to 2,297.76 um), two
+                              rows of 801.36 um with one 30 um plain channel
+east strip                    15.36 um, one buffer for each east port
+die                           2,317.92 by 1,640.52 um, 3.80 mm2 (width to
+                              height 1.413)
 ============================ =================================================
 
-The column is 2 x 801.36 + 30 = 1,632.72 um. It sets the core height in whole
-rows of 3.78 um (``<core rows>`` rows, ``<core height>`` um), and with the
-core margins the die height. The strip is the only area open to the top's
-cells, as in ``chest``. The first synthesis of ``chest2a`` gives 2,828 cells
-and 75,753 um2 of the top's own, and with the spare groups (section Spare
-cells of the derivative) the strip is ``<strip width>`` wide at 52%.
+The column is 2 x 801.36 + 30 = 1,632.72 um. It sets the core height in
+whole rows of 3.78 um (432 rows, 1,632.96 um), and with the core margins the
+die height. The strip is the only area open to the top's cells, as in
+``chest``. The first synthesis of ``chest2a`` gives 2,828 cells and
+75,753 um2 of the top's own, and with the five spare groups (1,125 um2) the
+strip is 76,878 / 0.52 / 1,632.96 = 90.54 um wide.
 
 The one row boundary lies in the middle of the channel. The nets that cross
 it are estimated from ``chest``'s measured classes:
@@ -1446,37 +1445,48 @@ bank control                                    15
 scan, clock, reset and test                     35
 =============================================== =========
 
-The corridor is sized for about 345 nets on Metal2 and Metal4 alone, at no
-more than 80% of their tracks there (about 432 tracks). The partitions block
+The corridor is sized for these 345 nets on Metal2 and Metal4 alone, at no
+more than 80% of their tracks, which takes 431 tracks. The partitions block
 every layer up to TopMetal1 and the banks Metal1 to Metal4, so the nets have
 Metal2 and Metal4 in the corridor, in the banks' halo and over half of the
 strip, less the tracks under the grid's TopMetal1 straps where there are rows
-(section Top level). TopMetal1 over the banks is not counted,
+(section Top level). The halo and the strip give 213 tracks, so the corridor
+needs 219, which 52.56 um holds. TopMetal1 over the banks is not counted,
 since ``chest``'s route put only 21 of its 612 crossing nets on it (section
-Corridor layers). That gives ``<tracks>`` tracks and a corridor of
-``<corridor width>``, and the bank column, strip, corridor, partition
-column, east strip and margins give the die width.
+Corridor layers). The bank column, strip, corridor, partition column, east
+strip and margins then give the die width.
 
-The west pins, the intake and the replay control lie inside partition row
-``<row of the west pins>``, clear of the 40 um band at the boundary that no
-top cell enters (section Rows by the data flow). In ``chest``'s first layout
-the intake lay at the middle boundary, where 658 nets crossed and the global
-route overflowed on 8,554 edges (run record Outline, try 1). The east pins of
-``comb<a>_*`` and the scan outputs of ``u_area<a>`` lie beside row ``a``, and
-the APB pins on the north edge between the bank column and the corridor's
-east side, as in ``chest``. The die area, ``<die-area goal>`` um2 at most,
-is a goal of ``chest2a``'s sign-off configuration from the first layout on.
+The west pins lie in partition row 1, from 80 to 700 um above the row
+boundary and below the APB bridge, and the intake and the replay control lie
+beside them in the same row, clear of the 40 um band at the boundary that no
+top cell enters (section Rows by the data flow). Only the four scan inputs of
+``u_area0`` stay in row 0, at the height of its pins. In ``chest``'s first
+layout the intake lay at the middle boundary, where 658 nets crossed and the
+global route overflowed on 8,554 edges (run record Outline, try 1). The east
+pins of ``comb<a>_*`` and the scan outputs of ``u_area<a>`` lie at the height
+of the partition's own pins, and the top's four scan outputs leave through
+the channel. The APB pins are on the north edge from x 670.08 um, above the
+strip. The die area, 3,802,594 um2, is carried as a goal of ``chest2a``'s
+sign-off configuration from the first layout on (at most
+``<die-area goal>`` um2).
 
 Spare cells of the derivative
 -----------------------------
 
-The top holds about 1% of its placed cells as spares, counted in flip-flops
-and gates. About 7,300 placed cells are expected, so the top has six groups
-of section Spare cells (6 flip-flops and 66 gates, 102 cells with their
-ties, 1,350 um2). They are placed before the first global placement beside
-the intake, the replay control, the crossbar outputs of each area and the
-APB bridge, with their centres taken from the first placement. Starting
-utilization is counted with them.
+The top holds five groups of section Spare cells (5 flip-flops and 55 gates,
+85 cells with their ties, 1,125 um2), about 1% of the 7,300 placed cells
+that are expected. They are placed before the first global placement, and
+starting utilization is counted with them.
+
+================== ====================== =====================================
+group              centre (um)            beside
+================== ====================== =====================================
+``crossbar_south`` 700, 420               area 0's crossbar outputs, row 0
+``replay``         700, 1,010             replay control, row 1
+``intake``         700, 1,250             intake, row 1
+``crossbar_north`` 700, 1,420             area 1's crossbar outputs, row 1
+``bridge``         700, 1,590             APB bridge, north end of the strip
+================== ====================== =====================================
 
 Targets of the derivative
 -------------------------
@@ -1499,7 +1509,7 @@ layers                          signals up to TopMetal1, supply on TopMetal2   s
 cells                           13,000, against which sign-off judges the      sign-off
                                 synthesized cells
 throughput                      at least 2,000 tones per 1,000 cycles          sign-off, from the bench
-die area                        ``<die-area goal>`` um2 at most                sign-off goal
+die area                        at most ``<die-area goal>`` um2                sign-off goal
 starting utilization            52% within one point, spares included          outline check
 channel between partitions      at most 30 um                                  outline check
 corridor use                    at most 80% of the tracks at the boundary, on  corridor use check on the
@@ -1511,7 +1521,7 @@ bank clock lead                 1.0 to 1.5 ns at the slow corner, no           S
 read-to-port latency            8 cycles, equal for both areas (limit 10)      bench assertion
 hold buffers                    under 8% of cell area                          hold-buffer check
 cell list                       zero off-list instances                        cell-list report
-spare cells                     six groups, none partly connected, every       spare report
+spare cells                     five groups, none partly connected, every      spare report
                                 spare fixed
 flat timing                     no negative slack across ``chest2a`` and its   flat timing check
                                 two partitions
