@@ -1445,13 +1445,14 @@ bank control                                    15
 scan, clock, reset and test                     35
 =============================================== =========
 
-The corridor is sized for these 345 nets on Metal2 and Metal4 alone, at no
-more than 80% of their tracks, which takes 431 tracks. The partitions block
+The corridor is sized for these 344 nets on Metal2 and Metal4 alone, at no
+more than 80% of their tracks, which takes 430 tracks. The partitions block
 every layer up to TopMetal1 and the banks Metal1 to Metal4, so the nets have
 Metal2 and Metal4 in the corridor, in the banks' halo and over half of the
 strip, less the tracks under the grid's TopMetal1 straps where there are rows
 (section Top level). The halo and the strip give 213 tracks, so the corridor
-needs 219, which 52.56 um holds. TopMetal1 over the banks is not counted,
+needs 217. In whole sites it is 52.56 um wide and holds 219, and the nets
+take 80% of the 432 tracks. TopMetal1 over the banks is not counted,
 since ``chest``'s route put only 21 of its 612 crossing nets on it (section
 Corridor layers). The bank column, strip, corridor, partition column, east
 strip and margins then give the die width.
