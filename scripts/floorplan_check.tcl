@@ -96,6 +96,14 @@ switch $design {
     set chain_clocks {clk clk clk pclk}
     set macro_orientations {RM_IHPSG13_1P_1024x64_c2_bm_bist {R90 R90 R90 R90} area_est {R0 R0 R0 R0}}
   }
+  chest2a {
+    set top_layer TopMetal1
+    set supply_layer TopMetal2
+    set utilization_range {0.20 0.72}
+    set chain_count 4
+    set chain_clocks {clk clk clk pclk}
+    set macro_orientations {RM_IHPSG13_1P_2048x64_c2_bm_bist {R90 R90} area_est {R0 R0}}
+  }
   default {
     fail_now "no floorplan targets for $design"
   }
@@ -193,9 +201,11 @@ foreach inst [concat {*}[dict values $macros]] {
   result keep_out [expr {$covered && $inside == 0}] "[$inst getName]: blockage [expr {$covered ? "over it" : "missing"}], $inside cells in its halo"
 }
 
-# level regions: the top's corridor is as wide as derived (111.2 um) and holds
-# no cell, and channels stay plain
-if {$design eq "chest"} {
+# level regions: the top's corridor is as wide as derived (111.2 um in
+# chest, 52.56 um in chest2a) and holds no cell, and channels stay plain
+set corridor_widths {chest 111 chest2a 52.56}
+set channel_counts {chest 3 chest2a 1}
+if {$design in {chest chest2a}} {
   lassign [setting CORRIDOR] corridor_x1 corridor_x2
   set x1 [expr {round($corridor_x1 * $dbu)}]
   set x2 [expr {round($corridor_x2 * $dbu)}]
@@ -205,7 +215,7 @@ if {$design eq "chest"} {
       incr inside
     }
   }
-  result corridor [expr {$corridor_x2 - $corridor_x1 >= 111 && $inside == 0}] "[expr {$corridor_x2 - $corridor_x1}] um wide, $inside cells in it"
+  result corridor [expr {$corridor_x2 - $corridor_x1 >= [dict get $corridor_widths $design] - 1e-6 && $inside == 0}] "[expr {$corridor_x2 - $corridor_x1}] um wide, $inside cells in it"
 
   # no rows, so that the grid drops no via stacks into the corridor
   set crossing 0
@@ -221,7 +231,7 @@ if {$design eq "chest"} {
   for {set row 1} {$row < [llength $rows]} {incr row} {
     lappend widths [um [expr {[lindex $rows $row 0] - [lindex $rows [expr {$row - 1}] 1]}]]
   }
-  result channels [expr {[llength $widths] == 3 && [tcl::mathfunc::max {*}$widths] <= 30.0}] "partition channels [join $widths {, }] um, at most 30"
+  result channels [expr {[llength $widths] == [dict get $channel_counts $design] && [tcl::mathfunc::max {*}$widths] <= 30.0}] "partition channels [join $widths {, }] um, at most 30"
 }
 
 # utilization: cells over the rows that no macro or hard blockage covers
@@ -444,7 +454,7 @@ proc reached {net} {
   }
   return $found
 }
-if {$design eq "chest"} {
+if {$design in {chest chest2a}} {
   set partitions [lsort -dictionary [lmap inst [dict get $macros area_est] {$inst getName}]]
   set broken {}
   for {set chain 0} {$chain < $offset} {incr chain} {

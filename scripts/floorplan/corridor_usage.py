@@ -1,6 +1,6 @@
 """Vertical track use west of the partitions, at each cut between partition rows.
 
-usage: corridor_usage.py GUIDE DEF PARTITION_CELL BANK_EAST CORRIDOR_WEST CORRIDOR_EAST LIMIT
+usage: corridor_usage.py GUIDE DEF PARTITION_CELL BANK_EAST CORRIDOR_WEST CORRIDOR_EAST LIMIT [PARTITIONS]
 
 Each net's global-route guide on a vertical layer that spans a cut takes one
 track there. The use is given per region (bank column with its halo, strip,
@@ -8,7 +8,7 @@ corridor) and layer, against the layer's tracks in the region. Exits 1 when
 any layer of the strip or the corridor, or TopMetal1 over the bank column, is
 used beyond LIMIT percent at any cut. Metal2 and Metal4 over the bank column
 are not judged, since the banks block them and only the halo's tracks are
-free there.
+free there. The top holds four partitions unless PARTITIONS says otherwise.
 """
 
 import re
@@ -17,7 +17,10 @@ import sys
 PITCH = {"Metal2": 0.48, "Metal4": 0.48, "TopMetal1": 3.28}
 
 
-def read_partitions(path, cell):
+COUNTS = {2: "two", 4: "four"}
+
+
+def read_partitions(path, cell, count):
     with open(path) as source:
         text = source.read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -25,8 +28,8 @@ def read_partitions(path, cell):
     pattern = r"- (\S+) " + re.escape(cell) + r"\s[^;]*?(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)"
     for name, x, y in re.findall(pattern, text):
         rows.append(int(y) / units)
-    if len(rows) != 4:
-        sys.exit(f"corridor_usage: expected four {cell} instances in {path}, found {len(rows)}")
+    if len(rows) != count:
+        sys.exit(f"corridor_usage: expected {COUNTS.get(count, count)} {cell} instances in {path}, found {len(rows)}")
     return units, sorted(rows)
 
 
@@ -57,11 +60,12 @@ def read_guides(path):
 
 
 def main():
-    if len(sys.argv) != 8:
+    if len(sys.argv) not in (8, 9):
         sys.exit(__doc__)
     guide_path, def_path, cell = sys.argv[1:4]
     bank_east, corridor_west, corridor_east, limit = (float(value) for value in sys.argv[4:8])
-    units, bottoms = read_partitions(def_path, cell)
+    count = int(sys.argv[8]) if len(sys.argv) == 9 else 4
+    units, bottoms = read_partitions(def_path, cell, count)
     guides = read_guides(guide_path)
 
     regions = [("bank column", 0.0, bank_east), ("strip", bank_east, corridor_west),

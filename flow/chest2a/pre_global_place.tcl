@@ -1,0 +1,2 @@
+source $::env(PROJECT_ROOT)/flow/chest/east_strip.tcl
+source $::env(PROJECT_ROOT)/flow/chest2a/regions.tcl
