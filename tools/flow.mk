@@ -60,7 +60,7 @@ FLOW_CHEST := $(FLOW_SHARED) 1_synth:flow/chest/config.mk \
 # $(1) level, $(2) netlist, $(3) constraints, $(4) views
 define flow_inputs
 build/$(1)/stamps/inputs.stamp: FORCE $(2) $(3) $(4)
-	@mkdir -p $$(@D) && echo "GRADE $(GRADE)" > $$(@D)/grade.txt
+	@mkdir -p $$(@D) && echo "GRADE $$(GRADE)" > $$(@D)/grade.txt
 	@scripts/content_stamp.sh $$@ $(2) $(3) constraints/grade.tcl $$(@D)/grade.txt $(4)
 
 $(call flow_results,$(1))/1_2_yosys.v: build/$(1)/stamps/inputs.stamp
@@ -79,7 +79,7 @@ flow_def = DB=$(call flow_results,$(1))/$(2).odb DEF=build/$(1)/$(2).def VERILOG
 
 # $(1) level, $(2) stage, $(3) extra LEF files
 flow_picture = mkdir -p build/$(1)/pictures && QT_QPA_PLATFORM=offscreen LEFS="$(PNR_LEFS) $(3)" \
-  DEF=build/$(1)/$(2).def PICTURE=build/$(1)/pictures/$(2).png RESOLUTION=$(if $(filter chest,$(1)),2.5,1.0) \
+  DEF=build/$(1)/$(2).def PICTURE=build/$(1)/pictures/$(2).png RESOLUTION=$(if $(filter chest chest2a,$(1)),2.5,1.0) \
   $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit flow/picture.tcl > build/$(1)/logs/picture_$(2).log 2>&1
 
 # $(1) level, $(2) DEF, $(3) extra LEF files, $(4) settings
@@ -93,16 +93,18 @@ flow_timing = REPORT_LIBS="$(2)" REPORT_DB=$(call flow_results,$(1))/$(3).odb \
   $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/report_timing.tcl > build/$(1)/reports/timing_$(3).rpt
 
 # routed timing, one corner a session, with the clock arrivals of the SRAMs
-# that take early branches; $(1) level, $(2) corner, $(3) libraries
+# that take early branches; $(1) level, $(2) corner, $(3) libraries, $(4) the
+# SRAM cell where it is not the 1024x64
 flow_final_timing = REPORT_CORNER=$(2) REPORT_LIBS="$(3)" REPORT_DB=$(call flow_results,$(1))/6_final.odb \
   REPORT_SPEF=$(call flow_results,$(1))/6_final.spef REPORT_SDC=constraints/$(1).sdc PROJECT_ROOT=$(CURDIR) \
-  CTS_EARLY_PINS=$(PNR_SRAM_CELL)/A_CLK \
+  CTS_EARLY_PINS=$(or $(4),$(PNR_SRAM_CELL))/A_CLK \
   $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/report_final.tcl > build/$(1)/reports/timing_6_final_$(2).rpt
 
 # clock tree to GDS: the stages' DEF and netlists, the final views under
 # build/LEVEL/final/ (the netlist with the antenna diodes, which the
 # extraction holds), the routed timing and the pictures
-# $(1) level, $(2) stage:file pairs, $(3) extra LEF files, $(4) slow, $(5) fast libraries
+# $(1) level, $(2) stage:file pairs, $(3) extra LEF files, $(4) slow, $(5) fast libraries,
+# $(6) the SRAM cell where it is not the 1024x64
 define flow_finish
 cts-$(1): $(call flow_results,$(1))/1_2_yosys.v
 	@$$(call flow_restart,$(1),$(2))
@@ -127,8 +129,8 @@ final-$(1): $(call flow_results,$(1))/1_2_yosys.v
 	cp $(call flow_results,$(1))/6_final.def build/$(1)/final/$(1).def
 	cp $(call flow_results,$(1))/6_final.gds build/$(1)/final/$(1).gds
 	cp build/$(1)/6_final.v build/$(1)/final/$(1).v
-	$$(call flow_final_timing,$(1),slow,$(4))
-	$$(call flow_final_timing,$(1),fast,$(5))
+	$$(call flow_final_timing,$(1),slow,$(4),$(6))
+	$$(call flow_final_timing,$(1),fast,$(5),$(6))
 	@for corner in slow fast; do sed -n '/corner$$$$/,/^worst slack min/p' build/$(1)/reports/timing_6_final_$$$$corner.rpt; done
 	@sed -n '/^registers/,$$$$p' build/$(1)/reports/timing_6_final_slow.rpt
 	cp build/$(1)/final/$(1).def build/$(1)/6_final.def
@@ -336,3 +338,100 @@ reset-chest:
 	@for corner in slow fast; do echo "$$corner corner"; \
 	  grep -m 2 -A 6 'group asynchronous' build/chest/reports/reset_tree_$$corner.rpt | grep 'RESET_B\|rst_n' | head -n 1; \
 	  grep -A 6 'min_delay/hold group asynchronous' build/chest/reports/reset_tree_$$corner.rpt | grep 'RESET_B\|rst_n' | head -n 1; done
+
+# two-area top, at 104 MHz alone, with the 2048x64 banks
+CHEST2A_SRAM_CELL := RM_IHPSG13_1P_2048x64_c2_bm_bist
+CHEST2A_LEFS := $(PNR_SRAM)/lef/$(CHEST2A_SRAM_CELL).lef $(ABSTRACT_DIR)/area_est.lef
+CHEST2A_SLOW_LIBS := build/kit/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PNR_SRAM)/lib/$(CHEST2A_SRAM_CELL)_slow_1p08V_125C.lib $(ABSTRACT_DIR)/area_est_slow.lib
+CHEST2A_FAST_LIBS := build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PNR_SRAM)/lib/$(CHEST2A_SRAM_CELL)_fast_1p32V_m55C.lib $(ABSTRACT_DIR)/area_est_fast.lib
+FLOW_CHEST2A := $(FLOW_SHARED) 1_synth:flow/chest2a/config.mk \
+  2_2_floorplan_macro:flow/chest2a/macros.tcl 2_4_floorplan_pdn:flow/chest/pdn.tcl \
+  3_1_place_gp_skip_io:flow/chest2a/spares.tcl 3_2_place_iop:flow/chest2a/pins.tcl \
+  3_3_place_gp:flow/chest/east_strip.tcl 3_3_place_gp:flow/chest2a/pre_global_place.tcl \
+  3_3_place_gp:flow/chest2a/regions.tcl 3_3_place_gp:flow/chest/release_regions.tcl \
+  3_4_place_resized:flow/chest/reset_tree.tcl 3_4_place_resized:flow/chest2a/pre_resize.tcl \
+  3_4_place_resized:flow/chest/reset_release.tcl 3_4_place_resized:scripts/scan/stitch.tcl \
+  3_4_place_resized:flow/chest2a/data_flow.tcl 5_1_grt:flow/chest/antenna_guard.tcl \
+  5_2_route:flow/chest/post_detail_route.tcl 5_2_route:flow/chest/extract_routed.tcl
+CHEST2A_TARGETS := floorplan-chest2a place-chest2a check-chest2a route-chest2a usage-chest2a cts-chest2a \
+  grt-chest2a final-chest2a reset-chest2a build/chest2a/stamps/inputs.stamp \
+  $(call flow_results,chest2a)/1_2_yosys.v $(call flow_results,chest2a)/3_place.odb $(call flow_results,chest2a)/6_final.odb
+$(CHEST2A_TARGETS): private override GRADE := 104
+.PHONY: floorplan-chest2a place-chest2a check-chest2a route-chest2a usage-chest2a cts-chest2a grt-chest2a \
+  final-chest2a reset-chest2a
+
+$(eval $(call flow_inputs,chest2a,build/chest2a/synth/synth.v,constraints/chest2a.sdc,$(PNR_KIT_LEF) $(ABSTRACT_VIEWS)))
+$(eval $(call flow_finish,chest2a,$(FLOW_CHEST2A),$(CHEST2A_LEFS),$(CHEST2A_SLOW_LIBS),$(CHEST2A_FAST_LIBS),$(CHEST2A_SRAM_CELL)))
+
+floorplan-chest2a: $(call flow_results,chest2a)/1_2_yosys.v
+	@$(call flow_restart,chest2a,$(FLOW_CHEST2A))
+	$(call flow_make,chest2a) floorplan
+	$(call flow_def,chest2a,2_floorplan)
+	$(call flow_picture,chest2a,2_floorplan,$(CHEST2A_LEFS))
+
+place-chest2a: $(call flow_results,chest2a)/1_2_yosys.v
+	@$(call flow_restart,chest2a,$(FLOW_CHEST2A))
+	$(call flow_make,chest2a) place
+	$(call flow_def,chest2a,2_floorplan)
+	$(call flow_def,chest2a,3_3_place_gp)
+	$(call flow_def,chest2a,3_place)
+	$(call flow_timing,chest2a,$(CHEST2A_SLOW_LIBS),3_place)
+	@grep -A3 '^slow corner' build/chest2a/reports/timing_3_place.rpt
+	$(call flow_picture,chest2a,2_floorplan,$(CHEST2A_LEFS))
+	$(call flow_picture,chest2a,3_place,$(CHEST2A_LEFS))
+	$(call flow_check,chest2a,build/chest2a/3_place.def,$(CHEST2A_LEFS),flow/chest2a/config.mk)
+
+$(call flow_results,chest2a)/3_place.odb: $(call flow_results,chest2a)/1_2_yosys.v
+	$(MAKE) --no-print-directory place-chest2a
+
+check-chest2a:
+	$(call flow_check,chest2a,build/chest2a/3_place.def,$(CHEST2A_LEFS),flow/chest2a/config.mk)
+
+# one global route of the placed top, for the corridor's congestion
+route-chest2a: $(call flow_results,chest2a)/3_place.odb
+	mkdir -p build/chest2a/route build/chest2a/pictures
+	rm -f build/chest2a/route/congestion.rpt
+	ROUTE_LIBS="$(CHEST2A_SLOW_LIBS)" ROUTE_DB=$< \
+	  ROUTE_SDC=$(call flow_results,chest2a)/3_place.sdc ROUTE_OUT=build/chest2a/route PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FASTROUTE_TCL=flow/layers.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	  ROUTING_ADJUSTMENTS="$$(sed -n 's/^export ROUTING_ADJUSTMENTS = //p' flow/chest2a/config.mk)" \
+	  CORRIDOR_ADJUSTMENTS="$$(sed -n 's/^export CORRIDOR_ADJUSTMENTS = //p' flow/chest2a/config.mk)" \
+	  CORRIDOR="$$(sed -n 's/^export CORRIDOR = //p' flow/chest2a/config.mk)" \
+	  MACRO_HALO="$$(sed -n 's/^export MACRO_HALO = //p' flow/chest2a/config.mk)" SRAM_CELL=$(CHEST2A_SRAM_CELL) \
+	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/global_route.tcl > build/chest2a/route/route.log
+	@sed -n '/Final congestion report/,/^Total/p' build/chest2a/route/route.log | tee build/chest2a/route/overflow.rpt
+	$(PYTHON_EXE) scripts/floorplan/corridor_usage.py build/chest2a/route/route.guide build/chest2a/3_place.def area_est \
+	  $(chest2a_bank_east) $$(sed -n 's/^export CORRIDOR = //p' flow/chest2a/config.mk) $(USAGE_LIMIT) 2 \
+	  > build/chest2a/route/corridor_usage.rpt; status=$$?; cat build/chest2a/route/corridor_usage.rpt; \
+	  $(PYTHON_EXE) flow/congestion_picture.py build/chest2a/route/route.guide build/chest2a/route/congestion.rpt \
+	  build/chest2a/3_place.def build/chest2a/pictures/congestion.png $(PNR_LEFS) $(CHEST2A_LEFS); exit $$status
+
+# corridor and strip use at the row boundary from the flow's global route
+chest2a_bank_east = $$(awk -v halo="$$(sed -n 's/^export MACRO_HALO = \([0-9.]*\).*/\1/p' flow/chest2a/config.mk)" \
+  'BEGIN { print 4.8 + 626.7 + halo }')
+usage-chest2a:
+	@mkdir -p build/chest2a/reports build/chest2a/pictures
+	@$(PYTHON_EXE) scripts/floorplan/corridor_usage.py $(call flow_results,chest2a)/route.guide build/chest2a/5_1_grt.def area_est \
+	  $(chest2a_bank_east) $$(sed -n 's/^export CORRIDOR = //p' flow/chest2a/config.mk) $(USAGE_LIMIT) 2 \
+	  > build/chest2a/reports/corridor_usage.rpt; status=$$?; cat build/chest2a/reports/corridor_usage.rpt; exit $$status
+	@sed -n '/Final congestion report/,/^Total/p' build/chest2a/logs/ihp-sg13g2/chest2a/base/5_1_grt.log | tee build/chest2a/reports/overflow.rpt
+	$(PYTHON_EXE) flow/congestion_picture.py $(call flow_results,chest2a)/route.guide \
+	  build/chest2a/reports/ihp-sg13g2/chest2a/base/congestion.rpt build/chest2a/5_1_grt.def \
+	  build/chest2a/pictures/congestion_5_1_grt.png $(PNR_LEFS) $(CHEST2A_LEFS)
+
+# the core reset's tree and its recovery and removal slack on the routed top
+reset_report_chest2a = REPORT_CORNER=$(1) REPORT_LIBS="$(2)" REPORT_DB=$(call flow_results,chest2a)/6_final.odb \
+  REPORT_SPEF=$(call flow_results,chest2a)/6_final.spef REPORT_SDC=constraints/chest2a.sdc PROJECT_ROOT=$(CURDIR) \
+  REPORT_RESET_SYNC='$(RESET_SYNC)' REPORT_PARTITION=area_est \
+  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/reset_report.tcl > build/chest2a/reports/reset_tree_$(1).rpt 2>&1 \
+  || { tail -n 5 build/chest2a/reports/reset_tree_$(1).rpt; exit 1; }
+reset-chest2a:
+	@mkdir -p build/chest2a/reports
+	@$(call reset_report_chest2a,slow,$(CHEST2A_SLOW_LIBS))
+	@$(call reset_report_chest2a,fast,$(CHEST2A_FAST_LIBS))
+	@sed -n '/^core reset/,/^partition reset/p' build/chest2a/reports/reset_tree_slow.rpt
+	@for corner in slow fast; do echo "$$corner corner"; \
+	  grep -m 2 -A 6 'group asynchronous' build/chest2a/reports/reset_tree_$$corner.rpt | grep 'RESET_B\|rst_n' | head -n 1; \
+	  grep -A 6 'min_delay/hold group asynchronous' build/chest2a/reports/reset_tree_$$corner.rpt | grep 'RESET_B\|rst_n' | head -n 1; done
