@@ -93,7 +93,7 @@ export ROUTED_HOLD_MARGIN = 0.05
 # the partitions at 0.9 x 0.85 of its tracks, as in chest
 export MAX_ROUTING_LAYER = TopMetal1
 export ROUTING_ADJUSTMENTS = Metal2 0.15 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
-export CORRIDOR_ADJUSTMENTS = Metal4 0.15
+export CORRIDOR_ADJUSTMENTS = Metal4 0.0
 # after global placement each cell goes to the row that its data flow asks
 # for (data_flow.tcl), each row filled to at most 80% of the strip, and every
 # cell at least 40 um from the row boundary
