@@ -35,8 +35,9 @@ export IO_PLACER_H = Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PDN_TCL = $(ROOT)/flow/chest/pdn.tcl
 
-# west pins from this far above the row boundary to this far, north pins
-# from this x
+# west pins in partition row 0 from this far below the row boundary to this
+# far, north pins from this x
+export WEST_PINS_ROW = 0
 export WEST_PINS_LOW = 80
 export WEST_PINS_HIGH = 700
 export NORTH_PINS_WEST = 670.08
@@ -55,6 +56,8 @@ export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/chest2a/pre_global_place.tcl
 # regions of the strip for the global placement, filled to 50% by their own
 # cells
 export REGION_DENSITY = 0.5
+export STRIP_REGIONS =
+export STRIP_SIDE = 0
 # each bank's read-data registers in a band of this width beside its pins
 export BANK_DATA_SIDE = 20
 
@@ -103,3 +106,5 @@ export DATA_FLOW_SKIP_PINS = SCD SCE
 export DATA_FLOW_MAX_PINS = 40
 export DATA_FLOW_DEPTH = 1.0
 export DATA_FLOW_MARGIN = 40
+# the intake and the replay control stay in partition row 0 with the west pins
+export DATA_FLOW_ROWS = u_intake.* 0 u_replay.* 0

@@ -223,6 +223,15 @@ proc data_flow_assign {} {
       dict set locked $name 1
     }
   }
+  # units that the floorplan puts in one row
+  foreach {pattern row} $::env(DATA_FLOW_ROWS) {
+    dict for {name -} $row_of {
+      if {![dict exists $locked $name] && [string match $pattern [string map {\\ ""} $name]]} {
+        dict set row_of $name $row
+        dict set locked $name 1
+      }
+    }
+  }
   dict for {name row} $row_of {
     lset row_area $row [expr {[lindex $row_area $row] + [dict get $area_of $name]}]
   }
@@ -235,6 +244,7 @@ proc data_flow_assign {} {
     [join [lmap a $row_area {format %.0f $a}] {, }] [join [lmap a $room {format %.0f $a}] {, }]]
   # nets: the rows of their fixed pins and the names of their movable ones
   set net_cells {}
+  set ::data_flow_net_cells {}
   set net_count {}
   set cell_nets {}
   foreach net [$block getNets] {
@@ -277,6 +287,7 @@ proc data_flow_assign {} {
     foreach cell [lsort -unique $cells] {
       dict lappend cell_nets $cell $key
     }
+    dict set ::data_flow_net_cells $key [lsort -unique $cells]
   }
   # improvement passes
   set moves 0
@@ -322,6 +333,16 @@ proc data_flow_assign {} {
     }
     incr moves $moved
     if {!$moved} {
+      break
+    }
+  }
+  # Moves of one cell at a time stop where a chain of cells links a held unit
+  # to the other row; passes that also take moves of no or negative gain and
+  # keep the best point reached (Fiduccia and Mattheyses) carry such chains.
+  for {set pass 0} {$pass < $::env(DATA_FLOW_PASSES)} {incr pass} {
+    set gained [data_flow_chain_pass row_of net_count cell_nets locked area_of row_area $room]
+    incr moves $gained
+    if {$gained <= 0} {
       break
     }
   }
@@ -414,4 +435,112 @@ proc data_flow_row_spans {block row_of fixed_row} {
     }
   }
   return $counts
+}
+
+# gain of moving a cell to the other of two rows: the nets whose span it ends
+# less those it opens
+proc data_flow_gain {name row net_count_name cell_nets_name} {
+  upvar $net_count_name net_count $cell_nets_name cell_nets
+  set other [expr {1 - $row}]
+  set gain 0
+  foreach key [dict get $cell_nets $name] {
+    set count [dict get $net_count $key]
+    set here [lindex $count $row]
+    set there [lindex $count $other]
+    if {$here == 1 && $there > 0} {
+      incr gain
+    } elseif {$there == 0 && $here > 1} {
+      incr gain -1
+    }
+  }
+  return $gain
+}
+
+# one pass over two rows: every free cell moves once, best gain first within
+# each row's room, and the moves after the best running total are undone;
+# returns the total kept
+proc data_flow_chain_pass {row_of_name net_count_name cell_nets_name locked_name area_of_name row_area_name room} {
+  upvar $row_of_name row_of $net_count_name net_count $cell_nets_name cell_nets \
+    $locked_name locked $area_of_name area_of $row_area_name row_area
+  set gain_of {}
+  set buckets {}
+  dict for {name nets} $cell_nets {
+    if {[dict exists $locked $name] || ![dict exists $row_of $name]} {
+      continue
+    }
+    set gain [data_flow_gain $name [dict get $row_of $name] net_count cell_nets]
+    dict set gain_of $name $gain
+    dict lappend buckets $gain $name
+  }
+  set done {}
+  set history {}
+  set total 0
+  set best 0
+  set best_length 0
+  while {[dict size $buckets]} {
+    set top [tcl::mathfunc::max {*}[dict keys $buckets]]
+    set names [dict get $buckets $top]
+    set name [lindex $names end]
+    set names [lrange $names 0 end-1]
+    if {[llength $names]} {
+      dict set buckets $top $names
+    } else {
+      dict unset buckets $top
+    }
+    if {[dict exists $done $name] || [dict get $gain_of $name] != $top} {
+      continue
+    }
+    set row [dict get $row_of $name]
+    set other [expr {1 - $row}]
+    set area [dict get $area_of $name]
+    dict set done $name 1
+    if {[lindex $row_area $other] + $area > [lindex $room $other]} {
+      continue
+    }
+    foreach key [dict get $cell_nets $name] {
+      set count [dict get $net_count $key]
+      lset count $row [expr {[lindex $count $row] - 1}]
+      lset count $other [expr {[lindex $count $other] + 1}]
+      dict set net_count $key $count
+    }
+    lset row_area $row [expr {[lindex $row_area $row] - $area}]
+    lset row_area $other [expr {[lindex $row_area $other] + $area}]
+    dict set row_of $name $other
+    incr total $top
+    lappend history $name
+    if {$total > $best} {
+      set best $total
+      set best_length [llength $history]
+    }
+    # gains of the free cells on the nets it touched
+    foreach key [dict get $cell_nets $name] {
+      foreach cell [dict get $::data_flow_net_cells $key] {
+        if {[dict exists $done $cell] || ![dict exists $gain_of $cell]} {
+          continue
+        }
+        set gain [data_flow_gain $cell [dict get $row_of $cell] net_count cell_nets]
+        if {$gain != [dict get $gain_of $cell]} {
+          dict set gain_of $cell $gain
+          dict lappend buckets $gain $cell
+        }
+      }
+    }
+  }
+  # undo the moves after the best point
+  foreach name [lreverse [lrange $history $best_length end]] {
+    set row [dict get $row_of $name]
+    set other [expr {1 - $row}]
+    foreach key [dict get $cell_nets $name] {
+      set count [dict get $net_count $key]
+      lset count $row [expr {[lindex $count $row] - 1}]
+      lset count $other [expr {[lindex $count $other] + 1}]
+      dict set net_count $key $count
+    }
+    set area [dict get $area_of $name]
+    lset row_area $row [expr {[lindex $row_area $row] - $area}]
+    lset row_area $other [expr {[lindex $row_area $other] + $area}]
+    dict set row_of $name $other
+  }
+  utl::info FLW 977 "chain pass: $best_length of [llength $history] moves kept, $best fewer crossings"
+  return $best
 }

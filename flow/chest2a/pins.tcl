@@ -1,7 +1,7 @@
 # Pins of the two-area top, placed before the pin placer runs, which then
-# finds no pin to move. The west pins lie in partition row 1 clear of the
-# 40 um band at the row boundary, but for partition 0's scan inputs, which
-# stay in its row.
+# finds no pin to move. The west pins lie in partition row WEST_PINS_ROW,
+# clear of the 40 um band at the row boundary, but for the partitions' scan
+# inputs, which stay in their partition's row.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -54,19 +54,19 @@ foreach index {8 9 10 11} offset {-6 -2 2 6} {
   side_pin "scan_out\[$index\]" $east_x [expr {$row_boundary + $offset}]
 }
 
-# west: partition 0's scan inputs at the height of its pins
+# west: each partition's scan inputs at the height of its pins
 set west_x [expr {$die_west + 0.36}]
-foreach index {0 1 2 3} {
-  set pin [[lindex $partitions 0] findITerm "scan_in\[$index\]"]
-  lassign [$pin getAvgXY] - - y
-  side_pin "scan_in\[$index\]" $west_x [expr {$y / double($dbu)}]
+foreach inst $partitions first {0 4} {
+  for {set index 0} {$index < 4} {incr index} {
+    set pin [$inst findITerm "scan_in\[$index\]"]
+    lassign [$pin getAvgXY] - - y
+    side_pin "scan_in\[[expr {$first + $index}]\]" $west_x [expr {$y / double($dbu)}]
+  }
 }
 
-# every other west pin spread evenly over row 1 below the APB bridge
+# every other west pin spread evenly over one partition row, below the APB
+# bridge where that is row 1
 set west {}
-foreach index {4 5 6 7} {
-  lappend west "scan_in\[$index\]"
-}
 lappend west test_mode
 for {set bit 0} {$bit < 32} {incr bit} {
   lappend west "fft_data\[$bit\]"
@@ -85,8 +85,9 @@ lappend west scan_en
 foreach index {8 9 10 11} {
   lappend west "scan_in\[$index\]"
 }
-set low [expr {$row_boundary + $::env(WEST_PINS_LOW)}]
-set high [expr {$row_boundary + $::env(WEST_PINS_HIGH)}]
+set side [expr {$::env(WEST_PINS_ROW) ? 1 : -1}]
+set low [expr {$row_boundary + $side * $::env(WEST_PINS_LOW)}]
+set high [expr {$row_boundary + $side * $::env(WEST_PINS_HIGH)}]
 set step [expr {($high - $low) / ([llength $west] - 1)}]
 set index 0
 foreach name $west {

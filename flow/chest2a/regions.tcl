@@ -1,6 +1,6 @@
 # Regions of the top's own logic in the west strip. The core reset
 # synchronizers sit beside rst_n and the APB ones beside presetn, and the
-# intake beside the tone pins in partition row 1. The placer keeps other
+# intake and replay control beside the tone pins in partition row 1. The placer keeps other
 # cells out of a region, so each is sized from its cells' area at
 # REGION_DENSITY, and the regions hold only for the global placement
 # (release_regions.tcl).
@@ -107,6 +107,7 @@ foreach bank $banks {
   set ::strip_west [expr {max($::strip_west, [lindex $bank 3] + $halo_x)}]
 }
 set ::strip_east $corridor_west
+set side [expr {$::strip_east - $::env(STRIP_SIDE)}]
 
 # Each bank's read-data registers lie beside its pins, and the other strip
 # regions start east of their band.
@@ -128,8 +129,9 @@ lassign [pin_place $block presetn] preset_x -
 strip_region $block reset_apb [list [list [expr {$preset_x - 20}] [expr {$::core_top - 40}] [expr {$preset_x + 20}] $::core_top]] \
   [members $block {u_reset.u_apb_sync.* u_reset.u_request_sync.* u_reset.u_core_flag.*}]
 
-# intake centred on the tone pins, round the core reset's box where the two
-# meet
+# intake and replay control centred on the tone pins, west of a lane on the
+# corridor side that stays open to other cells, round the core reset's box
+# where the two meet
 set tone_low $::core_top
 set tone_high $::core_bottom
 foreach bterm [$block getBTerms] {
@@ -139,17 +141,19 @@ foreach bterm [$block getBTerms] {
     set tone_high [expr {max($tone_high, $y)}]
   }
 }
-set intake [members $block {u_intake.*}]
-set half [expr {[band_height $intake [expr {$::strip_east - $::strip_west}]] / 2}]
+set intake [members $block {u_intake.* u_replay.*}]
+set half [expr {[band_height $intake [expr {$side - $::strip_west}]] / 2}]
 set tone_middle [expr {($tone_low + $tone_high) / 2}]
 set low [on_rows [expr {$tone_middle - $half}]]
 set high [on_rows [expr {$tone_middle + $half}]]
 lassign $reset_box reset_west reset_low reset_east reset_high
 if {$reset_high > $low && $reset_low < $high} {
   # bands of whole rows, so that no cell straddles two boxes
-  set boxes [list [list $::strip_west $low $::strip_east $reset_low] [list $reset_east $reset_low $::strip_east $reset_high] \
-    [list $::strip_west $reset_high $::strip_east $high]]
+  set boxes [list [list $::strip_west $low $side $reset_low] [list $reset_east $reset_low $side $reset_high] \
+    [list $::strip_west $reset_high $side $high]]
 } else {
-  set boxes [list [list $::strip_west $low $::strip_east $high]]
+  set boxes [list [list $::strip_west $low $side $high]]
 }
-strip_region $block intake $boxes $intake
+if {"intake" in $::env(STRIP_REGIONS)} {
+  strip_region $block intake $boxes $intake
+}
