@@ -350,7 +350,7 @@ FLOW_CHEST2A := $(FLOW_SHARED) 1_synth:flow/chest2a/config.mk \
   2_2_floorplan_macro:flow/chest2a/macros.tcl 2_4_floorplan_pdn:flow/chest/pdn.tcl \
   3_1_place_gp_skip_io:flow/chest2a/spares.tcl 3_2_place_iop:flow/chest2a/pins.tcl \
   3_3_place_gp:flow/chest/east_strip.tcl 3_3_place_gp:flow/chest2a/pre_global_place.tcl \
-  3_3_place_gp:flow/chest2a/regions.tcl 3_3_place_gp:flow/chest/release_regions.tcl \
+  3_3_place_gp:flow/chest2a/regions.tcl 3_3_place_gp:flow/chest2a/boundary_band.tcl 3_3_place_gp:flow/chest/release_regions.tcl \
   3_4_place_resized:flow/chest/reset_tree.tcl 3_4_place_resized:flow/chest2a/pre_resize.tcl \
   3_4_place_resized:flow/chest/reset_release.tcl 3_4_place_resized:scripts/scan/stitch.tcl \
   3_4_place_resized:flow/chest2a/data_flow.tcl 5_1_grt:flow/chest/antenna_guard.tcl \
