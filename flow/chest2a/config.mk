@@ -20,12 +20,12 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export PARTITION_CELL = area_est
 
 # floorplan from scripts/floorplan/outline_two_area.py, west to east: bank
-# column (626.70 um), halo (15 um), cell strip (90.54 um), corridor
-# (52.56 um), partitions (1,508.16 um) and east strip (15.36 um); the column
+# column (626.70 um), halo (15 um), cell strip (90.27 um), corridor
+# (52.83 um), partitions (1,508.16 um) and east strip (15.36 um); the column
 # sets the height
 export DIE_AREA = 0 0 2317.92 1640.52
 export CORE_AREA = 4.8 3.78 2313.12 1636.74
-export CORRIDOR = 737.04 789.60
+export CORRIDOR = 736.77 789.60
 export PARTITION_CHANNEL = 30
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/chest2a/macros.tcl
 export MACRO_HALO = 15 4
@@ -53,11 +53,6 @@ export PLACE_DENSITY = 0.55
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(ROOT)/flow/chest2a/pre_global_place.tcl
 
-# regions of the strip for the global placement, filled to 50% by their own
-# cells
-export REGION_DENSITY = 0.5
-export STRIP_REGIONS =
-export STRIP_SIDE = 0
 # each bank's read-data registers in a band of this width beside its pins
 export BANK_DATA_SIDE = 20
 
@@ -92,11 +87,12 @@ export CAP_MARGIN = 20
 export POST_DETAIL_ROUTE_TCL = $(ROOT)/flow/chest/post_detail_route.tcl
 export ROUTED_HOLD_MARGIN = 0.05
 
-# routing; Metal2 is held back by 15% for the cells' pins, and Metal4 west of
-# the partitions at 0.9 x 0.85 of its tracks, as in chest
+# routing; Metal2 is held back by 15% for the cells' pins. Metal4 west of
+# the partitions keeps the common 10%: chest's further 15% there left 15
+# overflowing Metal4 edges in the strip, while the corridor carries the
+# crossing nets at under half of its tracks.
 export MAX_ROUTING_LAYER = TopMetal1
 export ROUTING_ADJUSTMENTS = Metal2 0.15 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
-export CORRIDOR_ADJUSTMENTS = Metal4 0.0
 # after global placement each cell goes to the row that its data flow asks
 # for (data_flow.tcl), each row filled to at most 80% of the strip, and every
 # cell at least 40 um from the row boundary

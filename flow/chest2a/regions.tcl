@@ -1,9 +1,11 @@
-# Regions of the top's own logic in the west strip. The core reset
-# synchronizers sit beside rst_n and the APB ones beside presetn, and the
-# intake and replay control beside the tone pins in partition row 1. The placer keeps other
-# cells out of a region, so each is sized from its cells' area at
-# REGION_DENSITY, and the regions hold only for the global placement
-# (release_regions.tcl).
+# Regions of the top's own logic in the west strip: the core reset
+# synchronizers beside rst_n and the APB ones beside presetn. The placer
+# keeps other cells out of a region, and the regions hold only for the global
+# placement (release_regions.tcl). The intake and replay control need no region: the
+# tone pins draw them into their row, and data_flow.tcl holds them there. A
+# region for them left a line of overflowing Metal4 edges along its south
+# edge, where its buses to the other row left it beside the nets that cross
+# the row boundary.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -61,11 +63,6 @@ proc cell_area {instances} {
   return $area
 }
 
-# height in microns that the instances take in a band of the given width
-proc band_height {instances width} {
-  return [expr {[cell_area $instances] / $::env(REGION_DENSITY) / $width}]
-}
-
 # region from boxes in microns, clipped to the strip
 proc strip_region {block name boxes instances} {
   set dbu [$block getDbUnitsPerMicron]
@@ -107,7 +104,6 @@ foreach bank $banks {
   set ::strip_west [expr {max($::strip_west, [lindex $bank 3] + $halo_x)}]
 }
 set ::strip_east $corridor_west
-set side [expr {$::strip_east - $::env(STRIP_SIDE)}]
 
 # Each bank's read-data registers lie beside its pins, and the other strip
 # regions start east of their band.
@@ -128,32 +124,3 @@ strip_region $block reset_core [list $reset_box] \
 lassign [pin_place $block presetn] preset_x -
 strip_region $block reset_apb [list [list [expr {$preset_x - 20}] [expr {$::core_top - 40}] [expr {$preset_x + 20}] $::core_top]] \
   [members $block {u_reset.u_apb_sync.* u_reset.u_request_sync.* u_reset.u_core_flag.*}]
-
-# intake and replay control centred on the tone pins, west of a lane on the
-# corridor side that stays open to other cells, round the core reset's box
-# where the two meet
-set tone_low $::core_top
-set tone_high $::core_bottom
-foreach bterm [$block getBTerms] {
-  if {[string match fft_* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
-    lassign [pin_place $block [$bterm getName]] - y
-    set tone_low [expr {min($tone_low, $y)}]
-    set tone_high [expr {max($tone_high, $y)}]
-  }
-}
-set intake [members $block {u_intake.* u_replay.*}]
-set half [expr {[band_height $intake [expr {$side - $::strip_west}]] / 2}]
-set tone_middle [expr {($tone_low + $tone_high) / 2}]
-set low [on_rows [expr {$tone_middle - $half}]]
-set high [on_rows [expr {$tone_middle + $half}]]
-lassign $reset_box reset_west reset_low reset_east reset_high
-if {$reset_high > $low && $reset_low < $high} {
-  # bands of whole rows, so that no cell straddles two boxes
-  set boxes [list [list $::strip_west $low $side $reset_low] [list $reset_east $reset_low $side $reset_high] \
-    [list $::strip_west $reset_high $side $high]]
-} else {
-  set boxes [list [list $::strip_west $low $side $high]]
-}
-if {"intake" in $::env(STRIP_REGIONS)} {
-  strip_region $block intake $boxes $intake
-}
