@@ -74,8 +74,11 @@ export CTS_EARLY_PINS = $(SRAM_CELL)/A_CLK
 export CTS_BRANCH_BUFFER = sg13g2_buf_16
 export CTS_BRANCH_SPAN = 700
 # The 2048x64's clock to output is up to 9.58 ns at the slow corner, so its
-# lead must lie within 1.0 to 1.5 ns (specification, section SRAM clock lead).
-export CTS_MACRO_LEAD = 1.2
+# lead must lie within 1.0 to 1.5 ns (specification, section SRAM clock
+# lead). The tuning's estimate reads up to 0.15 ns more than the timer, so it
+# aims at the window's middle; with the clock pin next to the row boundary
+# both branches, without a delay buffer, lead by about 1.12 ns.
+export CTS_MACRO_LEAD = 1.25
 
 # partition pins get antenna diodes before the route
 export PRE_ROUTE_LEVEL_TCL = $(ROOT)/flow/chest/antenna_guard.tcl

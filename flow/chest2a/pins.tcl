@@ -65,9 +65,9 @@ foreach inst $partitions first {0 4} {
 }
 
 # every other west pin spread evenly over one partition row, below the APB
-# bridge where that is row 1
-set west {}
-lappend west test_mode
+# bridge where that is row 1; the clock comes first, nearest the other row,
+# so that the branches to both banks are short enough for their lead
+set west {clk rst_n test_mode}
 for {set bit 0} {$bit < 32} {incr bit} {
   lappend west "fft_data\[$bit\]"
 }
@@ -77,7 +77,7 @@ foreach bus {fft_symbol fft_subframe} {
     lappend west "$bus\[$bit\]"
   }
 }
-lappend west fft_mbsfn fft_ready clk rst_n
+lappend west fft_mbsfn fft_ready
 for {set bit 32} {$bit < 64} {incr bit} {
   lappend west "fft_data\[$bit\]"
 }
