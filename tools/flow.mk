@@ -435,3 +435,16 @@ reset-chest2a:
 	@for corner in slow fast; do echo "$$corner corner"; \
 	  grep -m 2 -A 6 'group asynchronous' build/chest2a/reports/reset_tree_$$corner.rpt | grep 'RESET_B\|rst_n' | head -n 1; \
 	  grep -A 6 'min_delay/hold group asynchronous' build/chest2a/reports/reset_tree_$$corner.rpt | grep 'RESET_B\|rst_n' | head -n 1; done
+
+# routed timing of the scan shift mode, one corner a session
+shift_timing_chest2a = REPORT_CORNER=$(1) REPORT_LIBS="$(2)" REPORT_DB=$(call flow_results,chest2a)/6_final.odb \
+  REPORT_SPEF=$(call flow_results,chest2a)/6_final.spef REPORT_SDC=constraints/chest2a_shift.sdc PROJECT_ROOT=$(CURDIR) \
+  CTS_EARLY_PINS=$(CHEST2A_SRAM_CELL)/A_CLK \
+  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/report_final.tcl > build/chest2a/reports/timing_6_final_shift_$(1).rpt
+.PHONY: shift-chest2a
+shift-chest2a: private override GRADE := 104
+shift-chest2a:
+	@mkdir -p build/chest2a/reports
+	@$(call shift_timing_chest2a,slow,$(CHEST2A_SLOW_LIBS))
+	@$(call shift_timing_chest2a,fast,$(CHEST2A_FAST_LIBS))
+	@for corner in slow fast; do sed -n '/corner$$/,/^worst slack min/p' build/chest2a/reports/timing_6_final_shift_$$corner.rpt; done
