@@ -202,8 +202,8 @@ foreach inst [concat {*}[dict values $macros]] {
 }
 
 # level regions: the top's corridor is as wide as derived (111.2 um in
-# chest, 52.83 um in chest2a) and holds no cell, and channels stay plain
-set corridor_widths {chest 111 chest2a 52.83}
+# chest, 52.8 um in chest2a) and holds no cell, and channels stay plain
+set corridor_widths {chest 111 chest2a 52.8}
 set channel_counts {chest 3 chest2a 1}
 if {$design in {chest chest2a}} {
   lassign [setting CORRIDOR] corridor_x1 corridor_x2

@@ -20,12 +20,12 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export PARTITION_CELL = area_est
 
 # floorplan from scripts/floorplan/outline_two_area.py, west to east: bank
-# column (626.70 um), halo (15 um), cell strip (90.27 um), corridor
-# (52.83 um), partitions (1,508.16 um) and east strip (15.36 um); the column
+# column (626.70 um), halo (15 um), cell strip (90.30 um), corridor
+# (52.80 um), partitions (1,508.16 um) and east strip (15.36 um); the column
 # sets the height
 export DIE_AREA = 0 0 2317.92 1640.52
 export CORE_AREA = 4.8 3.78 2313.12 1636.74
-export CORRIDOR = 736.77 789.60
+export CORRIDOR = 736.80 789.60
 export PARTITION_CHANNEL = 30
 export MACRO_PLACEMENT_TCL = $(ROOT)/flow/chest2a/macros.tcl
 export MACRO_HALO = 15 4

@@ -7,7 +7,8 @@ holds the bank column (banks turned R90), its halo, the cell strip, the
 corridor, the partitions and the east strip. The strip is sized for the top's
 synthesized cells and its spare groups at 52%, and the corridor for the nets
 that cross the one row boundary on Metal2 and Metal4 at 80% of their tracks.
-No ratio is asked of this outline, so the width is what these leave.
+Both end on the site grid. No ratio is asked of this outline, so the width
+is what these leave.
 """
 
 import math
@@ -107,7 +108,7 @@ def main():
     # cell strip for 52% of the cells with the spares
     strip_west = TOP_MARGIN_X + bank_width + TOP_HALO
     strip = counted / TOP_UTILIZATION / core_height
-    corridor_west = round(strip_west + strip, 2)
+    corridor_west = TOP_MARGIN_X + round((strip_west + strip - TOP_MARGIN_X) / SITE) * SITE
 
     # Vertical tracks of Metal2 and Metal4 at the boundary: the whole corridor,
     # the banks' halo and half of the strip, whose cells take the rest. Where
@@ -130,7 +131,7 @@ def main():
           f"top cells {top_cells:.0f} um2 and {groups} spare groups of {group_area:.2f} um2")
     print(f"column {column:.2f} um, core height {core_height:.2f} um ({round(core_height / ROW)} rows)")
     print(f"strip {strip:.2f} um for {counted:.0f} um2 at {100 * TOP_UTILIZATION:.0f}%, "
-          f"{100 * utilization:.2f}% on the rounded outline")
+          f"{corridor_west - strip_west:.2f} um to the nearest site, {100 * utilization:.2f}%")
     print(f"{crossing} crossing nets need {needed:.0f} tracks on Metal2 and Metal4: {beside:.0f} beside the corridor, "
           f"{2 * corridor / TRACK:.0f} in it, {100 * crossing / tracks:.0f}% use")
     print(f"a strip at {100 * (TOP_UTILIZATION + TOLERANCE):.0f}% would be "
