@@ -337,8 +337,8 @@ proc data_flow_assign {} {
     }
   }
   # Moves of one cell at a time stop where a chain of cells links a held unit
-  # to the other row; passes that also take moves of no or negative gain and
-  # keep the best point reached (Fiduccia and Mattheyses) carry such chains.
+  # to the other row. Passes that also take moves of no or negative gain and
+  # keep the best point reached carry such chains.
   for {set pass 0} {$pass < $::env(DATA_FLOW_PASSES)} {incr pass} {
     set gained [data_flow_chain_pass row_of net_count cell_nets locked area_of row_area $room]
     incr moves $gained
