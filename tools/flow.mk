@@ -448,3 +448,9 @@ shift-chest2a:
 	@$(call shift_timing_chest2a,slow,$(CHEST2A_SLOW_LIBS))
 	@$(call shift_timing_chest2a,fast,$(CHEST2A_FAST_LIBS))
 	@for corner in slow fast; do sed -n '/corner$$/,/^worst slack min/p' build/chest2a/reports/timing_6_final_shift_$$corner.rpt; done
+
+# the two-area top's floorplan check must fail with its corridor moved over the strip
+.PHONY: check-floorplan-bad-chest2a
+check-floorplan-bad-chest2a:
+	@$(call checks_must_fail,build/chest2a/logs/floorplan_check_bad.log,corridor_rows  FAIL,\
+	  $(call flow_check,chest2a,build/chest2a/3_place.def,$(CHEST2A_LEFS),tests/cases/floorplan/chest2a_bad.mk))
