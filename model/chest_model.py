@@ -10,9 +10,21 @@ PILOT_SYMBOLS = (2, 6, 10)
 CHIP_ID = 0x43480002
 STATUS_FLAGS = 0x3F
 
+# the two-area derivative chest2a
+DERIVATIVE_ID = 0x43482001
+DERIVATIVE_AREAS = 2
+
 # replay boundaries may move by this much either way
 REPLAY_MARGIN = 64
 APB_SPAN = 40
+
+# With B the cycle of the last tone of the burst that made a replay of n
+# symbols due, area a sends its first combined tone in cycle B + 35 + a, and
+# an fft_sop abandons the replay up to cycle B + 1200 n + 27. The outputs are
+# silent from 4 cycles after the abandoning fft_sop on.
+FIRST_TONE = 35
+LAST_ABANDON = 27
+ABANDON_SILENCE = 4
 
 # cycles from a good burst's end to its commit, its snapshot and the empty
 # snapshots of later pilot-10 ends behind it
@@ -402,6 +414,11 @@ class Replay:
                 return high
         return None
 
+    # the last two cycles in which an fft_sop still abandons the replay
+    def at_last_abandon(self, time):
+        last = self.due + TONES * self.count + LAST_ABANDON
+        return last - 1 <= time <= last
+
     def started_symbols(self, time):
         return sum(1 for j in range(self.count) if self.due + TONES * j + 2 * REPLAY_MARGIN <= time)
 
@@ -449,6 +466,9 @@ class Chest:
         replay = self.replay
         if replay is None:
             return
+        if reason == "burst" and replay.at_last_abandon(time):
+            self._abandon_last(time)
+            return
         if cut or span:
             if replay.clash(time, span) is not None:
                 raise ModelError(f"{reason} at cycle {time} is within {REPLAY_MARGIN} cycles of a "
@@ -458,13 +478,17 @@ class Chest:
         elif cut:
             self._cut(time, reason == "burst")
 
-    def _emit(self, replay, cut):
+    # silent is the first cycle in which no combined tone leaves
+    def _emit(self, replay, cut, silent=None):
         symbols = REPLAYS[replay.name].symbols
         for index in range(len(self.areas)):
-            for symbol, symbol_words in zip(symbols, replay.words[index]):
+            for place, (symbol, symbol_words) in enumerate(zip(symbols, replay.words[index])):
                 if symbol_words is None:
                     continue
+                first = replay.due + FIRST_TONE + index + TONES * place
                 for tone, word in enumerate(symbol_words):
+                    if silent is not None and first + tone >= silent:
+                        break
                     self.outputs[index].append((word, tone == 0, cut, replay, symbol))
 
     def _sent_symbols(self, replay, index, time=None):
@@ -498,6 +522,18 @@ class Chest:
             self.flags |= ABANDON
             self.replays_abandoned = (self.replays_abandoned + 1) & 0xFFFF
             self._clear_slots(replay)
+
+    # an abandon in the last cycles of the window is known to the cycle, so
+    # the tones sent before the silence are expected exactly
+    def _abandon_last(self, time):
+        replay = self.replay
+        self.replay = None
+        self._emit(replay, False, time + ABANDON_SILENCE)
+        for index, area in enumerate(self.areas):
+            area.symbols = (area.symbols + self._sent_symbols(replay, index)) & 0xFFFF
+        self.flags |= ABANDON
+        self.replays_abandoned = (self.replays_abandoned + 1) & 0xFFFF
+        self._clear_slots(replay)
 
     def _discard(self, missing):
         if missing and any(self.slot_valid):
@@ -654,6 +690,17 @@ class Chest:
             extra = self._sent_symbols(replay, index, time) if replay is not None else 0
             return self.areas[index].read_window(address & 0xFF, time, time + APB_SPAN, extra)
         return 0, mask
+
+    # the derivative holds areas 0 and 1 alone: the register blocks of areas
+    # 2 and 3 read zero, as every unmapped address does
+    @staticmethod
+    def derivative_read(address, value, mask):
+        address &= 0xFFC
+        if address == 0x000:
+            return DERIVATIVE_ID, 0xFFFFFFFF
+        if 0x100 * (DERIVATIVE_AREAS + 1) <= address < 0x500:
+            return 0, 0xFFFFFFFF
+        return value, mask
 
     def finish(self):
         if self.open is not None:

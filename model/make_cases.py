@@ -8,7 +8,7 @@ import random
 import sys
 import zlib
 
-from chest_model import APB_SPAN, REPLAY_MARGIN, TONES, Burst, Chest, ModelError
+from chest_model import APB_SPAN, LAST_ABANDON, REPLAY_MARGIN, TONES, Burst, Chest, ModelError
 from stimulus import Transmitter, burst_tones
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -223,6 +223,17 @@ class Case:
         return [[word | symbol << 48 | int(sop) << 52 | int(cut) << 53
                  for word, sop, cut, replay, symbol in words] for words in outputs]
 
+    # the derivative's reads of ID and of areas 2 and 3
+    def derivative_events(self):
+        events = []
+        for event in self.events:
+            if event >> 124 == READ:
+                address = (event >> 64) & 0xFFF
+                data, mask = Chest.derivative_read(address, event & 0xFFFFFFFF, (event >> 32) & 0xFFFFFFFF)
+                event = event >> 64 << 64 | mask << 32 | data
+            events.append(event)
+        return events
+
     def save(self, folder, command):
         areas = self.finish()
         folder.mkdir(parents=True, exist_ok=True)
@@ -233,6 +244,7 @@ class Case:
             "bursts.hex": (self.bursts, 16),
             "tones.hex": (self.tones, 16),
             "events.hex": (self.events, 32),
+            "events_chest2a.hex": (self.derivative_events(), 32),
         }
         for area, words in enumerate(areas):
             files[f"area{area}.hex"] = (words, 16)
@@ -680,6 +692,25 @@ def case_off(est_bits):
     return case
 
 
+# An fft_sop in each of the last two cycles of a replay's window, which are
+# the two cycles after the last tone read on chest2a, abandons the replay on
+# both products. The abandoning burst is the next subframe's symbol 0.
+def trail_case(name, est_bits, area_ids, symbols):
+    case = Case(name, est_bits, area_ids)
+    case.configure()
+    count = 1 if symbols[-1] == 11 else 3
+    last = TONES * count + LAST_ABANDON - 1
+    for subframe, idle in ((1, last - 1), (2, last)):
+        case.subframe(subframe, symbols)
+        case.subframe(subframe + 1, [spec(0, idle=idle)])
+        case.read_status()
+        case.read_counters()
+        case.read_snapshots()
+    case.subframe(3, range(1, 12))
+    case.read_all()
+    return case
+
+
 def reset_case(name, kind, est_bits):
     case = Case(name, est_bits, (7, 70, 170, 240))
     case.configure()
@@ -725,6 +756,8 @@ CASES = {
     "disable_commit": case_disable_commit,
     "disable_burst": case_disable_burst,
     "off": case_off,
+    "trail_three": lambda est_bits: trail_case("trail_three", est_bits, (23, 46, 92, 184), [2, 3, 4, 5, 6]),
+    "trail_one": lambda est_bits: trail_case("trail_one", est_bits, (29, 58, 116, 232), [10, 11]),
     "reset_core": lambda est_bits: reset_case("reset_core", CORE_RESET, est_bits),
     "reset_apb": lambda est_bits: reset_case("reset_apb", APB_RESET, est_bits),
 }
