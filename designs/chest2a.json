@@ -65,7 +65,7 @@
       "+test=length",
       "+test=config +disable +off",
       "+test=edges",
-      "+test=abandon",
+      "+test=abandon +trail",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_traffic",
