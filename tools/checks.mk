@@ -55,6 +55,34 @@ check-reset_x:
 	@$(call checks_run,$(RESET_X_DIR)/run.log,RESET_X PASS,\
 	  $(CHECKS_POPPY) -f $(RESET_X_DIR)/files.f --top reset_x_tb --cache $(RESET_X_DIR)/cache)
 
+# reset X of the two-area derivative: its RTL, or the netlists given in
+# RESET_X_CHEST2A_NETLIST (top first, then the partition's netlist or RTL)
+RESET_X_CHEST2A_NETLIST ?=
+RESET_X_CHEST2A_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  designs/chest2a.json)
+RESET_X_CHEST2A_DIR = $(CHECKS_DIR)/reset_x_chest2a/$(if $(RESET_X_CHEST2A_NETLIST),netlist,rtl)
+RESET_X_CHEST2A_SOURCES = $(if $(RESET_X_CHEST2A_NETLIST),-nospecify $(RESET_X_CHEST2A_NETLIST),$(RESET_X_CHEST2A_RTL))
+CHECKS_SIM_KIT_CHEST2A := $(CHECKS_SIM_KIT) $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v
+
+.PHONY: check-reset_x-chest2a check-reset_x-chest2a-bad
+
+check-reset_x-chest2a:
+	@mkdir -p $(RESET_X_CHEST2A_DIR)
+	@printf '%s\n' $(CHECKS_SIM_KIT_CHEST2A) $(RESET_X_CHEST2A_SOURCES) tb/reset_x_chest2a_tb.sv > $(RESET_X_CHEST2A_DIR)/files.f
+	@$(call checks_run,$(RESET_X_CHEST2A_DIR)/run.log,RESET_X PASS,\
+	  $(CHECKS_POPPY) -f $(RESET_X_CHEST2A_DIR)/files.f --top reset_x_chest2a_tb --cache $(RESET_X_CHEST2A_DIR)/cache)
+
+# the bridge's response register without its reset must fail
+check-reset_x-chest2a-bad:
+	@rm -rf $(CHECKS_DIR)/reset_x_chest2a/bad && mkdir -p $(CHECKS_DIR)/reset_x_chest2a/bad
+	@cp -r rtl $(CHECKS_DIR)/reset_x_chest2a/bad/ && \
+	  patch -s -p1 -d $(CHECKS_DIR)/reset_x_chest2a/bad < tests/cases/reset_x/response_no_reset.patch
+	@printf '%s\n' $(CHECKS_SIM_KIT_CHEST2A) $(addprefix $(CHECKS_DIR)/reset_x_chest2a/bad/,$(RESET_X_CHEST2A_RTL)) \
+	  tb/reset_x_chest2a_tb.sv > $(CHECKS_DIR)/reset_x_chest2a/bad/files.f
+	@$(call checks_must_fail,$(CHECKS_DIR)/reset_x_chest2a/bad/run.log,apb_pready is x,\
+	  $(CHECKS_POPPY) -f $(CHECKS_DIR)/reset_x_chest2a/bad/files.f --top reset_x_chest2a_tb \
+	  --cache $(CHECKS_DIR)/reset_x_chest2a/bad/cache)
+
 # hold buffers of each level's final netlist
 HOLD_NETLIST_AREA_EST ?= $(call checks_results,area_est)/6_final.v
 HOLD_NETLIST_CHEST ?= $(call checks_results,chest)/6_final.v

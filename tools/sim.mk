@@ -152,3 +152,74 @@ cases-bad:
 	    echo "$$name: the off runs pass on a wrong flag"; failed=1; \
 	  else echo "$$name: fails as it must"; fi; \
 	done; exit $$failed
+
+# Each run in the simulator, four-state, with its line in the summary.
+# $(1) folder, $(2) bench top, $(3) runs, $(4) sources after the defines
+poppy_runs = mkdir -p $(1) && printf '%s\n' +define+FUNCTIONAL $(4) > $(1)/files.f && rm -f $(1)/summary.txt && \
+  failed=0; for run in $(3); do \
+    tools/sim/run.sh poppy $$run $(1)/$$run.log $(1)/summary.txt \
+      poppy sim -f $(1)/files.f --top $(2) --seed $(BENCH_SEED) --timescale 1ns/1ps \
+      --threads 1 --build-threads $(BENCH_THREADS) --cache $(1)/cache \
+      +test=$$run $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) || failed=1; \
+  done; \
+  awk '{ total += $$3 } END { printf "poppy      all runs       %7.2f s\n", total }' $(1)/summary.txt; \
+  exit $$failed
+
+# the two-area derivative's bench on its RTL, and on a netlist of its top with
+# the partition's RTL or netlist
+CHEST2A_DIR ?= build/bench_chest2a
+CHEST2A_RUNS ?= $(BENCH_RUNS) trail_three trail_one
+CHEST2A_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  designs/chest2a.json)
+CHEST2A_TB = tb/chest2a_tb.sv
+CHEST2A_KIT = $(BENCH_KIT) $(BENCH_KIT_ROOT)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
+  $(addprefix -v ,$(BENCH_KIT_LIBRARY))
+CHEST2A_NETLIST ?= build/chest2a/synth/synth.v
+CHEST2A_PARTITION ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  designs/area_est.json)
+
+.PHONY: bench-chest2a bench-chest2a-netlist bench-trail bench-trail-bad
+
+bench-chest2a:
+	@$(call poppy_runs,$(CHEST2A_DIR)/rtl,chest2a_tb,$(CHEST2A_RUNS),$(CHEST2A_KIT) $(CHEST2A_RTL) $(CHEST2A_TB))
+
+bench-chest2a-netlist:
+	@test -f $(CHEST2A_NETLIST) || { echo "no netlist $(CHEST2A_NETLIST)"; exit 1; }
+	@$(call poppy_runs,$(CHEST2A_DIR)/netlist,chest2a_tb,$(CHEST2A_RUNS),$(CHEST2A_KIT) $(CHEST2A_PARTITION) \
+	  -nospecify $(CHEST2A_NETLIST) $(CHEST2A_TB))
+
+# The cases of an fft_sop in the last two cycles of a replay, on both
+# products. chest's locked bench takes a case name from a fixed list, so each
+# case is linked in a folder of its own under the name of the plain case run
+# length and read from there with +cases.
+TRAIL_DIR ?= build/trail
+TRAIL_CASES := trail_three trail_one
+
+bench-trail:
+	@mkdir -p $(TRAIL_DIR)/chest && rm -f $(TRAIL_DIR)/chest/summary.txt && \
+	printf '%s\n' +define+FUNCTIONAL $(BENCH_KIT) $(addprefix -v ,$(BENCH_KIT_LIBRARY)) \
+	  $(BENCH_RTL) $(BENCH_TB) > $(TRAIL_DIR)/chest/files.f && \
+	failed=0; for case in $(TRAIL_CASES); do \
+	  mkdir -p $(TRAIL_DIR)/chest/cases/$$case && ln -sfn $(abspath tests/cases)/$$case $(TRAIL_DIR)/chest/cases/$$case/length && \
+	  tools/sim/run.sh poppy $$case $(TRAIL_DIR)/chest/$$case.log $(TRAIL_DIR)/chest/summary.txt \
+	    poppy sim -f $(TRAIL_DIR)/chest/files.f --top chest_tb --seed $(BENCH_SEED) --timescale 1ns/1ps \
+	    --threads 1 --build-threads $(BENCH_THREADS) --cache $(TRAIL_DIR)/chest/cache \
+	    +test=length +cases=$(TRAIL_DIR)/chest/cases/$$case $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD_NS) || failed=1; \
+	  grep -q "^case $(TRAIL_DIR)/chest/cases/$$case/length: " $(TRAIL_DIR)/chest/$$case.log || \
+	    { echo "$$case: chest's bench did not read the case"; failed=1; }; \
+	done; echo "chest above, chest2a below"; \
+	( $(call poppy_runs,$(TRAIL_DIR)/chest2a,chest2a_tb,$(TRAIL_CASES),$(CHEST2A_KIT) $(CHEST2A_RTL) $(CHEST2A_TB)) ) || failed=1; \
+	exit $$failed
+
+# each case must fail on the derivative with the trail of tests/cases/trail
+bench-trail-bad:
+	@folder=$(TRAIL_DIR)/bad; rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ && \
+	patch -s -p1 -d $$folder < tests/cases/trail/trail_from_areas.patch && \
+	if ( $(call poppy_runs,$$folder/bench,chest2a_tb,$(TRAIL_CASES),$(CHEST2A_KIT) \
+	  $(addprefix $$folder/,$(CHEST2A_RTL)) $(CHEST2A_TB)) ) > $$folder/runs.log 2>&1; then \
+	  cat $$folder/runs.log; echo "the trail cases passed a trail of one cycle"; exit 1; fi; \
+	failed=0; for case in $(TRAIL_CASES); do \
+	  if ! grep -q '^BENCH FAIL' $$folder/bench/$$case.log; then \
+	    echo "$$case: no BENCH FAIL, log $$folder/bench/$$case.log"; failed=1; \
+	  else echo "$$case fails as it must: $$(grep -m 1 '^ERROR' $$folder/bench/$$case.log)"; fi; \
+	done; exit $$failed
