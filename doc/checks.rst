@@ -89,6 +89,11 @@ The check was seen to fail on ``tests/cases/reset_x/response_no_reset.patch``,
 which takes the reset off the bridge's response register in a copy of the RTL:
 ``apb_pready`` is X from the release of ``presetn`` on, and the read never ends.
 
+The two-area derivative ``chest2a`` has the same check in
+``tb/reset_x_chest2a_tb.sv``, on its two areas and its 12 scan chains, which
+also fails when the read of ``ID`` gives anything but 0x4348_2001. It was seen
+to fail on the same patch of the bridge.
+
 Not checked: ``scan_out``, outputs during reset, and state that stays unknown
 inside the design without reaching a port. At the RTL an ``if`` on an unknown
 condition takes its ``else`` branch, so a register without reset can be hidden
@@ -497,6 +502,10 @@ target                     runs
 ========================== ===================================================
 ``check-reset_x``          the reset simulation on the RTL, or on the netlists
                            in ``RESET_X_NETLIST`` (top first)
+``check-reset_x-chest2a``  the same for ``chest2a``, on the netlists in
+                           ``RESET_X_CHEST2A_NETLIST`` (top first); with
+                           ``-bad`` added, on the patch of the bridge, which
+                           must fail
 ``check-hold_buffers``     hold buffers of both levels' final netlists
                            (``HOLD_NETLIST_AREA_EST``, ``HOLD_NETLIST_CHEST``)
 ``check-scan_shift``       the scan shift of both levels (``SCAN_NETLIST_*``
