@@ -90,8 +90,16 @@ early-chest early-chest_120: early-%: synth-chest abstract-area_est
 test: kit
 	$(MAKE) --no-print-directory function-area_est
 	$(MAKE) --no-print-directory function-chest
+	$(MAKE) --no-print-directory function-chest2a
 	$(MAKE) --no-print-directory cases-bad
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory bench-chest2a
+	$(MAKE) --no-print-directory synth-chest2a
+	$(MAKE) --no-print-directory bench-chest2a-netlist
+	$(MAKE) --no-print-directory bench-trail
+	$(MAKE) --no-print-directory bench-trail-bad
+	$(MAKE) --no-print-directory check-reset_x-chest2a RESET_X_CHEST2A_NETLIST="$(CHEST2A_NETLIST) $(CHEST2A_PARTITION)"
+	$(MAKE) --no-print-directory check-reset_x-chest2a-bad
 	$(MAKE) --no-print-directory bench-watch
 	$(MAKE) --no-print-directory bench-watch-bad
 	$(MAKE) --no-print-directory ci-flow
