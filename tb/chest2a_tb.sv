@@ -1082,6 +1082,53 @@ module chest2a_tb;
     apb_expect(REG_GRID, {16'd9, 8'h20, 7'h50, late});
   endtask
 
+  // run: the first fft_sop after a replay's window, one cycle after the last
+  // that abandons it in the trail cases, which leaves the replay whole
+  // The tones of the replay's last cycles still leave after that fft_sop, so
+  // the silence check is off for these bursts.
+  task automatic run_trail_end();
+    localparam int LAST_ABANDON = 27;
+    logic late = 1'b0;
+    compare_on = 1'b0;
+    watchdog_limit = cycle + 100_000;
+    last_burst_start = cycle - BURST_SPACING;
+    for (int area = 0; area < AREAS; area++) done_checked[area] = done_count[area];
+    configure_areas();
+
+    // replay A
+    send_burst(2, 1);
+    late = ~late;
+    send_burst(3, 1);
+    send_burst(4, 1);
+    send_burst(5, 1);
+    send_burst(6, 1, TONES, -1, 1'b1, 1'b0);
+    late = ~late;
+    repeat (3 * TONES + LAST_ABANDON) idle_cycle();
+    silence_on = 1'b0;
+    send_burst(0, 2, TONES, -1, 1'b0);
+    silence_on = 1'b1;
+    idle_until_next_burst();
+    expect_symbols("replay A with a burst just after its window", 3, 32'h543);
+    apb_expect(REG_STATUS, 32'd0);
+    apb_expect(REG_REPLAYS, 32'h0000_0001);
+    apb_expect(REG_GRID, {16'd2, 15'd0, late});
+    expect_area_symbols(3);
+
+    // replay C
+    send_burst(10, 2);
+    late = ~late;
+    send_burst(11, 2, TONES, -1, 1'b1, 1'b0);
+    repeat (TONES + LAST_ABANDON) idle_cycle();
+    silence_on = 1'b0;
+    send_burst(0, 3, TONES, -1, 1'b0);
+    silence_on = 1'b1;
+    idle_until_next_burst();
+    expect_symbols("replay C with a burst just after its window", 1, 32'hB);
+    apb_expect(REG_STATUS, 32'd0);
+    apb_expect(REG_REPLAYS, 32'h0000_0002);
+    expect_area_symbols(4);
+  endtask
+
   // run: each reset alone in mid-traffic
   task automatic run_reset_traffic();
     logic [31:0] data;
@@ -1767,6 +1814,7 @@ module chest2a_tb;
         run_case("abandon");
         run_abandon_due();
       end
+      "trail_end": run_trail_end();
       "reset_traffic": run_reset_traffic();
       "reset_first": run_reset_first();
       "reset_min": run_reset_min();
@@ -1793,13 +1841,16 @@ module chest2a_tb;
       end
     end
 
-    // +trail appends the cases of an fft_sop in the last two cycles of a replay
+    // +trail appends the cases of an fft_sop in the last two cycles of a
+    // replay and the run of one in the cycle after
     if ($test$plusargs("trail")) begin
       string trail_cases [2] = '{"trail_three", "trail_one"};
       foreach (trail_cases[index]) begin
         restart();
         run_case(trail_cases[index]);
       end
+      restart();
+      run_trail_end();
     end
 
     // +off appends the case and the sweep of flag off
