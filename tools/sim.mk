@@ -168,7 +168,7 @@ poppy_runs = mkdir -p $(1) && printf '%s\n' +define+FUNCTIONAL $(4) > $(1)/files
 # the two-area derivative's bench on its RTL, and on a netlist of its top with
 # the partition's RTL or netlist
 CHEST2A_DIR ?= build/bench_chest2a
-CHEST2A_RUNS ?= $(BENCH_RUNS) trail_three trail_one
+CHEST2A_RUNS ?= $(BENCH_RUNS) trail_three trail_one trail_end
 CHEST2A_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   designs/chest2a.json)
 CHEST2A_TB = tb/chest2a_tb.sv
@@ -211,15 +211,23 @@ bench-trail:
 	( $(call poppy_runs,$(TRAIL_DIR)/chest2a,chest2a_tb,$(TRAIL_CASES),$(CHEST2A_KIT) $(CHEST2A_RTL) $(CHEST2A_TB)) ) || failed=1; \
 	exit $$failed
 
-# each case must fail on the derivative with the trail of tests/cases/trail
+# The derivative's runs on a copy of the RTL with a patch of tests/cases/trail:
+# the trail cases on a trail of one cycle, trail_end on one of four cycles.
+# Each run must fail.
+# $(1) patch, $(2) runs
+trail_bad = folder=$(TRAIL_DIR)/bad/$(1); rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ && \
+  patch -s -p1 -d $$folder < tests/cases/trail/$(1).patch && \
+  if ( $(call poppy_runs,$$folder/bench,chest2a_tb,$(2),$(CHEST2A_KIT) \
+    $(addprefix $$folder/,$(CHEST2A_RTL)) $(CHEST2A_TB)) ) > $$folder/runs.log 2>&1; then \
+    cat $$folder/runs.log; echo "$(1): the runs passed a bad trail"; exit 1; fi; \
+  for run in $(2); do \
+    if ! grep -q '^BENCH FAIL' $$folder/bench/$$run.log; then \
+      echo "$(1): $$run has no BENCH FAIL, log $$folder/bench/$$run.log"; exit 1; fi; \
+    echo "$(1): $$run fails as it must: $$(grep -m 1 '^ERROR' $$folder/bench/$$run.log)"; \
+  done
+
 bench-trail-bad:
-	@folder=$(TRAIL_DIR)/bad; rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ && \
-	patch -s -p1 -d $$folder < tests/cases/trail/trail_from_areas.patch && \
-	if ( $(call poppy_runs,$$folder/bench,chest2a_tb,$(TRAIL_CASES),$(CHEST2A_KIT) \
-	  $(addprefix $$folder/,$(CHEST2A_RTL)) $(CHEST2A_TB)) ) > $$folder/runs.log 2>&1; then \
-	  cat $$folder/runs.log; echo "the trail cases passed a trail of one cycle"; exit 1; fi; \
-	failed=0; for case in $(TRAIL_CASES); do \
-	  if ! grep -q '^BENCH FAIL' $$folder/bench/$$case.log; then \
-	    echo "$$case: no BENCH FAIL, log $$folder/bench/$$case.log"; failed=1; \
-	  else echo "$$case fails as it must: $$(grep -m 1 '^ERROR' $$folder/bench/$$case.log)"; fi; \
-	done; exit $$failed
+	@failed=0; \
+	( $(call trail_bad,trail_from_areas,$(TRAIL_CASES)) ) || failed=1; \
+	( $(call trail_bad,trail_long,trail_end) ) || failed=1; \
+	exit $$failed
