@@ -1082,11 +1082,12 @@ module chest2a_tb;
     apb_expect(REG_GRID, {16'd9, 8'h20, 7'h50, late});
   endtask
 
-  // run: the first fft_sop after a replay's window, one cycle after the last
-  // that abandons it in the trail cases, which leaves the replay whole
-  // The tones of the replay's last cycles still leave after that fft_sop, so
-  // the silence check is off for these bursts.
+  // run: an fft_sop one cycle after the last one that abandons a replay,
+  // which leaves the replay whole. The replay's last tones still leave after
+  // that fft_sop, so the silence check is off for these bursts.
   task automatic run_trail_end();
+    // the last abandoning fft_sop comes 1200 n + 27 cycles after the last
+    // tone of the burst that made a replay of n symbols due
     localparam int LAST_ABANDON = 27;
     logic late = 1'b0;
     compare_on = 1'b0;
