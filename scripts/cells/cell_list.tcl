@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# usage: tclsh scripts/cells/cell_list.tcl [-liberty LIB] [-lef LEF] [-top MODULE] -report FILE NETLIST
+# usage: tclsh scripts/cells/cell_list.tcl [-liberty LIB] [-lef LEF] [-top MODULE] [-macro CELL ...] -report FILE NETLIST
 # NETLIST is structural Verilog (.v, .vg, optionally .gz) or DEF (.def). Exit 0
 # when every instance is on the list, 1 on an off-list instance, 2 when the
 # input can't be read or parsed.
@@ -41,6 +41,7 @@ while {[llength $argv]} {
     -lef     { set argv [lassign $argv lef] }
     -top     { set argv [lassign $argv top] }
     -report  { set argv [lassign $argv report] }
+    -macro   { set argv [lassign $argv macro]; lappend macros $macro }
     default {
       if {[string match -* $option] || $netlist ne ""} {
         finish 2 "unknown argument $option"
@@ -50,7 +51,7 @@ while {[llength $argv]} {
   }
 }
 if {$report eq "" || $netlist eq ""} {
-  finish 2 "usage: cell_list.tcl \[-liberty LIB\] \[-lef LEF\] \[-top MODULE\] -report FILE NETLIST"
+  finish 2 "usage: cell_list.tcl \[-liberty LIB\] \[-lef LEF\] \[-top MODULE\] \[-macro CELL ...\] -report FILE NETLIST"
 }
 file mkdir [file dirname $report]
 

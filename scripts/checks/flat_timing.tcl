@@ -1,9 +1,9 @@
 # usage, with one corner a session: FLAT_CORNER=NAME FLAT_CHECKS="setup hold" FLAT_LIBERTY="FILE ..."
 #   FLAT_PARTITION_NETLIST=FILE FLAT_TOP_NETLIST=FILE FLAT_PARTITION_SPEF=FILE FLAT_TOP_SPEF=FILE
-#   FLAT_SDC=FILE FLAT_REPORT=FILE, then source this file in the timer.
+#   FLAT_SDC=FILE FLAT_REPORT=FILE [FLAT_TOP=MODULE], then source this file in the timer.
 # Exits 1 on negative slack, and on anything it cannot read or link.
 
-set top chest
+set top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "chest"}]
 set partition area_est
 set start_time [clock seconds]
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env tclsh
 # usage: tclsh scripts/checks/scan_shift.tcl -netlist FILE -top MODULE -chains FILE
-#          -clocks {PORT ...} -high {PORT ...} -bench OUT.sv
+#          -clocks {PORT ...} -high {PORT ...} -bench OUT.sv [-partition_chains {INSTANCE FILE FIRST ...}]
 # Exits 1 on a chain list that does not match, and on anything it cannot read.
 
 proc fail {message} {
@@ -19,7 +19,7 @@ proc read_text {path} {
 }
 
 # arguments
-set options {-netlist "" -top "" -chains "" -clocks "" -high "" -bench ""}
+set options {-netlist "" -top "" -chains "" -clocks "" -high "" -bench "" -partition_chains ""}
 if {[llength $argv] % 2} {
   fail "arguments come in pairs: [join [dict keys $options] { }]"
 }
@@ -115,6 +115,39 @@ foreach line [split [read_text [dict get $options -chains]] "\n"] {
 if {[dict size $chains] == 0} {
   fail "no chain in [dict get $options -chains]"
 }
+
+# A partition's chain k runs from the top's scan_in[FIRST + k] to its
+# scan_out[FIRST + k] through the partition alone. Its flops are held to the
+# partition's netlist by the partition's own check, so here only its length
+# and ports count.
+set partition_chains [dict get $options -partition_chains]
+if {[llength $partition_chains] % 3} {
+  fail "-partition_chains takes an instance, a chain list and a first index for each partition"
+}
+foreach {instance path first} $partition_chains {
+  if {![dict exists $instances $instance]} {
+    fail "no instance $instance in $top"
+  }
+  if {![string is integer -strict $first]} {
+    fail "first index of $instance is not a number: $first"
+  }
+  set found 0
+  foreach line [split [read_text $path] "\n"] {
+    if {![regexp {^chain\s+(\d+)\s+\S+\s+\S+\s+(\d+)$} [string trim $line] -> inner length]} {
+      continue
+    }
+    set index [expr {$first + $inner}]
+    if {[dict exists $chains $index]} {
+      fail "chain $index of $instance is also a chain of $top or of another partition"
+    }
+    dict set chains $index [dict create scan_in "scan_in\[$index\]" scan_out "scan_out\[$index\]" length $length \
+      flops {} through "$instance chain $inner"]
+    incr found
+  }
+  if {!$found} {
+    fail "no chain in $path"
+  }
+}
 dict for {index chain} $chains {
   foreach name [dict get $chain flops] {
     if {[string match spare_* $name] && [dict exists $instances $name] && ![dict exists $scan_flops $name]} {
@@ -152,7 +185,11 @@ dict for {index chain} $chains {
   set flops [dict get $chain flops]
   set length [dict get $chain length]
   set problems {}
-  if {$length == 0 || [llength $flops] != $length} {
+  if {[dict exists $chain through]} {
+    if {$length == 0} {
+      lappend problems "$length flops in [dict get $chain through]"
+    }
+  } elseif {$length == 0 || [llength $flops] != $length} {
     lappend problems "[llength $flops] flops listed for length $length"
   }
   set foreign {}
@@ -178,6 +215,8 @@ dict for {index chain} $chains {
   if {[llength $problems]} {
     puts "chain $index: [join $problems {; }]"
     incr failures
+  } elseif {[dict exists $chain through]} {
+    puts "chain $index: $length flops of [dict get $chain through], [dict get $chain scan_in] to [dict get $chain scan_out]"
   } else {
     puts "chain $index: $length flops, [dict get $chain scan_in] to [dict get $chain scan_out]"
   }

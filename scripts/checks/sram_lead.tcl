@@ -1,4 +1,3 @@
-set sram_cell RM_IHPSG13_1P_1024x64_c2_bm_bist
 set start_time [clock seconds]
 
 proc setting {name {default ""}} {
@@ -70,9 +69,21 @@ set sdc [setting SRAM_LEAD_SDC]
 set report [setting SRAM_LEAD_REPORT]
 set expected_count [setting SRAM_LEAD_COUNT any]
 
-# window
-set lead_min [limit SRAM_LEAD_MIN 0.75]
-set lead_max [limit SRAM_LEAD_MAX 1.25]
+# window of each SRAM kind, as cell, least and most lead
+set windows [setting SRAM_LEAD_WINDOWS \
+  [list RM_IHPSG13_1P_1024x64_c2_bm_bist [limit SRAM_LEAD_MIN 0.75] [limit SRAM_LEAD_MAX 1.25]]]
+if {![llength $windows] || [llength $windows] % 3} {
+  puts "sram_lead: SRAM_LEAD_WINDOWS holds no cell, least and most lead in threes: $windows"
+  exit 1
+}
+set lead_windows {}
+foreach {cell least most} $windows {
+  if {![string is double -strict $least] || ![string is double -strict $most] || $most < $least} {
+    puts "sram_lead: the window of $cell is not two increasing numbers: $least $most"
+    exit 1
+  }
+  dict set lead_windows $cell [list $least $most]
+}
 set slack_min [limit SRAM_LEAD_SLACK 0.0]
 set distance_max [limit SRAM_LEAD_DISTANCE 100]
 set fanout_max [limit SRAM_LEAD_FANOUT 1]
@@ -196,7 +207,16 @@ if {!$estimated} {
   }
 }
 
-set srams [get_cells -quiet -filter "ref_name == $sram_cell" *]
+set srams {}
+set kinds {}
+foreach cell [dict keys $lead_windows] {
+  set found [get_cells -quiet -filter "ref_name == $cell" *]
+  if {[llength $found]} {
+    lappend srams {*}$found
+    lappend kinds $cell
+  }
+}
+set sram_cell [join [dict keys $lead_windows] " or "]
 if {![llength $srams]} {
   stop "$level has no $sram_cell"
 }
@@ -322,6 +342,7 @@ foreach name [lsort [dict keys $by_name]] {
     set lead [expr {$mean - $clock_arrival}]
     dict set row lead $lead
     dict set row least [expr {$earliest - $clock_arrival}]
+    lassign [dict get $lead_windows [get_property $sram ref_name]] lead_min lead_max
     if {$lead_bounded && ($lead < $lead_min || $lead > $lead_max)} {
       lappend faults [format "lead %.3f ns outside %.3f to %.3f ns" $lead $lead_min $lead_max]
     }
@@ -435,8 +456,12 @@ lappend lines "sram clock lead of $level at $corner, $period_text"
 lappend lines "layout $database"
 lappend lines "parasitics $spef"
 lappend lines "constraints $sdc"
+set lead_text [join [lmap cell $kinds {
+  lassign [dict get $lead_windows $cell] least most
+  format "%.3f to %.3f ns%s" $least $most [expr {[dict size $lead_windows] > 1 ? " for $cell" : ""}]
+}] ", "]
 lappend lines [format "window: lead %s, slack at least %.3f ns, A_DOUT within %s um and fanout %s%s" \
-  [expr {$lead_bounded ? [format "%.3f to %.3f ns" $lead_min $lead_max] : "not bounded at this corner"}] \
+  [expr {$lead_bounded ? $lead_text : "not bounded at this corner"}] \
   $slack_min $distance_max $fanout_max [expr {$placement ? "" : " (reported only)"}]]
 lappend lines "clock_ns is the late arrival at A_CLK, reg_ns the mean early arrival of the registers on the SRAM's pins,"
 lappend lines "lead_ns their difference and least_ns that of the earliest register; dout_um is the largest manhattan distance from"

@@ -1,6 +1,6 @@
 """Vertical track use west of the partitions, at each cut between partition rows.
 
-usage: corridor_usage.py GUIDE DEF PARTITION_CELL BANK_EAST CORRIDOR_WEST CORRIDOR_EAST LIMIT
+usage: corridor_usage.py GUIDE DEF PARTITION_CELL BANK_EAST CORRIDOR_WEST CORRIDOR_EAST LIMIT [PARTITIONS]
 
 Each net's global-route guide on a vertical layer that spans a cut takes one
 track there. The use is given per region (bank column with its halo, strip,
@@ -15,9 +15,10 @@ import re
 import sys
 
 PITCH = {"Metal2": 0.48, "Metal4": 0.48, "TopMetal1": 3.28}
+NUMBERS = {2: "two", 4: "four"}
 
 
-def read_partitions(path, cell):
+def read_partitions(path, cell, count):
     with open(path) as source:
         text = source.read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -25,8 +26,8 @@ def read_partitions(path, cell):
     pattern = r"- (\S+) " + re.escape(cell) + r"\s[^;]*?(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)"
     for name, x, y in re.findall(pattern, text):
         rows.append(int(y) / units)
-    if len(rows) != 4:
-        sys.exit(f"corridor_usage: expected four {cell} instances in {path}, found {len(rows)}")
+    if len(rows) != count:
+        sys.exit(f"corridor_usage: expected {NUMBERS.get(count, count)} {cell} instances in {path}, found {len(rows)}")
     return units, sorted(rows)
 
 
@@ -57,11 +58,12 @@ def read_guides(path):
 
 
 def main():
-    if len(sys.argv) != 8:
+    if len(sys.argv) not in (8, 9):
         sys.exit(__doc__)
     guide_path, def_path, cell = sys.argv[1:4]
     bank_east, corridor_west, corridor_east, limit = (float(value) for value in sys.argv[4:8])
-    units, bottoms = read_partitions(def_path, cell)
+    count = int(sys.argv[8]) if len(sys.argv) == 9 else 4
+    units, bottoms = read_partitions(def_path, cell, count)
     guides = read_guides(guide_path)
 
     regions = [("bank column", 0.0, bank_east), ("strip", bank_east, corridor_west),

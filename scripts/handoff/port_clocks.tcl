@@ -1,4 +1,4 @@
-set top chest
+set top [expr {[info exists ::env(PORT_CLOCKS_TOP)] ? $::env(PORT_CLOCKS_TOP) : "chest"}]
 set partition area_est
 
 proc setting {name} {

@@ -41,8 +41,8 @@ PILOT_SYMBOLS = [2, 6, 10]
 DATA_SYMBOLS = [3, 4, 5, 7, 8, 9, 11]
 TONES = 1200
 PILOTS = 600
-AREAS = 4
-TOP_BANKS = 4
+# areas and symbol buffer banks of each top
+TOPS = {"chest": (4, 4), "chest2a": (2, 2)}
 
 # area_equalizer: weight and pilot pattern of each data symbol
 SYMBOL_PATTERN = {
@@ -441,6 +441,7 @@ def sram_table(instances, activity, cells, cycles, workload_s):
         recomputed = parts["read"] + parts["write"] + parts["other"] + cell["leakage"]
         rows.append({
             "name": name,
+            "master": master,
             "read_w": parts["read"],
             "write_w": parts["write"],
             "total_w": internal + switching + leakage,
@@ -457,9 +458,10 @@ def sram_table(instances, activity, cells, cycles, workload_s):
 
 def function_accesses(level):
     """accesses the function needs over the workload, by SRAM"""
-    if level == "chest":
-        writes = SUBFRAMES * len(DATA_SYMBOLS) * TONES // TOP_BANKS
-        return {f"u_buffer.u_bank{bank}.u_macro": (AREAS * writes, writes) for bank in range(TOP_BANKS)}
+    if level in TOPS:
+        areas, banks = TOPS[level]
+        writes = SUBFRAMES * len(DATA_SYMBOLS) * TONES // banks
+        return {f"u_buffer.u_bank{bank}.u_macro": (areas * writes, writes) for bank in range(banks)}
 
     # the first pilot goes into bank 1, as late_bank leaves reset at 0
     bank_of_pilot = {}
@@ -528,7 +530,7 @@ def main():
     instances = read_instances(os.path.join(args.signoff, "power", "instances.tsv"))
     activity = read_activity(os.path.join(args.signoff, "activity", "activity.tcl"))
     level, ports, netlist = read_netlist(args.netlist, cells)
-    if level not in ("area_est", "chest"):
+    if level != "area_est" and level not in TOPS:
         fail(f"{args.netlist}: unknown level {level}")
     missing = sorted(set(netlist) - set(instances))
     extra = sorted(set(instances) - set(netlist))
@@ -543,8 +545,8 @@ def main():
     period_s = figures["period_ns"] * 1e-9
     workload_s = figures["workload_ns"] * 1e-9
     cycles = workload_s / period_s
-    units = TOP_UNITS if level == "chest" else PARTITION_UNITS
-    unit_of = top_unit if level == "chest" else partition_unit
+    units = TOP_UNITS if level in TOPS else PARTITION_UNITS
+    unit_of = top_unit if level in TOPS else partition_unit
 
     # partitions
     partition_cells = set()
@@ -844,10 +846,17 @@ def main():
                  milliwatts(sums["signoff"])])
     print(rst_table(["SRAM", "reads", "needed", "writes", "needed", "read mW", "sign-off",
                      "write mW", "sign-off", "access mW", "sign-off"], rows))
-    read_j = srams[0]["read_j"] if srams else 0.0
-    write_j = srams[0]["write_j"] if srams else 0.0
-    print(f"\naccesses from the A_REN and A_WEN duties over {cycles:,.0f} cycles, at {read_j * 1e12:.4f} pJ "
-          f"a read and {write_j * 1e12:.4f} pJ a write; needed is what the workload's function asks for")
+    energies = {}
+    for row in srams:
+        energies.setdefault(row["master"], (row["read_j"], row["write_j"]))
+    if len(energies) > 1:
+        text = ", ".join(f"{read_j * 1e12:.4f} pJ a read and {write_j * 1e12:.4f} pJ a write of {master}"
+                         for master, (read_j, write_j) in sorted(energies.items()))
+    else:
+        read_j, write_j = next(iter(energies.values()), (0.0, 0.0))
+        text = f"{read_j * 1e12:.4f} pJ a read and {write_j * 1e12:.4f} pJ a write"
+    print(f"\naccesses from the A_REN and A_WEN duties over {cycles:,.0f} cycles, at {text}; "
+          f"needed is what the workload's function asks for")
 
 
 main()

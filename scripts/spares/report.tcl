@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# usage: tclsh scripts/spares/report.tcl -def FILE -lefs {FILE ...} [-loads COUNT]
+# usage: tclsh scripts/spares/report.tcl -def FILE -lefs {FILE ...} [-loads COUNT] [-share {LEAST MOST}]
 # Exits 1 on a spare that is partly connected, floating, shorted or not fixed, and on anything it cannot read.
 
 proc fail {message} {
@@ -17,7 +17,7 @@ proc read_lines {path} {
   return $lines
 }
 
-set options {-def "" -lefs "" -loads 8}
+set options {-def "" -lefs "" -loads 8 -share ""}
 if {[llength $argv] % 2} {
   fail "arguments come in pairs: [join [dict keys $options] { }]"
 }
@@ -35,6 +35,11 @@ foreach key {-def -lefs} {
 set tie_loads [dict get $options -loads]
 if {![string is integer -strict $tie_loads] || $tie_loads < 1} {
   fail "-loads needs a positive count"
+}
+set share [dict get $options -share]
+if {$share ne "" && ([llength $share] != 2 || ![string is double -strict [lindex $share 0]]
+    || ![string is double -strict [lindex $share 1]] || [lindex $share 1] < [lindex $share 0])} {
+  fail "-share needs two increasing percentages"
 }
 
 # cell sizes and signal pins
@@ -409,6 +414,22 @@ if {[dict size $used] == 0} {
 }
 puts ""
 puts "[dict size $groups] groups, [dict size $ties] tie nets, at most $tie_loads loads a tie, [dict size $used] spares used"
+
+# share of the level's placed cells, fill and decap aside, as the layout counts them
+if {$share ne ""} {
+  set placed 0
+  dict for {name cell} $cells {
+    if {[dict exists $sizes $cell] && ![string match -nocase *fill* $cell] && ![string match -nocase *decap* $cell]} {
+      incr placed
+    }
+  }
+  lassign $share least most
+  set percent [expr {100.0 * [dict size $spares] / $placed}]
+  puts [format "%d spares of %d placed cells, %.2f %%, against %s to %s %%" [dict size $spares] $placed $percent $least $most]
+  if {$percent < $least || $percent > $most} {
+    lappend faults [format "the spares are %.2f %% of the placed cells, outside %s to %s %%" $percent $least $most]
+  }
+}
 
 foreach fault $faults {
   puts "fault: $fault"
