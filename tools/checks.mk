@@ -345,3 +345,288 @@ sram-lead-cts-area_est sram-lead-cts-chest: sram-lead-cts-%:
 	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "sram_lead: $* $$corner passed" ] || \
 	    { echo "FAILED with exit $$status, log $$log"; failed=1; }; \
 	done; exit $$failed
+
+# derivative chest2a, at 104 MHz alone, on the files below unless others are given
+CHEST2A_GRADE := 104
+CHEST2A_DIR = $(CHECKS_DIR)/chest2a
+CHEST2A_SRAM := RM_IHPSG13_1P_2048x64_c2_bm_bist
+CHEST2A_MACROS := $(CHECKS_MACROS) $(CHEST2A_SRAM)
+CHEST2A_SRAM_LIBERTY := $(CHECKS_KIT)/sg13g2_sram/lib/$(CHEST2A_SRAM)
+CHEST2A_SIM_KIT := $(CHECKS_SIM_KIT) $(CHECKS_KIT)/sg13g2_sram/verilog/$(CHEST2A_SRAM).v
+CHEST2A_RESULTS ?= $(call checks_results,chest2a)
+CHEST2A_FINAL ?= build/chest2a/final
+CHEST2A_SIGNOFF ?= build/signoff/chest2a
+CHEST2A_PARTITION_SIGNOFF ?= build/signoff/area_est
+CHEST2A_LIBERTY_slow_1p08V_125C := $(FLAT_LIBERTY_slow_1p08V_125C) $(CHEST2A_SRAM_LIBERTY)_slow_1p08V_125C.lib
+CHEST2A_LIBERTY_typ_1p20V_25C := $(PORT_CLOCKS_LIBERTY_typ_1p20V_25C) $(CHEST2A_SRAM_LIBERTY)_typ_1p20V_25C.lib
+CHEST2A_LIBERTY_fast_1p32V_m40C := $(FLAT_LIBERTY_fast_1p32V_m40C) $(CHEST2A_SRAM_LIBERTY)_fast_1p32V_m55C.lib
+CHEST2A_VIEW_slow_1p08V_125C := build/area_est/abstract/area_est_slow.lib
+CHEST2A_VIEW_typ_1p20V_25C := build/area_est/abstract/area_est_typ.lib
+CHEST2A_VIEW_fast_1p32V_m40C := build/area_est/abstract/area_est_fast.lib
+chest2a_setting = $(or $(shell sed -n 's/^export $(1) *= *//p' flow/chest2a/config.mk 2>/dev/null),$(1)_missing)
+
+.PHONY: checks-chest2a checks-chest2a-bad check-hold_buffers-chest2a check-hold_buffers-chest2a-bad \
+  check-scan_shift-chest2a check-scan_shift-chest2a-bad check-outline-chest2a check-outline-chest2a-bad \
+  spares-chest2a check-spares-chest2a-bad check-flat_timing-chest2a check-flat_timing-chest2a-bad \
+  check-port_clocks-chest2a check-port_clocks-chest2a-bad sram-lead-chest2a sram-lead-cts-chest2a sram-lead-chest2a-bad \
+  check-corridor-chest2a check-corridor-chest2a-bad check-reset_tree-chest2a check-reset_tree-chest2a-bad \
+  check-reset_x-chest2a check-reset_x-chest2a-bad
+
+# the checks on the routed layout and its sign-off run, and their bad cases
+checks-chest2a: check-hold_buffers-chest2a check-scan_shift-chest2a check-outline-chest2a spares-chest2a \
+  check-flat_timing-chest2a check-port_clocks-chest2a sram-lead-chest2a check-reset_x-chest2a
+checks-chest2a-bad: check-hold_buffers-chest2a-bad check-scan_shift-chest2a-bad check-outline-chest2a-bad \
+  check-spares-chest2a-bad check-flat_timing-chest2a-bad check-port_clocks-chest2a-bad sram-lead-chest2a-bad \
+  check-corridor-chest2a-bad check-reset_tree-chest2a-bad check-reset_x-chest2a-bad
+
+# hold buffers of the final netlist; every buffer named as hold repair names
+# its own must fail
+HOLD_NETLIST_CHEST2A ?= $(CHEST2A_RESULTS)/6_final.v
+checks_hold_chest2a = timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/hold_buffers.tcl -netlist $(1) -top chest2a \
+  -liberty $(CHECKS_LIBERTY) -macros "$(CHEST2A_MACROS)"
+
+check-hold_buffers-chest2a: $(CHECKS_LIBERTY)
+	@mkdir -p $(CHEST2A_DIR)/hold_buffers
+	@$(call checks_hold_chest2a,$(HOLD_NETLIST_CHEST2A)) > $(CHEST2A_DIR)/hold_buffers/chest2a.log 2>&1; \
+	  status=$$?; cat $(CHEST2A_DIR)/hold_buffers/chest2a.log; exit $$status
+
+check-hold_buffers-chest2a-bad: $(CHECKS_LIBERTY)
+	@mkdir -p $(CHEST2A_DIR)/hold_buffers
+	@awk -f tests/cases/hold_buffers/every_buffer.awk $(HOLD_NETLIST_CHEST2A) > $(CHEST2A_DIR)/hold_buffers/every_buffer.v
+	@$(call checks_must_fail,$(CHEST2A_DIR)/hold_buffers/bad.log,chest2a FAILED,\
+	  $(call checks_hold_chest2a,$(CHEST2A_DIR)/hold_buffers/every_buffer.v))
+
+# scan shift through all twelve chains, the partitions' eight through their
+# own lists; chains of u_area1 start at index 4
+SCAN_NETLIST_CHEST2A ?= $(CHEST2A_RESULTS)/6_final.v
+SCAN_CHAINS_CHEST2A ?= $(CHEST2A_RESULTS)/scan_chains.txt
+SCAN_PARTITIONS_CHEST2A = u_area0 $(SCAN_CHAINS_AREA_EST) 0 u_area1 $(SCAN_CHAINS_AREA_EST) 4
+
+# $(1) folder, $(2) chain list
+checks_scan_chest2a = mkdir -p $(1) && \
+  timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/scan_shift.tcl -netlist $(SCAN_NETLIST_CHEST2A) -top chest2a -chains $(2) \
+    -clocks "clk pclk" -high "rst_n presetn scan_en test_mode" -bench $(1)/scan_shift_tb.sv \
+    -partition_chains "$(SCAN_PARTITIONS_CHEST2A)" > $(1)/chains.log 2>&1; \
+  status=$$?; cat $(1)/chains.log; [ $$status -eq 0 ] && \
+  printf '%s\n' $(CHEST2A_SIM_KIT) -nospecify $(SCAN_NETLIST_CHEST2A) $(SCAN_NETLIST_AREA_EST) $(1)/scan_shift_tb.sv > $(1)/files.f && \
+  $(CHECKS_POPPY) -f $(1)/files.f --top scan_shift_tb --cache $(1)/cache +seed=1
+
+check-scan_shift-chest2a:
+	@$(call checks_run,$(CHEST2A_DIR)/scan_shift/chest2a.log,SCAN_SHIFT PASS,\
+	  $(call checks_scan_chest2a,$(CHEST2A_DIR)/scan_shift/chest2a,$(SCAN_CHAINS_CHEST2A)))
+
+# the top's first two chains with their scan outputs swapped in the list
+check-scan_shift-chest2a-bad:
+	@mkdir -p $(CHEST2A_DIR)/scan_shift/bad
+	@awk -f tests/cases/scan_shift/swap_outputs.awk $(SCAN_CHAINS_CHEST2A) > $(CHEST2A_DIR)/scan_shift/bad/chains.txt
+	@$(call checks_must_fail,$(CHEST2A_DIR)/scan_shift/bad.log,never delivers the pattern,\
+	  $(call checks_scan_chest2a,$(CHEST2A_DIR)/scan_shift/bad,$(CHEST2A_DIR)/scan_shift/bad/chains.txt))
+
+# outline of the placed top: 52% within one point with the spares, the one
+# channel and the corridor; the derivative has no ratio
+OUTLINE_DEF_CHEST2A ?= build/chest2a/3_place.def
+OUTLINE_SYNTH_CHEST2A ?= build/chest2a/synth/cell_count.txt
+OUTLINE_LEFS_CHEST2A = $(CHECKS_LEFS) $(CHECKS_KIT)/sg13g2_sram/lef/$(CHEST2A_SRAM).lef $(CHECKS_PARTITION_LEF)
+
+# $(1) corridor
+checks_outline_chest2a = timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/outline.tcl -def $(OUTLINE_DEF_CHEST2A) \
+  -lefs "$(OUTLINE_LEFS_CHEST2A)" -utilization 52 -synthesized $(OUTLINE_SYNTH_CHEST2A) \
+  -halo "$(call chest2a_setting,MACRO_HALO)" -partition area_est -channel 30 -corridor "$(1)"
+
+check-outline-chest2a:
+	@mkdir -p $(CHEST2A_DIR)/outline
+	@$(call checks_outline_chest2a,$(call chest2a_setting,CORRIDOR)) > $(CHEST2A_DIR)/outline/chest2a.log 2>&1; \
+	  status=$$?; cat $(CHEST2A_DIR)/outline/chest2a.log; exit $$status
+
+# the corridor moved 150 um west, over the cell strip
+check-outline-chest2a-bad:
+	@$(call checks_must_fail,$(CHEST2A_DIR)/outline/bad.log,corridor  FAIL,\
+	  $(call checks_outline_chest2a,$$(echo $(call chest2a_setting,CORRIDOR) | awk '{ print ($$1 - 150) " " ($$2 - 150) }')))
+
+# spare cells of the final layout, about 1% of the top's placed cells
+SPARES_DEF_CHEST2A ?= $(CHEST2A_FINAL)/chest2a.def
+SPARES_SHARE := 0.75 1.25
+spares-chest2a:
+	@mkdir -p build/chest2a/reports
+	@$(call checks_spares,$(SPARES_DEF_CHEST2A)) -share "$(SPARES_SHARE)" > build/chest2a/reports/spares.rpt 2>&1; \
+	  status=$$?; cat build/chest2a/reports/spares.rpt; exit $$status
+
+# the small case of tests/cases/spares, whose seven spares are most of its cells
+check-spares-chest2a-bad:
+	@$(call checks_must_fail,$(CHEST2A_DIR)/spares_bad.log,outside $(word 1,$(SPARES_SHARE)) to $(word 2,$(SPARES_SHARE)) %,\
+	  $(call checks_spares,tests/cases/spares/good.def) -share "$(SPARES_SHARE)")
+
+# flat timing of chest2a with its two partitions, from the 104 MHz sign-off runs
+FLAT_NETLIST_CHEST2A ?= $(CHEST2A_SIGNOFF)/layout/final.v
+FLAT_SPEF_CHEST2A ?= $(CHEST2A_SIGNOFF)/parasitics/CORNER.spef
+FLAT_NETLIST_CHEST2A_PARTITION ?= $(CHEST2A_PARTITION_SIGNOFF)/layout/final.v
+FLAT_SPEF_CHEST2A_PARTITION ?= $(CHEST2A_PARTITION_SIGNOFF)/parasitics/CORNER.spef
+
+# $(1) corner, $(2) checks, $(3) SDC, $(4) report
+checks_flat_chest2a = GRADE=$(CHEST2A_GRADE) FLAT_TOP=chest2a FLAT_CORNER=$(1) FLAT_CHECKS="$(2)" \
+  FLAT_LIBERTY="$(CHEST2A_LIBERTY_$(1))" FLAT_SDC=$(3) \
+  FLAT_PARTITION_NETLIST=$(FLAT_NETLIST_CHEST2A_PARTITION) FLAT_TOP_NETLIST=$(FLAT_NETLIST_CHEST2A) \
+  FLAT_PARTITION_SPEF=$(subst CORNER,$(1),$(FLAT_SPEF_CHEST2A_PARTITION)) FLAT_TOP_SPEF=$(subst CORNER,$(1),$(FLAT_SPEF_CHEST2A)) \
+  FLAT_REPORT=$(4) timeout $(CHECKS_TIMEOUT) laypnr -no_init -no_splash -threads $(FLAT_THREADS) \
+  -exit scripts/checks/flat_timing.tcl
+
+# $(1) corner, $(2) checks
+checks_flat_chest2a_corner = mkdir -p $(CHEST2A_DIR)/flat; log=$(CHEST2A_DIR)/flat/$(1).log; \
+  $(call checks_flat_chest2a,$(1),$(2),constraints/chest2a.sdc,$(CHEST2A_DIR)/flat/$(1).rpt) > $$log 2>&1; status=$$?; \
+  if grep -q '^flat timing of' $$log; then sed -n '/^flat timing of/,$$p' $$log; else tail -n 12 $$log; fi; \
+  [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "flat_timing: $(1) passed" ] || \
+  { echo "FAILED with exit $$status, log $$log"; false; }
+
+check-flat_timing-chest2a: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C)) $(firstword $(CHEST2A_LIBERTY_fast_1p32V_m40C))
+	@failed=0; \
+	( $(call checks_flat_chest2a_corner,slow_1p08V_125C,setup hold) ) || failed=1; \
+	echo; \
+	( $(call checks_flat_chest2a_corner,fast_1p32V_m40C,hold) ) || failed=1; \
+	exit $$failed
+
+check-flat_timing-chest2a-bad: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C))
+	@$(call checks_must_fail,$(CHEST2A_DIR)/flat/bad.log,negative setup slack in comb ports,\
+	  $(call checks_flat_chest2a,slow_1p08V_125C,setup,tests/cases/flat_timing/late_comb_chest2a.sdc,$(CHEST2A_DIR)/flat/bad.rpt))
+
+# clock latency and skew at the port registers, flat, one corner a session
+# $(1) corner, $(2) top netlist, $(3) table
+checks_port_clocks_chest2a = GRADE=$(CHEST2A_GRADE) PORT_CLOCKS_TOP=chest2a PORT_CLOCKS_CORNER=$(1) \
+  PORT_CLOCKS_CLOCKS="clk pclk" PORT_CLOCKS_LIBERTY="$(CHEST2A_LIBERTY_$(1))" \
+  PORT_CLOCKS_PARTITION_NETLIST=$(FLAT_NETLIST_CHEST2A_PARTITION) PORT_CLOCKS_TOP_NETLIST=$(2) \
+  PORT_CLOCKS_PARTITION_SPEF=$(subst CORNER,$(1),$(FLAT_SPEF_CHEST2A_PARTITION)) \
+  PORT_CLOCKS_TOP_SPEF=$(subst CORNER,$(1),$(FLAT_SPEF_CHEST2A)) PORT_CLOCKS_SDC=constraints/chest2a.sdc \
+  PORT_CLOCKS_TABLE=$(3) timeout $(CHECKS_TIMEOUT) laypnr -no_init -no_splash -threads $(FLAT_THREADS) \
+  -exit scripts/handoff/port_clocks.tcl
+
+# $(1) corner
+checks_port_clocks_chest2a_corner = log=$(CHEST2A_DIR)/port_clocks/$(1).log; \
+  $(call checks_port_clocks_chest2a,$(1),$(FLAT_NETLIST_CHEST2A),$(CHEST2A_DIR)/port_clocks/$(1).txt) > $$log 2>&1; status=$$?; \
+  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "port_clocks: $(1) passed" ]; then \
+    sed -n '/^clock arrival of/,$$p' $$log; \
+  else tail -n 12 $$log; echo "FAILED with exit $$status, log $$log"; false; fi
+
+check-port_clocks-chest2a: $(foreach corner,$(PORT_CLOCKS_CORNERS),$(firstword $(CHEST2A_LIBERTY_$(corner))))
+	@mkdir -p $(CHEST2A_DIR)/port_clocks
+	@failed=0; \
+	$(foreach corner,$(PORT_CLOCKS_CORNERS),( $(call checks_port_clocks_chest2a_corner,$(corner)) ) || failed=1; echo;) \
+	exit $$failed
+
+check-port_clocks-chest2a-bad: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C))
+	@mkdir -p $(CHEST2A_DIR)/port_clocks/bad
+	@sed -f tests/cases/port_clocks/no_pclk_chest2a.sed $(FLAT_NETLIST_CHEST2A) > $(CHEST2A_DIR)/port_clocks/bad/chest2a.v
+	@$(call checks_must_fail,$(CHEST2A_DIR)/port_clocks/bad.log,chest2a has no clock port pclk,\
+	  $(call checks_port_clocks_chest2a,slow_1p08V_125C,$(CHEST2A_DIR)/port_clocks/bad/chest2a.v,$(CHEST2A_DIR)/port_clocks/bad/table.txt))
+
+# SRAM clock lead with a window for each SRAM kind. The 2048x64's comes from
+# the floorplan settings, or from the specification's lead of at least 1.0 ns
+# with the 1024x64's width of 0.5 ns above it.
+SRAM_LEAD_MIN_2048 ?= $(if $(filter %_missing,$(call chest2a_setting,SRAM_LEAD_MIN_2048)),1.0,$(call chest2a_setting,SRAM_LEAD_MIN_2048))
+SRAM_LEAD_MAX_2048 ?= $(if $(filter %_missing,$(call chest2a_setting,SRAM_LEAD_MAX_2048)),1.5,$(call chest2a_setting,SRAM_LEAD_MAX_2048))
+SRAM_LEAD_WINDOWS_CHEST2A = $(CHECKS_SRAM) 0.75 1.25 $(CHEST2A_SRAM) $(SRAM_LEAD_MIN_2048) $(SRAM_LEAD_MAX_2048)
+SRAM_LEAD_DB_CHEST2A ?= $(CHEST2A_SIGNOFF)/layout/final.odb
+SRAM_LEAD_SPEF_CHEST2A ?= $(CHEST2A_SIGNOFF)/parasitics/CORNER.spef
+
+# $(1) tool, $(2) corner, $(3) database, $(4) parasitics, $(5) SDC, $(6) report
+checks_sram_lead_chest2a = GRADE=$(CHEST2A_GRADE) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEAD_CORNER=$(2) SRAM_LEAD_DB=$(3) \
+  SRAM_LEAD_SPEF=$(4) SRAM_LEAD_LIBERTY="$(CHEST2A_LIBERTY_$(2)) $(CHEST2A_VIEW_$(2))" SRAM_LEAD_SDC=$(5) \
+  SRAM_LEAD_COUNT=2 SRAM_LEAD_WINDOWS="$(SRAM_LEAD_WINDOWS_CHEST2A)" SRAM_LEAD_REPORT=$(6) \
+  timeout $(CHECKS_TIMEOUT) $(1) -no_init -no_splash -threads 4 -exit scripts/checks/sram_lead.tcl
+
+# $(1) tool, $(2) folder, $(3) database, $(4) parasitics with CORNER
+checks_sram_lead_chest2a_corners = mkdir -p $(2); failed=0; for corner in $(SRAM_LEAD_CORNERS); do \
+	  log=$(2)/chest2a_$$corner.log; \
+	  $(call checks_sram_lead_chest2a,$(1),$$corner,$(3),$$(echo $(4) | sed "s/CORNER/$$corner/"),constraints/chest2a.sdc,$(2)/chest2a_$$corner.rpt) \
+	    > $$log 2>&1; status=$$?; \
+	  if grep -q '^sram clock lead of' $$log; then sed -n '/^sram clock lead of/,$$p' $$log; else tail -n 12 $$log; fi; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "sram_lead: chest2a $$corner passed" ] || \
+	    { echo "FAILED with exit $$status, log $$log"; failed=1; }; echo; \
+	done; exit $$failed
+
+# after routing, on the sign-off run's database and extraction, in OpenROAD
+sram-lead-chest2a: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C)) $(firstword $(CHEST2A_LIBERTY_fast_1p32V_m40C))
+	@$(call checks_sram_lead_chest2a_corners,openroad,$(CHEST2A_DIR)/sram_lead,$(SRAM_LEAD_DB_CHEST2A),$(SRAM_LEAD_SPEF_CHEST2A))
+
+# after the tree, on the flow's database with its own wire estimates, in laypnr
+sram-lead-cts-chest2a: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C)) $(firstword $(CHEST2A_LIBERTY_fast_1p32V_m40C))
+	@$(call checks_sram_lead_chest2a_corners,laypnr,$(CHEST2A_DIR)/sram_lead_cts,$(CHEST2A_RESULTS)/4_cts.odb,placement)
+
+# bank 1's early branch derated late by tests/cases/sram_lead/late_bank_chest2a.sdc
+sram-lead-chest2a-bad: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C))
+	@mkdir -p $(CHEST2A_DIR)/sram_lead
+	@$(call checks_must_fail,$(CHEST2A_DIR)/sram_lead/bad.log,u_buffer.u_bank1.u_macro: lead .* outside,\
+	  $(call checks_sram_lead_chest2a,openroad,slow_1p08V_125C,$(SRAM_LEAD_DB_CHEST2A),$(subst CORNER,slow_1p08V_125C,$(SRAM_LEAD_SPEF_CHEST2A)),\
+	  tests/cases/sram_lead/late_bank_chest2a.sdc,$(CHEST2A_DIR)/sram_lead/bad.rpt))
+
+# corridor and strip use at the one row boundary, from the flow's global route
+CORRIDOR_GUIDE_CHEST2A ?= $(CHEST2A_RESULTS)/route.guide
+CORRIDOR_DEF_CHEST2A ?= build/chest2a/5_1_grt.def
+corridor_bank_east_chest2a = $$(awk -v core="$(call chest2a_setting,CORE_AREA)" -v halo="$(call chest2a_setting,MACRO_HALO)" \
+  'BEGIN { split(core, c, " "); split(halo, h, " "); print c[1] + 626.7 + h[1] }')
+
+check-corridor-chest2a:
+	@mkdir -p $(CHEST2A_DIR)
+	@$(PYTHON_EXE) scripts/floorplan/corridor_usage.py $(CORRIDOR_GUIDE_CHEST2A) $(CORRIDOR_DEF_CHEST2A) area_est \
+	  $(corridor_bank_east_chest2a) $(call chest2a_setting,CORRIDOR) $(USAGE_LIMIT) 2 > $(CHEST2A_DIR)/corridor_usage.rpt; \
+	  status=$$?; cat $(CHEST2A_DIR)/corridor_usage.rpt; exit $$status
+
+check-corridor-chest2a-bad:
+	@$(PYTHON_EXE) tests/cases/corridor_usage/make_case.py $(CHEST2A_DIR)/usage_bad 2
+	@$(call checks_must_fail,$(CHEST2A_DIR)/usage_bad/usage.log,worst corridor use on Metal4 100%.*FAIL,\
+	  $(PYTHON_EXE) scripts/floorplan/corridor_usage.py $(CHEST2A_DIR)/usage_bad/crowded.guide $(CHEST2A_DIR)/usage_bad/case.def \
+	  case_partition 10 20 30 $(USAGE_LIMIT) 2)
+
+# The core reset's tree on the routed top, one corner a session: it must
+# reach both partitions, and no recovery or removal check may fail.
+RESET_TREE_DB_CHEST2A ?= $(CHEST2A_RESULTS)/6_final.odb
+RESET_TREE_SPEF_CHEST2A ?= $(CHEST2A_RESULTS)/6_final.spef
+
+# $(1) corner, $(2) SDC, $(3) report
+checks_reset_tree_chest2a = GRADE=$(CHEST2A_GRADE) REPORT_CORNER=$(1) \
+  REPORT_LIBS="$(CHEST2A_LIBERTY_$(1)) $(CHEST2A_VIEW_$(1))" REPORT_DB=$(RESET_TREE_DB_CHEST2A) \
+  REPORT_SPEF=$(RESET_TREE_SPEF_CHEST2A) REPORT_SDC=$(2) PROJECT_ROOT=$(CURDIR) REPORT_RESET_SYNC='$(RESET_SYNC)' \
+  REPORT_PARTITION=area_est timeout $(CHECKS_TIMEOUT) laypnr -exit -no_init -threads 4 flow/reset_report.tcl > $(3) 2>&1; \
+  status=$$?; sed -n '/^core reset/,/^partition reset/p' $(3); \
+  if [ $$status -ne 0 ]; then tail -n 5 $(3); echo "reset_tree: $(1) FAILED with exit $$status, log $(3)"; exit 1; fi; \
+  for instance in u_area0 u_area1; do grep -q "^partition reset pins:.*$$instance [0-9]" $(3) || \
+    { echo "reset_tree: $(1) FAILED, the core reset does not reach $$instance"; exit 1; }; done; \
+  if grep -q VIOLATED $(3); then grep VIOLATED $(3) | head -n 5; echo "reset_tree: $(1) FAILED, recovery or removal violated"; exit 1; fi; \
+  echo "reset_tree: $(1) passed"
+
+check-reset_tree-chest2a: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C)) $(firstword $(CHEST2A_LIBERTY_fast_1p32V_m40C))
+	@mkdir -p $(CHEST2A_DIR)/reset_tree
+	@failed=0; \
+	( $(call checks_reset_tree_chest2a,slow_1p08V_125C,constraints/chest2a.sdc,$(CHEST2A_DIR)/reset_tree/slow_1p08V_125C.rpt) ) || failed=1; \
+	( $(call checks_reset_tree_chest2a,fast_1p32V_m40C,constraints/chest2a.sdc,$(CHEST2A_DIR)/reset_tree/fast_1p32V_m40C.rpt) ) || failed=1; \
+	exit $$failed
+
+# the core reset's buffers made four times slower by tests/cases/reset_tree/slow_reset_chest2a.sdc
+check-reset_tree-chest2a-bad: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C))
+	@mkdir -p $(CHEST2A_DIR)/reset_tree
+	@$(call checks_must_fail,$(CHEST2A_DIR)/reset_tree/bad.log,recovery or removal violated,\
+	  ( $(call checks_reset_tree_chest2a,slow_1p08V_125C,tests/cases/reset_tree/slow_reset_chest2a.sdc,$(CHEST2A_DIR)/reset_tree/bad.rpt) ))
+
+# Reset X of the final netlists (top first) with the derivative's own
+# testbench; the bridge's response register without its reset must fail.
+RESET_X_CHEST2A_BENCH := tb/reset_x_chest2a_tb.sv
+RESET_X_CHEST2A_TOP := reset_x_chest2a_tb
+RESET_X_CHEST2A_NETLIST ?= $(CHEST2A_FINAL)/chest2a.v build/area_est/final/area_est.v
+RESET_X_CHEST2A_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  designs/chest2a.json)
+
+reset_x_chest2a_bench = test -f $(RESET_X_CHEST2A_BENCH) || { echo "reset_x: $(RESET_X_CHEST2A_BENCH) is missing"; exit 1; }
+
+# $(1) folder, $(2) sources
+checks_reset_x_chest2a = mkdir -p $(1) && printf '%s\n' $(CHEST2A_SIM_KIT) $(2) $(RESET_X_CHEST2A_BENCH) > $(1)/files.f && \
+  $(CHECKS_POPPY) -f $(1)/files.f --top $(RESET_X_CHEST2A_TOP) --cache $(1)/cache
+
+check-reset_x-chest2a:
+	@$(reset_x_chest2a_bench)
+	@$(call checks_run,$(CHEST2A_DIR)/reset_x/netlist.log,RESET_X PASS,\
+	  $(call checks_reset_x_chest2a,$(CHEST2A_DIR)/reset_x/netlist,-nospecify $(RESET_X_CHEST2A_NETLIST)))
+
+check-reset_x-chest2a-bad:
+	@$(reset_x_chest2a_bench)
+	@rm -rf $(CHEST2A_DIR)/reset_x/bad && mkdir -p $(CHEST2A_DIR)/reset_x/bad
+	@cp -r rtl $(CHEST2A_DIR)/reset_x/bad/ && patch -s -p1 -d $(CHEST2A_DIR)/reset_x/bad < tests/cases/reset_x/response_no_reset.patch
+	@$(call checks_must_fail,$(CHEST2A_DIR)/reset_x/bad.log,apb_pready is x,\
+	  $(call checks_reset_x_chest2a,$(CHEST2A_DIR)/reset_x/bad,$(addprefix $(CHEST2A_DIR)/reset_x/bad/,$(RESET_X_CHEST2A_RTL))))

@@ -71,7 +71,7 @@ handoff_grade = $(word 4,$(subst -, ,$(1)))
 # $(1) level, $(2) mode, $(3) corner, $(4) grade
 handoff_sdc_name = $(1)/$(1)_$(4)_$(2)_$(3).sdc
 handoff_sdc_inputs = $(HANDOFF_CONSTRAINTS_$(1)_$(2)) $(handoff_db_$(1)) $(call handoff_spef_$(1),$(3)) \
-  $(if $(filter chest,$(1)),$(HANDOFF_ABSTRACT)/area_est_$(3).lib)
+  $(if $(filter chest chest2a,$(1)),$(HANDOFF_ABSTRACT)/area_est_$(3).lib)
 handoff_write_sdc = log=$(HANDOFF)/logs/sdc_$(1)_$(4)_$(2)_$(3).log; \
   GRADE=$(4) WRITE_SDC_TOP=$(1) WRITE_SDC_MODE=$(2) WRITE_SDC_CORNER=$(handoff_corner_$(3)) WRITE_SDC_LIBS="$(call handoff_sdc_libs_$(1),$(3))" \
   WRITE_SDC_DB=$(handoff_db_$(1)) WRITE_SDC_SPEF=$(call handoff_spef_$(1),$(3)) \
@@ -239,3 +239,132 @@ compare-slacks:
 	    || { status=1; tail -n 3 $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt; }; \
 	  echo "$${level} $${mode} $${corner}: $$(grep '^max:' $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt); $$(grep '^min:' $(HANDOFF_CHECK)/slacks/$${level}_$${mode}_$${corner}.txt)"; \
 	done; done; done; exit $$status
+
+# Views of chest2a at 104 MHz alone: LEF, Liberty one corner a session and
+# the constraints of both modes at each corner, from its final layout and
+# sign-off run
+HANDOFF_CHEST2A_GRADE := 104
+HANDOFF_CHEST2A_DB ?= $(call flow_results,chest2a)/6_final.odb
+HANDOFF_CHEST2A_SPEF ?= build/signoff/chest2a/parasitics/CORNER.spef
+HANDOFF_CHEST2A_SRAM := RM_IHPSG13_1P_2048x64_c2_bm_bist
+handoff_libs_chest2a_slow := $(PNR_SLOW_LIBS) $(PNR_SRAM)/lib/$(HANDOFF_CHEST2A_SRAM)_slow_1p08V_125C.lib
+handoff_libs_chest2a_typ := $(PNR_TYP_LIBS) $(PNR_SRAM)/lib/$(HANDOFF_CHEST2A_SRAM)_typ_1p20V_25C.lib
+handoff_libs_chest2a_fast := $(PNR_FAST_LIBS) $(PNR_SRAM)/lib/$(HANDOFF_CHEST2A_SRAM)_fast_1p32V_m55C.lib
+HANDOFF_CONSTRAINTS_chest2a_func ?= constraints/chest2a.sdc
+HANDOFF_CONSTRAINTS_chest2a_shift ?= constraints/chest2a_shift.sdc
+handoff_db_chest2a = $(HANDOFF_CHEST2A_DB)
+handoff_spef_chest2a = $(subst CORNER,$(handoff_corner_$(1)),$(HANDOFF_CHEST2A_SPEF))
+handoff_sdc_libs_chest2a = $(handoff_libs_chest2a_$(1)) $(HANDOFF_ABSTRACT)/area_est_$(1).lib
+handoff_chest2a_sdc_stems = $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(1),chest2a-$(mode)-$(corner)-$(HANDOFF_CHEST2A_GRADE)))
+
+# $(1) corner
+handoff_liberty_chest2a = GRADE=$(HANDOFF_CHEST2A_GRADE) LIBERTY_LIBS="$(call handoff_sdc_libs_chest2a,$(1))" \
+  LIBERTY_DB=$(HANDOFF_CHEST2A_DB) LIBERTY_SPEF=$(call handoff_spef_chest2a,$(1)) \
+  LIBERTY_SDC=constraints/chest2a.sdc LIBERTY_NAME=chest2a_$(1) LIBERTY_OUT=$(HANDOFF)/chest2a/chest2a_$(1).lib \
+  $(handoff_router) flow/handoff/liberty.tcl > $(HANDOFF)/logs/liberty_chest2a_$(1).log 2>&1 \
+  && echo "chest2a/chest2a_$(1).lib $(HANDOFF_CHEST2A_DB) $(call handoff_spef_chest2a,$(1))" >> $(HANDOFF)/logs/sources.txt
+
+.PHONY: handoff-chest2a-views check-handoff-chest2a check-handoff-chest2a-pins check-handoff-chest2a-timing \
+  check-handoff-chest2a-sdc check-handoff-chest2a-gds check-handoff-chest2a-ports check-handoff-chest2a-bad
+handoff-chest2a-views:
+	mkdir -p $(HANDOFF)/chest2a $(HANDOFF)/logs
+	LEF_DB=$(HANDOFF_CHEST2A_DB) LEF_OUT=$(HANDOFF)/chest2a/chest2a.lef LEF_OBS_LAYERS="$(HANDOFF_OBS_LAYERS)" \
+	  $(handoff_router) flow/handoff/lef.tcl > $(HANDOFF)/logs/lef_chest2a.log 2>&1
+	@tail -n 2 $(HANDOFF)/logs/lef_chest2a.log
+	echo "chest2a/chest2a.lef $(HANDOFF_CHEST2A_DB)" >> $(HANDOFF)/logs/sources.txt
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty_chest2a,$(corner)) &&) true
+	@for stem in $(call handoff_chest2a_sdc_stems,$(HANDOFF_CORNERS)); do \
+	  $(MAKE) --no-print-directory handoff-sdc-$$stem || exit 1; done
+
+# Read-back of chest2a's views as of chest's, with the 2048x64's views, and
+# of its GDS and its pins against the derivative's port table
+CHECK_HANDOFF_CHEST2A ?= $(HANDOFF)/chest2a
+handoff_lefs_chest2a = $(PNR_LEFS) $(PNR_SRAM)/lef/$(HANDOFF_CHEST2A_SRAM).lef $(CHECK_HANDOFF_PARTITION)/area_est.lef
+
+# $(1) LEF
+handoff_check_pins_chest2a = READ_BACK_TOP=chest2a READ_BACK_LEFS="$(handoff_lefs_chest2a)" READ_BACK_LEF=$(1) \
+  READ_BACK_DEF=$(CHECK_HANDOFF_CHEST2A)/chest2a.def READ_BACK_NETLIST=$(CHECK_HANDOFF_CHEST2A)/chest2a.v \
+  READ_BACK_OBS_LAYERS="$(HANDOFF_OBS_LAYERS)" READ_BACK_SUPPLY_LAYER=$(HANDOFF_SUPPLY_LAYER) \
+  $(handoff_router) scripts/handoff/read_back_pins.tcl
+
+# $(1) corner, $(2) Liberty
+handoff_check_timing_chest2a = mkdir -p $(HANDOFF_CHECK)/chest2a && GRADE=$(HANDOFF_CHEST2A_GRADE) READ_BACK_TOP=chest2a \
+  READ_BACK_CORNER=$(1) READ_BACK_LIBS="$(handoff_libs_chest2a_$(1)) $(CHECK_HANDOFF_PARTITION)/area_est_$(1).lib" \
+  READ_BACK_LEFS="$(handoff_lefs_chest2a)" READ_BACK_LIBERTY=$(2) READ_BACK_NETLIST=$(CHECK_HANDOFF_CHEST2A)/chest2a.def \
+  READ_BACK_SPEF=$(CHECK_HANDOFF_CHEST2A)/$(handoff_corner_$(1)).spef READ_BACK_SDC=constraints/chest2a.sdc \
+  READ_BACK_FLOOR=$(CHECK_HANDOFF_FLOOR) READ_BACK_RELATIVE=$(CHECK_HANDOFF_RELATIVE) READ_BACK_WORK=$(HANDOFF_CHECK)/chest2a \
+  $(handoff_router) scripts/handoff/read_back_timing.tcl
+
+# $(1) GDS
+handoff_check_gds_chest2a = $(PYTHON_EXE) scripts/handoff/read_back_gds.py $(1) $(CHECK_HANDOFF_CHEST2A)/chest2a.def chest2a \
+  area_est=2 $(HANDOFF_CHEST2A_SRAM)=2 area_est/$(PNR_SRAM_CELL)=2
+
+# $(1) LEF
+handoff_check_ports_chest2a = $(PYTHON_EXE) scripts/handoff/port_table.py $(PINS_1_3)/chest/chest.lef $(1)
+
+check-handoff-chest2a-pins:
+	@$(call handoff_check_run,$(HANDOFF_CHECK)/chest2a/pins.log,read_back_pins: passed,\
+	  $(call handoff_check_pins_chest2a,$(CHECK_HANDOFF_CHEST2A)/chest2a.lef))
+
+check-handoff-chest2a-timing:
+	@failed=0; for corner in $(CHECK_HANDOFF_CORNERS); do \
+	  $(MAKE) --no-print-directory check-handoff-chest2a-corner-$$corner || failed=1; done; exit $$failed
+
+check-handoff-chest2a-corner-%:
+	@$(call handoff_check_run,$(HANDOFF_CHECK)/chest2a/timing_$*.log,read_back_timing: $* passed,\
+	  $(call handoff_check_timing_chest2a,$*,$(CHECK_HANDOFF_CHEST2A)/chest2a_$*.lib))
+
+check-handoff-chest2a-sdc:
+	@failed=0; for stem in $(call handoff_chest2a_sdc_stems,$(CHECK_HANDOFF_CORNERS)); do \
+	  $(MAKE) --no-print-directory check-handoff-sdc-$$stem || failed=1; done; exit $$failed
+
+check-handoff-chest2a-gds:
+	@mkdir -p $(HANDOFF_CHECK)/chest2a
+	@$(call checks_run,$(HANDOFF_CHECK)/chest2a/gds.log,read_back_gds: passed,\
+	  $(call handoff_check_gds_chest2a,$(CHECK_HANDOFF_CHEST2A)/chest2a.gds))
+	@grep '^read_back_gds' $(HANDOFF_CHECK)/chest2a/gds.log
+
+check-handoff-chest2a-ports:
+	@mkdir -p $(HANDOFF_CHECK)/chest2a
+	@$(call checks_run,$(HANDOFF_CHECK)/chest2a/ports.log,port_table: passed,\
+	  $(call handoff_check_ports_chest2a,$(CHECK_HANDOFF_CHEST2A)/chest2a.lef))
+	@cat $(HANDOFF_CHECK)/chest2a/ports.log
+
+check-handoff-chest2a:
+	@failed=0; \
+	$(MAKE) --no-print-directory check-handoff-chest2a-pins || failed=1; \
+	$(MAKE) --no-print-directory check-handoff-chest2a-timing || failed=1; \
+	$(MAKE) --no-print-directory check-handoff-chest2a-sdc || failed=1; \
+	$(MAKE) --no-print-directory check-handoff-chest2a-gds || failed=1; \
+	$(MAKE) --no-print-directory check-handoff-chest2a-ports || failed=1; \
+	exit $$failed
+
+# The same bad views as chest's, made from chest2a's, and a GDS whose
+# partition keeps its outline alone
+HANDOFF_BAD_CHEST2A := $(HANDOFF_BAD)/chest2a
+HANDOFF_BAD_PIN_CHEST2A := comb1_data[0]
+handoff_bad_pin_chest2a_pattern := $(subst [,\[,$(subst ],\],$(HANDOFF_BAD_PIN_CHEST2A)))
+
+check-handoff-chest2a-bad:
+	@mkdir -p $(HANDOFF_BAD_CHEST2A)
+	tclsh tests/cases/handoff/make_bad_views.tcl -lef $(CHECK_HANDOFF_CHEST2A)/chest2a.lef -pin '$(HANDOFF_BAD_PIN_CHEST2A)' \
+	  -liberty $(CHECK_HANDOFF_CHEST2A)/chest2a_slow.lib -arc '$(HANDOFF_BAD_ARC)' -shift 0.25 -out $(HANDOFF_BAD_CHEST2A) -name chest2a
+	@echo "read-back of chest2a's LEF with $(HANDOFF_BAD_PIN_CHEST2A) moved"
+	@$(call checks_must_fail,$(HANDOFF_BAD_CHEST2A)/pins.log,pin $(handoff_bad_pin_chest2a_pattern) is on the N edge in the LEF and on the E edge in the DEF,\
+	  $(call handoff_check_pins_chest2a,$(HANDOFF_BAD_CHEST2A)/chest2a.lef))
+	@echo "port table of chest2a's LEF with $(HANDOFF_BAD_PIN_CHEST2A) moved"
+	@$(call checks_must_fail,$(HANDOFF_BAD_CHEST2A)/ports.log,pin $(handoff_bad_pin_chest2a_pattern) is OUTPUT on the N edge,\
+	  $(call handoff_check_ports_chest2a,$(HANDOFF_BAD_CHEST2A)/chest2a.lef))
+	@echo "read-back of chest2a's slow Liberty with the setup of $(HANDOFF_BAD_ARC) shifted"
+	@$(call checks_must_fail,$(HANDOFF_BAD_CHEST2A)/timing.log,$(HANDOFF_BAD_ARC) setup rise against clk: model .* over the tolerance,\
+	  $(call handoff_check_timing_chest2a,slow,$(HANDOFF_BAD_CHEST2A)/chest2a_slow.lib))
+	tclsh tests/cases/handoff/shift_port_delay.tcl -sdc $(call handoff_sdc_under_test,chest2a,func,slow,$(HANDOFF_CHEST2A_GRADE)) \
+	  -port '$(HANDOFF_BAD_DELAY)' -shift 0.25 -out $(HANDOFF_BAD_CHEST2A)/chest2a_func_slow.sdc
+	@echo "read-back of chest2a's slow functional constraints with the delay of $(HANDOFF_BAD_DELAY) shifted"
+	@$(call checks_must_fail,$(HANDOFF_BAD_CHEST2A)/sdc.log,$(HANDOFF_BAD_DELAY) setup: slack .* over the tolerance,\
+	  $(call handoff_check_sdc,chest2a,func,slow,$(HANDOFF_BAD_CHEST2A)/chest2a_func_slow.sdc,$(HANDOFF_CHEST2A_GRADE)))
+	$(PYTHON_EXE) tests/cases/handoff/abstract_partition.py $(CHECK_HANDOFF_CHEST2A)/chest2a.gds area_est \
+	  $(HANDOFF_BAD_CHEST2A)/chest2a.gds
+	@echo "read-back of chest2a's GDS with the partition's outline alone"
+	@$(call checks_must_fail,$(HANDOFF_BAD_CHEST2A)/gds.log,area_est holds no standard cell,\
+	  $(call handoff_check_gds_chest2a,$(HANDOFF_BAD_CHEST2A)/chest2a.gds))
