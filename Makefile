@@ -85,6 +85,9 @@ early-area_est early-area_est_120: early-%:
 	signoff run signoff/$*.toml --early build/area_est/3_place.def --out build/signoff/$*.early
 early-chest early-chest_120: early-%: synth-chest abstract-area_est
 	signoff run signoff/$*.toml --early build/chest/synth/synth.v --out build/signoff/$*.early
+.PHONY: early-chest2a
+early-chest2a: synth-chest2a abstract-area_est
+	signoff run signoff/chest2a.toml --early build/chest2a/synth/synth.v --out build/signoff/chest2a.early
 
 # the test that continuous integration runs
 test: kit
@@ -98,6 +101,7 @@ test: kit
 	$(MAKE) --no-print-directory equivalence-area_est EQUIVALENCE_AREA_EST_NETLIST=build/area_est/3_place.v
 	$(MAKE) --no-print-directory early-area_est early-area_est_120
 	$(MAKE) --no-print-directory early-chest early-chest_120
+	$(MAKE) --no-print-directory early-chest2a
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory cell-list
 	$(MAKE) --no-print-directory prove-changes
@@ -129,10 +133,31 @@ cell-list: kit
 	  test ! -f build/$$level/final/$$level.v || cp build/$$level/final/$$level.cell_list.rpt build/$$level/final/cell_list.rpt; \
 	done; exit $$status
 
+# cell-list reports of every netlist the flow writes of chest2a, whose
+# symbol buffer is in the 2048x64 bank; the final netlist must be there
+CELL_LIST_CHEST2A_MACRO := RM_IHPSG13_1P_2048x64_c2_bm_bist
+CELL_LIST_CHEST2A_NETLISTS = $(wildcard build/chest2a/synth/synth.v build/chest2a/[0-9]_*.v build/chest2a/final/chest2a.v)
+cell_list_chest2a = tclsh scripts/cells/cell_list.tcl -macro $(CELL_LIST_CHEST2A_MACRO) -report $(1) $(2)
+.PHONY: cell-list-chest2a cell-list-chest2a-bad
+cell-list-chest2a: kit
+	@test -f build/chest2a/final/chest2a.v || { echo "cell-list-chest2a: no final netlist of chest2a"; exit 1; }
+	@status=0; for netlist in $(CELL_LIST_CHEST2A_NETLISTS); do \
+	  $(call cell_list_chest2a,$${netlist%.v}.cell_list.rpt,$$netlist) || status=1; \
+	done; \
+	cp build/chest2a/final/chest2a.cell_list.rpt build/chest2a/final/cell_list.rpt; exit $$status
+
+# the final netlist with one cell that the list removes must fail
+cell-list-chest2a-bad: kit
+	@mkdir -p build/chest2a/cell_list_bad
+	@sed -f tests/cases/offlist/chest2a_offlist.sed build/chest2a/final/chest2a.v > build/chest2a/cell_list_bad/chest2a.v
+	@$(call checks_must_fail,build/chest2a/cell_list_bad/check.log,FAIL.* 1 off-list,\
+	  $(call cell_list_chest2a,build/chest2a/cell_list_bad/chest2a.cell_list.rpt,build/chest2a/cell_list_bad/chest2a.v))
+
 # every level from the RTL to GDS, each layout signed off at both speed
-# grades, then the project's own checks on the final layouts and the hand-off
-# views with their read-back; a failure is reported at the end and the next
-# step still runs. SIGNOFF_FLAGS passes --record or --release to every
+# grades, then the project's own checks on the final layouts, then the
+# derivative chest2a at 104 MHz alone with its checks, and the hand-off views
+# of both tops with their read-back; a failure is reported at the end and the
+# next step still runs. SIGNOFF_FLAGS passes --record or --release to every
 # sign-off run.
 # The two grades' runs of a level go side by side, each with its own log,
 # which is printed when both have ended.
@@ -155,8 +180,15 @@ signoff: kit
 	$(MAKE) --no-print-directory check-flat_timing GRADE=104 CHECKS_DIR=build/checks/grade_104 || status=1; \
 	$(MAKE) --no-print-directory check-reset_x \
 	  RESET_X_NETLIST="build/chest/final/chest.v build/area_est/final/area_est.v" || status=1; \
+	$(MAKE) --no-print-directory final-chest2a || status=1; \
+	$(MAKE) -k --no-print-directory check-corridor-chest2a check-corridor-chest2a-bad check-reset_tree-chest2a \
+	  check-reset_tree-chest2a-bad sram-lead-cts-chest2a || status=1; \
+	signoff run signoff/chest2a.toml -j $(SIGNOFF_GRADE_CORES) $(SIGNOFF_FLAGS) > build/signoff/chest2a.log 2>&1 || status=1; \
+	cat build/signoff/chest2a.log; \
+	$(MAKE) -k --no-print-directory cell-list-chest2a cell-list-chest2a-bad checks-chest2a checks-chest2a-bad || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) -k --no-print-directory check-handoff check-handoff-bad check-pins-bad || status=1; \
+	$(MAKE) -k --no-print-directory check-handoff check-handoff-bad check-pins-bad \
+	  check-handoff-chest2a check-handoff-chest2a-bad || status=1; \
 	$(MAKE) --no-print-directory compare-pins PINS_PREVIOUS=$(PINS_1_3) || status=1; \
 	exit $$status
 
@@ -216,8 +248,41 @@ handoff: kit
 	echo "chest/east_pin_order.txt $(HANDOFF_TOP_DEF)" >> $(HANDOFF)/logs/sources.txt
 	cp $(HANDOFF)/chest/east_pin_order.txt $(HANDOFF_PIN_ORDER)
 	$(MAKE) --no-print-directory handoff-top-views
+	status=0; $(MAKE) --no-print-directory handoff-chest2a || status=1; \
 	tclsh scripts/handoff/manifest.tcl $(HANDOFF) $(HANDOFF)/logs/sources.txt \
-	  "$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo ' dirty')"
+	  "$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo ' dirty')" || status=1; \
+	exit $$status
+
+# chest2a's views beside chest's, from its final layout and its sign-off
+# run at 104 MHz
+HANDOFF_CHEST2A_GDS ?= build/chest2a/final/chest2a.gds
+HANDOFF_CHEST2A_DEF ?= build/chest2a/final/chest2a.def
+HANDOFF_CHEST2A_NETLIST ?= build/chest2a/final/chest2a.v
+HANDOFF_CHEST2A_PARASITICS ?= build/signoff/chest2a/parasitics
+HANDOFF_CHEST2A_PIN_ORDER ?= doc/east_pin_order_chest2a.txt
+HANDOFF_NETLISTS_chest2a ?= build/chest2a/synth/synth.v $(HANDOFF_STAGES:%=build/chest2a/%.v) $(HANDOFF_CHEST2A_NETLIST)
+
+# $(1) netlist; the final netlist's report keeps the name cell_list.rpt
+handoff_cell_list_chest2a = report=$(HANDOFF)/chest2a/$(if $(filter $(1),$(HANDOFF_CHEST2A_NETLIST)),cell_list.rpt,cell_list_$(notdir $(basename $(1))).rpt); \
+  $(call cell_list_chest2a,$$report,$(1)) && echo "$${report\#$(HANDOFF)/} $(1)" >> $(HANDOFF)/logs/sources.txt
+
+.PHONY: handoff-chest2a
+handoff-chest2a: kit
+	mkdir -p $(HANDOFF)/chest2a $(HANDOFF)/logs
+	$(call handoff_copy,chest2a/chest2a.gds,$(HANDOFF_CHEST2A_GDS))
+	$(call handoff_copy,chest2a/chest2a.def,$(HANDOFF_CHEST2A_DEF))
+	$(call handoff_copy,chest2a/chest2a.v,$(HANDOFF_CHEST2A_NETLIST))
+	$(MAKE) --no-print-directory spares-chest2a SPARES_DEF_CHEST2A=$(HANDOFF_CHEST2A_DEF)
+	$(call handoff_copy,chest2a/spares.rpt,build/chest2a/reports/spares.rpt)
+	$(foreach corner,$(HANDOFF_CORNER_NAMES),\
+	  $(call handoff_copy,chest2a/$(corner).spef,$(HANDOFF_CHEST2A_PARASITICS)/$(corner).spef) &&) true
+	@status=0; \
+	$(foreach netlist,$(HANDOFF_NETLISTS_chest2a),{ $(call handoff_cell_list_chest2a,$(netlist)); } || status=1; ) \
+	exit $$status
+	tclsh scripts/handoff/east_pin_order.tcl $(HANDOFF_CHEST2A_DEF) $(HANDOFF)/chest2a/east_pin_order.txt
+	echo "chest2a/east_pin_order.txt $(HANDOFF_CHEST2A_DEF)" >> $(HANDOFF)/logs/sources.txt
+	cp $(HANDOFF)/chest2a/east_pin_order.txt $(HANDOFF_CHEST2A_PIN_ORDER)
+	$(MAKE) --no-print-directory handoff-chest2a-views
 
 # workload power of one sign-off configuration by group and by unit, with the
 # SRAM accesses; a top configuration reads its partition's run beside it
@@ -225,7 +290,9 @@ POWER_CONFIG ?= area_est
 POWER_LEVEL = $(patsubst %_120,%,$(POWER_CONFIG))
 POWER_SIGNOFF ?= build/signoff/$(POWER_CONFIG)
 POWER_NETLIST ?= build/$(POWER_LEVEL)/final/$(POWER_LEVEL).v
-POWER_PARTITION_REPORT ?= $(if $(filter chest,$(POWER_LEVEL)),$(dir $(patsubst %/,%,$(POWER_SIGNOFF)))$(subst chest,area_est,$(POWER_CONFIG))/report.json)
+# chest2a's partition is signed off at 104 MHz alone, in area_est's run
+POWER_PARTITION_RUN = $(if $(filter chest2a,$(POWER_LEVEL)),area_est,$(subst chest,area_est,$(POWER_CONFIG)))
+POWER_PARTITION_REPORT ?= $(if $(filter chest chest2a,$(POWER_LEVEL)),$(dir $(patsubst %/,%,$(POWER_SIGNOFF)))$(POWER_PARTITION_RUN)/report.json)
 POWER_DIR ?= build/power
 power_report = $(PYTHON_EXE) scripts/power/report.py --signoff $(1) --netlist $(POWER_NETLIST) \
   --liberty build/kit/sg13g2_stdcell_typ_1p20V_25C.lib $(if $(POWER_PARTITION_REPORT),--partition-report $(POWER_PARTITION_REPORT))
