@@ -363,13 +363,14 @@ CHEST2A_LIBERTY_fast_1p32V_m40C := $(FLAT_LIBERTY_fast_1p32V_m40C) $(CHEST2A_SRA
 CHEST2A_VIEW_slow_1p08V_125C := build/area_est/abstract/area_est_slow.lib
 CHEST2A_VIEW_typ_1p20V_25C := build/area_est/abstract/area_est_typ.lib
 CHEST2A_VIEW_fast_1p32V_m40C := build/area_est/abstract/area_est_fast.lib
-chest2a_setting = $(or $(shell sed -n 's/^export $(1) *= *//p' flow/chest2a/config.mk 2>/dev/null),$(1)_missing)
+CHEST2A_CONFIG ?= flow/chest2a/config.mk
+chest2a_setting = $(or $(shell sed -n 's/^export $(1) *= *//p' $(CHEST2A_CONFIG) 2>/dev/null),$(1)_missing)
 
 .PHONY: checks-chest2a checks-chest2a-bad check-hold_buffers-chest2a check-hold_buffers-chest2a-bad \
   check-scan_shift-chest2a check-scan_shift-chest2a-bad check-outline-chest2a check-outline-chest2a-bad \
   spares-chest2a check-spares-chest2a-bad check-flat_timing-chest2a check-flat_timing-chest2a-bad \
   check-port_clocks-chest2a check-port_clocks-chest2a-bad sram-lead-chest2a sram-lead-cts-chest2a sram-lead-chest2a-bad \
-  check-corridor-chest2a check-corridor-chest2a-bad check-reset_tree-chest2a check-reset_tree-chest2a-bad \
+  check-usage-chest2a-bad check-reset_tree-chest2a check-reset_tree-chest2a-bad \
   check-reset_x-chest2a check-reset_x-chest2a-bad
 
 # the checks on the routed layout and its sign-off run, and their bad cases
@@ -377,7 +378,7 @@ checks-chest2a: check-hold_buffers-chest2a check-scan_shift-chest2a check-outlin
   check-flat_timing-chest2a check-port_clocks-chest2a sram-lead-chest2a check-reset_x-chest2a
 checks-chest2a-bad: check-hold_buffers-chest2a-bad check-scan_shift-chest2a-bad check-outline-chest2a-bad \
   check-spares-chest2a-bad check-flat_timing-chest2a-bad check-port_clocks-chest2a-bad sram-lead-chest2a-bad \
-  check-corridor-chest2a-bad check-reset_tree-chest2a-bad check-reset_x-chest2a-bad
+  check-usage-chest2a-bad check-reset_tree-chest2a-bad check-reset_x-chest2a-bad
 
 # hold buffers of the final netlist; every buffer named as hold repair names
 # its own must fail
@@ -438,10 +439,10 @@ check-outline-chest2a:
 	@$(call checks_outline_chest2a,$(call chest2a_setting,CORRIDOR)) > $(CHEST2A_DIR)/outline/chest2a.log 2>&1; \
 	  status=$$?; cat $(CHEST2A_DIR)/outline/chest2a.log; exit $$status
 
-# the corridor moved 150 um west, over the cell strip
+# the corridor moved 60 um west, over the cell strip
 check-outline-chest2a-bad:
-	@$(call checks_must_fail,$(CHEST2A_DIR)/outline/bad.log,corridor  FAIL,\
-	  $(call checks_outline_chest2a,$$(echo $(call chest2a_setting,CORRIDOR) | awk '{ print ($$1 - 150) " " ($$2 - 150) }')))
+	@$(call checks_must_fail,$(CHEST2A_DIR)/outline/bad.log,corridor *FAIL,\
+	  $(call checks_outline_chest2a,$$(echo $(call chest2a_setting,CORRIDOR) | awk '{ print ($$1 - 60) " " ($$2 - 60) }')))
 
 # spare cells of the final layout, about 1% of the top's placed cells
 SPARES_DEF_CHEST2A ?= $(CHEST2A_FINAL)/chest2a.def
@@ -517,12 +518,10 @@ check-port_clocks-chest2a-bad: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C))
 	@$(call checks_must_fail,$(CHEST2A_DIR)/port_clocks/bad.log,chest2a has no clock port pclk,\
 	  $(call checks_port_clocks_chest2a,slow_1p08V_125C,$(CHEST2A_DIR)/port_clocks/bad/chest2a.v,$(CHEST2A_DIR)/port_clocks/bad/table.txt))
 
-# SRAM clock lead with a window for each SRAM kind. The 2048x64's comes from
-# the floorplan settings, or from the specification's lead of at least 1.0 ns
-# with the 1024x64's width of 0.5 ns above it.
-SRAM_LEAD_MIN_2048 ?= $(if $(filter %_missing,$(call chest2a_setting,SRAM_LEAD_MIN_2048)),1.0,$(call chest2a_setting,SRAM_LEAD_MIN_2048))
-SRAM_LEAD_MAX_2048 ?= $(if $(filter %_missing,$(call chest2a_setting,SRAM_LEAD_MAX_2048)),1.5,$(call chest2a_setting,SRAM_LEAD_MAX_2048))
-SRAM_LEAD_WINDOWS_CHEST2A = $(CHECKS_SRAM) 0.75 1.25 $(CHEST2A_SRAM) $(SRAM_LEAD_MIN_2048) $(SRAM_LEAD_MAX_2048)
+# SRAM clock lead with a window for each SRAM kind; the 2048x64's output comes
+# about 1.6 ns later after its clock, so its lead is 1.0 to 1.5 ns (Hyrax-CHEST
+# specification, section SRAM clock lead)
+SRAM_LEAD_WINDOWS_CHEST2A := $(CHECKS_SRAM) 0.75 1.25 $(CHEST2A_SRAM) 1.0 1.5
 SRAM_LEAD_DB_CHEST2A ?= $(CHEST2A_SIGNOFF)/layout/final.odb
 SRAM_LEAD_SPEF_CHEST2A ?= $(CHEST2A_SIGNOFF)/parasitics/CORNER.spef
 
@@ -557,19 +556,9 @@ sram-lead-chest2a-bad: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C))
 	  $(call checks_sram_lead_chest2a,openroad,slow_1p08V_125C,$(SRAM_LEAD_DB_CHEST2A),$(subst CORNER,slow_1p08V_125C,$(SRAM_LEAD_SPEF_CHEST2A)),\
 	  tests/cases/sram_lead/late_bank_chest2a.sdc,$(CHEST2A_DIR)/sram_lead/bad.rpt))
 
-# corridor and strip use at the one row boundary, from the flow's global route
-CORRIDOR_GUIDE_CHEST2A ?= $(CHEST2A_RESULTS)/route.guide
-CORRIDOR_DEF_CHEST2A ?= build/chest2a/5_1_grt.def
-corridor_bank_east_chest2a = $$(awk -v core="$(call chest2a_setting,CORE_AREA)" -v halo="$(call chest2a_setting,MACRO_HALO)" \
-  'BEGIN { split(core, c, " "); split(halo, h, " "); print c[1] + 626.7 + h[1] }')
-
-check-corridor-chest2a:
-	@mkdir -p $(CHEST2A_DIR)
-	@$(PYTHON_EXE) scripts/floorplan/corridor_usage.py $(CORRIDOR_GUIDE_CHEST2A) $(CORRIDOR_DEF_CHEST2A) area_est \
-	  $(corridor_bank_east_chest2a) $(call chest2a_setting,CORRIDOR) $(USAGE_LIMIT) 2 > $(CHEST2A_DIR)/corridor_usage.rpt; \
-	  status=$$?; cat $(CHEST2A_DIR)/corridor_usage.rpt; exit $$status
-
-check-corridor-chest2a-bad:
+# corridor use at the one row boundary (usage-chest2a in tools/flow.mk) on a
+# generated guide of two partitions that fills the corridor
+check-usage-chest2a-bad:
 	@$(PYTHON_EXE) tests/cases/corridor_usage/make_case.py $(CHEST2A_DIR)/usage_bad 2
 	@$(call checks_must_fail,$(CHEST2A_DIR)/usage_bad/usage.log,worst corridor use on Metal4 100%.*FAIL,\
 	  $(PYTHON_EXE) scripts/floorplan/corridor_usage.py $(CHEST2A_DIR)/usage_bad/crowded.guide $(CHEST2A_DIR)/usage_bad/case.def \
