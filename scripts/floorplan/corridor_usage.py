@@ -8,14 +8,16 @@ corridor) and layer, against the layer's tracks in the region. Exits 1 when
 any layer of the strip or the corridor, or TopMetal1 over the bank column, is
 used beyond LIMIT percent at any cut. Metal2 and Metal4 over the bank column
 are not judged, since the banks block them and only the halo's tracks are
-free there.
+free there. The top holds four partitions unless PARTITIONS says otherwise.
 """
 
 import re
 import sys
 
 PITCH = {"Metal2": 0.48, "Metal4": 0.48, "TopMetal1": 3.28}
-NUMBERS = {2: "two", 4: "four"}
+
+
+COUNTS = {2: "two", 4: "four"}
 
 
 def read_partitions(path, cell, count):
@@ -27,7 +29,7 @@ def read_partitions(path, cell, count):
     for name, x, y in re.findall(pattern, text):
         rows.append(int(y) / units)
     if len(rows) != count:
-        sys.exit(f"corridor_usage: expected {NUMBERS.get(count, count)} {cell} instances in {path}, found {len(rows)}")
+        sys.exit(f"corridor_usage: expected {COUNTS.get(count, count)} {cell} instances in {path}, found {len(rows)}")
     return units, sorted(rows)
 
 
