@@ -181,7 +181,7 @@ signoff: kit
 	$(MAKE) --no-print-directory check-reset_x \
 	  RESET_X_NETLIST="build/chest/final/chest.v build/area_est/final/area_est.v" || status=1; \
 	$(MAKE) --no-print-directory final-chest2a || status=1; \
-	$(MAKE) -k --no-print-directory check-corridor-chest2a check-corridor-chest2a-bad check-reset_tree-chest2a \
+	$(MAKE) -k --no-print-directory usage-chest2a check-usage-chest2a-bad check-reset_tree-chest2a \
 	  check-reset_tree-chest2a-bad sram-lead-cts-chest2a || status=1; \
 	signoff run signoff/chest2a.toml -j $(SIGNOFF_GRADE_CORES) $(SIGNOFF_FLAGS) > build/signoff/chest2a.log 2>&1 || status=1; \
 	cat build/signoff/chest2a.log; \

@@ -9,11 +9,11 @@ gds = "build/chest2a/final/chest2a.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
 
-# placeholder, not yet the outline: the specification's estimate of about
-# 2,320 by 1,640 um stands until the floorplan settles the die
+# the outline of the specification, 2,317.92 by 1,640.52 um, the smallest
+# that keeps the bank column, the channel, the corridor and 52% within one point
 [[goal]]
 figure = "die_area_um2"
-max = 3810000
+max = 3802595
 
 # the partitions' SRAMs, which sign-off needs at both levels
 [[macro]]
