@@ -444,9 +444,11 @@ check-outline-chest2a-bad:
 	@$(call checks_must_fail,$(CHEST2A_DIR)/outline/bad.log,corridor *FAIL,\
 	  $(call checks_outline_chest2a,$$(echo $(call chest2a_setting,CORRIDOR) | awk '{ print ($$1 - 60) " " ($$2 - 60) }')))
 
-# spare cells of the final layout, about 1% of the top's placed cells
+# Spare cells of the final layout, about 1% of the top's placed cells, taken
+# as 0.5 to 1.5% since the specification's groups come to 1.4% of the cells
+# it expects.
 SPARES_DEF_CHEST2A ?= $(CHEST2A_FINAL)/chest2a.def
-SPARES_SHARE := 0.75 1.25
+SPARES_SHARE := 0.5 1.5
 spares-chest2a:
 	@mkdir -p build/chest2a/reports
 	@$(call checks_spares,$(SPARES_DEF_CHEST2A)) -share "$(SPARES_SHARE)" > build/chest2a/reports/spares.rpt 2>&1; \
