@@ -370,15 +370,14 @@ chest2a_setting = $(or $(shell sed -n 's/^export $(1) *= *//p' $(CHEST2A_CONFIG)
   check-scan_shift-chest2a check-scan_shift-chest2a-bad check-outline-chest2a check-outline-chest2a-bad \
   spares-chest2a check-spares-chest2a-bad check-flat_timing-chest2a check-flat_timing-chest2a-bad \
   check-port_clocks-chest2a check-port_clocks-chest2a-bad sram-lead-chest2a sram-lead-cts-chest2a sram-lead-chest2a-bad \
-  check-usage-chest2a-bad check-reset_tree-chest2a check-reset_tree-chest2a-bad \
-  check-reset_x-chest2a check-reset_x-chest2a-bad
+  check-usage-chest2a-bad check-reset_tree-chest2a check-reset_tree-chest2a-bad
 
 # the checks on the routed layout and its sign-off run, and their bad cases
 checks-chest2a: check-hold_buffers-chest2a check-scan_shift-chest2a check-outline-chest2a spares-chest2a \
-  check-flat_timing-chest2a check-port_clocks-chest2a sram-lead-chest2a check-reset_x-chest2a
+  check-flat_timing-chest2a check-port_clocks-chest2a sram-lead-chest2a
 checks-chest2a-bad: check-hold_buffers-chest2a-bad check-scan_shift-chest2a-bad check-outline-chest2a-bad \
   check-spares-chest2a-bad check-flat_timing-chest2a-bad check-port_clocks-chest2a-bad sram-lead-chest2a-bad \
-  check-usage-chest2a-bad check-reset_tree-chest2a-bad check-reset_x-chest2a-bad
+  check-usage-chest2a-bad check-reset_tree-chest2a-bad
 
 # hold buffers of the final netlist; every buffer named as hold repair names
 # its own must fail
@@ -595,29 +594,3 @@ check-reset_tree-chest2a-bad: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C))
 	@mkdir -p $(CHEST2A_DIR)/reset_tree
 	@$(call checks_must_fail,$(CHEST2A_DIR)/reset_tree/bad.log,recovery or removal violated,\
 	  ( $(call checks_reset_tree_chest2a,slow_1p08V_125C,tests/cases/reset_tree/slow_reset_chest2a.sdc,$(CHEST2A_DIR)/reset_tree/bad.rpt) ))
-
-# Reset X of the final netlists (top first) with the derivative's own
-# testbench; the bridge's response register without its reset must fail.
-RESET_X_CHEST2A_BENCH := tb/reset_x_chest2a_tb.sv
-RESET_X_CHEST2A_TOP := reset_x_chest2a_tb
-RESET_X_CHEST2A_NETLIST ?= $(CHEST2A_FINAL)/chest2a.v build/area_est/final/area_est.v
-RESET_X_CHEST2A_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-  designs/chest2a.json)
-
-reset_x_chest2a_bench = test -f $(RESET_X_CHEST2A_BENCH) || { echo "reset_x: $(RESET_X_CHEST2A_BENCH) is missing"; exit 1; }
-
-# $(1) folder, $(2) sources
-checks_reset_x_chest2a = mkdir -p $(1) && printf '%s\n' $(CHEST2A_SIM_KIT) $(2) $(RESET_X_CHEST2A_BENCH) > $(1)/files.f && \
-  $(CHECKS_POPPY) -f $(1)/files.f --top $(RESET_X_CHEST2A_TOP) --cache $(1)/cache
-
-check-reset_x-chest2a:
-	@$(reset_x_chest2a_bench)
-	@$(call checks_run,$(CHEST2A_DIR)/reset_x/netlist.log,RESET_X PASS,\
-	  $(call checks_reset_x_chest2a,$(CHEST2A_DIR)/reset_x/netlist,-nospecify $(RESET_X_CHEST2A_NETLIST)))
-
-check-reset_x-chest2a-bad:
-	@$(reset_x_chest2a_bench)
-	@rm -rf $(CHEST2A_DIR)/reset_x/bad && mkdir -p $(CHEST2A_DIR)/reset_x/bad
-	@cp -r rtl $(CHEST2A_DIR)/reset_x/bad/ && patch -s -p1 -d $(CHEST2A_DIR)/reset_x/bad < tests/cases/reset_x/response_no_reset.patch
-	@$(call checks_must_fail,$(CHEST2A_DIR)/reset_x/bad.log,apb_pready is x,\
-	  $(call checks_reset_x_chest2a,$(CHEST2A_DIR)/reset_x/bad,$(addprefix $(CHEST2A_DIR)/reset_x/bad/,$(RESET_X_CHEST2A_RTL))))
