@@ -186,6 +186,9 @@ signoff: kit
 	signoff run signoff/chest2a.toml -j $(SIGNOFF_GRADE_CORES) $(SIGNOFF_FLAGS) > build/signoff/chest2a.log 2>&1 || status=1; \
 	cat build/signoff/chest2a.log; \
 	$(MAKE) -k --no-print-directory cell-list-chest2a cell-list-chest2a-bad checks-chest2a checks-chest2a-bad || status=1; \
+	$(MAKE) --no-print-directory check-reset_x-chest2a \
+	  RESET_X_CHEST2A_NETLIST="build/chest2a/final/chest2a.v build/area_est/final/area_est.v" || status=1; \
+	$(MAKE) --no-print-directory check-reset_x-chest2a-bad || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) -k --no-print-directory check-handoff check-handoff-bad check-pins-bad \
 	  check-handoff-chest2a check-handoff-chest2a-bad || status=1; \
