@@ -637,3 +637,88 @@ release 2.2's changes). The checker compares the SRAMs at their pins, where
 reading each word once differs by design, and found no relation for the
 equalizer's boundary within its budget, so those two rest on the proofs
 above.
+
+Derivative ``chest2a``
+======================
+
+The two-area top ``chest2a`` is held to the same checks at 104 MHz alone,
+with ``GRADE=104`` set for every timing check. They read its final layout
+under ``build/chest2a/``, its sign-off run ``build/signoff/chest2a`` and the
+partition's 104 MHz run ``build/signoff/area_est``, and write their results
+to ``build/checks/chest2a/``. Every input can be given as a make variable
+(``HOLD_NETLIST_CHEST2A``, ``SCAN_NETLIST_CHEST2A``, ``FLAT_NETLIST_CHEST2A``
+and so on), and ``CHEST2A_CONFIG`` names the layout settings that the outline
+takes its halo and corridor from. ``make signoff`` runs them after
+``chest``'s: the corridor use, the reset tree and the SRAM lead after the
+tree once the layout is routed, then sign-off, then the rest with every bad
+case.
+
+============== ============================================ ==============================================
+check          ``chest2a``                                  bad case that must fail
+============== ============================================ ==============================================
+hold_buffers   final netlist, the 2048x64 banks and the     ``every_buffer.awk`` names every buffer of the
+               partitions left out as macros                final netlist as hold repair names its own
+scan_shift     all twelve chains through the top            ``swap_outputs.awk`` swaps the scan outputs of
+                                                            the first two chains of the list
+outline        52% within one point with the spares, one    the same DEF with the corridor moved 60 um
+               channel of at most 30 um, no cell in the     west, over the cell strip
+               corridor, no ratio
+spares         the report of the final DEF, and spares      ``tests/cases/spares/good.def``, whose 7 spares
+               between 0.5 and 1.5% of the placed cells     are 87.5% of its cells
+flat_timing    ``chest2a`` with both partitions             ``late_comb_chest2a.sdc``, 9.0 ns of output
+                                                            delay on the ``comb*`` ports
+port_clocks    the three corners                            ``no_pclk_chest2a.sed`` removes ``pclk``
+sram_lead      both 2048x64 banks, 1.0 to 1.5 ns at the     ``late_bank_chest2a.sdc`` derates bank 1's
+               slow corner, after the tree and after        early branch by 2.0
+               routing
+corridor use   ``make usage-chest2a`` on the one row        a generated guide of two partitions that fills
+               boundary, at most 80%                        the corridor's Metal4
+reset tree     the core reset reaches both partitions and   ``slow_reset_chest2a.sdc`` makes every cell
+               no recovery or removal check fails, slow     after the core synchronizer four times slower
+               and fast corner                              on late paths
+cell list      every netlist the flow writes, with the      ``chest2a_offlist.sed`` puts one
+               2048x64 as a macro                           ``sg13g2_nand2_1`` in the final netlist
+reset_x        the final netlists with the derivative's     ``response_no_reset.patch`` on a copy of the
+               testbench ``tb/reset_x_chest2a_tb.sv``       RTL
+============== ============================================ ==============================================
+
+The scan shift check reads the top's own chains (8 to 11) from the layout's
+chain list and takes the partitions' chains from ``area_est``'s list with
+``-partition_chains``. Chain ``k`` of ``u_area<a>`` is the top's chain
+``4a + k`` (Hyrax-CHEST specification, section Two-area derivative), from
+``scan_in[4a + k]`` to ``scan_out[4a + k]``, and must deliver its pattern
+after exactly the partition chain's length. Its flops are held to the
+partition's netlist by the partition's own check, so here only the ports and
+the length count.
+
+The SRAM lead check takes a window for each SRAM kind from
+``SRAM_LEAD_WINDOWS``, a list of cell, least and most lead. Without it the
+1024x64's window of ``SRAM_LEAD_MIN`` and ``SRAM_LEAD_MAX`` applies, as in
+``chest`` and ``area_est``. ``chest2a`` gives 0.75 to 1.25 ns for the
+1024x64 and 1.0 to 1.5 ns for the 2048x64, and expects two SRAMs at its top,
+since the partitions' banks lie inside their timing views.
+
+The spare share counts every placed standard cell of the DEF but fill and
+decap, as sign-off's ``placed_cells`` does (10,061 in ``chest``'s release
+build, with 102 spares, 1.01%). The specification's six groups come to about
+1.4% of the cells that it expects at ``chest2a``'s top.
+
+The reset tree check runs the flow's reset report on the routed database
+with its own extraction, and fails when the report cannot run, when a
+partition's reset pin is not among the tree's loads, and on any violated
+recovery or removal check that the report lists.
+
+======================================== =====================================================
+target                                   runs
+======================================== =====================================================
+``checks-chest2a``                       hold buffers, scan shift, outline, spares, flat
+                                         timing, port clocks and SRAM lead after routing
+``checks-chest2a-bad``                   their bad cases, with the corridor use's and the
+                                         reset tree's
+``check-reset_tree-chest2a``             the reset tree at the slow and fast corner
+``sram-lead-cts-chest2a``                the SRAM lead on the flow's ``4_cts`` database
+``cell-list-chest2a``,                   the cell-list reports of ``chest2a`` and their bad
+``cell-list-chest2a-bad``                case
+``check-reset_x-chest2a``,               the reset simulation of the derivative's testbench,
+``check-reset_x-chest2a-bad``            on the final netlists in ``make signoff``
+======================================== =====================================================

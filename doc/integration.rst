@@ -562,6 +562,69 @@ outside the list, since the top's report counts each partition once as a
 macro and the partition's report covers its contents. They do not read the
 GDS, which sign-off's LVS holds to the netlists.
 
+Two-area derivative ``chest2a``
+===============================
+
+``chest2a`` is delivered as a block of its own beside ``chest``, at 104 MHz
+alone, with two copies of the same partition (``u_area0`` in the south,
+``u_area1`` in the north) and a symbol buffer of two 2048x64 SRAMs. Its
+behaviour at the ports is given in the Hyrax-CHEST interface, section Top
+level ``chest2a``. ``make handoff`` writes its views into
+``build/handoff/chest2a/`` after ``chest``'s, from its final layout
+(``build/chest2a/final/``) and its sign-off run (``build/signoff/chest2a``),
+and lists them in the same manifest. The partition's views are the ones in
+``build/handoff/area_est/``.
+
+=========================== ============================================ ============================================
+view                        files                                        made by
+=========================== ============================================ ============================================
+layout                      ``chest2a.gds``                              the layout flow's GDS of ``chest2a`` with
+                                                                         the partition's GDS and both banks merged
+placed design               ``chest2a.def``                              the same layout, with the partitions as
+                                                                         blocks
+netlist                     ``chest2a.v``                                the final netlist, with the antenna diodes
+block LEF                   ``chest2a.lef``                              as ``chest.lef``, each input with its gate
+                                                                         area on every layer
+block timing                ``chest2a_slow.lib``, ``chest2a_typ.lib``,   as ``chest``'s, one corner a session, with
+                            ``chest2a_fast.lib``                         the 2048x64's views and the partitions'
+parasitics                  ``slow_1p08V_125C.spef``,                    sign-off's extraction of ``chest2a``
+                            ``typ_1p20V_25C.spef``,
+                            ``fast_1p32V_m40C.spef``
+constraints                 ``chest2a_104_MODE_CORNER.sdc`` for the      the committed constraints of each mode at
+                            modes ``func`` and ``shift`` and the         104 MHz, resolved on the routed database
+                            corners ``slow``, ``typ`` and ``fast``       and its extraction
+spare cells                 ``spares.rpt``                               the spare report on the final DEF
+cell-list reports           ``cell_list.rpt`` and                        the cell-list script on every netlist that
+                            ``cell_list_STAGE.rpt`` for each stage       the flow writes, the 2048x64 as a macro
+east pin order              ``east_pin_order.txt``                       the final DEF of ``chest2a``, also
+                                                                         committed as
+                                                                         ``doc/east_pin_order_chest2a.txt``
+=========================== ============================================ ============================================
+
+``make check-handoff-chest2a`` reads them back as ``chest``'s are read (section
+Reading the views back), with the 2048x64's views, and adds two checks. The
+GDS must hold one top cell ``chest2a`` with the DEF's die as its outline, two
+instances each of ``area_est`` and the 2048x64, and inside ``area_est`` its
+two 1024x64 banks and its standard cells, so that an abstract merged in its
+place fails. The LEF's pins are held to the derivative's port table, taken
+from ``chest``'s released view:
+
+================ ===== ================================================ ==================
+edge             pins  ports                                            as in ``chest``
+================ ===== ================================================ ==================
+west             92    ``clk``, ``rst_n``, the FFT link (76),           edge, direction
+                       ``scan_en``, ``test_mode``, ``scan_in[11:0]``
+north            83    ``pclk``, ``presetn``, the APB port              edge, direction
+east             120   ``comb0_*`` and ``comb1_*`` (54 each),           ``comb0_*`` and
+                       ``scan_out[11:0]``                               ``comb1_*``
+================ ===== ================================================ ==================
+
+No other signal pin may be there, and every input that reaches a gate must
+state its gate area without a layer. ``make check-handoff-chest2a-bad`` must
+see the read-back fail on a moved east pin, a late setup arc, a late input
+delay and a GDS whose partition keeps its outline alone, and the port table
+fail on the moved pin.
+
 Known weaknesses
 ================
 
