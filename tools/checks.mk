@@ -532,15 +532,18 @@ checks_sram_lead_chest2a = GRADE=$(CHEST2A_GRADE) PLATFORM_DIR=$(PLATFORM_DIR) S
   SRAM_LEAD_COUNT=2 SRAM_LEAD_WINDOWS="$(SRAM_LEAD_WINDOWS_CHEST2A)" SRAM_LEAD_REPORT=$(6) \
   timeout $(CHECKS_TIMEOUT) $(1) -no_init -no_splash -threads 4 -exit scripts/checks/sram_lead.tcl
 
+# $(1) tool, $(2) folder, $(3) database, $(4) parasitics with CORNER, $(5) corner
+checks_sram_lead_chest2a_corner = log=$(2)/chest2a_$(5).log; \
+  $(call checks_sram_lead_chest2a,$(1),$(5),$(3),$(subst CORNER,$(5),$(4)),constraints/chest2a.sdc,$(2)/chest2a_$(5).rpt) \
+    > $$log 2>&1; status=$$?; \
+  if grep -q '^sram clock lead of' $$log; then sed -n '/^sram clock lead of/,$$p' $$log; else tail -n 12 $$log; fi; \
+  [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "sram_lead: chest2a $(5) passed" ] || \
+    { echo "FAILED with exit $$status, log $$log"; false; }
+
 # $(1) tool, $(2) folder, $(3) database, $(4) parasitics with CORNER
-checks_sram_lead_chest2a_corners = mkdir -p $(2); failed=0; for corner in $(SRAM_LEAD_CORNERS); do \
-	  log=$(2)/chest2a_$$corner.log; \
-	  $(call checks_sram_lead_chest2a,$(1),$$corner,$(3),$$(echo $(4) | sed "s/CORNER/$$corner/"),constraints/chest2a.sdc,$(2)/chest2a_$$corner.rpt) \
-	    > $$log 2>&1; status=$$?; \
-	  if grep -q '^sram clock lead of' $$log; then sed -n '/^sram clock lead of/,$$p' $$log; else tail -n 12 $$log; fi; \
-	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "sram_lead: chest2a $$corner passed" ] || \
-	    { echo "FAILED with exit $$status, log $$log"; failed=1; }; echo; \
-	done; exit $$failed
+checks_sram_lead_chest2a_corners = mkdir -p $(2); failed=0; \
+  $(foreach corner,$(SRAM_LEAD_CORNERS),( $(call checks_sram_lead_chest2a_corner,$(1),$(2),$(3),$(4),$(corner)) ) || failed=1; echo;) \
+  exit $$failed
 
 # after routing, on the sign-off run's database and extraction, in OpenROAD
 sram-lead-chest2a: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C)) $(firstword $(CHEST2A_LIBERTY_fast_1p32V_m40C))
@@ -551,11 +554,11 @@ sram-lead-cts-chest2a: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C)) $(firstwo
 	@$(call checks_sram_lead_chest2a_corners,laypnr,$(CHEST2A_DIR)/sram_lead_cts,$(CHEST2A_RESULTS)/4_cts.odb,placement)
 
 # bank 1's early branch derated late by tests/cases/sram_lead/late_bank_chest2a.sdc
+SRAM_LEAD_BAD_SPEF_CHEST2A = $(subst CORNER,slow_1p08V_125C,$(SRAM_LEAD_SPEF_CHEST2A))
 sram-lead-chest2a-bad: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C))
 	@mkdir -p $(CHEST2A_DIR)/sram_lead
 	@$(call checks_must_fail,$(CHEST2A_DIR)/sram_lead/bad.log,u_buffer.u_bank1.u_macro: lead .* outside,\
-	  $(call checks_sram_lead_chest2a,openroad,slow_1p08V_125C,$(SRAM_LEAD_DB_CHEST2A),$(subst CORNER,slow_1p08V_125C,$(SRAM_LEAD_SPEF_CHEST2A)),\
-	  tests/cases/sram_lead/late_bank_chest2a.sdc,$(CHEST2A_DIR)/sram_lead/bad.rpt))
+	  $(call checks_sram_lead_chest2a,openroad,slow_1p08V_125C,$(SRAM_LEAD_DB_CHEST2A),$(SRAM_LEAD_BAD_SPEF_CHEST2A),tests/cases/sram_lead/late_bank_chest2a.sdc,$(CHEST2A_DIR)/sram_lead/bad.rpt))
 
 # corridor use at the one row boundary (usage-chest2a in tools/flow.mk) on a
 # generated guide of two partitions that fills the corridor
@@ -589,7 +592,7 @@ check-reset_tree-chest2a: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C)) $(firs
 	( $(call checks_reset_tree_chest2a,fast_1p32V_m40C,constraints/chest2a.sdc,$(CHEST2A_DIR)/reset_tree/fast_1p32V_m40C.rpt) ) || failed=1; \
 	exit $$failed
 
-# the core reset's buffers made four times slower by tests/cases/reset_tree/slow_reset_chest2a.sdc
+# the core reset's tree made ten times slower by tests/cases/reset_tree/slow_reset_chest2a.sdc
 check-reset_tree-chest2a-bad: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C))
 	@mkdir -p $(CHEST2A_DIR)/reset_tree
 	@$(call checks_must_fail,$(CHEST2A_DIR)/reset_tree/bad.log,recovery or removal violated,\
