@@ -307,12 +307,13 @@ power-report: kit
 	@cat $(POWER_DIR)/$(POWER_CONFIG).txt
 
 # the same run with its instances.tsv cut short must fail
+POWER_BAD_CUT = tests/cases/power_report/$(if $(filter chest2a,$(POWER_LEVEL)),truncated_chest2a.sed,truncated.sed)
 power-report-bad: kit
 	@rm -rf $(POWER_DIR)/bad && mkdir -p $(POWER_DIR)/bad/power $(POWER_DIR)/bad/activity
 	@ln -s $(abspath $(POWER_SIGNOFF))/report.json $(POWER_DIR)/bad/report.json
 	@ln -s $(abspath $(POWER_SIGNOFF))/activity/activity.tcl $(POWER_DIR)/bad/activity/activity.tcl
 	@for file in $(abspath $(POWER_SIGNOFF))/power/power.tcl $(abspath $(POWER_SIGNOFF))/power/macro*.lib; do \
 	  ln -s $$file $(POWER_DIR)/bad/power/; done
-	@sed -f tests/cases/power_report/truncated.sed $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_DIR)/bad/power/instances.tsv
+	@sed -f $(POWER_BAD_CUT) $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_DIR)/bad/power/instances.tsv
 	@$(call checks_must_fail,$(POWER_DIR)/bad.log,instances.tsv and .* differ: [0-9]* instances missing,\
 	  $(call power_report,$(POWER_DIR)/bad))
