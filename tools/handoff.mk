@@ -303,6 +303,7 @@ handoff_check_gds_chest2a = $(PYTHON_EXE) scripts/handoff/read_back_gds.py $(1) 
 handoff_check_ports_chest2a = $(PYTHON_EXE) scripts/handoff/port_table.py $(PINS_1_3)/chest/chest.lef $(1)
 
 check-handoff-chest2a-pins:
+	@mkdir -p $(HANDOFF_CHECK)/chest2a
 	@$(call handoff_check_run,$(HANDOFF_CHECK)/chest2a/pins.log,read_back_pins: passed,\
 	  $(call handoff_check_pins_chest2a,$(CHECK_HANDOFF_CHEST2A)/chest2a.lef))
 
@@ -311,6 +312,7 @@ check-handoff-chest2a-timing:
 	  $(MAKE) --no-print-directory check-handoff-chest2a-corner-$$corner || failed=1; done; exit $$failed
 
 check-handoff-chest2a-corner-%:
+	@mkdir -p $(HANDOFF_CHECK)/chest2a
 	@$(call handoff_check_run,$(HANDOFF_CHECK)/chest2a/timing_$*.log,read_back_timing: $* passed,\
 	  $(call handoff_check_timing_chest2a,$*,$(CHECK_HANDOFF_CHEST2A)/chest2a_$*.lib))
 
