@@ -275,8 +275,8 @@ handoff-chest2a: kit
 	$(call handoff_copy,chest2a/chest2a.gds,$(HANDOFF_CHEST2A_GDS))
 	$(call handoff_copy,chest2a/chest2a.def,$(HANDOFF_CHEST2A_DEF))
 	$(call handoff_copy,chest2a/chest2a.v,$(HANDOFF_CHEST2A_NETLIST))
-	$(MAKE) --no-print-directory spares-chest2a SPARES_DEF_CHEST2A=$(HANDOFF_CHEST2A_DEF)
-	$(call handoff_copy,chest2a/spares.rpt,build/chest2a/reports/spares.rpt)
+	$(call checks_spares,$(HANDOFF_CHEST2A_DEF)) > $(HANDOFF)/chest2a/spares.rpt
+	echo "chest2a/spares.rpt $(HANDOFF_CHEST2A_DEF)" >> $(HANDOFF)/logs/sources.txt
 	$(foreach corner,$(HANDOFF_CORNER_NAMES),\
 	  $(call handoff_copy,chest2a/$(corner).spef,$(HANDOFF_CHEST2A_PARASITICS)/$(corner).spef) &&) true
 	@status=0; \
