@@ -587,7 +587,10 @@ function needs and the energy that they take at the Liberty's figures.
 It fails when the groups do not add up to sign-off's ``power_mw`` within
 0.1%, when an instance of the netlist has no line of power or the reverse, and
 when a file is missing or a line cannot be read. ``make power-report-bad``
-must see it fail on ``instances.tsv`` cut after 20,000 lines.
+must see it fail on ``instances.tsv`` cut after 20,000 lines, or after 5,000
+lines for ``chest2a``, whose list is shorter. ``POWER_CONFIG=chest2a`` reads
+the partition's run at 104 MHz (``build/signoff/area_est``) and takes each
+bank's read and write energies from the 2048x64's typical Liberty.
 
 Proofs of the power changes
 ===========================
@@ -707,6 +710,37 @@ The reset tree check runs the flow's reset report on the routed database
 with its own extraction, and fails when the report cannot run, when a
 partition's reset pin is not among the tree's loads, and on any violated
 recovery or removal check that the report lists.
+
+On the first routed layout of ``chest2a`` and its sign-off run the checks
+give the figures below. Every bad case failed with its expected message.
+
+=============== =========================================================== ======
+check           figure                                                      result
+=============== =========================================================== ======
+hold_buffers    174 hold buffers, 1,283 of 108,548 um2 (1.18%)              pass
+scan_shift      chains 0 to 7 of 769 or 770 flops, 8 to 11 of 337, 337, 341 pass
+                and 86, in 834 shifts
+outline         51.68% at the start with 85 spare cells, channel 30.00 um,  pass
+                no cell in the corridor (x 737.04 to 789.60 um)
+spares          85 spares of 5,228 placed cells (1.63%)                     fail
+flat_timing     setup +0.651 ns (bank 0 to its data register), +5.499 and   pass
+                +6.595 ns across the boundary and +3.032 ns at ``comb*``,
+                hold +0.331 ns slow and +0.100 ns fast
+port_clocks     ``clk`` port registers 1.979 to 2.116 ns at the slow corner pass
+                (skew 0.137 ns), ``pclk`` 0.364 to 0.372 ns
+sram_lead       lead 1.131 and 1.226 ns after routing, 1.082 and 1.147 ns   pass
+                after the tree, ``A_DOUT`` within 26.7 um, hold into
+                ``A_DIN`` at least +0.227 ns
+corridor use    Metal2 71% and Metal4 63% in the corridor, 53% and 59% in   pass
+                the strip
+reset tree      ``u_area0`` at depth 4, ``u_area1`` at 2, recovery +6.74    pass
+                ns, removal +0.51 ns at the fast corner
+cell list       nine netlists, the final one of 11,575 instances, none off  pass
+                the list
+=============== =========================================================== ======
+
+The spares exceed 1.5% because the top places 5,228 cells, not the 7,300
+that the specification expects, while it keeps five groups.
 
 ======================================== =====================================================
 target                                   runs
