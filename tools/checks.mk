@@ -347,24 +347,24 @@ sram-lead-cts-area_est sram-lead-cts-chest: sram-lead-cts-%:
 	done; exit $$failed
 
 # derivative chest2a, at 104 MHz alone, on the files below unless others are given
-CHEST2A_GRADE := 104
-CHEST2A_DIR = $(CHECKS_DIR)/chest2a
-CHEST2A_SRAM := RM_IHPSG13_1P_2048x64_c2_bm_bist
-CHEST2A_MACROS := $(CHECKS_MACROS) $(CHEST2A_SRAM)
-CHEST2A_SRAM_LIBERTY := $(CHECKS_KIT)/sg13g2_sram/lib/$(CHEST2A_SRAM)
-CHEST2A_SIM_KIT := $(CHECKS_SIM_KIT) $(CHECKS_KIT)/sg13g2_sram/verilog/$(CHEST2A_SRAM).v
-CHEST2A_RESULTS ?= $(call checks_results,chest2a)
-CHEST2A_FINAL ?= build/chest2a/final
-CHEST2A_SIGNOFF ?= build/signoff/chest2a
-CHEST2A_PARTITION_SIGNOFF ?= build/signoff/area_est
-CHEST2A_LIBERTY_slow_1p08V_125C := $(FLAT_LIBERTY_slow_1p08V_125C) $(CHEST2A_SRAM_LIBERTY)_slow_1p08V_125C.lib
-CHEST2A_LIBERTY_typ_1p20V_25C := $(PORT_CLOCKS_LIBERTY_typ_1p20V_25C) $(CHEST2A_SRAM_LIBERTY)_typ_1p20V_25C.lib
-CHEST2A_LIBERTY_fast_1p32V_m40C := $(FLAT_LIBERTY_fast_1p32V_m40C) $(CHEST2A_SRAM_LIBERTY)_fast_1p32V_m55C.lib
-CHEST2A_VIEW_slow_1p08V_125C := build/area_est/abstract/area_est_slow.lib
-CHEST2A_VIEW_typ_1p20V_25C := build/area_est/abstract/area_est_typ.lib
-CHEST2A_VIEW_fast_1p32V_m40C := build/area_est/abstract/area_est_fast.lib
-CHEST2A_CONFIG ?= flow/chest2a/config.mk
-chest2a_setting = $(or $(shell sed -n 's/^export $(1) *= *//p' $(CHEST2A_CONFIG) 2>/dev/null),$(1)_missing)
+CHECKS_CHEST2A_GRADE := 104
+CHECKS_CHEST2A_DIR = $(CHECKS_DIR)/chest2a
+CHECKS_CHEST2A_SRAM := RM_IHPSG13_1P_2048x64_c2_bm_bist
+CHECKS_CHEST2A_MACROS := $(CHECKS_MACROS) $(CHECKS_CHEST2A_SRAM)
+CHECKS_CHEST2A_SRAM_LIBERTY := $(CHECKS_KIT)/sg13g2_sram/lib/$(CHECKS_CHEST2A_SRAM)
+CHECKS_CHEST2A_SIM_KIT := $(CHECKS_SIM_KIT) $(CHECKS_KIT)/sg13g2_sram/verilog/$(CHECKS_CHEST2A_SRAM).v
+CHECKS_CHEST2A_RESULTS ?= $(call checks_results,chest2a)
+CHECKS_CHEST2A_FINAL ?= build/chest2a/final
+CHECKS_CHEST2A_SIGNOFF ?= build/signoff/chest2a
+CHECKS_CHEST2A_PARTITION_SIGNOFF ?= build/signoff/area_est
+CHECKS_CHEST2A_LIBERTY_slow_1p08V_125C := $(FLAT_LIBERTY_slow_1p08V_125C) $(CHECKS_CHEST2A_SRAM_LIBERTY)_slow_1p08V_125C.lib
+CHECKS_CHEST2A_LIBERTY_typ_1p20V_25C := $(PORT_CLOCKS_LIBERTY_typ_1p20V_25C) $(CHECKS_CHEST2A_SRAM_LIBERTY)_typ_1p20V_25C.lib
+CHECKS_CHEST2A_LIBERTY_fast_1p32V_m40C := $(FLAT_LIBERTY_fast_1p32V_m40C) $(CHECKS_CHEST2A_SRAM_LIBERTY)_fast_1p32V_m55C.lib
+CHECKS_CHEST2A_VIEW_slow_1p08V_125C := build/area_est/abstract/area_est_slow.lib
+CHECKS_CHEST2A_VIEW_typ_1p20V_25C := build/area_est/abstract/area_est_typ.lib
+CHECKS_CHEST2A_VIEW_fast_1p32V_m40C := build/area_est/abstract/area_est_fast.lib
+CHECKS_CHEST2A_CONFIG ?= flow/chest2a/config.mk
+chest2a_setting = $(or $(shell sed -n 's/^export $(1) *= *//p' $(CHECKS_CHEST2A_CONFIG) 2>/dev/null),$(1)_missing)
 
 .PHONY: checks-chest2a checks-chest2a-bad check-hold_buffers-chest2a check-hold_buffers-chest2a-bad \
   check-scan_shift-chest2a check-scan_shift-chest2a-bad check-outline-chest2a check-outline-chest2a-bad \
@@ -381,25 +381,25 @@ checks-chest2a-bad: check-hold_buffers-chest2a-bad check-scan_shift-chest2a-bad 
 
 # hold buffers of the final netlist; every buffer named as hold repair names
 # its own must fail
-HOLD_NETLIST_CHEST2A ?= $(CHEST2A_RESULTS)/6_final.v
+HOLD_NETLIST_CHEST2A ?= $(CHECKS_CHEST2A_RESULTS)/6_final.v
 checks_hold_chest2a = timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/hold_buffers.tcl -netlist $(1) -top chest2a \
-  -liberty $(CHECKS_LIBERTY) -macros "$(CHEST2A_MACROS)"
+  -liberty $(CHECKS_LIBERTY) -macros "$(CHECKS_CHEST2A_MACROS)"
 
 check-hold_buffers-chest2a: $(CHECKS_LIBERTY)
-	@mkdir -p $(CHEST2A_DIR)/hold_buffers
-	@$(call checks_hold_chest2a,$(HOLD_NETLIST_CHEST2A)) > $(CHEST2A_DIR)/hold_buffers/chest2a.log 2>&1; \
-	  status=$$?; cat $(CHEST2A_DIR)/hold_buffers/chest2a.log; exit $$status
+	@mkdir -p $(CHECKS_CHEST2A_DIR)/hold_buffers
+	@$(call checks_hold_chest2a,$(HOLD_NETLIST_CHEST2A)) > $(CHECKS_CHEST2A_DIR)/hold_buffers/chest2a.log 2>&1; \
+	  status=$$?; cat $(CHECKS_CHEST2A_DIR)/hold_buffers/chest2a.log; exit $$status
 
 check-hold_buffers-chest2a-bad: $(CHECKS_LIBERTY)
-	@mkdir -p $(CHEST2A_DIR)/hold_buffers
-	@awk -f tests/cases/hold_buffers/every_buffer.awk $(HOLD_NETLIST_CHEST2A) > $(CHEST2A_DIR)/hold_buffers/every_buffer.v
-	@$(call checks_must_fail,$(CHEST2A_DIR)/hold_buffers/bad.log,chest2a FAILED,\
-	  $(call checks_hold_chest2a,$(CHEST2A_DIR)/hold_buffers/every_buffer.v))
+	@mkdir -p $(CHECKS_CHEST2A_DIR)/hold_buffers
+	@awk -f tests/cases/hold_buffers/every_buffer.awk $(HOLD_NETLIST_CHEST2A) > $(CHECKS_CHEST2A_DIR)/hold_buffers/every_buffer.v
+	@$(call checks_must_fail,$(CHECKS_CHEST2A_DIR)/hold_buffers/bad.log,chest2a FAILED,\
+	  $(call checks_hold_chest2a,$(CHECKS_CHEST2A_DIR)/hold_buffers/every_buffer.v))
 
 # scan shift through all twelve chains, the partitions' eight through their
 # own lists; chains of u_area1 start at index 4
-SCAN_NETLIST_CHEST2A ?= $(CHEST2A_RESULTS)/6_final.v
-SCAN_CHAINS_CHEST2A ?= $(CHEST2A_RESULTS)/scan_chains.txt
+SCAN_NETLIST_CHEST2A ?= $(CHECKS_CHEST2A_RESULTS)/6_final.v
+SCAN_CHAINS_CHEST2A ?= $(CHECKS_CHEST2A_RESULTS)/scan_chains.txt
 SCAN_PARTITIONS_CHEST2A = u_area0 $(SCAN_CHAINS_AREA_EST) 0 u_area1 $(SCAN_CHAINS_AREA_EST) 4
 
 # $(1) folder, $(2) chain list
@@ -408,25 +408,25 @@ checks_scan_chest2a = mkdir -p $(1) && \
     -clocks "clk pclk" -high "rst_n presetn scan_en test_mode" -bench $(1)/scan_shift_tb.sv \
     -partition_chains "$(SCAN_PARTITIONS_CHEST2A)" > $(1)/chains.log 2>&1; \
   status=$$?; cat $(1)/chains.log; [ $$status -eq 0 ] && \
-  printf '%s\n' $(CHEST2A_SIM_KIT) -nospecify $(SCAN_NETLIST_CHEST2A) $(SCAN_NETLIST_AREA_EST) $(1)/scan_shift_tb.sv > $(1)/files.f && \
+  printf '%s\n' $(CHECKS_CHEST2A_SIM_KIT) -nospecify $(SCAN_NETLIST_CHEST2A) $(SCAN_NETLIST_AREA_EST) $(1)/scan_shift_tb.sv > $(1)/files.f && \
   $(CHECKS_POPPY) -f $(1)/files.f --top scan_shift_tb --cache $(1)/cache +seed=1
 
 check-scan_shift-chest2a:
-	@$(call checks_run,$(CHEST2A_DIR)/scan_shift/chest2a.log,SCAN_SHIFT PASS,\
-	  $(call checks_scan_chest2a,$(CHEST2A_DIR)/scan_shift/chest2a,$(SCAN_CHAINS_CHEST2A)))
+	@$(call checks_run,$(CHECKS_CHEST2A_DIR)/scan_shift/chest2a.log,SCAN_SHIFT PASS,\
+	  $(call checks_scan_chest2a,$(CHECKS_CHEST2A_DIR)/scan_shift/chest2a,$(SCAN_CHAINS_CHEST2A)))
 
 # the top's first two chains with their scan outputs swapped in the list
 check-scan_shift-chest2a-bad:
-	@mkdir -p $(CHEST2A_DIR)/scan_shift/bad
-	@awk -f tests/cases/scan_shift/swap_outputs.awk $(SCAN_CHAINS_CHEST2A) > $(CHEST2A_DIR)/scan_shift/bad/chains.txt
-	@$(call checks_must_fail,$(CHEST2A_DIR)/scan_shift/bad.log,never delivers the pattern,\
-	  $(call checks_scan_chest2a,$(CHEST2A_DIR)/scan_shift/bad,$(CHEST2A_DIR)/scan_shift/bad/chains.txt))
+	@mkdir -p $(CHECKS_CHEST2A_DIR)/scan_shift/bad
+	@awk -f tests/cases/scan_shift/swap_outputs.awk $(SCAN_CHAINS_CHEST2A) > $(CHECKS_CHEST2A_DIR)/scan_shift/bad/chains.txt
+	@$(call checks_must_fail,$(CHECKS_CHEST2A_DIR)/scan_shift/bad.log,never delivers the pattern,\
+	  $(call checks_scan_chest2a,$(CHECKS_CHEST2A_DIR)/scan_shift/bad,$(CHECKS_CHEST2A_DIR)/scan_shift/bad/chains.txt))
 
 # outline of the placed top: 52% within one point with the spares, the one
 # channel and the corridor; the derivative has no ratio
 OUTLINE_DEF_CHEST2A ?= build/chest2a/3_place.def
 OUTLINE_SYNTH_CHEST2A ?= build/chest2a/synth/cell_count.txt
-OUTLINE_LEFS_CHEST2A = $(CHECKS_LEFS) $(CHECKS_KIT)/sg13g2_sram/lef/$(CHEST2A_SRAM).lef $(CHECKS_PARTITION_LEF)
+OUTLINE_LEFS_CHEST2A = $(CHECKS_LEFS) $(CHECKS_KIT)/sg13g2_sram/lef/$(CHECKS_CHEST2A_SRAM).lef $(CHECKS_PARTITION_LEF)
 
 # $(1) corridor
 checks_outline_chest2a = timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/outline.tcl -def $(OUTLINE_DEF_CHEST2A) \
@@ -434,19 +434,19 @@ checks_outline_chest2a = timeout $(CHECKS_TIMEOUT) tclsh scripts/checks/outline.
   -halo "$(call chest2a_setting,MACRO_HALO)" -partition area_est -channel 30 -corridor "$(1)"
 
 check-outline-chest2a:
-	@mkdir -p $(CHEST2A_DIR)/outline
-	@$(call checks_outline_chest2a,$(call chest2a_setting,CORRIDOR)) > $(CHEST2A_DIR)/outline/chest2a.log 2>&1; \
-	  status=$$?; cat $(CHEST2A_DIR)/outline/chest2a.log; exit $$status
+	@mkdir -p $(CHECKS_CHEST2A_DIR)/outline
+	@$(call checks_outline_chest2a,$(call chest2a_setting,CORRIDOR)) > $(CHECKS_CHEST2A_DIR)/outline/chest2a.log 2>&1; \
+	  status=$$?; cat $(CHECKS_CHEST2A_DIR)/outline/chest2a.log; exit $$status
 
 # the corridor moved 60 um west, over the cell strip
 check-outline-chest2a-bad:
-	@$(call checks_must_fail,$(CHEST2A_DIR)/outline/bad.log,corridor *FAIL,\
+	@$(call checks_must_fail,$(CHECKS_CHEST2A_DIR)/outline/bad.log,corridor *FAIL,\
 	  $(call checks_outline_chest2a,$$(echo $(call chest2a_setting,CORRIDOR) | awk '{ print ($$1 - 60) " " ($$2 - 60) }')))
 
 # Spare cells of the final layout, about 1% of the top's placed cells, taken
 # as 0.5 to 1.5% since the specification's groups come to 1.4% of the cells
 # it expects.
-SPARES_DEF_CHEST2A ?= $(CHEST2A_FINAL)/chest2a.def
+SPARES_DEF_CHEST2A ?= $(CHECKS_CHEST2A_FINAL)/chest2a.def
 SPARES_SHARE := 0.5 1.5
 spares-chest2a:
 	@mkdir -p build/chest2a/reports
@@ -455,45 +455,45 @@ spares-chest2a:
 
 # the small case of tests/cases/spares, whose seven spares are most of its cells
 check-spares-chest2a-bad:
-	@$(call checks_must_fail,$(CHEST2A_DIR)/spares_bad.log,outside $(word 1,$(SPARES_SHARE)) to $(word 2,$(SPARES_SHARE)) %,\
+	@$(call checks_must_fail,$(CHECKS_CHEST2A_DIR)/spares_bad.log,outside $(word 1,$(SPARES_SHARE)) to $(word 2,$(SPARES_SHARE)) %,\
 	  $(call checks_spares,tests/cases/spares/good.def) -share "$(SPARES_SHARE)")
 
 # flat timing of chest2a with its two partitions, from the 104 MHz sign-off runs
-FLAT_NETLIST_CHEST2A ?= $(CHEST2A_SIGNOFF)/layout/final.v
-FLAT_SPEF_CHEST2A ?= $(CHEST2A_SIGNOFF)/parasitics/CORNER.spef
-FLAT_NETLIST_CHEST2A_PARTITION ?= $(CHEST2A_PARTITION_SIGNOFF)/layout/final.v
-FLAT_SPEF_CHEST2A_PARTITION ?= $(CHEST2A_PARTITION_SIGNOFF)/parasitics/CORNER.spef
+FLAT_NETLIST_CHEST2A ?= $(CHECKS_CHEST2A_SIGNOFF)/layout/final.v
+FLAT_SPEF_CHEST2A ?= $(CHECKS_CHEST2A_SIGNOFF)/parasitics/CORNER.spef
+FLAT_NETLIST_CHEST2A_PARTITION ?= $(CHECKS_CHEST2A_PARTITION_SIGNOFF)/layout/final.v
+FLAT_SPEF_CHEST2A_PARTITION ?= $(CHECKS_CHEST2A_PARTITION_SIGNOFF)/parasitics/CORNER.spef
 
 # $(1) corner, $(2) checks, $(3) SDC, $(4) report
-checks_flat_chest2a = GRADE=$(CHEST2A_GRADE) FLAT_TOP=chest2a FLAT_CORNER=$(1) FLAT_CHECKS="$(2)" \
-  FLAT_LIBERTY="$(CHEST2A_LIBERTY_$(1))" FLAT_SDC=$(3) \
+checks_flat_chest2a = GRADE=$(CHECKS_CHEST2A_GRADE) FLAT_TOP=chest2a FLAT_CORNER=$(1) FLAT_CHECKS="$(2)" \
+  FLAT_LIBERTY="$(CHECKS_CHEST2A_LIBERTY_$(1))" FLAT_SDC=$(3) \
   FLAT_PARTITION_NETLIST=$(FLAT_NETLIST_CHEST2A_PARTITION) FLAT_TOP_NETLIST=$(FLAT_NETLIST_CHEST2A) \
   FLAT_PARTITION_SPEF=$(subst CORNER,$(1),$(FLAT_SPEF_CHEST2A_PARTITION)) FLAT_TOP_SPEF=$(subst CORNER,$(1),$(FLAT_SPEF_CHEST2A)) \
   FLAT_REPORT=$(4) timeout $(CHECKS_TIMEOUT) laypnr -no_init -no_splash -threads $(FLAT_THREADS) \
   -exit scripts/checks/flat_timing.tcl
 
 # $(1) corner, $(2) checks
-checks_flat_chest2a_corner = mkdir -p $(CHEST2A_DIR)/flat; log=$(CHEST2A_DIR)/flat/$(1).log; \
-  $(call checks_flat_chest2a,$(1),$(2),constraints/chest2a.sdc,$(CHEST2A_DIR)/flat/$(1).rpt) > $$log 2>&1; status=$$?; \
+checks_flat_chest2a_corner = mkdir -p $(CHECKS_CHEST2A_DIR)/flat; log=$(CHECKS_CHEST2A_DIR)/flat/$(1).log; \
+  $(call checks_flat_chest2a,$(1),$(2),constraints/chest2a.sdc,$(CHECKS_CHEST2A_DIR)/flat/$(1).rpt) > $$log 2>&1; status=$$?; \
   if grep -q '^flat timing of' $$log; then sed -n '/^flat timing of/,$$p' $$log; else tail -n 12 $$log; fi; \
   [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "flat_timing: $(1) passed" ] || \
   { echo "FAILED with exit $$status, log $$log"; false; }
 
-check-flat_timing-chest2a: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C)) $(firstword $(CHEST2A_LIBERTY_fast_1p32V_m40C))
+check-flat_timing-chest2a: $(firstword $(CHECKS_CHEST2A_LIBERTY_slow_1p08V_125C)) $(firstword $(CHECKS_CHEST2A_LIBERTY_fast_1p32V_m40C))
 	@failed=0; \
 	( $(call checks_flat_chest2a_corner,slow_1p08V_125C,setup hold) ) || failed=1; \
 	echo; \
 	( $(call checks_flat_chest2a_corner,fast_1p32V_m40C,hold) ) || failed=1; \
 	exit $$failed
 
-check-flat_timing-chest2a-bad: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C))
-	@$(call checks_must_fail,$(CHEST2A_DIR)/flat/bad.log,negative setup slack in comb ports,\
-	  $(call checks_flat_chest2a,slow_1p08V_125C,setup,tests/cases/flat_timing/late_comb_chest2a.sdc,$(CHEST2A_DIR)/flat/bad.rpt))
+check-flat_timing-chest2a-bad: $(firstword $(CHECKS_CHEST2A_LIBERTY_slow_1p08V_125C))
+	@$(call checks_must_fail,$(CHECKS_CHEST2A_DIR)/flat/bad.log,negative setup slack in comb ports,\
+	  $(call checks_flat_chest2a,slow_1p08V_125C,setup,tests/cases/flat_timing/late_comb_chest2a.sdc,$(CHECKS_CHEST2A_DIR)/flat/bad.rpt))
 
 # clock latency and skew at the port registers, flat, one corner a session
 # $(1) corner, $(2) top netlist, $(3) table
-checks_port_clocks_chest2a = GRADE=$(CHEST2A_GRADE) PORT_CLOCKS_TOP=chest2a PORT_CLOCKS_CORNER=$(1) \
-  PORT_CLOCKS_CLOCKS="clk pclk" PORT_CLOCKS_LIBERTY="$(CHEST2A_LIBERTY_$(1))" \
+checks_port_clocks_chest2a = GRADE=$(CHECKS_CHEST2A_GRADE) PORT_CLOCKS_TOP=chest2a PORT_CLOCKS_CORNER=$(1) \
+  PORT_CLOCKS_CLOCKS="clk pclk" PORT_CLOCKS_LIBERTY="$(CHECKS_CHEST2A_LIBERTY_$(1))" \
   PORT_CLOCKS_PARTITION_NETLIST=$(FLAT_NETLIST_CHEST2A_PARTITION) PORT_CLOCKS_TOP_NETLIST=$(2) \
   PORT_CLOCKS_PARTITION_SPEF=$(subst CORNER,$(1),$(FLAT_SPEF_CHEST2A_PARTITION)) \
   PORT_CLOCKS_TOP_SPEF=$(subst CORNER,$(1),$(FLAT_SPEF_CHEST2A)) PORT_CLOCKS_SDC=constraints/chest2a.sdc \
@@ -501,34 +501,34 @@ checks_port_clocks_chest2a = GRADE=$(CHEST2A_GRADE) PORT_CLOCKS_TOP=chest2a PORT
   -exit scripts/handoff/port_clocks.tcl
 
 # $(1) corner
-checks_port_clocks_chest2a_corner = log=$(CHEST2A_DIR)/port_clocks/$(1).log; \
-  $(call checks_port_clocks_chest2a,$(1),$(FLAT_NETLIST_CHEST2A),$(CHEST2A_DIR)/port_clocks/$(1).txt) > $$log 2>&1; status=$$?; \
+checks_port_clocks_chest2a_corner = log=$(CHECKS_CHEST2A_DIR)/port_clocks/$(1).log; \
+  $(call checks_port_clocks_chest2a,$(1),$(FLAT_NETLIST_CHEST2A),$(CHECKS_CHEST2A_DIR)/port_clocks/$(1).txt) > $$log 2>&1; status=$$?; \
   if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "port_clocks: $(1) passed" ]; then \
     sed -n '/^clock arrival of/,$$p' $$log; \
   else tail -n 12 $$log; echo "FAILED with exit $$status, log $$log"; false; fi
 
-check-port_clocks-chest2a: $(foreach corner,$(PORT_CLOCKS_CORNERS),$(firstword $(CHEST2A_LIBERTY_$(corner))))
-	@mkdir -p $(CHEST2A_DIR)/port_clocks
+check-port_clocks-chest2a: $(foreach corner,$(PORT_CLOCKS_CORNERS),$(firstword $(CHECKS_CHEST2A_LIBERTY_$(corner))))
+	@mkdir -p $(CHECKS_CHEST2A_DIR)/port_clocks
 	@failed=0; \
 	$(foreach corner,$(PORT_CLOCKS_CORNERS),( $(call checks_port_clocks_chest2a_corner,$(corner)) ) || failed=1; echo;) \
 	exit $$failed
 
-check-port_clocks-chest2a-bad: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C))
-	@mkdir -p $(CHEST2A_DIR)/port_clocks/bad
-	@sed -f tests/cases/port_clocks/no_pclk_chest2a.sed $(FLAT_NETLIST_CHEST2A) > $(CHEST2A_DIR)/port_clocks/bad/chest2a.v
-	@$(call checks_must_fail,$(CHEST2A_DIR)/port_clocks/bad.log,chest2a has no clock port pclk,\
-	  $(call checks_port_clocks_chest2a,slow_1p08V_125C,$(CHEST2A_DIR)/port_clocks/bad/chest2a.v,$(CHEST2A_DIR)/port_clocks/bad/table.txt))
+check-port_clocks-chest2a-bad: $(firstword $(CHECKS_CHEST2A_LIBERTY_slow_1p08V_125C))
+	@mkdir -p $(CHECKS_CHEST2A_DIR)/port_clocks/bad
+	@sed -f tests/cases/port_clocks/no_pclk_chest2a.sed $(FLAT_NETLIST_CHEST2A) > $(CHECKS_CHEST2A_DIR)/port_clocks/bad/chest2a.v
+	@$(call checks_must_fail,$(CHECKS_CHEST2A_DIR)/port_clocks/bad.log,chest2a has no clock port pclk,\
+	  $(call checks_port_clocks_chest2a,slow_1p08V_125C,$(CHECKS_CHEST2A_DIR)/port_clocks/bad/chest2a.v,$(CHECKS_CHEST2A_DIR)/port_clocks/bad/table.txt))
 
 # SRAM clock lead with a window for each SRAM kind; the 2048x64's output comes
 # about 1.6 ns later after its clock, so its lead is 1.0 to 1.5 ns (Hyrax-CHEST
 # specification, section SRAM clock lead)
-SRAM_LEAD_WINDOWS_CHEST2A := $(CHECKS_SRAM) 0.75 1.25 $(CHEST2A_SRAM) 1.0 1.5
-SRAM_LEAD_DB_CHEST2A ?= $(CHEST2A_SIGNOFF)/layout/final.odb
-SRAM_LEAD_SPEF_CHEST2A ?= $(CHEST2A_SIGNOFF)/parasitics/CORNER.spef
+SRAM_LEAD_WINDOWS_CHEST2A := $(CHECKS_SRAM) 0.75 1.25 $(CHECKS_CHEST2A_SRAM) 1.0 1.5
+SRAM_LEAD_DB_CHEST2A ?= $(CHECKS_CHEST2A_SIGNOFF)/layout/final.odb
+SRAM_LEAD_SPEF_CHEST2A ?= $(CHECKS_CHEST2A_SIGNOFF)/parasitics/CORNER.spef
 
 # $(1) tool, $(2) corner, $(3) database, $(4) parasitics, $(5) SDC, $(6) report
-checks_sram_lead_chest2a = GRADE=$(CHEST2A_GRADE) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEAD_CORNER=$(2) SRAM_LEAD_DB=$(3) \
-  SRAM_LEAD_SPEF=$(4) SRAM_LEAD_LIBERTY="$(CHEST2A_LIBERTY_$(2)) $(CHEST2A_VIEW_$(2))" SRAM_LEAD_SDC=$(5) \
+checks_sram_lead_chest2a = GRADE=$(CHECKS_CHEST2A_GRADE) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LEAD_CORNER=$(2) SRAM_LEAD_DB=$(3) \
+  SRAM_LEAD_SPEF=$(4) SRAM_LEAD_LIBERTY="$(CHECKS_CHEST2A_LIBERTY_$(2)) $(CHECKS_CHEST2A_VIEW_$(2))" SRAM_LEAD_SDC=$(5) \
   SRAM_LEAD_COUNT=2 SRAM_LEAD_WINDOWS="$(SRAM_LEAD_WINDOWS_CHEST2A)" SRAM_LEAD_REPORT=$(6) \
   timeout $(CHECKS_TIMEOUT) $(1) -no_init -no_splash -threads 4 -exit scripts/checks/sram_lead.tcl
 
@@ -546,36 +546,36 @@ checks_sram_lead_chest2a_corners = mkdir -p $(2); failed=0; \
   exit $$failed
 
 # after routing, on the sign-off run's database and extraction, in OpenROAD
-sram-lead-chest2a: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C)) $(firstword $(CHEST2A_LIBERTY_fast_1p32V_m40C))
-	@$(call checks_sram_lead_chest2a_corners,openroad,$(CHEST2A_DIR)/sram_lead,$(SRAM_LEAD_DB_CHEST2A),$(SRAM_LEAD_SPEF_CHEST2A))
+sram-lead-chest2a: $(firstword $(CHECKS_CHEST2A_LIBERTY_slow_1p08V_125C)) $(firstword $(CHECKS_CHEST2A_LIBERTY_fast_1p32V_m40C))
+	@$(call checks_sram_lead_chest2a_corners,openroad,$(CHECKS_CHEST2A_DIR)/sram_lead,$(SRAM_LEAD_DB_CHEST2A),$(SRAM_LEAD_SPEF_CHEST2A))
 
 # after the tree, on the flow's database with its own wire estimates, in laypnr
-sram-lead-cts-chest2a: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C)) $(firstword $(CHEST2A_LIBERTY_fast_1p32V_m40C))
-	@$(call checks_sram_lead_chest2a_corners,laypnr,$(CHEST2A_DIR)/sram_lead_cts,$(CHEST2A_RESULTS)/4_cts.odb,placement)
+sram-lead-cts-chest2a: $(firstword $(CHECKS_CHEST2A_LIBERTY_slow_1p08V_125C)) $(firstword $(CHECKS_CHEST2A_LIBERTY_fast_1p32V_m40C))
+	@$(call checks_sram_lead_chest2a_corners,laypnr,$(CHECKS_CHEST2A_DIR)/sram_lead_cts,$(CHECKS_CHEST2A_RESULTS)/4_cts.odb,placement)
 
 # bank 1's early branch derated late by tests/cases/sram_lead/late_bank_chest2a.sdc
 SRAM_LEAD_BAD_SPEF_CHEST2A = $(subst CORNER,slow_1p08V_125C,$(SRAM_LEAD_SPEF_CHEST2A))
-sram-lead-chest2a-bad: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C))
-	@mkdir -p $(CHEST2A_DIR)/sram_lead
-	@$(call checks_must_fail,$(CHEST2A_DIR)/sram_lead/bad.log,u_buffer.u_bank1.u_macro: lead .* outside,\
-	  $(call checks_sram_lead_chest2a,openroad,slow_1p08V_125C,$(SRAM_LEAD_DB_CHEST2A),$(SRAM_LEAD_BAD_SPEF_CHEST2A),tests/cases/sram_lead/late_bank_chest2a.sdc,$(CHEST2A_DIR)/sram_lead/bad.rpt))
+sram-lead-chest2a-bad: $(firstword $(CHECKS_CHEST2A_LIBERTY_slow_1p08V_125C))
+	@mkdir -p $(CHECKS_CHEST2A_DIR)/sram_lead
+	@$(call checks_must_fail,$(CHECKS_CHEST2A_DIR)/sram_lead/bad.log,u_buffer.u_bank1.u_macro: lead .* outside,\
+	  $(call checks_sram_lead_chest2a,openroad,slow_1p08V_125C,$(SRAM_LEAD_DB_CHEST2A),$(SRAM_LEAD_BAD_SPEF_CHEST2A),tests/cases/sram_lead/late_bank_chest2a.sdc,$(CHECKS_CHEST2A_DIR)/sram_lead/bad.rpt))
 
 # corridor use at the one row boundary (usage-chest2a in tools/flow.mk) on a
 # generated guide of two partitions that fills the corridor
 check-usage-chest2a-bad:
-	@$(PYTHON_EXE) tests/cases/corridor_usage/make_case.py $(CHEST2A_DIR)/usage_bad 2
-	@$(call checks_must_fail,$(CHEST2A_DIR)/usage_bad/usage.log,worst corridor use on Metal4 100%.*FAIL,\
-	  $(PYTHON_EXE) scripts/floorplan/corridor_usage.py $(CHEST2A_DIR)/usage_bad/crowded.guide $(CHEST2A_DIR)/usage_bad/case.def \
+	@$(PYTHON_EXE) tests/cases/corridor_usage/make_case.py $(CHECKS_CHEST2A_DIR)/usage_bad 2
+	@$(call checks_must_fail,$(CHECKS_CHEST2A_DIR)/usage_bad/usage.log,worst corridor use on Metal4 100%.*FAIL,\
+	  $(PYTHON_EXE) scripts/floorplan/corridor_usage.py $(CHECKS_CHEST2A_DIR)/usage_bad/crowded.guide $(CHECKS_CHEST2A_DIR)/usage_bad/case.def \
 	  case_partition 10 20 30 $(USAGE_LIMIT) 2)
 
 # The core reset's tree on the routed top, one corner a session: it must
 # reach both partitions, and no recovery or removal check may fail.
-RESET_TREE_DB_CHEST2A ?= $(CHEST2A_RESULTS)/6_final.odb
-RESET_TREE_SPEF_CHEST2A ?= $(CHEST2A_RESULTS)/6_final.spef
+RESET_TREE_DB_CHEST2A ?= $(CHECKS_CHEST2A_RESULTS)/6_final.odb
+RESET_TREE_SPEF_CHEST2A ?= $(CHECKS_CHEST2A_RESULTS)/6_final.spef
 
 # $(1) corner, $(2) SDC, $(3) report
-checks_reset_tree_chest2a = GRADE=$(CHEST2A_GRADE) REPORT_CORNER=$(1) \
-  REPORT_LIBS="$(CHEST2A_LIBERTY_$(1)) $(CHEST2A_VIEW_$(1))" REPORT_DB=$(RESET_TREE_DB_CHEST2A) \
+checks_reset_tree_chest2a = GRADE=$(CHECKS_CHEST2A_GRADE) REPORT_CORNER=$(1) \
+  REPORT_LIBS="$(CHECKS_CHEST2A_LIBERTY_$(1)) $(CHECKS_CHEST2A_VIEW_$(1))" REPORT_DB=$(RESET_TREE_DB_CHEST2A) \
   REPORT_SPEF=$(RESET_TREE_SPEF_CHEST2A) REPORT_SDC=$(2) PROJECT_ROOT=$(CURDIR) REPORT_RESET_SYNC='$(RESET_SYNC)' \
   REPORT_PARTITION=area_est timeout $(CHECKS_TIMEOUT) laypnr -exit -no_init -threads 4 flow/reset_report.tcl > $(3) 2>&1; \
   status=$$?; sed -n '/^core reset/,/^partition reset/p' $(3); \
@@ -585,15 +585,15 @@ checks_reset_tree_chest2a = GRADE=$(CHEST2A_GRADE) REPORT_CORNER=$(1) \
   if grep -q VIOLATED $(3); then grep VIOLATED $(3) | head -n 5; echo "reset_tree: $(1) FAILED, recovery or removal violated"; exit 1; fi; \
   echo "reset_tree: $(1) passed"
 
-check-reset_tree-chest2a: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C)) $(firstword $(CHEST2A_LIBERTY_fast_1p32V_m40C))
-	@mkdir -p $(CHEST2A_DIR)/reset_tree
+check-reset_tree-chest2a: $(firstword $(CHECKS_CHEST2A_LIBERTY_slow_1p08V_125C)) $(firstword $(CHECKS_CHEST2A_LIBERTY_fast_1p32V_m40C))
+	@mkdir -p $(CHECKS_CHEST2A_DIR)/reset_tree
 	@failed=0; \
-	( $(call checks_reset_tree_chest2a,slow_1p08V_125C,constraints/chest2a.sdc,$(CHEST2A_DIR)/reset_tree/slow_1p08V_125C.rpt) ) || failed=1; \
-	( $(call checks_reset_tree_chest2a,fast_1p32V_m40C,constraints/chest2a.sdc,$(CHEST2A_DIR)/reset_tree/fast_1p32V_m40C.rpt) ) || failed=1; \
+	( $(call checks_reset_tree_chest2a,slow_1p08V_125C,constraints/chest2a.sdc,$(CHECKS_CHEST2A_DIR)/reset_tree/slow_1p08V_125C.rpt) ) || failed=1; \
+	( $(call checks_reset_tree_chest2a,fast_1p32V_m40C,constraints/chest2a.sdc,$(CHECKS_CHEST2A_DIR)/reset_tree/fast_1p32V_m40C.rpt) ) || failed=1; \
 	exit $$failed
 
 # the core reset's tree made ten times slower by tests/cases/reset_tree/slow_reset_chest2a.sdc
-check-reset_tree-chest2a-bad: $(firstword $(CHEST2A_LIBERTY_slow_1p08V_125C))
-	@mkdir -p $(CHEST2A_DIR)/reset_tree
-	@$(call checks_must_fail,$(CHEST2A_DIR)/reset_tree/bad.log,recovery or removal violated,\
-	  ( $(call checks_reset_tree_chest2a,slow_1p08V_125C,tests/cases/reset_tree/slow_reset_chest2a.sdc,$(CHEST2A_DIR)/reset_tree/bad.rpt) ))
+check-reset_tree-chest2a-bad: $(firstword $(CHECKS_CHEST2A_LIBERTY_slow_1p08V_125C))
+	@mkdir -p $(CHECKS_CHEST2A_DIR)/reset_tree
+	@$(call checks_must_fail,$(CHECKS_CHEST2A_DIR)/reset_tree/bad.log,recovery or removal violated,\
+	  ( $(call checks_reset_tree_chest2a,slow_1p08V_125C,tests/cases/reset_tree/slow_reset_chest2a.sdc,$(CHECKS_CHEST2A_DIR)/reset_tree/bad.rpt) ))
