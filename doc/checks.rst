@@ -650,8 +650,8 @@ under ``build/chest2a/``, its sign-off run ``build/signoff/chest2a`` and the
 partition's 104 MHz run ``build/signoff/area_est``, and write their results
 to ``build/checks/chest2a/``. Every input can be given as a make variable
 (``HOLD_NETLIST_CHEST2A``, ``SCAN_NETLIST_CHEST2A``, ``FLAT_NETLIST_CHEST2A``
-and so on), and ``CHEST2A_CONFIG`` names the layout settings that the outline
-takes its halo and corridor from. ``make signoff`` runs them after
+and so on), and ``CHECKS_CHEST2A_CONFIG`` names the layout settings that the
+outline takes its halo and corridor from. ``make signoff`` runs them after
 ``chest``'s: the corridor use, the reset tree and the SRAM lead after the
 tree once the layout is routed, then sign-off, then the rest with every bad
 case.
