@@ -711,36 +711,38 @@ with its own extraction, and fails when the report cannot run, when a
 partition's reset pin is not among the tree's loads, and on any violated
 recovery or removal check that the report lists.
 
-On the first routed layout of ``chest2a`` and its sign-off run the checks
-give the figures below. Every bad case failed with its expected message.
+On the routed layout of ``chest2a`` with four spare groups and its sign-off
+run the checks give the figures below, and every bad case fails with its
+expected message. A first layout with five groups failed the spare check
+with 85 spares in 5,228 placed cells (1.63%).
 
 =============== =========================================================== ======
 check           figure                                                      result
 =============== =========================================================== ======
-hold_buffers    174 hold buffers, 1,283 of 108,548 um2 (1.18%)              pass
+hold_buffers    1.36% of cell area in hold buffers                          pass
 scan_shift      chains 0 to 7 of 769 or 770 flops, 8 to 11 of 337, 337, 341 pass
                 and 86, in 834 shifts
-outline         51.68% at the start with 85 spare cells, channel 30.00 um,  pass
-                no cell in the corridor (x 737.04 to 789.60 um)
-spares          85 spares of 5,228 placed cells (1.63%)                     fail
-flat_timing     setup +0.651 ns (bank 0 to its data register), +5.499 and   pass
-                +6.595 ns across the boundary and +3.032 ns at ``comb*``,
-                hold +0.331 ns slow and +0.100 ns fast
-port_clocks     ``clk`` port registers 1.979 to 2.116 ns at the slow corner pass
-                (skew 0.137 ns), ``pclk`` 0.364 to 0.372 ns
-sram_lead       lead 1.131 and 1.226 ns after routing, 1.082 and 1.147 ns   pass
-                after the tree, ``A_DOUT`` within 26.7 um, hold into
-                ``A_DIN`` at least +0.227 ns
-corridor use    Metal2 71% and Metal4 63% in the corridor, 53% and 59% in   pass
+outline         51.66% at the start with 68 spare cells, channel 30.00 um,  pass
+                no cell in the corridor (x 736.80 to 789.60 um)
+spares          68 spares in four groups, 1.31% of 5,185 placed cells       pass
+flat_timing     setup +0.736 ns, +5.452 and +6.775 ns across the boundary   pass
+                and +3.063 ns at ``comb*``, hold +0.194 ns slow and +0.100
+                ns fast
+port_clocks     ``clk`` port registers 2.020 to 2.149 ns at the slow corner pass
+                (skew 0.128 ns), ``pclk`` 0.354 to 0.367 ns
+sram_lead       lead 1.232 and 1.245 ns after routing, 1.229 and 1.222 ns   pass
+                after the tree, ``A_DOUT`` within 31.2 um, hold into
+                ``A_DIN`` at least +0.173 ns
+corridor use    Metal2 41% and Metal4 42% in the corridor, 58% and 60% in   pass
                 the strip
-reset tree      ``u_area0`` at depth 4, ``u_area1`` at 2, recovery +6.74    pass
-                ns, removal +0.51 ns at the fast corner
-cell list       nine netlists, the final one of 11,575 instances, none off  pass
+reset tree      ``u_area0`` at depth 6, ``u_area1`` at 3, recovery +6.48    pass
+                ns, removal +0.54 ns at the fast corner
+cell list       nine netlists, the final one of 11,112 instances, none off  pass
                 the list
+power report    16.107 mW, of which 8.919 mW in the two partitions and      report
+                1.370 mW in the banks, with 25,200 reads and 12,600 writes
+                a bank
 =============== =========================================================== ======
-
-The spares exceed 1.5% because the top places 5,228 cells, not the 7,300
-that the specification expects, while it keeps five groups.
 
 ======================================== =====================================================
 target                                   runs

@@ -625,10 +625,10 @@ see the read-back fail on a moved east pin, a late setup arc, a late input
 delay and a GDS whose partition keeps its outline alone, and the port table
 fail on the moved pin.
 
-On the first routed layout of ``chest2a`` every read-back passes. The LEF,
-DEF and netlist agree on 295 signal pins, the Liberty arcs lie within
-0.007 ns of full timing at all three corners, each constraint file gives
-every port the committed constraints' slack within 0.000002 ns, and the port
+On the routed layout of ``chest2a`` every read-back passes. The LEF, DEF
+and netlist agree on 295 signal pins, the Liberty arcs lie within 0.006 ns
+of full timing at all three corners, each constraint file gives
+every port the committed constraints' slack within 0.000004 ns, and the port
 table finds 92 west, 83 north and 120 east pins. The views of ``chest`` and
 ``area_est`` that the same ``make handoff`` writes are byte for byte those
 written without ``chest2a``.
