@@ -20,7 +20,7 @@ PITCH = {"Metal2": 0.48, "Metal4": 0.48, "TopMetal1": 3.28}
 COUNTS = {2: "two", 4: "four"}
 
 
-def read_partitions(path, cell, count):
+def read_partitions(path, cell, count=4):
     with open(path) as source:
         text = source.read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
