@@ -9,6 +9,13 @@ gds = "build/chest2a/final/chest2a.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
 
+# the outline of the specification, 2,317.92 by 1,640.52 um, the smallest
+# that keeps the bank column, the channel, the corridor and 52% within one point
+[[goal]]
+figure = "die_area_um2"
+max = 3802595
+
+# the partitions' SRAMs, which sign-off needs at both levels
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
@@ -20,8 +27,8 @@ name = "area_est"
 lef = "build/area_est/abstract/area_est.lef"
 gds = "build/area_est/final/area_est.gds"
 lib = { slow = "build/area_est/abstract/area_est_slow.lib", typical = "build/area_est/abstract/area_est_typ.lib", fast = "build/area_est/abstract/area_est_fast.lib" }
-# the partition's own sign-off run at this grade, whose workload power
-# counts for each copy
+# the partition's own sign-off run at 104 MHz, whose workload power counts
+# for each copy
 report = "build/signoff/area_est/report.json"
 
 [[mode]]
