@@ -56,7 +56,8 @@ module chest2a_tb;
   logic fft_mbsfn = 1'b0;
   wire fft_ready;
   logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
+  // high until both resets have fallen, see the main block
+  logic test_mode = 1'b1;
   logic [11:0] scan_in = '0;
   wire [11:0] scan_out;
 
@@ -1792,6 +1793,14 @@ module chest2a_tb;
     presetn = 1'b0;
     core_reset_fall = $realtime;
     apb_reset_fall = $realtime;
+
+    // The partitions are simulated as RTL, whose asynchronous resets act on
+    // an edge. A reset synchronizer of the top's netlist can start at 0, and
+    // then the reset that it drives into the partitions never falls. With
+    // test_mode high the synchronizers pass the resets through, so their
+    // outputs fall with the ports in every start state.
+    #0.001;
+    test_mode = 1'b0;
     repeat (10) @(negedge clk);
     #(clk_period / 4.0);
     rst_n = 1'b1;
