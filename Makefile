@@ -162,38 +162,38 @@ cell-list-chest2a-bad: kit
 	@$(call checks_must_fail,build/chest2a/cell_list_bad/check.log,FAIL.* 1 off-list,\
 	  $(call cell_list_chest2a,build/chest2a/cell_list_bad/chest2a.cell_list.rpt,build/chest2a/cell_list_bad/chest2a.v))
 
-# every level from the RTL to GDS, each layout signed off at both speed
-# grades, then the project's own checks on the final layouts, then the
-# derivative chest2a at 104 MHz alone with its checks, and the hand-off views
-# of both tops with their read-back; a failure is reported at the end and the
+# every level from the RTL to GDS, each layout of the four-area product
+# signed off at both speed grades and the derivative chest2a at 104 MHz, then
+# the project's own checks on the final layouts, and the hand-off views of
+# both tops with their read-back; a failure is reported at the end and the
 # next step still runs. SIGNOFF_FLAGS passes --record or --release to every
 # sign-off run.
-# The two grades' runs of a level go side by side, each with its own log,
-# which is printed when both have ended.
+# Sign-off runs go side by side, each with its own log, which is printed
+# when all have ended.
 SIGNOFF_GRADE_CORES ?= 6
+# $(1) configurations, $(2) cores of each run
 signoff_grades = pids=""; for config in $(1); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_GRADE_CORES) $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1 & \
+	  signoff run signoff/$$config.toml -j $(or $(2),$(SIGNOFF_GRADE_CORES)) $(SIGNOFF_FLAGS) > build/signoff/$$config.log 2>&1 & \
 	  pids="$$pids $$!"; done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(1); do cat build/signoff/$$config.log; done
 
+# The two tops are laid out side by side, and their three sign-off runs go
+# side by side on five cores each.
 signoff: kit
 	@mkdir -p build/signoff; status=0; \
 	$(MAKE) --no-print-directory final-area_est || status=1; \
 	$(call signoff_grades,area_est area_est_120); \
-	$(MAKE) --no-print-directory abstract-area_est final-chest || status=1; \
-	$(MAKE) -k --no-print-directory usage-chest reset-chest sram-lead-cts || status=1; \
-	$(call signoff_grades,chest chest_120); \
+	$(MAKE) --no-print-directory abstract-area_est || status=1; \
+	$(MAKE) -j 2 --no-print-directory final-chest final-chest2a || status=1; \
+	$(MAKE) -k --no-print-directory usage-chest reset-chest sram-lead-cts \
+	  usage-chest2a check-usage-chest2a-bad check-reset_tree-chest2a check-reset_tree-chest2a-bad sram-lead-cts-chest2a || status=1; \
+	$(call signoff_grades,chest chest_120 chest2a,5); \
 	$(MAKE) -k --no-print-directory cell-list checks spares check-flat_timing check-port_clocks check-area_est check-chest \
 	  check-floorplan-bad-chest sram-lead sram-lead-bad compare-netlist-chest compare-netlist-chest-bad || status=1; \
 	$(MAKE) --no-print-directory check-flat_timing GRADE=104 CHECKS_DIR=build/checks/grade_104 || status=1; \
 	$(MAKE) --no-print-directory check-reset_x \
 	  RESET_X_NETLIST="build/chest/final/chest.v build/area_est/final/area_est.v" || status=1; \
-	$(MAKE) --no-print-directory final-chest2a || status=1; \
-	$(MAKE) -k --no-print-directory usage-chest2a check-usage-chest2a-bad check-reset_tree-chest2a \
-	  check-reset_tree-chest2a-bad sram-lead-cts-chest2a || status=1; \
-	signoff run signoff/chest2a.toml -j $(SIGNOFF_GRADE_CORES) $(SIGNOFF_FLAGS) > build/signoff/chest2a.log 2>&1 || status=1; \
-	cat build/signoff/chest2a.log; \
 	$(MAKE) -k --no-print-directory cell-list-chest2a cell-list-chest2a-bad checks-chest2a checks-chest2a-bad || status=1; \
 	$(MAKE) --no-print-directory check-reset_x-chest2a \
 	  RESET_X_CHEST2A_NETLIST="build/chest2a/final/chest2a.v build/area_est/final/area_est.v" || status=1; \
