@@ -648,9 +648,9 @@ views for facts.
        overflowing edges).
      - high
      - The west pins, the intake and the replay control lie inside
-       partition row 1, clear of the 40 um band at the boundary. The
+       partition row 0, clear of the 40 um band at the boundary. The
        corridor is sized on Metal2 and Metal4 alone at 80% of their tracks,
-       52.56 um, for a die of 2,317.92 by 1,640.52 um. The outline is
+       52.80 um, for a die of 2,317.92 by 1,640.52 um. The outline is
        derived in the specification and is a die-area goal of ``chest2a``
        from the first layout on.
      - The corridor use check (``make usage-chest2a``) and the global

@@ -1376,7 +1376,7 @@ clock slew at ``A_CLK``            arithmetic                            lead, n
 ================================== ===================================== ========
 
 The 2048x64's window is 1.0 to 1.5 ns at the slow corner after the derates,
-and each bank's early branch is tuned to 1.20 ns within 0.05 ns. At the lower
+and each bank's early branch is tuned to 1.25 ns, the window's middle, within 0.05 ns. At the lower
 end the read keeps 0.36 to 0.44 ns. That margin covers the registers that
 are clocked before the mean, the wire from ``A_DOUT`` and the 0.03 to
 0.15 ns by which the tuning estimate reads above the timer. The upper end is
@@ -1414,8 +1414,8 @@ west bank column              626.70 um wide and a 15 um halo (x 4.80 to
                               646.50 um), banks rotated R90 with their pins
                               east, bank ``b`` beside partition row ``b``,
                               the gap between the banks blocked
-west cell strip               90.54 um (x 646.50 to 737.04 um)
-routing corridor              52.56 um (x 737.04 to 789.60 um), no cells and
+west cell strip               90.30 um (x 646.50 to 736.80 um)
+routing corridor              52.80 um (x 736.80 to 789.60 um), no cells and
                               no rows
 partition column              1,508.16 um wide (x 789.60 to 2,297.76 um), two
                               rows of 801.36 um with one 30 um plain channel
@@ -1428,8 +1428,8 @@ The column is 2 x 801.36 + 30 = 1,632.72 um. It sets the core height in
 whole rows of 3.78 um (432 rows, 1,632.96 um), and with the core margins the
 die height. The strip is the only area open to the top's cells, as in
 ``chest``. The first synthesis of ``chest2a`` gives 2,828 cells and
-75,753 um2 of the top's own, and with the five spare groups (1,125 um2) the
-strip is 76,878 / 0.52 / 1,632.96 = 90.54 um wide.
+75,753 um2 of the top's own, and with the four spare groups (900 um2) the
+strip is 76,653 / 0.52 / 1,632.96 = 90.27 um wide, 90.30 um in whole sites.
 
 The one row boundary lies in the middle of the channel. The nets that cross
 it are estimated from ``chest``'s measured classes:
@@ -1450,43 +1450,43 @@ more than 80% of their tracks, which takes 430 tracks. The partitions block
 every layer up to TopMetal1 and the banks Metal1 to Metal4, so the nets have
 Metal2 and Metal4 in the corridor, in the banks' halo and over half of the
 strip, less the tracks under the grid's TopMetal1 straps where there are rows
-(section Top level). The halo and the strip give 213 tracks, so the corridor
-needs 217. In whole sites it is 52.56 um wide and holds 219, and the nets
+(section Top level). The halo and the strip give 212 tracks, so the corridor
+needs 219. In whole sites it is 52.80 um wide and holds 220, and the nets
 take 80% of the 432 tracks. TopMetal1 over the banks is not counted,
 since ``chest``'s route put only 21 of its 612 crossing nets on it (section
 Corridor layers). The bank column, strip, corridor, partition column, east
 strip and margins then give the die width.
 
-The west pins lie in partition row 1, from 80 to 700 um above the row
-boundary and below the APB bridge, and the intake and the replay control lie
-beside them in the same row, clear of the 40 um band at the boundary that no
-top cell enters (section Rows by the data flow). Only the four scan inputs of
-``u_area0`` stay in row 0, at the height of its pins. In ``chest``'s first
+The west pins lie in partition row 0, from 80 to 700 um below the row
+boundary, and the intake and the replay control lie beside them in the same
+row, clear of the 40 um band at the boundary that no top cell of theirs
+enters (section Rows by the data flow). The APB bridge is at the north end of
+the strip, in row 1. Holding the intake and replay control in row 1 with the
+bridge overfilled that row, and 729 to 886 nets crossed the boundary
+(run record Release 3.0, section Layout tries). In ``chest``'s first
 layout the intake lay at the middle boundary, where 658 nets crossed and the
 global route overflowed on 8,554 edges (run record Outline, try 1). The east
 pins of ``comb<a>_*`` and the scan outputs of ``u_area<a>`` lie at the height
 of the partition's own pins, and the top's four scan outputs leave through
 the channel. The APB pins are on the north edge from x 670.08 um, above the
 strip. The die area, 3,802,594 um2, is carried as a goal of ``chest2a``'s
-sign-off configuration from the first layout on (at most
-``<die-area goal>`` um2).
+sign-off configuration from the first layout on (at most 3,802,595 um2).
 
 Spare cells of the derivative
 -----------------------------
 
-The top holds five groups of section Spare cells (5 flip-flops and 55 gates,
-85 cells with their ties, 1,125 um2), about 1% of the 7,300 placed cells
-that are expected. They are placed before the first global placement, and
-starting utilization is counted with them.
+The top holds four groups of section Spare cells (4 flip-flops and 44 gates,
+68 cells with their ties, 900 um2), 1.03% of its 4,648 placed cells without
+ties. They are placed before the first global placement, and starting
+utilization is counted with them.
 
 ================== ====================== =====================================
 group              centre (um)            beside
 ================== ====================== =====================================
-``crossbar_south`` 700, 420               area 0's crossbar outputs, row 0
-``replay``         700, 1,010             replay control, row 1
-``intake``         700, 1,250             intake, row 1
-``crossbar_north`` 700, 1,420             area 1's crossbar outputs, row 1
-``bridge``         700, 1,590             APB bridge, north end of the strip
+``intake``         700, 230               intake, row 0
+``replay``         700, 430               replay control, row 0
+``crossbar``       700, 1,020             area 1's crossbar outputs, row 1
+``bridge``         700, 1,400             APB bridge, north end of the strip
 ================== ====================== =====================================
 
 Targets of the derivative
@@ -1510,7 +1510,7 @@ layers                          signals up to TopMetal1, supply on TopMetal2   s
 cells                           13,000, against which sign-off judges the      sign-off
                                 synthesized cells
 throughput                      at least 2,000 tones per 1,000 cycles          sign-off, from the bench
-die area                        at most ``<die-area goal>`` um2                sign-off goal
+die area                        at most 3,802,595 um2                          sign-off goal
 starting utilization            52% within one point, spares included          outline check
 channel between partitions      at most 30 um                                  outline check
 corridor use                    at most 80% of the tracks at the boundary, on  corridor use check on the
