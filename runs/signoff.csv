@@ -44,6 +44,21 @@ chest,setup_slack_ns,1.82073
 chest,synth_cells,4951
 chest,timed_endpoints,9513
 chest,wire_length_um,2.13899e+06
+chest2a,bench_cycles,187538
+chest2a,bench_tones_per_kcycle,2000
+chest2a,cell_area_um2,110660
+chest2a,core_area_um2,3.76939e+06
+chest2a,die_area_um2,3.80259e+06
+chest2a,excepted_endpoints,478
+chest2a,exceptions,22
+chest2a,hold_slack_ns,0.076414
+chest2a,max_delays_ns,9.6
+chest2a,period_ns,9.6
+chest2a,power_mw,16.1066
+chest2a,setup_slack_ns,0.736176
+chest2a,synth_cells,2828
+chest2a,timed_endpoints,6277
+chest2a,wire_length_um,675562
 chest_120,bench_cycles,187538
 chest_120,bench_tones_per_kcycle,4000
 chest_120,cell_area_um2,183514
