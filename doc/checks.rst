@@ -712,8 +712,8 @@ since the partitions' banks lie inside their timing views.
 
 The spare share counts every placed standard cell of the DEF but fill and
 decap, as sign-off's ``placed_cells`` does (10,061 in ``chest``'s release
-build, with 102 spares, 1.01%). The specification's six groups come to about
-1.4% of the cells that it expects at ``chest2a``'s top.
+build, with 102 spares, 1.01%), and 68 of 5,185 (1.31%) in ``chest2a``'s
+four groups.
 
 The reset tree check runs the flow's reset report on the routed database
 with its own extraction, and fails when the report cannot run, when a

@@ -74,8 +74,8 @@ export CTS_EARLY_PINS = $(SRAM_CELL)/A_CLK
 export CTS_BRANCH_BUFFER = sg13g2_buf_16
 export CTS_BRANCH_SPAN = 700
 # The 2048x64's clock to output is up to 9.58 ns at the slow corner, so its
-# lead must lie within 1.0 to 1.5 ns (specification, section SRAM clock
-# lead). The tuning's estimate reads up to 0.15 ns more than the timer, so it
+# lead must lie within 1.0 to 1.5 ns (specification, section Bank read and
+# clock lead). The tuning's estimate reads up to 0.15 ns more than the timer, so it
 # aims at the window's middle. With the clock pin next to the row boundary
 # both branches reach 1.1 to 1.25 ns without a delay buffer; with the pin
 # beside bank 0, bank 1's branch was too slow and led by 0.98 ns.
