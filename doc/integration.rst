@@ -575,6 +575,14 @@ level ``chest2a``. ``make handoff`` writes its views into
 and lists them in the same manifest. The partition's views are the ones in
 ``build/handoff/area_est/``.
 
+``clk`` enters the west edge 80 um below the row boundary, in partition row
+0, and ``pclk`` the north edge. Each 2048x64 bank is clocked on an early
+branch of its own, which leads the bank's data registers by 1.0 to 1.5 ns at
+the slow corner (Hyrax-CHEST specification, section Bank read and clock
+lead), 1.232 and 1.245 ns on the routed layout. The bank's read takes up to
+9.58 ns at that corner, so these branches must not be rebalanced at chip
+level.
+
 =========================== ============================================ ============================================
 view                        files                                        made by
 =========================== ============================================ ============================================
