@@ -178,6 +178,13 @@ signoff_grades = pids=""; for config in $(1); do \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(1); do cat build/signoff/$$config.log; done
 
+# $(1) targets, each made by a make of its own without parallel jobs, since
+# the stock flow's rules are not safe under them
+make_side_by_side = pids=""; for target in $(1); do \
+	  $(MAKE) --no-print-directory $$target > build/signoff/$$target.log 2>&1 & pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for target in $(1); do cat build/signoff/$$target.log; done
+
 # The two tops are laid out side by side, and their three sign-off runs go
 # side by side on five cores each.
 signoff: kit
@@ -185,7 +192,7 @@ signoff: kit
 	$(MAKE) --no-print-directory final-area_est || status=1; \
 	$(call signoff_grades,area_est area_est_120); \
 	$(MAKE) --no-print-directory abstract-area_est || status=1; \
-	$(MAKE) -j 2 --no-print-directory final-chest final-chest2a || status=1; \
+	$(call make_side_by_side,final-chest final-chest2a); \
 	$(MAKE) -k --no-print-directory usage-chest reset-chest sram-lead-cts \
 	  usage-chest2a check-usage-chest2a-bad check-reset_tree-chest2a check-reset_tree-chest2a-bad sram-lead-cts-chest2a || status=1; \
 	$(call signoff_grades,chest chest_120 chest2a,5); \
