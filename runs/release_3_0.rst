@@ -6,9 +6,9 @@ Release 3.0 adds the two-area derivative ``chest2a`` beside the four-area
 product: release 2.2's partition placed twice, unchanged, and a symbol buffer
 of two 2048x64 SRAMs, at 104 MHz. ``chest`` and ``area_est`` keep their
 function, targets and layouts. The figures below come from the development
-build of the sources of 559a473, whose sign-off runs wrote ``signoff.csv``
-for ``chest2a``, and the release build ``release-14`` of commit 559a473
-repeats them (section Release build).
+build of the sources of add25e0 (``dev-add25e0``), whose sign-off runs
+wrote ``signoff.csv`` for ``chest2a``, and the release build ``release-15``
+of commit 2c9ad2d repeats them (section Release build).
 
 Shared sources and chest's netlist
 ==================================
@@ -235,7 +235,19 @@ same units as in ``chest``. The derivative has no power target.
 Release build
 =============
 
-``release-14`` is commit 559a473, built by ``make signoff
+``release-14``, of commit 559a473, failed. ``make signoff`` laid out the two
+tops with one make of two parallel jobs, the stock flow's own make inherited
+them, and its floorplan rules are not safe under them::
+
+    make[2]: *** No rule to make target '.../chest2a/base/2_1_floorplan.sdc', needed by '.../chest2a/base/2_floorplan.sdc'.  Stop.
+
+The development build had found both layouts up to date, so it had not run
+that step from scratch. Both tops' sign-offs then failed on missing layouts,
+and the build was stopped. Commit 2c9ad2d makes each layout in a make of its
+own, side by side; the two layouts so made in ``release-14``'s build folder
+equal the development build's DEFs byte for byte.
+
+``release-15`` is commit 2c9ad2d, built by ``make signoff
 SIGNOFF_FLAGS=--release``, then ``make handoff`` and ``make check-handoff``,
 from a clean clone with an empty ``HOME`` and an empty build folder.
 RELEASE_BUILD_RESULT
