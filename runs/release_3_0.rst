@@ -115,6 +115,14 @@ control. It still holds 34 of the top's cells: 21 repair buffers, 8 SRAM tie
 cells, 2 read-data registers at bank 0's north pins, a clock buffer, an input
 buffer and one gate.
 
+.. image:: pictures/chest2a_final.png
+   :alt: routed chest2a: bank column west, cell strip and corridor, two partitions
+   :width: 480
+
+.. image:: pictures/chest2a_congestion.png
+   :alt: global-route demand of chest2a, highest in the strip beside the west pins
+   :width: 480
+
 Bank read and leads
 ===================
 
