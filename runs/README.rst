@@ -78,6 +78,15 @@ power-1       area_est  final       +0.763  0     +0.100  n/a       0     423,84
 dev-08a73c4   chest     final       +0.554  0     +0.082  3,106     0     183,514   release_2_2.rst
 release-13    area_est  final       +0.763  0     +0.100  n/a       0     423,844   release_2_2.rst
 release-13    chest     final       +0.554  0     +0.082  3,106     0     183,514   release_2_2.rst
+c2a-try-1     chest2a   placement   -0.50   n/a   n/a     166       n/a   n/a       release_3_0.rst
+c2a-try-2     chest2a   final       +0.62   0     +0.10   6         0     n/a       release_3_0.rst
+c2a-try-4     chest2a   glob. route n/a     n/a   n/a     10,764    n/a   n/a       release_3_0.rst
+c2a-try-14    chest2a   final       n/a     n/a   n/a     0         0     n/a       release_3_0.rst
+dev-add25e0   chest2a   final       +0.736  0     +0.076  0         0     110,660   release_3_0.rst
+release-14    chest2a   floorplan   n/a     n/a   n/a     n/a       n/a   n/a       release_3_0.rst
+release-15    area_est  final       +0.763  0     +0.100  n/a       0     423,844   release_3_0.rst
+release-15    chest     final       +0.554  0     +0.082  3,106     0     183,514   release_3_0.rst
+release-15    chest2a   final       +0.736  0     +0.076  0         0     110,660   release_3_0.rst
 ============= ========= =========== ======= ===== ======= ========= ===== ========= ================
 
 Synthesis slack is the tool's own figure with ideal clocks and no repair;
@@ -146,3 +155,15 @@ targets, scripts, documents, the record and the pending list, and no input
 of a layout. ``release-13`` is the release build of release 2.2 (commit 889936a);
 its 104 MHz figures and the before-and-after tables are in
 ``release_2_2.rst``.
+
+The ``c2a-try-`` rows are layouts of ``chest2a`` from the table of tries in
+``release_3_0.rst``: the first placement (slack before the clock tree), the
+first routed layout (the flow's own timing and the router's overflow), the
+intake and its neighbours held in row 1, and the row assignment that was
+kept. ``dev-add25e0`` is the development sign-off of ``chest2a``, whose
+sign-off run wrote its rows of ``signoff.csv``, beside the sign-off runs of
+the other four configurations on release 2.2's layouts. ``release-14``
+failed before the tops' floorplans, and ``release-15`` is the release build
+of release 3.0 (commit 2c9ad2d); its layouts of ``area_est`` and ``chest``
+are ``release-13``'s and that of ``chest2a`` is ``dev-add25e0``'s, all equal
+in DEF byte for byte.
