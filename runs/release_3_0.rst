@@ -187,7 +187,8 @@ flat timing, setup (own check)         +0.736
 flat timing, hold, fast (own check)    +0.100
 flat timing, ``comb*`` ports, setup    +3.063
 clock skew                             0.122
-port register skew, ``clk`` (own)      0.128
+port register skew                     0.066
+port skew with scan ports (own check)  0.128
 static IR drop (%)                     0.057
 power, workload (mW)                   16.107
 die area (um2)                         3,802,594
@@ -257,8 +258,21 @@ equal the development build's DEFs byte for byte.
 
 ``release-15`` is commit 2c9ad2d, built by ``make signoff
 SIGNOFF_FLAGS=--release``, then ``make handoff`` and ``make check-handoff``,
-from a clean clone with an empty ``HOME`` and an empty build folder.
-RELEASE_BUILD_RESULT
+from a clean clone with an empty ``HOME`` and an empty build folder, in
+41.9 minutes. All five configurations give SIGNOFF PASS with the release
+bars, ``record`` and the goals included (``chest2a``'s die area, and the
+power goals of the four-area product). Every own check passes: ``make
+compare-netlist-chest`` (equal) with its bad cases, the outlines, spares,
+corridor use, SRAM leads after the tree and after routing, scan shift, hold
+buffers, floorplan, cell lists (0 off-list instances in every netlist),
+reset trees, port clocks, flat timing of both tops, reset X on the final
+netlists, and the hand-off views of both tops with their read-back, the GDS
+and port-table checks and every bad case. ``make compare-pins`` against
+release 1.3's views gives 421 and 226 pins with equal outlines. The DEFs of
+``area_est`` and ``chest`` equal ``release-13``'s byte for byte and that of
+``chest2a`` the development build's, and every figure above is the same in
+both builds. The commits after 2c9ad2d change documents, report excerpts,
+pictures, the runs table and the CI script, and no input of a layout.
 
 Not run
 =======
