@@ -272,7 +272,19 @@ release 1.3's views gives 421 and 226 pins with equal outlines. The DEFs of
 ``area_est`` and ``chest`` equal ``release-13``'s byte for byte and that of
 ``chest2a`` the development build's, and every figure above is the same in
 both builds. The commits after 2c9ad2d change documents, report excerpts,
-pictures, the runs table and the CI script, and no input of a layout.
+pictures, the runs table, the CI script and release 2.1's RTL patch of the
+power proofs, and no input of a layout.
+
+The first run of ``make test`` through ``.ci/run`` on a clean clone (of
+f2ec494) failed at ``make prove-changes``: release 2.1's RTL patch, written
+from the history on release 2.2's tree, no longer applied to the
+parametrized units (``the patched tree's files differ from c9432bd's``).
+``make release-2-1-patch`` wrote it again on this tree, and ``make
+prove-changes`` and ``make equivalence-changes`` then passed (3 min 22 s,
+every proof and bad case as before). ``make test`` through ``.ci/run`` on a
+clean clone of ecdbbba, with an empty ``HOME``, then passed in 1,289 s,
+against 1,046 s for release 2.2, with ``chest2a``'s function sign-off,
+bench, netlist bench, trail cases and reset X added.
 
 Not run
 =======
