@@ -93,13 +93,13 @@ early-chest2a: synth-chest2a abstract-area_est
 test: kit
 	$(MAKE) --no-print-directory function-area_est
 	$(MAKE) --no-print-directory function-chest
-	$(MAKE) --no-print-directory compare-netlist-chest compare-netlist-chest-bad
 	$(MAKE) --no-print-directory function-chest2a
 	$(MAKE) --no-print-directory cases-bad
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory bench-chest2a
 	$(MAKE) --no-print-directory synth-chest2a
 	$(MAKE) --no-print-directory bench-chest2a-netlist
+	$(MAKE) --no-print-directory synth-chest check-reset_crossing check-reset_crossing-bad
 	$(MAKE) --no-print-directory bench-trail
 	$(MAKE) --no-print-directory bench-trail-bad
 	$(MAKE) --no-print-directory check-reset_x-chest2a RESET_X_CHEST2A_NETLIST="$(CHEST2A_NETLIST) $(CHEST2A_PARTITION)"
@@ -196,8 +196,10 @@ signoff: kit
 	$(MAKE) -k --no-print-directory usage-chest reset-chest sram-lead-cts \
 	  usage-chest2a check-usage-chest2a-bad check-reset_tree-chest2a check-reset_tree-chest2a-bad sram-lead-cts-chest2a || status=1; \
 	$(call signoff_grades,chest chest_120 chest2a,5); \
-	$(MAKE) -k --no-print-directory cell-list checks spares check-flat_timing check-port_clocks check-area_est check-chest \
-	  check-floorplan-bad-chest sram-lead sram-lead-bad compare-netlist-chest compare-netlist-chest-bad || status=1; \
+	$(MAKE) -k --no-print-directory cell-list checks spares check-flat_timing check-flat_timing-bad check-port_clocks check-area_est check-chest \
+	  check-floorplan-bad-chest sram-lead sram-lead-bad check-reset_crossing-bad || status=1; \
+	$(MAKE) --no-print-directory check-reset_crossing RESET_CROSSING_NETLIST_chest=build/chest/final/chest.v \
+	  RESET_CROSSING_NETLIST_chest2a=build/chest2a/final/chest2a.v || status=1; \
 	$(MAKE) --no-print-directory check-flat_timing GRADE=104 CHECKS_DIR=build/checks/grade_104 || status=1; \
 	$(MAKE) --no-print-directory check-reset_x \
 	  RESET_X_NETLIST="build/chest/final/chest.v build/area_est/final/area_est.v" || status=1; \
@@ -336,7 +338,9 @@ power-report-bad: kit
 
 # chest's synthesized netlist against release 2.2's, cell for cell with
 # instance and net names; release 2.2's is built from its release commit by
-# its own scripts, in a folder of its own
+# its own scripts, in a folder of its own. Release 3.1 changes the bridge, so
+# this holds at release 3.0 (2c9ad2d) and is no longer in test or signoff;
+# release 2.2's netlist still serves check-reset_crossing-bad.
 RELEASE_2_2 := 889936a
 RELEASE_2_2_DIR := build/release_2_2
 NETLIST_COMPARE_DIR := build/checks/compare_netlist

@@ -65,8 +65,9 @@ load_ff = 10
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
+to = ["u_reset.u_core_sync.*", "u_reset.u_core_flag.*", "u_reset.u_apb_sync.*", "u_reset.u_request_sync.*"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through two-stage synchronizers; rst_n also sets the core-reset flag of the APB side"
+reason = "each reset clears two-stage synchronizers at once and is released by them at their clock: rst_n those of the core domain, of the APB side's core-reset flag and of the bridge request's clear, presetn those of the APB domain and of the request's clear; of the flag, only the bridge's registered copy reads it as data (make check-reset_crossing)"
 
 [[crossing]]
 scheme = "synchroniser"
