@@ -47,10 +47,10 @@ set_output_delay {*}$core_clock -max 16.0 $functional_outputs
 set_output_delay {*}$core_clock -min 0.0 $functional_outputs
 
 # reset
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-# The tester holds the reset steady while it shifts. With the synchronizer
-# bypassed it reaches every flip-flop and keeps the functional bound of one
-# core period.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-# its removal is not checked, since the reset never changes during a shift
-set_false_path -hold -from [get_ports rst_n]
+# With the synchronizer bypassed, the reset reaches every flip-flop as an input
+# of the 40 ns shift clock, with the same budget as the other shift inputs, and
+# its release is checked for recovery and removal against that clock. The
+# functional crossing bound does not apply, because no synchronizer is in the
+# path.
+set_input_delay {*}$core_clock -max 16.0 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]

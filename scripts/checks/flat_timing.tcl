@@ -1,6 +1,9 @@
 # usage, with one corner a session: FLAT_CORNER=NAME FLAT_CHECKS="setup hold" FLAT_LIBERTY="FILE ..."
 #   FLAT_PARTITION_NETLIST=FILE FLAT_TOP_NETLIST=FILE FLAT_PARTITION_SPEF=FILE FLAT_TOP_SPEF=FILE
-#   FLAT_SDC=FILE FLAT_REPORT=FILE [FLAT_TOP=MODULE], then source this file in the timer.
+#   FLAT_SDC=FILE FLAT_REPORT=FILE [FLAT_TOP=MODULE] [FLAT_RESETS="PORT ..."], then source this
+#   file in the timer. FLAT_RESETS, for a mode that times the resets as inputs of a clock (scan
+#   shift), adds their release: every path from those ports, and those from the first one that
+#   pass the partitions' reset pins, with recovery and removal checks.
 # Exits 1 on negative slack, and on anything it cannot read or link.
 
 set top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "chest"}]
@@ -177,6 +180,29 @@ set groups [list \
   "top to partition" [list -from $top_starts -to $partition_ends] \
   "partition to top" [list -from $partition_starts -to $top_ends] \
   "comb ports" [list -to $comb_ports]]
+
+if {[info exists ::env(FLAT_RESETS)] && [string trim $::env(FLAT_RESETS)] ne ""} {
+  set resets {}
+  foreach name [string trim $::env(FLAT_RESETS)] {
+    set port [get_ports -quiet $name]
+    if {![llength $port]} {
+      stop "$top has no reset port $name"
+    }
+    lappend resets $port
+  }
+  set partition_resets {}
+  foreach instance $instances {
+    set pin [get_pins -quiet $instance/rst_n]
+    if {![llength $pin]} {
+      stop "$instance has no pin rst_n"
+    }
+    lappend partition_resets $pin
+  }
+  set sta_recovery_removal_checks_enabled 1
+  lappend groups \
+    "reset release" [list -from $resets] \
+    "partition reset" [list -from [lindex $resets 0] -through $partition_resets]
+}
 
 # slack of each group
 close [open $report w]
