@@ -55,6 +55,47 @@ check-reset_x:
 	@$(call checks_run,$(RESET_X_DIR)/run.log,RESET_X PASS,\
 	  $(CHECKS_POPPY) -f $(RESET_X_DIR)/files.f --top reset_x_tb --cache $(RESET_X_DIR)/cache)
 
+# Reset-domain crossings of rst_n into the pclk registers of a top
+# (scripts/checks/reset_crossing.tcl), in functional mode. The synthesized
+# netlists unless others are given; release 2.2's chest netlist, whose bridge
+# read the core-reset flag and the request in 77 pclk registers, must fail.
+RESET_CROSSING_DIR = $(CHECKS_DIR)/reset_crossing
+RESET_CROSSING_NETLIST_chest ?= build/chest/synth/synth.v
+RESET_CROSSING_NETLIST_chest2a ?= build/chest2a/synth/synth.v
+RESET_CROSSING_LIBERTY_chest = $(FLAT_LIBERTY_slow_1p08V_125C)
+RESET_CROSSING_LIBERTY_chest2a = $(CHECKS_CHEST2A_LIBERTY_slow_1p08V_125C)
+# the bridge's copy of the core-reset flag and the first stage of its
+# acknowledge synchronizer
+RESET_CROSSING_SAMPLERS := u_bridge.core_up u_bridge.u_acknowledge_sync.stage1
+
+# $(1) top, $(2) netlist, $(3) report, $(4) samplers
+checks_reset_crossing = RESET_CROSSING_LIBERTY="$(RESET_CROSSING_LIBERTY_$(1))" RESET_CROSSING_NETLIST=$(2) \
+  RESET_CROSSING_TOP=$(1) RESET_CROSSING_RESET=rst_n RESET_CROSSING_CLOCK=pclk \
+  RESET_CROSSING_HOLD="test_mode=0 scan_en=0" RESET_CROSSING_UNREAD="SCD:SCE=0" \
+  RESET_CROSSING_SAMPLERS="$(4)" RESET_CROSSING_REPORT=$(3) \
+  timeout $(CHECKS_TIMEOUT) laypnr -no_init -no_splash -threads 1 -exit scripts/checks/reset_crossing.tcl
+
+RESET_CROSSING_BAD_NETLIST = $(RELEASE_2_2_DIR)/source/build/chest/synth/synth.v
+RESET_CROSSING_BAD_SAMPLERS := u_bridge.u_acknowledge_sync.stage1
+
+# $(1) top; prints the summary and passes on exit 0 with the pass line last
+checks_reset_crossing_top = log=$(RESET_CROSSING_DIR)/$(1).log; \
+  $(call checks_reset_crossing,$(1),$(RESET_CROSSING_NETLIST_$(1)),$(RESET_CROSSING_DIR)/$(1).rpt,$(RESET_CROSSING_SAMPLERS)) \
+  > $$log 2>&1; status=$$?; sed -n '/^reset crossings of/,$$p' $$log; \
+  [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "reset_crossing: passed" ] || \
+  { echo "FAILED with exit $$status, log $$log"; false; }
+
+.PHONY: check-reset_crossing check-reset_crossing-bad
+check-reset_crossing: $(firstword $(RESET_CROSSING_LIBERTY_chest))
+	@mkdir -p $(RESET_CROSSING_DIR); failed=0; \
+	$(foreach top,chest chest2a,( $(call checks_reset_crossing_top,$(top)) ) || failed=1; echo;) \
+	exit $$failed
+
+check-reset_crossing-bad: $(firstword $(RESET_CROSSING_LIBERTY_chest))
+	@$(MAKE) --no-print-directory $(RELEASE_2_2_DIR)/stamp
+	@$(call checks_must_fail,$(RESET_CROSSING_DIR)/bad.log,77 pclk registers read the reset,\
+	  $(call checks_reset_crossing,chest,$(RESET_CROSSING_BAD_NETLIST),$(RESET_CROSSING_DIR)/bad.rpt,$(RESET_CROSSING_BAD_SAMPLERS)))
+
 # reset X of the two-area derivative: its RTL, or the netlists given in
 # RESET_X_CHEST2A_NETLIST (top first, then the partition's netlist or RTL)
 RESET_X_CHEST2A_NETLIST ?=
@@ -173,33 +214,46 @@ FLAT_LIBERTY_slow_1p08V_125C := build/kit/sg13g2_stdcell_slow_1p08V_125C.lib \
 FLAT_LIBERTY_fast_1p32V_m40C := build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(CHECKS_KIT)/sg13g2_sram/lib/$(CHECKS_SRAM)_fast_1p32V_m55C.lib
 
-# $(1) corner, $(2) checks, $(3) SDC, $(4) report of the worst paths
-checks_flat = FLAT_CORNER=$(1) FLAT_CHECKS="$(2)" FLAT_LIBERTY="$(FLAT_LIBERTY_$(1))" FLAT_SDC=$(3) \
+# the shift mode adds the resets' release (recovery and removal)
+FLAT_SHIFT_SDC ?= constraints/chest_shift.sdc
+FLAT_SHIFT_RESETS := rst_n presetn
+
+# $(1) corner, $(2) checks, $(3) SDC, $(4) report of the worst paths, $(5) reset ports to time
+checks_flat = FLAT_CORNER=$(1) FLAT_CHECKS="$(2)" FLAT_LIBERTY="$(FLAT_LIBERTY_$(1))" FLAT_SDC=$(3) FLAT_RESETS="$(5)" \
   FLAT_PARTITION_NETLIST=$(FLAT_NETLIST_AREA_EST) FLAT_TOP_NETLIST=$(FLAT_NETLIST_CHEST) \
   FLAT_PARTITION_SPEF=$(subst CORNER,$(1),$(FLAT_SPEF_AREA_EST)) FLAT_TOP_SPEF=$(subst CORNER,$(1),$(FLAT_SPEF_CHEST)) \
   FLAT_REPORT=$(4) timeout $(CHECKS_TIMEOUT) laypnr -no_init -no_splash -threads $(FLAT_THREADS) \
   -exit scripts/checks/flat_timing.tcl
 
 # Prints the summary, or the end of the log where there is none, and passes
-# on exit 0 with the pass line last. $(1) corner, $(2) checks
+# on exit 0 with the pass line last. $(1) corner, $(2) checks, $(3) SDC,
+# $(4) name of the log and report, $(5) reset ports to time
 checks_flat_corner = mkdir -p $(FLAT_DIR); \
-  $(call checks_flat,$(1),$(2),$(FLAT_SDC),$(FLAT_DIR)/$(1).rpt) > $(FLAT_DIR)/$(1).log 2>&1; status=$$?; \
-  if grep -q '^flat timing of' $(FLAT_DIR)/$(1).log; then sed -n '/^flat timing of/,$$p' $(FLAT_DIR)/$(1).log; \
-  else tail -n 12 $(FLAT_DIR)/$(1).log; fi; \
-  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(FLAT_DIR)/$(1).log)" = "flat_timing: $(1) passed" ] || \
-  { echo "FAILED with exit $$status, log $(FLAT_DIR)/$(1).log"; false; }
+  $(call checks_flat,$(1),$(2),$(3),$(FLAT_DIR)/$(4).rpt,$(5)) > $(FLAT_DIR)/$(4).log 2>&1; status=$$?; \
+  if grep -q '^flat timing of' $(FLAT_DIR)/$(4).log; then sed -n '/^flat timing of/,$$p' $(FLAT_DIR)/$(4).log; \
+  else tail -n 12 $(FLAT_DIR)/$(4).log; fi; \
+  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(FLAT_DIR)/$(4).log)" = "flat_timing: $(1) passed" ] || \
+  { echo "FAILED with exit $$status, log $(FLAT_DIR)/$(4).log"; false; }
 
 check-flat_timing: build/kit/sg13g2_stdcell_slow_1p08V_125C.lib build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib
 	@failed=0; \
-	( $(call checks_flat_corner,slow_1p08V_125C,setup hold) ) || failed=1; \
+	( $(call checks_flat_corner,slow_1p08V_125C,setup hold,$(FLAT_SDC),slow_1p08V_125C) ) || failed=1; \
 	echo; \
-	( $(call checks_flat_corner,fast_1p32V_m40C,hold) ) || failed=1; \
+	( $(call checks_flat_corner,fast_1p32V_m40C,hold,$(FLAT_SDC),fast_1p32V_m40C) ) || failed=1; \
+	echo; \
+	( $(call checks_flat_corner,slow_1p08V_125C,setup hold,$(FLAT_SHIFT_SDC),shift_slow_1p08V_125C,$(FLAT_SHIFT_RESETS)) ) || failed=1; \
+	echo; \
+	( $(call checks_flat_corner,fast_1p32V_m40C,hold,$(FLAT_SHIFT_SDC),shift_fast_1p32V_m40C,$(FLAT_SHIFT_RESETS)) ) || failed=1; \
 	exit $$failed
 
-# the same design against tests/cases/flat_timing/late_comb.sdc, at the slow corner
-check-flat_timing-bad: build/kit/sg13g2_stdcell_slow_1p08V_125C.lib
+# the same design against tests/cases/flat_timing/late_comb.sdc, at the slow
+# corner, and in shift mode against tests/cases/flat_timing/early_reset.sdc,
+# whose reset is released before the clock edge, at the fast corner
+check-flat_timing-bad: build/kit/sg13g2_stdcell_slow_1p08V_125C.lib build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib
 	@$(call checks_must_fail,$(FLAT_DIR)/bad.log,negative setup slack in comb ports,\
 	  $(call checks_flat,slow_1p08V_125C,setup,tests/cases/flat_timing/late_comb.sdc,$(FLAT_DIR)/bad.rpt))
+	@$(call checks_must_fail,$(FLAT_DIR)/bad_reset.log,negative hold slack in partition reset,\
+	  $(call checks_flat,fast_1p32V_m40C,hold,tests/cases/flat_timing/early_reset.sdc,$(FLAT_DIR)/bad_reset.rpt,$(FLAT_SHIFT_RESETS)))
 
 # clock latency and skew at the port registers, flat like the timing above,
 # one corner a session; the same layouts unless other files are given
@@ -492,26 +546,30 @@ FLAT_SPEF_CHEST2A ?= $(CHECKS_CHEST2A_SIGNOFF)/parasitics/CORNER.spef
 FLAT_NETLIST_CHEST2A_PARTITION ?= $(CHECKS_CHEST2A_PARTITION_SIGNOFF)/layout/final.v
 FLAT_SPEF_CHEST2A_PARTITION ?= $(CHECKS_CHEST2A_PARTITION_SIGNOFF)/parasitics/CORNER.spef
 
-# $(1) corner, $(2) checks, $(3) SDC, $(4) report
+# $(1) corner, $(2) checks, $(3) SDC, $(4) report, $(5) reset ports to time
 checks_flat_chest2a = GRADE=$(CHECKS_CHEST2A_GRADE) FLAT_TOP=chest2a FLAT_CORNER=$(1) FLAT_CHECKS="$(2)" \
-  FLAT_LIBERTY="$(CHECKS_CHEST2A_LIBERTY_$(1))" FLAT_SDC=$(3) \
+  FLAT_LIBERTY="$(CHECKS_CHEST2A_LIBERTY_$(1))" FLAT_SDC=$(3) FLAT_RESETS="$(5)" \
   FLAT_PARTITION_NETLIST=$(FLAT_NETLIST_CHEST2A_PARTITION) FLAT_TOP_NETLIST=$(FLAT_NETLIST_CHEST2A) \
   FLAT_PARTITION_SPEF=$(subst CORNER,$(1),$(FLAT_SPEF_CHEST2A_PARTITION)) FLAT_TOP_SPEF=$(subst CORNER,$(1),$(FLAT_SPEF_CHEST2A)) \
   FLAT_REPORT=$(4) timeout $(CHECKS_TIMEOUT) laypnr -no_init -no_splash -threads $(FLAT_THREADS) \
   -exit scripts/checks/flat_timing.tcl
 
-# $(1) corner, $(2) checks
-checks_flat_chest2a_corner = mkdir -p $(CHECKS_CHEST2A_DIR)/flat; log=$(CHECKS_CHEST2A_DIR)/flat/$(1).log; \
-  $(call checks_flat_chest2a,$(1),$(2),constraints/chest2a.sdc,$(CHECKS_CHEST2A_DIR)/flat/$(1).rpt) > $$log 2>&1; status=$$?; \
+# $(1) corner, $(2) checks, $(3) SDC, $(4) name of the log and report, $(5) reset ports to time
+checks_flat_chest2a_corner = mkdir -p $(CHECKS_CHEST2A_DIR)/flat; log=$(CHECKS_CHEST2A_DIR)/flat/$(4).log; \
+  $(call checks_flat_chest2a,$(1),$(2),$(3),$(CHECKS_CHEST2A_DIR)/flat/$(4).rpt,$(5)) > $$log 2>&1; status=$$?; \
   if grep -q '^flat timing of' $$log; then sed -n '/^flat timing of/,$$p' $$log; else tail -n 12 $$log; fi; \
   [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "flat_timing: $(1) passed" ] || \
   { echo "FAILED with exit $$status, log $$log"; false; }
 
 check-flat_timing-chest2a: $(firstword $(CHECKS_CHEST2A_LIBERTY_slow_1p08V_125C)) $(firstword $(CHECKS_CHEST2A_LIBERTY_fast_1p32V_m40C))
 	@failed=0; \
-	( $(call checks_flat_chest2a_corner,slow_1p08V_125C,setup hold) ) || failed=1; \
+	( $(call checks_flat_chest2a_corner,slow_1p08V_125C,setup hold,constraints/chest2a.sdc,slow_1p08V_125C) ) || failed=1; \
 	echo; \
-	( $(call checks_flat_chest2a_corner,fast_1p32V_m40C,hold) ) || failed=1; \
+	( $(call checks_flat_chest2a_corner,fast_1p32V_m40C,hold,constraints/chest2a.sdc,fast_1p32V_m40C) ) || failed=1; \
+	echo; \
+	( $(call checks_flat_chest2a_corner,slow_1p08V_125C,setup hold,constraints/chest2a_shift.sdc,shift_slow_1p08V_125C,$(FLAT_SHIFT_RESETS)) ) || failed=1; \
+	echo; \
+	( $(call checks_flat_chest2a_corner,fast_1p32V_m40C,hold,constraints/chest2a_shift.sdc,shift_fast_1p32V_m40C,$(FLAT_SHIFT_RESETS)) ) || failed=1; \
 	exit $$failed
 
 check-flat_timing-chest2a-bad: $(firstword $(CHECKS_CHEST2A_LIBERTY_slow_1p08V_125C))
