@@ -21,7 +21,8 @@ port                 width dir    function
 ``fft_ready``        1     out    low while the core domain or a partition is in
                                   reset, high otherwise; the FFT never sees
                                   backpressure beyond that
-``fft_sop``          1     in     tone 0 of a burst
+``fft_sop``          1     in     tone 0 of a burst; sampled only with
+                                  ``fft_valid``
 ``fft_data``         64    in     antenna 0 I, antenna 0 Q, antenna 1 I,
                                   antenna 1 Q, 16 bits each, two's complement
 ``fft_symbol``       4     in     symbol number 0 to 11, with sop
@@ -54,8 +55,8 @@ port                 width dir    function
 ``comb<a>_sop``, ``comb<a>_symbol`` and ``comb<a>_data`` are zero in every cycle
 in which ``comb<a>_valid`` is low. A combined symbol is 1,200 tones on
 consecutive cycles, tone 0 first, unless its replay is abandoned. The symbols
-of one replay follow each other with no gap. Area ``a`` trails area 0 by ``a``
-cycles.
+of one replay follow each other with no gap; a symbol whose slot is not valid
+leaves its 1,200 cycles empty. Area ``a`` trails area 0 by ``a`` cycles.
 
 ``scan_out`` (20 bits) leaves the east edge in the order of ``scan_in``.
 
@@ -150,7 +151,7 @@ offset name       bits   access    function
 0x0C   STATE      0      RO        a shadow write is pending
                   1      RO        active enable
                   15:8   RO        active area ID
-                  25:16  RO        active subframe mask
+                  25:16  RO        active subframe mask, reset 0x3FF
 0x10   POWER      31:0   RO        pilot power of the last snapshot
 0x14   NOISE      31:0   RO        pilot noise of the last snapshot
 0x18   SNAPSHOT   3:0    RO        subframe of the last snapshot
@@ -162,6 +163,17 @@ offset name       bits   access    function
 
 Reading AREA_ID, AREA_CTRL or SF_MASK returns the shadow value. STATE shows the
 active one.
+
+Fields whose cycle is not given above change within these bounds. Every other
+flag, counter and ``GRID`` or ``STATUS`` field shows its event within 20 core
+cycles of the link cycle that causes it. An area's ``POWER``, ``NOISE``,
+``SNAPSHOT`` and pilot count (``SYMBOLS`` 31:16) change within 45 cycles of
+the pilot's last tone on ``fft_data``, and its count of combined symbols
+(``SYMBOLS`` 15:0) from 4 cycles before to 6 cycles after the ``comb<a>_sop``
+that it counts. ``REPLAYS``, the slot valid bits and ``STATUS`` bit 9 change
+within 12 cycles of cycle B + 30 + 1,200 n at the end of a replay of n
+symbols, where B is the cycle of the last tone of the burst that made the
+replay due.
 
 Top level ``chest2a``
 =====================
@@ -209,7 +221,8 @@ port                 width dir    function
 ``test_mode``        1     in     bypasses the reset synchronizer
 ``scan_in``          4     in     scan chain inputs
 ``tone_valid``       1     in     a tone is on ``tone_data``
-``tone_sop``         1     in     tone 0 of a pilot burst or of a replayed symbol
+``tone_sop``         1     in     tone 0 of a pilot burst or of a replayed
+                                  symbol; sampled only with ``tone_valid``
 ``tone_pilot``       1     in     the tone belongs to a pilot burst
 ``tone_data``        64    in     tone, as ``fft_data``
 ``tone_symbol``      4     in     pilot symbol number, with a pilot's sop
@@ -229,12 +242,19 @@ port                 width dir    function
 ``replay_bank``      1     in     with ``replay_start``: the bank of the later
                                   pilot
 ``replay_abort``     1     in     one-cycle pulse: the replay is abandoned
-``reg_sel``          1     in     one-cycle register access to this area
+``reg_sel``          1     in     a register access to this area in each
+                                  cycle in which it is high (accesses may
+                                  follow each other in consecutive cycles);
+                                  a write takes effect at the edge that ends
+                                  the cycle after its ``reg_sel``, so a write
+                                  whose ``reg_sel`` is in the cycle before
+                                  ``tone_frame`` meets that load
 ``reg_write``        1     in     with ``reg_sel``: write
 ``reg_addr``         5     in     with ``reg_sel``: word offset (byte offset / 4)
 ``reg_wdata``        32    in     with ``reg_sel``: write data
-``reg_rdata``        32    out    read data, two cycles after ``reg_sel``; zero
-                                  in every other cycle
+``reg_rdata``        32    out    read data, two cycles after the ``reg_sel``
+                                  of a read; zero in every other cycle, also
+                                  two cycles after a write
 ==================== ===== ====== ===============================================
 
 East edge
@@ -290,7 +310,11 @@ first access after either reset ends            completes normally once the ackn
 a burst starts while a replay is due or runs    the burst wins, whether it is then dropped or
                                                 not; the replay is abandoned, its remaining
                                                 tones are not sent, and its slots are
-                                                discarded
+                                                discarded. A burst whose ``fft_sop`` is in
+                                                cycle B + 27 + 1,200 n or earlier abandons
+                                                the replay of n symbols made due by the
+                                                burst whose last tone is in cycle B; a later
+                                                one finds it complete
 intake write and replay read on one bank        never in the same cycle: the last read is
                                                 sampled no later than the edge after the one
                                                 that samples the new ``fft_sop``, and the

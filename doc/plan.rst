@@ -174,9 +174,14 @@ missing    a replay becomes due with an invalid slot, or a valid slot is
            discarded by a subframe change, by a pilot that does not close
            its replay, by a dropped closing pilot, or by a data symbol of
            another replay (discards by an out-of-order pilot, a data symbol
-           without its opening pilot, or an abandon leave it clear)
+           without its opening pilot, or an abandon leave it clear; an
+           abandon discards first, so its discard leaves the flag clear also
+           when the abandoning burst starts a new subframe, is a pilot that
+           closes no replay, or is a data symbol of another replay)
 abandon    a replay is abandoned by a burst
-stray      ``fft_valid`` is high without ``fft_sop`` while no burst is open
+stray      ``fft_valid`` is high without ``fft_sop`` while no burst is open;
+           a stray tone is otherwise ignored, and neither delays nor abandons
+           a replay
 off        a burst starts while ``CTRL.enable`` is clear, whatever its
            subframe and symbol
 ========== ==================================================================
