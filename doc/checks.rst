@@ -2,13 +2,14 @@
 Project checks
 ==============
 
-Sign-off measures most of the targets of ``chest`` and ``area_est``. Ten
+Sign-off measures most of the targets of ``chest`` and ``area_est``. Eleven
 short checks of the project's own cover the rest: a four-state reset
 simulation, the hold-buffer share of cell area, a scan shift through every
 chain, the outline of each placed level, the spare cells of each level, flat
 timing across the hierarchy, the SRAMs' clock lead, the corridor's use at each
-partition boundary, the pins against an earlier release, and the clock-gate
-and reset watchers of the testbench. Each one exits with 1
+partition boundary, the pins against an earlier release, the core reset's
+crossings into the APB side, and the clock-gate and reset watchers of the
+testbench. Each one exits with 1
 on a miss and also when it cannot run, so a missing file, tool or report
 section, a line it cannot read, a crash or a time-out is never a pass. The
 scripts are in ``scripts/checks/``, the testbench of the reset check is
@@ -36,8 +37,8 @@ spares         final DEF, cell LEF              no spare partly          both
                                                 shorted, ties within 8
                                                 loads, every spare fixed
 flat_timing    final netlists and SPEF of both  no negative setup or     ``chest`` with its four
-               levels, Liberty, functional      hold slack               partitions
-               constraints
+               levels, Liberty, functional and  hold slack, recovery or  partitions
+               shift constraints                removal in shift mode
 sram_lead      database after the clock tree or lead 0.75 to 1.25 ns at  both
                after routing, wire estimates or the slow corner, no
                extraction, Liberty, functional  negative slack at an
@@ -52,6 +53,10 @@ corridor_usage the top's route guide and        no layer of the strip or ``chest
 compare_pins   two LEF views of a level         equal outline, pin       both
                                                 names, directions,
                                                 layers and shapes
+reset_crossing synthesized or final netlist of  no ``pclk`` register     ``chest``, ``chest2a``
+               a top, cell Liberty              reads the core reset's
+                                                domain as data, named
+                                                samplers aside
 watchers       RTL, the testbench and its       every gated clock edge   ``chest`` with its four
                twelve runs                      in its window, every     partitions
                                                 reset synchronizer
@@ -304,7 +309,9 @@ inputs are the final netlist (``layout/final.v``) and the extracted parasitics
 ``build/signoff/area_est`` and ``build/signoff/chest``, the restricted cell
 views and the SRAM's Liberty, and ``constraints/chest.sdc`` at the grade in
 ``GRADE`` with ``clock_tree_built`` set, so that the clocks are propagated.
-Each corner is timed in a session of its own. ``make signoff`` runs the check
+Each corner is timed in a session of its own, in functional mode and then in
+shift mode from ``constraints/chest_shift.sdc``, into logs and reports named
+``<corner>`` and ``shift_<corner>``. ``make signoff`` runs the check
 at both grades, at 120 MHz into ``build/checks/flat/`` and with ``GRADE=104``
 into ``build/checks/grade_104/flat/``.
 
@@ -317,7 +324,7 @@ corner              Liberty                               checks
 =================== ===================================== ============
 
 The worst slack and the number of failing endpoints are reported for four
-groups of paths:
+groups of paths, and two more in shift mode:
 
 ==================== =========================================================
 group                paths
@@ -331,7 +338,18 @@ comb ports           every path to a ``comb*`` port, from the partition's
                      output register through the top's buffer, against the
                      4.8 ns output delay (Hyrax-CHEST specification, section
                      Partition ports)
+reset release        shift mode: every path from ``rst_n`` and ``presetn``,
+                     recovery as setup and removal as hold
+partition reset      shift mode: the paths from ``rst_n`` that pass a
+                     partition's ``rst_n`` pin, through the bypassed
+                     synchronizers of both levels to every resettable
+                     flip-flop of the partitions
 ==================== =========================================================
+
+The partition's timing views are written from its functional constraints, in
+which ``rst_n`` reaches only its synchronizer, so the top's sign-off in shift
+mode sees no removal arc at a partition's ``rst_n``. The shift groups time
+that release flat.
 
 The check fails on negative slack in any group and on a group without a path.
 It also fails when an input is missing, when a SPEF names another design or
@@ -362,9 +380,13 @@ that its SPEF holds, so that pairing fails on the mismatch.
 ``tests/cases/flat_timing/late_comb.sdc`` reads the functional constraints
 and raises the output delay of the ``comb*`` ports to 9.0 ns. On the same
 layouts the check must fail at the slow corner with negative setup slack at
-the ``comb*`` ports.
+the ``comb*`` ports. ``tests/cases/flat_timing/early_reset.sdc`` reads the
+shift constraints and releases ``rst_n`` 5 ns before the clock edge; the
+check must fail at the fast corner with negative hold slack in the partition
+reset group. ``chest2a`` is checked the same way (``make
+check-flat_timing-chest2a``), with its own bad case of the ``comb*`` ports.
 
-Not checked: the shift mode, the typical corner, setup at the fast corner,
+Not checked: the typical corner, setup at the fast corner,
 slew, capacitance and fanout limits, and coupling, which counts as
 capacitance to ground.
 
@@ -519,11 +541,17 @@ target                     runs
 ``check-cases``            every check on its cases in ``tests/cases``, where
                            the good cases must pass and the bad ones must fail
                            with their expected message
-``check-flat_timing``      flat timing at both corners, from the sign-off
-                           folders (``FLAT_AREA_EST``, ``FLAT_CHEST``) or the
-                           files given
-``check-flat_timing-bad``  the flat timing check on ``late_comb.sdc``, which
-                           must fail
+``check-flat_timing``      flat timing at both corners in both modes, from
+                           the sign-off folders (``FLAT_AREA_EST``,
+                           ``FLAT_CHEST``) or the files given
+``check-flat_timing-bad``  the flat timing check on ``late_comb.sdc`` and on
+                           ``early_reset.sdc``, which must each fail
+``check-reset_crossing``   the reset crossing check of ``chest`` and
+                           ``chest2a``, on their synthesized netlists or on
+                           those in ``RESET_CROSSING_NETLIST_<top>``
+``check-reset_crossing``   with ``-bad`` added, the same on release 2.2's
+                           netlist of ``chest``, which must fail with 77
+                           registers
 ``sram-lead``              the SRAM lead check of both levels at both corners
                            after routing (``SRAM_LEAD_AREA_EST``,
                            ``SRAM_LEAD_CHEST``), or of one level
@@ -536,6 +564,32 @@ target                     runs
 ``bench-watch-bad``        the watchers on each patch in ``tests/cases/watch``,
                            which must fail with their expected message
 ========================== ===================================================
+
+Reset crossings
+===============
+
+Sign-off's crossing check takes the output of a reset synchronizer as a
+signal of that synchronizer's clock, and it does not judge reset-domain
+crossings. It therefore cannot see a register of the APB side that reads the
+core-reset flag as data, although ``rst_n`` clears that flag at once, at any
+time in a ``pclk`` cycle. ``scripts/checks/reset_crossing.tcl`` reads a
+top's netlist with the cell Liberty, holds ``test_mode`` and ``scan_en`` at 0
+and grows the reset's domain from ``rst_n``: a register whose asynchronous
+clear or preset is reached from the port, or from the output of a register
+already in the domain, joins it. Every ``pclk`` register outside the domain
+that reads the port or a domain register's output at a data pin is a
+crossing, unless it is named as a sampler: the bridge's copy of the flag
+(``u_bridge.core_up``) and the first stage of its acknowledge synchronizer.
+A scan input counts as unread while its scan enable is held at 0. The check
+fails on a crossing, on a sampler that matches no ``pclk`` register or reads
+nothing of the domain, and on anything it cannot read. Hardened partitions
+stay empty boxes; they hold no ``pclk`` register.
+
+``make test`` runs it on the synthesized netlists of ``chest`` and
+``chest2a``, and ``make signoff`` on their final netlists. On release 2.2's
+netlist of ``chest`` (built from 889936a), whose bridge read the flag and the
+request in its response and launch, it must fail with 77 registers: the 34
+response registers and the 43 hold registers.
 
 Corridor use
 ============

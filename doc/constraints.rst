@@ -111,11 +111,15 @@ There are no clock groups and no full false paths. Every crossing and every
 asynchronous input keeps a bound of one functional core period, 9.6 ns
 (8.333 ns), set with ``set_max_delay -ignore_clock_latency``, and only its hold
 check is removed. The resets carry an input delay of 0 ns against their own
-clock, so that every input is clocked. In the top's shift mode the reset synchronizers
-are bypassed and no path of a reset crosses a synchronizer, so ``rst_n`` and
-``presetn`` are timed there as inputs of the 40 ns shift clocks with the 16 ns
-budget of the other shift inputs, and their release is checked for recovery
-and removal against those clocks.
+clock, so that every input is clocked. In shift mode the reset synchronizers
+of both levels are bypassed and no path of a reset crosses a synchronizer, so
+``rst_n`` and the top's ``presetn`` are timed there as inputs of the 40 ns
+shift clocks with the 16 ns budget of the other shift inputs, and their
+release is checked for recovery and removal against those clocks. The
+partition's timing views are written from its functional constraints, so the
+top's release of ``rst_n`` into the partitions' flip-flops in shift mode is
+timed by the flat timing check in shift mode (Hyrax-CHEST checks, section Flat
+timing).
 
 .. list-table::
    :header-rows: 1
@@ -133,11 +137,13 @@ and removal against those clocks.
        open and the reset synchronizers are bypassed
    * - ``rst_n`` and ``presetn`` (top), ``rst_n`` (partition): bound, no hold
        check
-     - both (top: functional mode only)
-     - asynchronous inputs. In functional mode they reach only the reset
-       synchronizers and the core reset flag on the APB side, which resolve
-       their release. In the partition's shift mode the tester holds them
-       steady.
+     - both, functional mode only
+     - asynchronous inputs. In functional mode they reach only reset
+       synchronizers, which resolve their release: at the top those of the
+       core domain, of the APB domain, of the core-reset flag on the APB side
+       and of the bridge request's clear. Their assertion clears those at
+       once; of the APB side's registers, only the bridge's copy of the flag
+       reads it as data (Hyrax-CHEST specification, section Resets).
    * - ``pclk`` to ``*u_bridge*u_request_sync*stage1*/D``: bound, no hold check
      - chest
      - the request is a level held until the acknowledge returns, and the

@@ -296,9 +296,15 @@ Where requests meet
 case                                            outcome
 =============================================== ================================================
 APB access while the core domain is in reset    ends with ``apb_pslverr``; a write has no effect
-``rst_n`` falls during an APB access            the access ends with ``apb_pslverr``; a write
-                                                took effect if the core side had sampled the
-                                                request, else not; a read returns no data
+``rst_n`` falls during an APB access            the access ends with ``apb_pslverr``, which
+                                                rises with ``apb_pready`` by the second
+                                                ``pclk`` edge after the fall, or at the first
+                                                edge of the access phase if that is later; a
+                                                write took effect if the core side had
+                                                sampled the request, else not; a read returns
+                                                no data. An access whose ``apb_pready`` is
+                                                already high when ``rst_n`` falls ends
+                                                normally, with its data
 ``presetn`` falls during an APB access          the access is lost; a write took effect if the
                                                 core side had sampled the request; the next
                                                 access waits until that handshake is idle

@@ -528,9 +528,14 @@ are taken as stray.
 
 The APB side sees a core reset through a flag that ``rst_n`` sets
 asynchronously and that clears two ``pclk`` edges after ``rst_n`` rises. The
-flag clears the request at once. While the flag is set, an access ends with
-``apb_pslverr``, and an access in flight ends the same way. The APB reset
-alone clears the APB side. After either reset the APB side raises no new
+flag clears the request at once, and only the core side's synchronizer reads
+the request. One flip-flop copies the flag at every ``pclk`` edge, and the
+other registers of the APB side read that copy, so they see a core reset only
+at ``pclk`` edges. While the copy shows the flag set, no request is raised and
+an access ends with ``apb_pslverr``; an access in flight ends the same way. The
+copy taken at the edge that raises ``apb_pready`` also gates the response, so
+an access answered at that edge ends with ``apb_pslverr`` and no data when
+``rst_n`` fell before it. The APB reset alone clears the APB side. After either reset the APB side raises no new
 request until it has seen the acknowledge low, with ``apb_pready`` low
 meanwhile. Address, direction, write data and read data are held in registers
 without reset, loaded only while the handshake is idle and kept until it is

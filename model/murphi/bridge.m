@@ -26,6 +26,9 @@ var
   core_sync : sync_stages;
   area_sync : sync_stages;
   flag_sync : sync_stages;
+  -- the APB side's copy of the flag, taken at every pclk edge: true while it
+  -- shows the core up
+  flag_copy : boolean;
   presetn : boolean;
   presetn_low : 0..PRESETN_MIN;
   presetn_rose : boolean;
@@ -114,6 +117,7 @@ begin
     req_sync[i] := false;
     ack_sync[i] := false;
   end;
+  flag_copy := true;
   presetn := false;
   presetn_low := 0;
   presetn_rose := false;
@@ -202,6 +206,7 @@ begin
     apb_sync[i] := false;
     ack_sync[i] := false;
   end;
+  flag_copy := true;
   bridge := BRIDGE_DRAIN;
   if req then
     req := false;
@@ -335,23 +340,32 @@ rule "pclk edge"
 ==>
 var
   flag : boolean;
+  shown : boolean;
   was_active : boolean;
 begin
+  -- the flag as the copy takes it at this edge, and as the copy showed it
   flag := !flag_sync[2];
+  shown := !flag_copy;
   was_active := master.active;
 
   if apb_sync[2] then
     if bridge = BRIDGE_REQUEST then
-      if flag then
+      if shown then
         end_access(false);
         bridge := BRIDGE_DRAIN;
       elsif ack_sync[2] then
-        end_access(true);
-        req := false;
-        req_changed := true;
+        -- the copy taken at the answering edge gates the response
+        if flag then
+          cover "answered access ends with pslverr" true;
+        end;
+        end_access(!flag);
+        if req then
+          req := false;
+          req_changed := true;
+        end;
         bridge := BRIDGE_DRAIN;
       end;
-    elsif master.active & flag then
+    elsif master.active & shown then
       end_access(false);
     elsif master.active then
       -- a new request goes up in the edge that sees the acknowledge low
@@ -368,8 +382,13 @@ begin
         hold_loaded := true;
         hold_current := true;
         hold_executed := false;
-        req := true;
-        req_changed := true;
+        -- the flag's reset holds the request cleared
+        if flag then
+          cover "request raised while its clear is held" true;
+        else
+          req := true;
+          req_changed := true;
+        end;
         bridge := BRIDGE_REQUEST;
       end;
     elsif bridge = BRIDGE_DRAIN & !ack_sync[2] then
@@ -382,6 +401,7 @@ begin
     else
       ack_sync[1] := ack;
     end;
+    flag_copy := !flag;
   end;
 
   if presetn then
