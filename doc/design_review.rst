@@ -686,8 +686,9 @@ views for facts.
        Its top RTL is then proved equal to release 2.2's with the partitions
        cut out, and it is laid out and signed off again at both grades, with
        its figures against release 2.2's.
-     - ``make compare-netlist-chest`` in the release build, or else the
-       proof and the sign-off of ``chest`` and ``chest_120``.
+     - ``make compare-netlist-chest`` in release 3.0's build (``release-15``
+       of 2c9ad2d). Release 3.1 changes ``chest``'s bridge on purpose, and
+       ``chest`` and ``chest_120`` are laid out and signed off again.
    * - R63
      - The requirements describe one four-area product with a 1:1.6
        outline. A two-area product of about 1.41:1 at 104 MHz could be read

@@ -492,7 +492,8 @@ reset       minimum low time                  release
             104 MHz, 16.7 ns at 120 MHz)      edges and the partitions after 2 more, and
                                               ``fft_ready`` rises at the fifth edge. The core
                                               reset flag of the APB side clears after 2
-                                              ``pclk`` edges.
+                                              ``pclk`` edges, and the APB side reads it
+                                              cleared from the third.
 ``presetn`` 8 ``pclk`` periods (160 ns),      The APB side runs after 2 ``pclk`` edges.
             with ``clk`` running
 =========== ================================= ==============================================
