@@ -4,8 +4,8 @@ area_est,bench_tones_per_kcycle,4000
 area_est,cell_area_um2,423844
 area_est,core_area_um2,1.19413e+06
 area_est,die_area_um2,1.20858e+06
-area_est,excepted_endpoints,1234
-area_est,exceptions,8
+area_est,excepted_endpoints,6
+area_est,exceptions,6
 area_est,hold_slack_ns,0.09997
 area_est,max_delays_ns,9.6
 area_est,period_ns,9.6
@@ -19,8 +19,8 @@ area_est_120,bench_tones_per_kcycle,4000
 area_est_120,cell_area_um2,423844
 area_est_120,core_area_um2,1.19413e+06
 area_est_120,die_area_um2,1.20858e+06
-area_est_120,excepted_endpoints,1234
-area_est_120,exceptions,8
+area_est_120,excepted_endpoints,6
+area_est_120,exceptions,6
 area_est_120,hold_slack_ns,0.09997
 area_est_120,max_delays_ns,8.333
 area_est_120,period_ns,8.333
@@ -31,46 +31,46 @@ area_est_120,timed_endpoints,13935
 area_est_120,wire_length_um,1.00563e+06
 chest,bench_cycles,187538
 chest,bench_tones_per_kcycle,4000
-chest,cell_area_um2,183514
+chest,cell_area_um2,183213
 chest,core_area_um2,6.77321e+06
 chest,die_area_um2,6.82159e+06
 chest,excepted_endpoints,486
 chest,exceptions,22
-chest,hold_slack_ns,0.082411
+chest,hold_slack_ns,0.071293
 chest,max_delays_ns,9.6
 chest,period_ns,9.6
-chest,power_mw,28.7718
-chest,setup_slack_ns,1.82073
-chest,synth_cells,4951
-chest,timed_endpoints,9513
-chest,wire_length_um,2.13899e+06
+chest,power_mw,28.6886
+chest,setup_slack_ns,2.01799
+chest,synth_cells,4991
+chest,timed_endpoints,9525
+chest,wire_length_um,2.14087e+06
 chest2a,bench_cycles,187538
 chest2a,bench_tones_per_kcycle,2000
-chest2a,cell_area_um2,110660
+chest2a,cell_area_um2,110887
 chest2a,core_area_um2,3.76939e+06
 chest2a,die_area_um2,3.80259e+06
 chest2a,excepted_endpoints,478
 chest2a,exceptions,22
-chest2a,hold_slack_ns,0.076414
+chest2a,hold_slack_ns,0.072994
 chest2a,max_delays_ns,9.6
 chest2a,period_ns,9.6
-chest2a,power_mw,16.1066
-chest2a,setup_slack_ns,0.736176
-chest2a,synth_cells,2828
-chest2a,timed_endpoints,6277
-chest2a,wire_length_um,675562
+chest2a,power_mw,16.0084
+chest2a,setup_slack_ns,0.571061
+chest2a,synth_cells,2878
+chest2a,timed_endpoints,6289
+chest2a,wire_length_um,674956
 chest_120,bench_cycles,187538
 chest_120,bench_tones_per_kcycle,4000
-chest_120,cell_area_um2,183514
+chest_120,cell_area_um2,183213
 chest_120,core_area_um2,6.77321e+06
 chest_120,die_area_um2,6.82159e+06
 chest_120,excepted_endpoints,486
 chest_120,exceptions,22
-chest_120,hold_slack_ns,0.082411
+chest_120,hold_slack_ns,0.071293
 chest_120,max_delays_ns,8.333
 chest_120,period_ns,8.333
-chest_120,power_mw,33.0987
-chest_120,setup_slack_ns,0.553726
-chest_120,synth_cells,4951
-chest_120,timed_endpoints,9513
-chest_120,wire_length_um,2.13899e+06
+chest_120,power_mw,33.0035
+chest_120,setup_slack_ns,0.750991
+chest_120,synth_cells,4991
+chest_120,timed_endpoints,9525
+chest_120,wire_length_um,2.14087e+06
