@@ -87,6 +87,12 @@ release-14    chest2a   floorplan   n/a     n/a   n/a     n/a       n/a   n/a   
 release-15    area_est  final       +0.763  0     +0.100  n/a       0     423,844   release_3_0.rst
 release-15    chest     final       +0.554  0     +0.082  3,106     0     183,514   release_3_0.rst
 release-15    chest2a   final       +0.736  0     +0.076  0         0     110,660   release_3_0.rst
+dev-1d2051c   area_est  final       +0.763  0     +0.100  n/a       0     423,844   release_3_1.rst
+dev-1d2051c   chest     final       +0.751  0     +0.071  2,927     0     183,213   release_3_1.rst
+dev-1d2051c   chest2a   final       +0.571  0     +0.073  0         0     110,887   release_3_1.rst
+release-16    area_est  final       +0.763  0     +0.100  n/a       0     423,844   release_3_1.rst
+release-16    chest     final       +0.751  0     +0.071  2,927     0     183,213   release_3_1.rst
+release-16    chest2a   final       +0.571  0     +0.073  0         0     110,887   release_3_1.rst
 ============= ========= =========== ======= ===== ======= ========= ===== ========= ================
 
 Synthesis slack is the tool's own figure with ideal clocks and no repair;
@@ -166,4 +172,8 @@ the other four configurations on release 2.2's layouts. ``release-14``
 failed before the tops' floorplans, and ``release-15`` is the release build
 of release 3.0 (commit 2c9ad2d); its layouts of ``area_est`` and ``chest``
 are ``release-13``'s and that of ``chest2a`` is ``dev-add25e0``'s, all equal
-in DEF byte for byte.
+in DEF byte for byte. ``dev-1d2051c`` is the development sign-off of release 3.1, with
+``chest`` and ``chest2a`` laid out again for its bridge and ``area_est``
+equal to release 3.0's in DEF; its runs wrote ``signoff.csv``. ``release-16`` is the release build of release 3.1 (commit 108f004), with
+the same layouts byte for byte; ``chest2a`` fails there on its mutant score
+alone.
