@@ -205,8 +205,12 @@ intake's ``pilot_closes``, which changes only what pilot 2 closes and is
 equivalent on every state that the intake can reach (Testbench, section
 Surviving mutants of chest2a). Sign-off's proofs of 9, 17, 19 and 33 run
 past their time, and ``patience = 10`` did not lengthen them; a proof of any
-one would give 86.2%. The miss stands in ``signoff/pending`` under
-``chest2a:mutants:all``. The mutants drawn in the bridge and the reset
+one would give 86.2%. A proof of 33 of the project's own was tried on a
+copy of the RTL in which every symbol but 10 closes replay A: on the intake
+alone it differs, since the slot valid bits are then a free input, and on
+the intake and the replay controller wired as in ``chest2a`` it stayed
+undecided (induction 230 s, property-directed reachability 800 s). The
+miss stands in ``signoff/pending`` under ``chest2a:mutants:all``. The mutants drawn in the bridge and the reset
 control are caught, by the ``reset_first`` run.
 
 Release build
@@ -232,6 +236,8 @@ simulator's run time.
   netlists and flat timing in both modes at both grades, and each bad case
   fails as it must (29 of them). ``make signoff`` ends with exit 2, on
   ``chest2a``'s verdict alone.
+* ``make test`` through ``.ci/run`` on a clean clone of 108f004 passed in
+  40 minutes, run beside the release build.
 * ``make handoff`` and ``make check-handoff`` pass: the views of both tops
   are written and read back, and ``compare-pins`` finds 421 and 226 pins
   equal to release 1.3's.
