@@ -118,7 +118,7 @@ shift clocks with the 16 ns budget of the other shift inputs, and their
 release is checked for recovery and removal against those clocks. The
 partition's timing views are written from its functional constraints, so the
 top's release of ``rst_n`` into the partitions' flip-flops in shift mode is
-timed by the flat timing check in shift mode (Hyrax-CHEST checks, section Flat
+timed by the flat timing check in shift mode (Project checks, section Flat
 timing).
 
 .. list-table::
