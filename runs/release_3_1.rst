@@ -242,5 +242,14 @@ simulator's run time.
   are written and read back, and ``compare-pins`` finds 421 and 226 pins
   equal to release 1.3's.
 
-Not run for this release: ``make compare-slacks``, ``make prove-mutants``
-and the stricter antenna deck.
+On the development build, after the release build:
+
+* ``make compare-slacks``: hand-off minus sign-off output slack from
+  -0.1974 to +0.0001 ns at ``chest`` and from -0.1663 to +0.0003 ns at
+  ``area_est``, in both modes and at both corners (release 2.1: up to
+  -0.199 ns).
+* ``make prove-mutants``: ``good_wait_inverted`` equivalent (12.6 s) and
+  the bad case ``commit_late`` different, as required.
+* The stricter antenna deck of sign-off's closing notes on the hand-off GDS
+  of ``chest`` and of ``chest2a``, each with its partitions: 0 markers
+  (10 and 9 minutes).
