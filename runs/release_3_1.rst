@@ -250,6 +250,6 @@ On the development build, after the release build:
   -0.199 ns).
 * ``make prove-mutants``: ``good_wait_inverted`` equivalent (12.6 s) and
   the bad case ``commit_late`` different, as required.
-* The stricter antenna deck of sign-off's closing notes on the hand-off GDS
-  of ``chest`` and of ``chest2a``, each with its partitions: 0 markers
-  (10 and 9 minutes).
+* A stricter copy of the kit's antenna deck (a net is exempt only with a
+  diode over 0.16 um2) on the hand-off GDS of ``chest`` and of ``chest2a``,
+  each with its partitions: 0 markers (10 and 9 minutes).
