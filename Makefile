@@ -162,12 +162,12 @@ cell-list-chest2a-bad: kit
 	@$(call checks_must_fail,build/chest2a/cell_list_bad/check.log,FAIL.* 1 off-list,\
 	  $(call cell_list_chest2a,build/chest2a/cell_list_bad/chest2a.cell_list.rpt,build/chest2a/cell_list_bad/chest2a.v))
 
-# every level from the RTL to GDS, each layout of the four-area product
-# signed off at both speed grades and the derivative chest2a at 104 MHz, then
-# the project's own checks on the final layouts, and the hand-off views of
-# both tops with their read-back; a failure is reported at the end and the
-# next step still runs. SIGNOFF_FLAGS passes --record or --release to every
-# sign-off run.
+# every level from the RTL to GDS, the sign-off run of each layout of the
+# four-area product at both speed grades and of the derivative chest2a at
+# 104 MHz, then the project's own checks on the final layouts, and the
+# hand-off views of both tops with their read-back; a failure is reported at
+# the end and the next step still runs. SIGNOFF_FLAGS passes --record or
+# --release to every sign-off run.
 # Sign-off runs go side by side, each with its own log, which is printed
 # when all have ended.
 SIGNOFF_GRADE_CORES ?= 6

@@ -765,19 +765,20 @@ The SRAM lead check takes a window for each SRAM kind from
 since the partitions' banks lie inside their timing views.
 
 The spare share counts every placed standard cell of the DEF but fill and
-decap, as sign-off's ``placed_cells`` does (10,061 in ``chest``'s release
-build, with 102 spares, 1.01%), and 68 of 5,185 (1.31%) in ``chest2a``'s
-four groups.
+decap, as sign-off's ``placed_cells`` does: in release 3.1's release build
+``release-16``, 102 spares of 9,954 placed cells (1.02%) in ``chest`` and
+68 of 5,273 (1.29%) in ``chest2a``'s four groups.
 
 The reset tree check runs the flow's reset report on the routed database
 with its own extraction, and fails when the report cannot run, when a
 partition's reset pin is not among the tree's loads, and on any violated
 recovery or removal check that the report lists.
 
-On the routed layout of ``chest2a`` with four spare groups and its sign-off
-run the checks give the figures below, and every bad case fails with its
-expected message. A first layout with five groups failed the spare check
-with 85 spares in 5,228 placed cells (1.63%).
+On release 3.0's routed layout of ``chest2a`` with four spare groups and
+its sign-off run, in the release build ``release-15``, the checks give the
+figures below, and every bad case fails with its expected message. A first
+layout with five groups failed the spare check with 85 spares in 5,228
+placed cells (1.63%).
 
 =============== =========================================================== ======
 check           figure                                                      result

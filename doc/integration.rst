@@ -580,9 +580,9 @@ and lists them in the same manifest. The partition's views are the ones in
 0, and ``pclk`` the north edge. Each 2048x64 bank is clocked on an early
 branch of its own, which leads the bank's data registers by 1.0 to 1.5 ns at
 the slow corner (Hyrax-CHEST specification, section Bank read and clock
-lead), 1.232 and 1.245 ns on the routed layout. The bank's read takes up to
-9.58 ns at that corner, so these branches must not be rebalanced at chip
-level.
+lead), 1.096 and 1.086 ns on the routed layout of release 3.1's release
+build ``release-16``. The bank's read takes up to 9.58 ns at that corner,
+so these branches must not be rebalanced at chip level.
 
 =========================== ============================================ ============================================
 view                        files                                        made by
@@ -634,13 +634,14 @@ see the read-back fail on a moved east pin, a late setup arc, a late input
 delay and a GDS whose partition keeps its outline alone, and the port table
 fail on the moved pin.
 
-On the routed layout of ``chest2a`` every read-back passes. The LEF, DEF
-and netlist agree on 295 signal pins, the Liberty arcs lie within 0.006 ns
-of full timing at all three corners, each constraint file gives
-every port the committed constraints' slack within 0.000004 ns, and the port
-table finds 92 west, 83 north and 120 east pins. The views of ``chest`` and
-``area_est`` that the same ``make handoff`` writes are byte for byte those
-written without ``chest2a``.
+On the routed layout of ``chest2a`` in ``release-16`` every read-back
+passes. The LEF, DEF and netlist agree on 295 signal pins, the Liberty arcs
+lie within 0.0042 ns of full timing at all three corners, each constraint
+file gives every port the committed constraints' slack within 0.000002 ns,
+and the port table finds 92 west, 83 north and 120 east pins. In release
+3.0's release build ``release-15``, the views of ``chest`` and ``area_est``
+that the same ``make handoff`` wrote were byte for byte those written
+without ``chest2a``.
 
 Known weaknesses
 ================

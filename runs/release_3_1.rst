@@ -89,7 +89,10 @@ follows no clear to an output, and it does not judge reset-domain crossings.
 With the entry naming the four synchronizers that ``rst_n`` and ``presetn``
 reach, it passes on release 3.0's layout of ``chest`` (built again from
 ae9cd10) as on release 3.1's, so it cannot show the fault.
-``signoff/pending`` keeps a ``tool:`` row for it.
+``signoff/pending`` keeps a ``tool:`` row for it. Run once more after
+release 3.1 with the same sign-off version (1.6d) and the committed
+``signoff/chest.toml``, ``--only crossings``, on that layout of release
+3.0, the check passes again, 5 of 5 items, and the row stands.
 
 ``scripts/checks/reset_crossing.tcl`` stands in (Project checks, section
 Reset crossings). It grows ``rst_n``'s domain through asynchronous clears,
